@@ -1,0 +1,411 @@
+Hartland-RS specification
+=========================
+
+Hartland-RS joins one compute tile of a training accelerator to four parallel
+unidirectional rings of 64 stops each, in ASAP7 at 850 MHz. What the ports and
+registers do is in the interface page. This page is the plan of the
+implementation: its units, pipeline, partitions, memories, clocks, floorplan
+and power.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``ring_stop`` (top)
+     - 1
+     - allocator, throttle control, register port and registers, reset
+       synchronizers, eject chain, ties for the missing neighbours of lanes 0
+       and 3
+   * - ``ring_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - ring-in, delay and ring-out registers, ring-out mux, swap buffer with its
+       head register, swap write mux
+   * - ``tile_queues``
+     - ``u_queues``
+     - one inject queue for each class, the eject queue, tile valid/ready ports,
+       inject class mux
+
+``ring_lane`` takes no parameter. ``tile_queues`` has the parameter
+``CLASSES``, whose default is ``ring_stop_pkg::INJECT_CLASSES``. The top
+instantiates both without an override.
+
+Pipeline
+--------
+
+A flit that passes takes three cycles from ``ring_in`` to ``ring_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Lane
+     - Top
+     - Queues
+   * - 1
+     - ring-in register holds the flit, with its destination compared to the
+       stop number and its loop count to the threshold at the port; header
+       and flags go to the allocator
+     - allocator decides for all four lanes and the inject queues; its selects
+       are registered
+     - the two oldest headers of each class are presented
+   * - 2
+     - delay register holds the flit; the registered selects drive the
+       ring-out mux, the swap write mux and the head register; the outgoing
+       flit, with its loop count incremented if selected, goes to both
+       neighbours and to the eject chain
+     - eject chain (AND-OR through the channels) carries the ejected flit
+     - the selected class's oldest flit drives the inject bus; the ejected
+       flit is captured
+   * - 3
+     - ring-out register drives ``ring_out``
+     -
+     -
+
+The allocator's decision stays one cycle, because its own state (buffer
+occupancy, reservations, eject credits, inject pops in flight) feeds the next
+decision. That state is kept in the top, so the loop never crosses a
+partition edge.
+
+Lane interface
+~~~~~~~~~~~~~~
+
+North is the next higher lane. Lane 3's north inputs and lane 0's south
+inputs are tied to zero at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Cycle
+     - Meaning
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     -
+     - core clock; synchronous reset, active high, from the top
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     -
+     - scan
+   * - ``ring_in_valid``, ``ring_in_flit``
+     - in
+     - 1, 540
+     - 0
+     - the ring port
+   * - ``ring_out_valid``, ``ring_out_flit``
+     - out
+     - 1, 540
+     - 3
+     - the ring port, from the ring-out register
+   * - ``stop_id``, ``loop_threshold``
+     - in
+     - 6, 4
+     - static
+     - from the registers
+   * - ``arrival_valid``, ``arrival_header``
+     - out
+     - 1, 28
+     - 1
+     - the flit in the ring-in register
+   * - ``arrival_here``, ``arrival_at_threshold``
+     - out
+     - 1, 1
+     - 1
+     - destination equals ``stop_id``; loop count at or above
+       ``loop_threshold``; both computed before the ring-in register
+   * - ``ctl_out_own``, ``ctl_out_north``, ``ctl_out_south``, ``ctl_out_buffer``, ``ctl_out_inject``
+     - in
+     - 1 each
+     - 2
+     - source of the ring-out register; at most one is high, none means no flit
+   * - ``ctl_loop_increment``
+     - in
+     - 1
+     - 2
+     - increment the outgoing flit's loop count, saturating
+   * - ``ctl_buffer_write_head``, ``ctl_buffer_write_memory``, ``ctl_buffer_write_from_north``
+     - in
+     - 1 each
+     - 2
+     - write the flit from the north (else south) neighbour into the head
+       register or the memory's tail
+   * - ``ctl_buffer_read``
+     - in
+     - 1
+     - 2
+     - read the memory's oldest entry; it joins the head register at the end
+       of the next cycle
+   * - ``flit_out_north``, ``flit_out_south``
+     - out
+     - 540 each
+     - 2
+     - the outgoing flit, one copy for each edge
+   * - ``swap_in_north``, ``swap_in_south``
+     - in
+     - 540 each
+     - 2
+     - the neighbours' outgoing flits
+   * - ``inject_flit``
+     - in
+     - 540
+     - 2
+     - the inject bus
+
+``ctl_out_buffer`` sends the head register's oldest entry and removes it. The
+allocator never overfills the head register or the memory, and never reads an
+empty memory.
+
+Queue interface
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Cycle
+     - Meaning
+   * - ``clk``, ``rst``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, in, in, out
+     - 1, 1, 1, 2, 2
+     -
+     - as for the lane
+   * - ``tile_inject_*``, ``tile_eject_*``
+     -
+     -
+     -
+     - the top's tile ports
+   * - ``inject_head_valid``
+     - out
+     - 2C
+     - 1
+     - bit 2c: class c has a flit; bit 2c+1: it has a second
+   * - ``inject_head_header``
+     - out
+     - 56C
+     - 1
+     - headers of the two oldest flits of each class, oldest in the lower 28
+       bits
+   * - ``ctl_inject_pop``, ``ctl_inject_class``
+     - in
+     - 1, 2
+     - 2
+     - pop the oldest flit of the class onto ``inject_flit``
+   * - ``inject_flit``
+     - out
+     - 540
+     - 2
+     - the popped flit
+   * - ``inject_popped``
+     - out
+     - C
+     - 3
+     - registered pop event of each class
+   * - ``eject_write``, ``eject_flit``
+     - in
+     - 1, 540
+     - 2
+     - a flit from the eject chain
+   * - ``eject_freed``
+     - out
+     - 1
+     -
+     - registered event: the tile took a flit from the eject queue
+
+A pop changes the presented headers one cycle after ``ctl_inject_pop``, in the
+same cycle as ``inject_popped``. The allocator counts its own pops until they
+show, and then uses the second oldest header. Each queue holds 128 flits and
+sustains one write and one read in every cycle, in any bank order, so one
+class can be injected in every cycle.
+
+Allocator
+---------
+
+The decision for the four arriving flits, the swap buffers and the inject
+queues is made in one cycle from the arrival flags, the allocator's state and
+the presented inject headers. In order of precedence:
+
+1. Eject. The flit on lane ``stop_id`` modulo 4 at its destination ejects if
+   a credit is free for it (interface page, eject reservation).
+2. Exchange. Lanes r and r+1 exchange when each flit wants the other's ring.
+3. Swap. Every other flit that is off its home ring bids for the buffer of the
+   adjacent lane toward home. Buffers 1 and 2 can get two bids; the lower lane
+   wins in revision A0. The winner goes straight through when the buffer is
+   empty (memory, head and read in flight) and the target lane's arriving flit
+   is absent or ejects. Otherwise it is written if there is room after
+   reservations. A swap into a buffer whose memory is empty and has no read in
+   flight writes the head register directly.
+4. Buffer port. A buffer whose memory holds flits and whose head register has
+   room (counting a read in flight) reads, unless a swap writes its memory and
+   the head register still holds a flit. A swap into memory is refused when the
+   read is needed because the head register is empty.
+5. Ring-out. Own flit, exchange, straight through, buffer head, inject, in
+   that order.
+6. Inject. One class in round-robin order, into the home ring of its
+   destination if that output is free, otherwise the lowest free one, unless
+   the stop is throttled.
+
+The contested write ports of buffers 1 and 2 keep each contender's
+``arrival_at_threshold`` as a named net beside the grant, for the revision A1
+rule.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+     - Source
+   * - ``clk``
+     - 1.176 ns
+     - func
+     - port ``clk``, south edge
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - func
+     - port ``reg_clk``, south edge
+   * - ``clk`` and ``reg_clk``
+     - 10 ns
+     - shift
+     - the same ports
+
+Each domain has a reset synchronizer whose flops clear asynchronously and
+release through two stages. Its output then passes through two ordinary
+flops of the same domain, so that both assertion and release reach every
+register synchronously and are timed. Registers use this reset synchronously,
+because ASAP7's scan flops have no asynchronous reset.
+
+The register port crosses with level signals. The request level, raised by
+the ``reg_clk`` side after it has captured address and data, crosses into
+``clk`` through a two-flop synchronizer. Address, data and access kind are held
+in registers that no reset clears, so that they stay stable while the ``clk``
+side may still see the request. The acknowledge level and a core-ready level
+cross back the same way, and the read data is held in the ``clk`` domain while
+the acknowledge is high. The ``reg_clk`` side accepts a request only while it
+sees the core ready.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate``
+wrapper, with ``scan_en`` on their test enable. They gate the 540-bit flit
+registers, whose loads follow a valid bit.
+
+Timing budgets
+--------------
+
+Each partition is closed on its own against port budgets, so that the top
+can be closed against the partitions' timing views. A budget is the time
+outside the partition, counted from the mean clock arrival at its registers,
+as at the top. An input delay is the time at which the signal reaches the
+pin. An output with delay D must leave the partition within
+1,176 - 35 - D ps of the clock, where 35 ps is the setup uncertainty. Every
+minimum delay is 0.
+
+The budgets follow the pipeline above. The allocator's decision takes most
+of cycle 1, so the partitions hand it their headers early. The flit paths of
+cycle 2 cross the top twice: the inject path runs from the allocator's select
+registers through the queues' class mux and down the lane stack, and the eject
+path runs from a lane's outgoing flit through the eject chain into the
+queues.
+
+.. list-table:: ``ring_lane`` budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay
+     - Derivation
+   * - ``ring_in_*``, ``ring_out_*``
+     - in, out
+     - 650
+     - the top's 590 ps ring budget and 60 ps for the port buffer and the
+       wire at the die edge
+   * - ``rst``, ``stop_id``, ``loop_threshold``, ``ctl_*``
+     - in
+     - 220
+     - a top register (60 ps) and up to 160 ps of wire from the allocator at
+       the west end of the stack to lane 3
+   * - ``arrival_*``
+     - out
+     - 990
+     - the ring-in register and a port buffer within 151 ps, which leaves
+       the rest of the cycle to the allocator
+   * - ``flit_out_north``, ``flit_out_south``
+     - out
+     - 770
+     - out within 371 ps: ``ctl_loop_increment`` (220 ps) through the loop
+       count mux and the port buffers
+   * - ``swap_in_north``, ``swap_in_south``
+     - in
+     - 390
+     - the neighbour's ``flit_out_*`` (371 ps) and 20 ps across one channel
+   * - ``inject_flit``
+     - in
+     - 800
+     - the queues' ``inject_flit`` (601 ps) and 200 ps down the stack on M7
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 650
+     - as the ring ports, in functional mode
+
+.. list-table:: ``tile_queues`` budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay
+     - Derivation
+   * - ``tile_*``
+     - in, out
+     - 570
+     - the top's 470 ps tile budget and 100 ps along the flanks
+   * - ``rst``, ``ctl_inject_pop``, ``ctl_inject_class``, ``eject_write``
+     - in
+     - 300
+     - a top register (60 ps) and 240 ps of wire from the allocator to the
+       queues under the notch floor
+   * - ``inject_head_*``, ``inject_popped``, ``eject_freed``
+     - out
+     - 810
+     - out within 331 ps through the head select, so that the allocator has
+       them after about 480 ps
+   * - ``inject_flit``
+     - out
+     - 540
+     - out within 601 ps: ``ctl_inject_class`` (300 ps) through the class mux
+       and its 540-bit select tree
+   * - ``eject_flit``
+     - in
+     - 700
+     - a lane's ``flit_out_*`` (371 ps) and 330 ps through the eject chain
+       across the four lanes
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 650
+     - as the lanes' scan ports, in functional mode
+
+In scan shift every port of every level has 4,000 ps on the 10 ns shift
+clock. At the top, the scan ports in functional mode take the budget of
+their chain's domain: chains 0 to 10 have the ring ports' 590 ps on ``clk``,
+and chain 11 has the register port's 4,000 ps on ``reg_clk``.
+
+Every port of every level is driven by ``BUFx4_ASAP7_75t_L`` and loaded with
+4 fF. When you write a partition's timing views, set the environment
+variable ``NO_PORT_DRIVERS``, so that the constraints leave the drivers out
+and the views' arcs do not include them.
+
+The crossings between ``clk`` and ``reg_clk`` and the paths from the
+asynchronous resets ``rst_n`` and ``reg_rst_n`` have a maximum delay of one
+core period (1,176 ps), counted without clock latency, and no hold check.
+The held data settles within that bound, before the synchronized level that
+qualifies it can be seen.

@@ -1,0 +1,25 @@
+// Behavioural model of fakeram7_64x28
+
+module fakeram7_64x28 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input  [5:0]       addr_in,
+  input  [27:0]      wd_in,
+  output reg [27:0] rd_out
+);
+
+  reg [27:0] mem [0:63];
+
+  // write, or read with the data after the edge; rd_out holds otherwise
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
