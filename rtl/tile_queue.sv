@@ -1,0 +1,261 @@
+// Two-bank flit queue
+
+module tile_queue
+  import ring_stop_pkg::*;
+#(
+  parameter bit INJECT = 1'b1
+)
+(
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic                       scan_en,
+
+  // write side
+  input  logic                       push_valid,
+  output logic                       push_ready,
+  input  logic [FLIT_BITS-1:0]       push_flit,
+
+  // head
+  input  logic                       pop,
+  output logic [1:0]                 head_valid,
+  output logic [2*HEADER_BITS-1:0]   head_header,
+  output logic [FLIT_BITS-1:0]       head_flit
+);
+
+  localparam int HOLD_ENTRIES = 2;
+  localparam int PREFETCH_ENTRIES = 3;
+  localparam int POINTER_BITS = $clog2(QUEUE_DEPTH) + 1;
+  localparam int ADDRESS_BITS = POINTER_BITS - 2;
+
+  logic                        push;
+  logic [FLIT_BITS-1:0]        hold_entry [HOLD_ENTRIES];
+  logic [HOLD_ENTRIES-1:0]     hold_load;
+  logic [HOLD_ENTRIES-1:0]     hold_clk;
+  logic                        hold_head;
+  logic                        hold_tail;
+  logic [1:0]                  hold_count;
+  logic                        hold_valid;
+  logic                        hold_full;
+  logic                        hold_drain;
+  logic [FLIT_BITS-1:0]        hold_flit;
+
+  logic [POINTER_BITS-1:0]     write_pointer;
+  logic [POINTER_BITS-1:0]     read_pointer;
+  logic                        memory_empty;
+  logic                        same_bank;
+  logic                        write_wanted;
+  logic                        read_wanted;
+  logic                        memory_write;
+  logic                        memory_read;
+  logic                        read_pending;
+  logic [1:0]                  bank_read;
+  logic [1:0]                  bank_write;
+  logic [FLIT_BITS-1:0]        bank_data [2];
+
+  logic [FLIT_BITS-1:0]        prefetch_entry [PREFETCH_ENTRIES];
+  logic [PREFETCH_ENTRIES-1:0] prefetch_load;
+  logic [PREFETCH_ENTRIES-1:0] prefetch_clk;
+  logic [PREFETCH_ENTRIES-1:0] prefetch_head;
+  logic [PREFETCH_ENTRIES-1:0] prefetch_tail;
+  logic [1:0]                  prefetch_count;
+  logic                        prefetch_full;
+  logic                        prefetch_spare;
+  logic                        prefetch_room;
+  logic                        bypass;
+  logic                        fill;
+  logic [FLIT_BITS-1:0]        fill_flit;
+  logic [PREFETCH_ENTRIES-1:0] oldest_select;
+  logic [PREFETCH_ENTRIES-1:0] second_select;
+
+  assign push = push_valid & push_ready;
+
+  // hold register
+
+  // load each entry straight from the port
+  for (genvar entry = 0; entry < HOLD_ENTRIES; entry++) begin : g_hold
+    logic [FLIT_BITS-1:0] stored;
+
+    assign hold_load[entry] = push & (hold_tail == 1'(entry));
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(hold_load[entry]),
+      .test_enable(scan_en),
+      .gated_clk(hold_clk[entry])
+    );
+
+    always_ff @(posedge hold_clk[entry]) begin
+      stored <= push_flit;
+    end
+
+    assign hold_entry[entry] = stored;
+  end
+
+  assign hold_flit = hold_entry[hold_head];
+  assign hold_valid = hold_count != 2'd0;
+  assign hold_full = hold_count[1];
+
+  // bank schedule
+
+  // send the oldest held flit past an empty memory
+  assign memory_empty = write_pointer == read_pointer;
+  assign prefetch_full = prefetch_count == 2'd3;
+  assign bypass = hold_valid & memory_empty & !read_pending & !prefetch_full;
+  assign write_wanted = hold_valid & !bypass;
+
+  // Three prefetch entries carry a pop in every cycle. The allocator decides
+  // before its previous pop shows, so two flits must be presented in each
+  // cycle, and a read issued in cycle n fills an entry only at the end of n+1.
+  // The read for cycle n+2 therefore goes out while two entries are full and
+  // one read is in flight, which fits only if the pop in cycle n gives up its
+  // entry at once. The eject queue presents one flit and has that entry to
+  // spare, which keeps the tile's ready off the memory pins.
+  assign prefetch_spare = {1'b0, prefetch_count} + 3'(read_pending) <= 3'd2;
+  if (INJECT) begin : g_read_on_pop
+    assign prefetch_room = prefetch_spare | pop;
+  end else begin : g_read_on_space
+    assign prefetch_room = prefetch_spare;
+  end
+  assign read_wanted = !memory_empty & prefetch_room;
+
+  // A read wins a shared bank, so that a writer with gaps never holds back the
+  // reads. The flit that arrives meanwhile waits in the second hold entry, and
+  // only with both entries full does the write win.
+  assign same_bank = write_pointer[0] == read_pointer[0];
+  assign memory_read = read_wanted & !(write_wanted & hold_full & same_bank);
+  assign memory_write = write_wanted & !(memory_read & same_bank);
+  assign hold_drain = bypass | memory_write;
+
+  // memory banks
+
+  // keep even entries in bank 0 and odd entries in bank 1
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic [ADDRESS_BITS-1:0] address;
+
+    assign bank_read[bank] = memory_read & (read_pointer[0] == 1'(bank));
+    assign bank_write[bank] = memory_write & (write_pointer[0] == 1'(bank));
+    assign address = bank_read[bank] ? read_pointer[ADDRESS_BITS:1] : write_pointer[ADDRESS_BITS:1];
+
+    flit_memory u_memory (
+      .clk(clk),
+      .enable(bank_read[bank] | bank_write[bank]),
+      .write(bank_write[bank]),
+      .address(address),
+      .write_data(hold_flit),
+      .read_data(bank_data[bank])
+    );
+  end
+
+  // prefetch buffer
+
+  // take read data or the bypassed flit into the tail entry
+  assign fill = read_pending | bypass;
+  assign fill_flit = read_pending ? bank_data[!read_pointer[0]] : hold_flit;
+
+  for (genvar entry = 0; entry < PREFETCH_ENTRIES; entry++) begin : g_prefetch
+    logic [FLIT_BITS-1:0] stored;
+
+    assign prefetch_load[entry] = fill & prefetch_tail[entry];
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(prefetch_load[entry]),
+      .test_enable(scan_en),
+      .gated_clk(prefetch_clk[entry])
+    );
+
+    always_ff @(posedge prefetch_clk[entry]) begin
+      stored <= fill_flit;
+    end
+
+    assign prefetch_entry[entry] = stored;
+  end
+
+  // present the two oldest entries
+  assign oldest_select = prefetch_head & {PREFETCH_ENTRIES{prefetch_count != 2'd0}};
+  assign second_select = {prefetch_head[1:0], prefetch_head[2]} & {PREFETCH_ENTRIES{prefetch_count[1]}};
+  assign head_valid = {prefetch_count[1], prefetch_count != 2'd0};
+
+  always_comb begin
+    head_flit = '0;
+    head_header = '0;
+    for (int entry = 0; entry < PREFETCH_ENTRIES; entry++) begin
+      head_flit |= prefetch_entry[entry] & {FLIT_BITS{oldest_select[entry]}};
+      head_header[HEADER_BITS-1:0] |= prefetch_entry[entry][HEADER_BITS-1:0] & {HEADER_BITS{oldest_select[entry]}};
+      head_header[2*HEADER_BITS-1:HEADER_BITS] |= prefetch_entry[entry][HEADER_BITS-1:0] & {HEADER_BITS{second_select[entry]}};
+    end
+  end
+
+  // control registers
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_head <= 1'b0;
+      hold_tail <= 1'b0;
+      hold_count <= 2'd0;
+    end else begin
+      hold_head <= hold_head ^ hold_drain;
+      hold_tail <= hold_tail ^ push;
+      hold_count <= hold_count + 2'(push) - 2'(hold_drain);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      read_pending <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_BITS'(memory_write);
+      read_pointer <= read_pointer + POINTER_BITS'(memory_read);
+      read_pending <= memory_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefetch_head <= PREFETCH_ENTRIES'(1);
+      prefetch_tail <= PREFETCH_ENTRIES'(1);
+      prefetch_count <= 2'd0;
+    end else begin
+      if (pop) begin
+        prefetch_head <= {prefetch_head[1:0], prefetch_head[2]};
+      end
+      if (fill) begin
+        prefetch_tail <= {prefetch_tail[1:0], prefetch_tail[2]};
+      end
+      prefetch_count <= prefetch_count + 2'(fill) - 2'(pop);
+    end
+  end
+
+  // flow control
+
+  // register ready from the count of every flit held
+  if (INJECT) begin : g_flow_control
+    localparam int COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
+
+    logic [COUNT_BITS-1:0] queue_count;
+    logic [COUNT_BITS-1:0] queue_next;
+    logic                  ready_flag;
+
+    assign queue_next = queue_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_count <= '0;
+        ready_flag <= 1'b0;
+      end else begin
+        queue_count <= queue_next;
+        ready_flag <= queue_next != COUNT_BITS'(QUEUE_DEPTH);
+      end
+    end
+
+    // Ready also drops in the first cycle of a reset, because a flit taken
+    // then would be cleared with the queue.
+    assign push_ready = ready_flag & !rst;
+  end else begin : g_no_flow_control
+    // take every write, since the allocator keeps the eject credits
+    assign push_ready = 1'b1;
+  end
+
+endmodule
