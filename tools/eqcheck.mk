@@ -1,0 +1,78 @@
+# Equivalence of netlists to the RTL with eqcheck
+
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL_S ?= 1800
+
+eqcheck_clocks_ring_lane := 'clk'
+eqcheck_clocks_tile_queues := 'clk'
+eqcheck_clocks_ring_stop := 'clk', 'reg_clk'
+
+# The control rule follows one clock, so the top leaves glitches and
+# crossings to the crossing check.
+eqcheck_control_rule_ring_lane := on
+eqcheck_control_rule_tile_queues := on
+eqcheck_control_rule_ring_stop := off
+
+# SS views of the named flavours, and the SRAM views
+kit_library_dir := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ss_libraries = $(foreach vt,$(1), \
+  $(kit_library_dir)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(kit_library_dir)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(kit_library_dir)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(kit_library_dir)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(kit_library_dir)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+sram_libraries := $(kit_library_dir)/fakeram7_64x256.lib $(kit_library_dir)/fakeram7_64x28.lib
+
+# The RTL places LVT cells only, and layout may add any flavour
+eqcheck_reference_libraries := $(call ss_libraries,LVT) $(sram_libraries)
+eqcheck_libraries := $(call ss_libraries,LVT RVT SLVT) $(sram_libraries)
+eqcheck_liberty_list := $(subst $(space),$(comma)$(space),$(strip $(foreach file,$(eqcheck_libraries),'$(file)')))
+
+define eqcheck_reference
+build/$(1)/eqcheck/reference/inputs.sha256: FORCE
+	$$(call content_stamp,$$@,designs/$(1).json $$(call rtl_files,$(1)),$$(shell gatesyn --version) $(instances_kept_$(1)))
+
+build/$(1)/eqcheck/reference/reference.v: build/$(1)/eqcheck/reference/inputs.sha256
+	@echo "writing the reference of $(1)"
+	@gatesyn ref --top $(1) $(foreach file,$(eqcheck_reference_libraries),--lib $(file)) \
+	  $(foreach module,$(instances_kept_$(1)),--blackbox $(module)) --remove-port scan_out \
+	  --findings $$@.findings -o $$@ $$(call rtl_files,$(1)) > $$(@D)/reference.log 2>&1 \
+	  || { tail -20 $$(@D)/reference.log; exit 1; }
+endef
+
+# Prove one netlist of a level: synth is the synthesized netlist, and place
+# the one that the flow names in PLACED_NETLIST_<level>. The checker refuses
+# symbolic links and inputs in its own folder, so it runs in the real folder
+# with every input copied one folder below. Scan is stitched in layout, so
+# scan_out leaves both designs and scan_en is held low.
+define eqcheck_stage
+build/$(1)/eqcheck/$(2)/inputs.sha256: $$$$(eqcheck_netlist_$(2)_$(1)) build/$(1)/eqcheck/reference/reference.v FORCE
+	$$(call content_stamp,$$@,$$(eqcheck_netlist_$(2)_$(1)) build/$(1)/eqcheck/reference/reference.v tools/eqcheck.yaml,$$(shell eqcheck --version) $(EQCHECK_WALL_S))
+
+build/$(1)/eqcheck/$(2)/verdict.txt: build/$(1)/eqcheck/$(2)/inputs.sha256 build/$(1)/synth/$(1).v
+	@echo "proving the $(2) netlist of $(1) equal to the RTL"
+	@rm -rf $$(@D)/in $$@
+	@mkdir -p $$(@D)/in
+	@cp build/$(1)/eqcheck/reference/reference.v build/$(1)/eqcheck/reference/reference.v.boxes $$(@D)/in/
+	@cp -r build/$(1)/synth/stages $$(@D)/in/stages
+	@perl -0pe 's/(module\s+\S+\s*\()([^;]*)(\);)/$$$$1 . join(", ", grep { $$$$_ ne "scan_out" } split(m{\s*,\s*}, $$$$2)) . $$$$3/e; s/\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;/wire $$$$1scan_out;/' \
+	  $$(eqcheck_netlist_$(2)_$(1)) > $$(@D)/in/netlist.v
+	@sed -e "s|@TOP@|$(1)|g" -e "s|@LIBERTY@|$(eqcheck_liberty_list)|" -e "s|@CLOCKS@|$(eqcheck_clocks_$(1))|" \
+	  -e "s|@CONTROL_RULE@|$(eqcheck_control_rule_$(1))|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
+	  tools/eqcheck.yaml > $$(@D)/job.yaml
+	@cd $$$$(realpath $$(@D)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+	@grep -h 'Verdict' $$(@D)/eqcheck.out | sed 's/.*Verdict: //' | tee $$@
+
+.PHONY: eqcheck-$(1)-$(2)
+eqcheck-$(1)-$(2): build/$(1)/eqcheck/$(2)/verdict.txt
+endef
+
+$(foreach level,$(LEVELS),$(eval eqcheck_netlist_synth_$(level) := build/$(level)/synth/$(level).v))
+$(foreach level,$(LEVELS),$(eval eqcheck_netlist_place_$(level) = $$(PLACED_NETLIST_$(level))))
+
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_reference,$(level))))
+$(foreach level,$(LEVELS),$(foreach stage,synth place,$(eval $(call eqcheck_stage,$(level),$(stage)))))
+
+# Every synthesized netlist, and every placed one that the flow names
+.PHONY: eqcheck
+eqcheck: $$(foreach level,$$(LEVELS),eqcheck-$$(level)-synth $$(if $$(PLACED_NETLIST_$$(level)),eqcheck-$$(level)-place))
