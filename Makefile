@@ -1,0 +1,49 @@
+# Hartland-RS build
+
+LEVELS := ring_lane tile_queues ring_stop
+PARTITIONS := ring_lane tile_queues
+
+# The hardened partitions stay instances when the top is built
+instances_kept_ring_stop := $(PARTITIONS)
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+.PHONY: all early clean FORCE
+
+comma := ,
+space := $() $()
+
+# Files of a level's RTL, from its design description
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# Rewrite a stamp only when the content of its inputs changes, so that a
+# fresh checkout or a touched file does not start the stage again.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+include $(wildcard tools/*.mk)
+-include $(wildcard flow/*.mk)
+-include model.mk
+
+# The flow's includes add their final targets to RESULTS
+all: synth eqcheck $(RESULTS)
+
+# Early sign-off reads a level's placed layout where the flow makes one in
+# CI, and its synthesized netlist otherwise.
+EARLY_ring_lane ?= build/ring_lane/synth/ring_lane.v
+EARLY_tile_queues ?= build/tile_queues/synth/tile_queues.v
+EARLY_ring_stop ?= build/ring_stop/synth/ring_stop.v
+
+SIGNOFF_CORES ?= 4
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+early-%: $$(EARLY_$$*) FORCE
+	signoff run signoff/$*.toml --early $(EARLY_$*) --out build/signoff/early/$* -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/*

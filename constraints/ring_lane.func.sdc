@@ -1,0 +1,64 @@
+# Ring lane, functional mode
+
+# Core clock
+create_clock -name clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold scan shift off
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAM views are typical only, so they take twice the derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
+
+# Port loads and drivers
+set_load 4 [all_outputs]
+
+# Leave the drivers out when NO_PORT_DRIVERS is set, because the block's
+# timing views would otherwise count the driver into every arc.
+if {![info exists ::env(NO_PORT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+}
+
+# Port budgets, from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Ring port
+set_input_delay {*}$outside -max 650 [get_ports {ring_in_valid ring_in_flit}]
+set_input_delay {*}$outside -min 0 [get_ports {ring_in_valid ring_in_flit}]
+set_output_delay {*}$outside -max 650 [get_ports {ring_out_valid ring_out_flit}]
+set_output_delay {*}$outside -min 0 [get_ports {ring_out_valid ring_out_flit}]
+
+# Reset, configuration and allocator selects from top registers
+set from_top [get_ports {rst stop_id loop_threshold ctl_*}]
+set_input_delay {*}$outside -max 220 $from_top
+set_input_delay {*}$outside -min 0 $from_top
+
+# Arrival header and flags to the allocator
+set arrival [get_ports {arrival_*}]
+set_output_delay {*}$outside -max 990 $arrival
+set_output_delay {*}$outside -min 0 $arrival
+
+# Outgoing flit to the neighbours and the eject chain
+set_output_delay {*}$outside -max 770 [get_ports {flit_out_north flit_out_south}]
+set_output_delay {*}$outside -min 0 [get_ports {flit_out_north flit_out_south}]
+
+# Swapped flits from the neighbours
+set_input_delay {*}$outside -max 390 [get_ports {swap_in_north swap_in_south}]
+set_input_delay {*}$outside -min 0 [get_ports {swap_in_north swap_in_south}]
+
+# Inject bus from the queues
+set_input_delay {*}$outside -max 800 [get_ports inject_flit]
+set_input_delay {*}$outside -min 0 [get_ports inject_flit]
+
+# Scan chain ends
+set_input_delay {*}$outside -max 650 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 650 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -1,0 +1,47 @@
+{
+  "top": "ring_lane",
+  "files": [
+    "rtl/ring_stop_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/flit_memory.sv",
+    "rtl/ring_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+  ],
+  "reset": {"port": "rst", "active": "high", "sync": true},
+  "bench": {
+    "top": "ring_stop_tb",
+    "files": [
+      "rtl/tie_low.sv",
+      "rtl/sync_level.sv",
+      "rtl/reset_sync.sv",
+      "rtl/tile_queue.sv",
+      "rtl/tile_queues.sv",
+      "rtl/buffer_occupancy.sv",
+      "rtl/reservation_slot.sv",
+      "rtl/starvation_counter.sv",
+      "rtl/ring_allocator.sv",
+      "rtl/throttle_control.sv",
+      "rtl/register_bridge.sv",
+      "rtl/register_file.sv",
+      "rtl/eject_chain.sv",
+      "rtl/ring_stop.sv",
+      "tb/ring_stop_model.sv",
+      "tb/ring_stop_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["fakeram7_64x256", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/ring_lane/setup.tcl", "sdc": ["constraints/ring_lane.func.sdc"]},
+  "goal": {"figure": "bench_ring_flits_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Design and Evaluation of Hierarchical Rings with Deflection Routing"]}
+}
