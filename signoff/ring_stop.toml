@@ -1,0 +1,84 @@
+include = "signoff/ring_stop.limits.toml"
+design = "designs/ring_stop.json"
+
+[files]
+synth = "build/ring_stop/synth/ring_stop.v"
+def = "build/ring_stop/final/ring_stop.def"
+gds = "build/ring_stop/final/ring_stop.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ring_stop.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ring_stop.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+[[macro]]
+name = "ring_lane"
+lef = "build/ring_lane/final/ring_lane.lef"
+gds = "build/ring_lane/final/ring_lane.gds"
+lib = { slow = "build/ring_lane/final/ring_lane_slow.lib", typical = "build/ring_lane/final/ring_lane_typical.lib", fast = "build/ring_lane/final/ring_lane_fast.lib" }
+
+[[macro]]
+name = "tile_queues"
+lef = "build/tile_queues/final/tile_queues.lef"
+gds = "build/tile_queues/final/tile_queues.gds"
+lib = { slow = "build/tile_queues/final/tile_queues_slow.lib", typical = "build/tile_queues/final/tile_queues_typical.lib", fast = "build/tile_queues/final/tile_queues_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# Resets
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously into its own domain's synchronizer, which releases it through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the synchronizers' clearing flops have no scan twin and stay off the chains, so shift keeps the functional reset path"
+
+# Register port
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bridge.request_level"]
+reason = "the request level is held until the acknowledge is seen and enters clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.acknowledge_level", "u_register_file.core_ready"]
+reason = "the acknowledge and core-ready levels enter reg_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.hold_*"]
+reason = "access kind, address and data are held from before the request level rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.read_data*"]
+reason = "the read data is held from the access until the next one and is captured only after the acknowledge is seen"
+
+# Scan chain ends in functional mode take the budget of their domain's ports
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
