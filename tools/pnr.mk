@@ -1,0 +1,95 @@
+# Place and route with laypnr
+
+PNR_THREADS := 4
+PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
+pnr_version := $(shell laypnr --version 2>/dev/null)
+
+# Netlist and constraints of each level, which a trial run may replace
+$(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= build/$(level)/synth/$(level).v))
+$(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
+
+pnr_library := $(sort $(wildcard flow/lib/*.tcl))
+pnr_corners := slow fast
+
+# Partition views that the top reads
+block_lefs := $(foreach block,$(PARTITIONS),build/$(block)/abstract/$(block).lef)
+block_libs := $(foreach block,$(PARTITIONS),$(foreach corner,$(pnr_corners),build/$(block)/abstract/$(block)_$(corner).lib))
+
+# Rewrite a stamp only when the content of its inputs changes, so that a
+# fresh checkout or a touched file does not start the stage again.
+define pnr_stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Environment of a run of one level
+pnr_env = BUILD_DIR=build/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+  BLOCK_LEFS="$(if $(filter ring_stop,$(1)),$(block_lefs))" \
+  BLOCK_LIBS="$(if $(filter ring_stop,$(1)),$(block_libs))"
+
+# One stage of one level: its inputs, then the run
+define pnr_stage
+build/$(1)/$(2)/inputs.sha256: $(3) FORCE
+	$$(call pnr_stamp,$$@,$(3),$(pnr_version) threads=$(PNR_THREADS))
+
+build/$(1)/$(2)/$(1).odb build/$(1)/$(2)/$(1).def &: build/$(1)/$(2)/inputs.sha256
+	@echo "$(2) of $(1)"
+	$$(call pnr_env,$(1)) $(PNR) flow/$(1)/$(2).tcl > build/$(1)/$(2)/$(1).log 2>&1 \
+	  || { tail -20 build/$(1)/$(2)/$(1).log; exit 1; }
+	@grep -h '^\(check_\|floorplan:\|wns\|tns\|Design area\)' build/$(1)/$(2)/$(1).log || true
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): build/$(1)/$(2)/$(1).odb
+endef
+
+floorplan_inputs = $(pnr_library) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+  $(NETLIST_$(1)) $(SDC_$(1)) /opt/signoff/sdc.tcl \
+  $(if $(filter ring_stop,$(1)),$(block_lefs) $(block_libs))
+place_inputs = $(pnr_library) flow/$(1)/setup.tcl flow/$(1)/place.tcl \
+  build/$(1)/floorplan/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl \
+  $(if $(filter ring_stop,$(1)),$(block_libs))
+
+$(foreach level,$(LEVELS),$(eval $(call pnr_stage,$(level),floorplan,$(call floorplan_inputs,$(level)))))
+$(foreach level,$(LEVELS),$(eval $(call pnr_stage,$(level),place,$(call place_inputs,$(level)))))
+
+# Abstract and timing views of a placed partition, one session a corner,
+# from constraints without the port drivers
+define pnr_abstract
+build/$(1)/abstract/inputs.sha256: $(pnr_library) flow/$(1)/setup.tcl flow/abstract.tcl build/$(1)/place/$(1).odb \
+  $(SDC_$(1)) /opt/signoff/sdc.tcl FORCE
+	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
+
+build/$(1)/abstract/$(1).lef $(foreach corner,$(pnr_corners),build/$(1)/abstract/$(1)_$(corner).lib) &: build/$(1)/abstract/inputs.sha256
+	@echo "abstract of $(1)"
+	$(foreach corner,$(pnr_corners),$$(call pnr_env,$(1)) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=$(1) \
+	  $(PNR) flow/abstract.tcl > build/$(1)/abstract/$(1)_$(corner).log 2>&1 \
+	  || { tail -20 build/$(1)/abstract/$(1)_$(corner).log; exit 1; };)
+
+.PHONY: abstract-$(1)
+abstract-$(1): build/$(1)/abstract/$(1).lef
+endef
+
+$(foreach block,$(PARTITIONS),$(eval $(call pnr_abstract,$(block))))
+
+# Trial global route of a placed level, for its overflow
+define pnr_congestion
+build/$(1)/congestion/inputs.sha256: $(pnr_library) flow/$(1)/setup.tcl flow/congestion.tcl build/$(1)/place/$(1).odb \
+  $(SDC_$(1)) /opt/signoff/sdc.tcl $(if $(filter ring_stop,$(1)),$(block_libs)) FORCE
+	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
+
+build/$(1)/congestion/$(1).log: build/$(1)/congestion/inputs.sha256
+	@echo "trial global route of $(1)"
+	$$(call pnr_env,$(1)) DESIGN=$(1) $(PNR) flow/congestion.tcl > $$@ 2>&1 || { tail -20 $$@; exit 1; }
+	@grep -h -A10 'Final congestion' $$@ | tail -9
+	@grep -h '^\(wns\|tns\)\|GRT-9012' $$@
+
+.PHONY: congestion-$(1)
+congestion-$(1): build/$(1)/congestion/$(1).log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call pnr_congestion,$(level))))
+
+.PHONY: floorplan place
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
