@@ -1,0 +1,27 @@
+# Floorplan checks and layout pictures
+
+image_width_ring_lane := 480
+image_width_tile_queues := 320
+image_width_ring_stop := 240
+
+.PHONY: check-floorplan slvt-share images
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+define floorplan_check
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1): build/$(1)/place/$(1).def build/$(1)/floorplan/$(1).def
+	python3 scripts/check_floorplan.py $(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call floorplan_check,$(level))))
+
+slvt-share: $(foreach level,$(LEVELS),build/$(level)/place/$(level).def)
+	python3 scripts/slvt_share.py $(LEVELS)
+
+# The pictures are committed, so they are drawn only when asked for.
+images: $(foreach level,$(LEVELS),build/$(level)/place/$(level).def)
+	@mkdir -p doc/images
+	$(foreach level,$(LEVELS),QT_QPA_PLATFORM=offscreen DEF=build/$(level)/place/$(level).def \
+	  IMAGE=doc/images/$(level)_placed.png IMAGE_WIDTH=$(image_width_$(level)) \
+	  BLOCK_LEFS="$(if $(filter ring_stop,$(level)),$(block_lefs))" \
+	  openroad -exit scripts/layout_image.tcl > build/$(level)/place/image.log 2>&1 || exit 1;)

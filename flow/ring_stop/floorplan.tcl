@@ -1,0 +1,143 @@
+# Ring stop floorplan
+
+source flow/ring_stop/setup.tcl
+set_thread_count $threads
+
+# Read the netlist, the partitions' abstracts and the constraints
+read_kit_lefs $block_lefs
+read_kit_liberty slow $block_libs
+read_verilog $netlist_file
+link_design $design
+read_constraints $sdc_file
+set_kit_rules
+
+# Read the partition sizes from their abstracts
+set lanes [lsort [find_instances u_lane*]]
+set queues [lindex [find_instances u_queues] 0]
+set lane_master [[lindex $lanes 0] getMaster]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+set queue_width [microns [[$queues getMaster] getWidth]]
+set queue_height [microns [[$queues getMaster] getHeight]]
+
+# Take the width of the lanes with the allocator's column and the east
+# margin, or of tile_queues with its margins, whichever is wider
+set die_width [round_up [expr {max($allocator_least + $lane_width + $east_margin,
+  $queue_width + 2 * $queue_margin)}] 0.432]
+set lane_x [expr {floor(($die_width - $lane_width - $east_margin) / $block_step_x) * $block_step_x}]
+set queue_x [expr {floor(($die_width - $queue_width) / 2 / $block_step_x) * $block_step_x}]
+
+# Take the height from the stack below the notch floor, which is 60% of the
+# die since the notch takes the top 40%
+set lane_pitch [round_up [expr {$lane_height + $channel_least}] $block_step_y]
+set channel [expr {$lane_pitch - $lane_height}]
+if {$channel > $channel_most} {
+  error "channel of $channel um is over $channel_most um"
+}
+set queue_y [expr {$strip_height + [llength $lanes] * $lane_pitch}]
+set stack_top [expr {$queue_y + $queue_height + $notch_gap}]
+set die_height [round_up [expr {$stack_top / (1.0 - $notch_depth_share)}] 0.27]
+set notch_depth [expr {floor($notch_depth_share * $die_height / 0.27) * 0.27}]
+set floor_y [expr {$die_height - $notch_depth}]
+if {$floor_y < $stack_top} {
+  error "tile_queues reaches [expr {$stack_top - $floor_y}] um above the notch floor"
+}
+set notch_west [expr {round((1.0 - $notch_width_share) / 2 * $die_width / 0.054) * 0.054}]
+set notch_east [expr {$die_width - $notch_west}]
+
+# Lay out the die as a rectangle with the notch cut out of its north edge
+set outline [list 0 0 $die_width 0 $die_width $die_height $notch_east $die_height \
+  $notch_east $floor_y $notch_west $floor_y $notch_west $die_height 0 $die_height]
+initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $outline
+make_kit_tracks
+puts [format "floorplan: %.3f x %.3f um, notch %.3f x %.3f um, channel %.3f um, lanes at x %.3f, queues at x %.3f" \
+  $die_width $die_height [expr {$notch_east - $notch_west}] $notch_depth $channel $lane_x $queue_x]
+
+# Place the partitions: lanes from the south, tile_queues under the notch
+set planned {}
+foreach inst $lanes {
+  regexp {u_lane([0-9]+)} [plain_name $inst] -> lane
+  set y [expr {$strip_height + $lane * $lane_pitch}]
+  place_macro_query [plain_name $inst] $lane_x $y R0
+  lappend planned [plain_name $inst] R0
+}
+place_macro_query u_queues $queue_x $queue_y R0
+lappend planned u_queues R0
+check_macros $planned
+
+# Take out the row under the notch floor, whose upper rail would lie on the
+# floor, where the grid leaves it off
+remove_rows_between [expr {$floor_y - 0.27}] $floor_y
+
+# Cut rows around the partitions and add taps
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $block_halo -halo_width_y $block_halo
+
+# Build the grid. Between the partitions, rails on M1 and M2 climb by M5 and
+# M6 straps. M7 straps run over everything and meet the partitions' M6
+# pins, and M8 and M9 carry the supply from the bumps.
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {$bump_pitch / 2}] -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch [expr {$bump_pitch / 2}] -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default arrays put V6 and V8 cuts closer than the layout rules allow,
+# so both connections get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ring_lane tile_queues} -halo $block_halo
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+pdngen
+
+# Place the ring and throttle ports on the west and east edges, each ring bit
+# facing the lane pin that it feeds, so that the wires cross the margins
+# straight
+foreach inst $lanes {
+  face_block_pins $inst west ring_in_*
+  face_block_pins $inst east ring_out_*
+}
+spread_pins [ports_matching throttle_in_*] west $edge_layers 0.5 [expr {$strip_height - 0.5}]
+spread_pins [ports_matching throttle_out_*] east $edge_layers 0.5 [expr {$strip_height - 0.5}]
+
+# Place the tile ports on the notch: even inject classes on its west wall,
+# odd ones on its east wall, the eject port on its floor above the pins of
+# tile_queues.
+# The inject pins take the lowest stretch of each wall, valid and ready
+# nearest the floor. Each bus turns from its wall down to tile_queues, so the
+# west wall takes its bits from the top, and no two wires cross.
+set classes [llength [ports_matching tile_inject_valid*]]
+set inject_flits [ports_matching tile_inject_flit*]
+set flit_bits [expr {[llength $inject_flits] / $classes}]
+set wall_from [expr {$floor_y + 0.5}]
+set wall_to [expr {$floor_y + $wall_stretch}]
+for {set class 0} {$class < $classes} {incr class} {
+  set handshake [list tile_inject_valid\[$class\] tile_inject_ready\[$class\]]
+  set flit [lrange $inject_flits [expr {$class * $flit_bits}] [expr {($class + 1) * $flit_bits - 1}]]
+  if {$class % 2} {
+    spread_pins [concat $handshake $flit] west $edge_layers $wall_from $wall_to $notch_east
+  } else {
+    spread_pins [concat $handshake [lreverse $flit]] east $edge_layers $wall_from $wall_to $notch_west
+  }
+}
+face_block_pins $queues north tile_eject* $floor_y
+
+# Place clocks, resets and scan in the west half of the south edge, and the
+# register port in the east half
+set half [expr {$die_width / 2}]
+spread_pins [ports_matching {clk rst_n scan_en scan_in* scan_out*}] south $floor_layers 1.0 [expr {$half - 1.0}]
+spread_pins [ports_matching {reg_clk reg_rst_n reg_*}] south $floor_layers [expr {$half + 1.0}] [expr {$die_width - 1.0}]
+
+# Check and save
+check_macros $planned
+check_supplies floorplan
+save_stage floorplan

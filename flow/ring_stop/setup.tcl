@@ -1,0 +1,63 @@
+# Ring stop top settings
+
+foreach library [lsort [glob flow/lib/*.tcl]] {
+  source $library
+}
+
+set design ring_stop
+set build_dir $::env(BUILD_DIR)
+set netlist_file $::env(NETLIST)
+set sdc_file $::env(SDC)
+set threads 4
+set vt_flavours {L R SL}
+set tap_master TAPCELL_ASAP7_75t_L
+set buffer_master BUFx4_ASAP7_75t_L
+
+# Partition views, from their placed databases
+set block_lefs $::env(BLOCK_LEFS)
+set block_libs {}
+foreach file $::env(BLOCK_LIBS) {
+  regexp {_([a-z]+)\.lib$} $file -> corner
+  dict lappend block_libs $corner $file
+}
+
+# Outline
+# From south to north: the strip for the register port, resets, clock entry
+# and scan, the four lanes one channel apart, and tile_queues under the
+# notch floor. The lanes run the die's width but for the allocator's column
+# at their west end and a margin for the ring output buffers at the east.
+# A band of rows between tile_queues and the notch floor holds the buffers
+# of the eject port.
+# Partitions sit on a 0.144 by 0.192 um grid, so that the top's M3 to M6
+# tracks meet their pins.
+set strip_height 10.752
+set channel_least 10.8
+set channel_most 12.0
+set east_margin 8.64
+set allocator_least 17.28
+set queue_margin 2.16
+set notch_gap 6.48
+set notch_width_share 0.30
+set notch_depth_share 0.40
+set wall_stretch 60.0
+set block_step_x 0.144
+set block_step_y 0.192
+set block_halo 1.08
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set edge_layers {M4 M6}
+set floor_layers {M5 M7}
+
+# Grid: straps on M5 and M6 between the partitions, M7 over everything to
+# reach the partitions' M6 pins, and M8 and M9 for the bumps, which stand
+# 50 um apart on each rail
+set strap_pitch 10.8
+set bump_pitch 50.0
+
+# Placement and scan: one chain for each clock domain
+set place_density 0.60
+set top_chains {clk 10 reg_clk 11}
+set chain_end_guard {*first_stage*}
+set scan_column 4.32
