@@ -15,31 +15,40 @@ module starvation_counter
 );
 
   logic [STARVATION_BITS-1:0] count;
-  logic [STARVATION_BITS-1:0] count_next;
   logic                       continuing;
+  logic                       counting;
   logic                       reached;
   logic                       nearly_reached;
   logic                       count_now_reached;
+  logic                       at_count;
+  logic                       at_count_plus_one;
+  logic                       at_count_plus_two;
 
   // count waiting cycles, saturating
   assign continuing = waiting_delayed && !placed_delayed;
+  assign counting = !hold_delayed && (count != '1);
 
-  always_comb begin
-    count_next = count;
-    if (rst || !enable || !continuing) begin
-      count_next = '0;
-    end else if (!hold_delayed && (count != '1)) begin
-      count_next = count + 1'b1;
-    end
-  end
+  // compare from registers only, ahead of the late flags
+  assign at_count = {1'b0, count} >= {1'b0, threshold};
+  assign at_count_plus_one = {1'b0, count} + 1'b1 >= {1'b0, threshold};
+  assign at_count_plus_two = {1'b0, count} + 2'd2 >= {1'b0, threshold};
 
   // The flags arrive one cycle late, so the register trails the true count
-  // by that cycle. Both possible comparisons for the next cycle are
-  // registered, which keeps the starved flag a few gates from flops.
+  // by that cycle. Both comparisons for the next cycle are registered, and
+  // the late flags only pick among them, to keep adders off their path.
   always_ff @(posedge clk) begin
-    count <= count_next;
-    reached <= (count_next >= threshold);
-    nearly_reached <= ({1'b0, count_next} + 1'b1 >= {1'b0, threshold});
+    if (rst || !enable || !continuing) begin
+      count <= '0;
+      reached <= (threshold == '0);
+      nearly_reached <= (threshold <= 1);
+    end else if (counting) begin
+      count <= count + 1'b1;
+      reached <= at_count_plus_one;
+      nearly_reached <= at_count_plus_two;
+    end else begin
+      reached <= at_count;
+      nearly_reached <= at_count_plus_one;
+    end
   end
 
   always_comb begin
