@@ -1,0 +1,1916 @@
+// Hartland-RS top-level testbench
+
+`timescale 1ns / 1ps
+
+module ring_stop_tb;
+
+  import ring_stop_model::*;
+
+  localparam int LAP = 192;
+  localparam int RETURN_DELAY = LAP - 3;
+  localparam int TOKEN_RETURN = 126;
+  localparam int HISTORY = 64;
+  localparam int WATCHDOG_CYCLES = 12000;
+
+  localparam int MODE_IDLE = 0;
+  localparam int MODE_NEUTRAL = 1;
+  localparam int MODE_RANDOM = 2;
+  localparam int MODE_HERE = 3;
+  localparam int MODE_WANT = 4;
+
+  localparam int AGENT_IDLE = 0;
+  localparam int AGENT_ALWAYS = 1;
+  localparam int AGENT_RANDOM = 2;
+  localparam int AGENT_COUNT = 3;
+
+  localparam int TOKENS_NONE = 0;
+  localparam int TOKENS_RANDOM = 1;
+  localparam int TOKENS_EVERY = 2;
+
+  // run options
+  string test_name = "workload";
+  int    seed = 1;
+  int    trace_serial = -1;
+  real   period_ns = 1.176;
+  real   reg_period_ns = 10.0;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  // ring ports
+  logic  ring_in_valid [RINGS];
+  flit_t ring_in_flit [RINGS];
+  logic  ring_out_valid [RINGS];
+  flit_t ring_out_flit [RINGS];
+
+  // throttle ports
+  logic       throttle_in_valid = 1'b0;
+  logic [5:0] throttle_in_stop = '0;
+  logic [5:0] throttle_in_hops = '0;
+  logic       throttle_out_valid;
+  logic [5:0] throttle_out_stop;
+  logic [5:0] throttle_out_hops;
+
+  // tile ports
+  logic [CLASSES-1:0]           tile_inject_valid = '0;
+  logic [CLASSES-1:0]           tile_inject_ready;
+  logic [FLIT_BITS*CLASSES-1:0] tile_inject_flit = '0;
+  logic                         tile_eject_valid;
+  logic                         tile_eject_ready = 1'b0;
+  flit_t                        tile_eject_flit;
+
+  // register port
+  logic        reg_req = 1'b0;
+  logic        reg_ack;
+  logic        reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+
+  // scan is held off
+  logic        scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  ring_stop dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .reg_clk            (reg_clk),
+    .reg_rst_n          (reg_rst_n),
+    .ring_in_valid_0    (ring_in_valid[0]),
+    .ring_in_flit_0     (ring_in_flit[0]),
+    .ring_in_valid_1    (ring_in_valid[1]),
+    .ring_in_flit_1     (ring_in_flit[1]),
+    .ring_in_valid_2    (ring_in_valid[2]),
+    .ring_in_flit_2     (ring_in_flit[2]),
+    .ring_in_valid_3    (ring_in_valid[3]),
+    .ring_in_flit_3     (ring_in_flit[3]),
+    .ring_out_valid_0   (ring_out_valid[0]),
+    .ring_out_flit_0    (ring_out_flit[0]),
+    .ring_out_valid_1   (ring_out_valid[1]),
+    .ring_out_flit_1    (ring_out_flit[1]),
+    .ring_out_valid_2   (ring_out_valid[2]),
+    .ring_out_flit_2    (ring_out_flit[2]),
+    .ring_out_valid_3   (ring_out_valid[3]),
+    .ring_out_flit_3    (ring_out_flit[3]),
+    .throttle_in_valid  (throttle_in_valid),
+    .throttle_in_stop   (throttle_in_stop),
+    .throttle_in_hops   (throttle_in_hops),
+    .throttle_out_valid (throttle_out_valid),
+    .throttle_out_stop  (throttle_out_stop),
+    .throttle_out_hops  (throttle_out_hops),
+    .tile_inject_valid  (tile_inject_valid),
+    .tile_inject_ready  (tile_inject_ready),
+    .tile_inject_flit   (tile_inject_flit),
+    .tile_eject_valid   (tile_eject_valid),
+    .tile_eject_ready   (tile_eject_ready),
+    .tile_eject_flit    (tile_eject_flit),
+    .reg_req            (reg_req),
+    .reg_ack            (reg_ack),
+    .reg_write          (reg_write),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_rdata          (reg_rdata),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  stop_model model;
+
+  // random numbers, independent of the simulator's own
+  longint unsigned random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return 32'((random_state * 64'h2545_f491_4f6c_dd1d) >> 32);
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // run state
+  int cycle = -1;
+  int judge_from = 4;
+  int stop_id = 0;
+  int errors = 0;
+  bit finished = 1'b0;
+
+  // core reset timeline: asserted in cycle reset_assert, released in cycle reset_release
+  int reset_assert = -100;
+  int reset_release = -90;
+  bit core_in_reset = 1'b0;
+  bit reset_quiet = 1'b0;
+  bit config_busy = 1'b0;
+  int resets_done = 0;
+  int reg_resets_done = 0;
+
+  // traffic from the other 63 stops
+  int  ring_mode [RINGS];
+  int  want_ring [RINGS];
+  int  fill_percent [RINGS];
+  int  here_percent = 10;
+  int  offhome_percent = 40;
+  int  loop_max = 2;
+  int  exchange_percent = 0;
+  bit  return_all = 1'b0;
+
+  typedef struct {
+    int    due;
+    flit_t flit;
+  } lap_entry_t;
+
+  lap_entry_t lap [RINGS][$];
+  flit_t      directed_flit [RINGS][int];
+  bit         directed_hole [RINGS][int];
+  bit         held [int];
+  flit_t      held_flit [int];
+  int         held_cycle [int];
+  int         next_serial = 1;
+  int         next_tag [STOPS];
+
+  // tokens from the other stops
+  int token_mode = TOKENS_NONE;
+  int token_percent = 0;
+  int token_every_stop = 7;
+  int token_every_hops = 5;
+  int own_token_percent = 0;
+  int directed_token_stop [int];
+  int directed_token_hops [int];
+  int token_lap_due [$];
+  int token_lap_stop [$];
+  int own_tokens_seen = 0;
+  int first_own_token = -1;
+
+  // tile agents
+  int    inject_mode [CLASSES];
+  int    inject_percent [CLASSES];
+  int    inject_remaining [CLASSES];
+  bit    inject_holding [CLASSES];
+  flit_t inject_current [CLASSES];
+  int    inject_waited [CLASSES];
+  int    inject_accepted_total [CLASSES];
+  logic  inject_ready_sampled [CLASSES];
+  int    tile_tag = 0;
+  int    eject_mode = AGENT_ALWAYS;
+  int    eject_percent = 100;
+  int    eject_remaining = 0;
+  int    eject_taken_total = 0;
+  logic  eject_valid_before = 1'b0;
+  flit_t eject_flit_before = '0;
+  bit    eject_taken_before = 1'b0;
+
+  // per-cycle history
+  bit    arrive_valid_history [HISTORY][RINGS];
+  flit_t arrive_flit_history [HISTORY][RINGS];
+  bit    token_valid_history [HISTORY];
+  int    token_stop_history [HISTORY];
+  int    token_hops_history [HISTORY];
+  logic  token_out_valid_history [HISTORY];
+  logic [5:0] token_out_stop_history [HISTORY];
+  logic [5:0] token_out_hops_history [HISTORY];
+
+  // figures
+  longint ring_flits_total = 0;
+  longint eject_flits_total = 0;
+
+  // register host
+  int reg_accesses = 0;
+  bit reg_busy = 1'b0;
+
+  initial begin
+    for (int r = 0; r < RINGS; r++) begin
+      ring_in_valid[r] = 1'b0;
+      ring_in_flit[r] = '0;
+      ring_mode[r] = MODE_IDLE;
+      want_ring[r] = r;
+      fill_percent[r] = 0;
+    end
+    for (int k = 0; k < CLASSES; k++) begin
+      inject_mode[k] = AGENT_IDLE;
+      inject_percent[k] = 0;
+      inject_remaining[k] = 0;
+      inject_holding[k] = 1'b0;
+      inject_current[k] = '0;
+      inject_waited[k] = 0;
+      inject_accepted_total[k] = 0;
+      inject_ready_sampled[k] = 1'b0;
+    end
+    for (int i = 0; i < STOPS; i++)
+      next_tag[i] = 0;
+    for (int i = 0; i < HISTORY; i++) begin
+      token_valid_history[i] = 1'b0;
+      token_stop_history[i] = 0;
+      token_hops_history[i] = 0;
+      token_out_valid_history[i] = 1'b0;
+      token_out_stop_history[i] = '0;
+      token_out_hops_history[i] = '0;
+      for (int r = 0; r < RINGS; r++) begin
+        arrive_valid_history[i][r] = 1'b0;
+        arrive_flit_history[i][r] = '0;
+      end
+    end
+  end
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  function automatic void error(string message);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR %0t cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + (model == null ? 0 : model.errors);
+  endfunction
+
+  // flits
+  function automatic flit_t make_flit(int dest, int cls, int loop, int source, int tag);
+    flit_t f;
+    f[5:0] = 6'(dest);
+    f[7:6] = 2'(cls);
+    f[11:8] = 4'(loop);
+    f[17:12] = 6'(source);
+    f[27:18] = 10'(tag);
+    f[59:28] = 32'(next_serial);
+    next_serial++;
+    for (int i = 60; i < FLIT_BITS; i += 32)
+      f[i +: 32] = random_word();
+    return f;
+  endfunction
+
+  function automatic int other_stop();
+    int s;
+    do
+      s = random_below(STOPS);
+    while (s == stop_id);
+    return s;
+  endfunction
+
+  function automatic flit_t ring_flit(int dest, int loop);
+    int source = other_stop();
+    int tag = next_tag[source];
+    next_tag[source] = (tag + 1) % 1024;
+    return make_flit(dest, random_below(2), loop, source, tag);
+  endfunction
+
+  // a destination other than this stop whose home ring is home
+  function automatic int dest_on_ring(int home);
+    int d;
+    do
+      d = home + RINGS * random_below(STOPS / RINGS);
+    while (d == stop_id || (model != null && d == model.pending_stop));
+    return d;
+  endfunction
+
+  // a destination whose home lies beyond ring target, seen from ring r
+  function automatic int dest_toward(int r, int target);
+    int home;
+    if (target > r)
+      home = target + random_below(RINGS - target);
+    else
+      home = random_below(target + 1);
+    return dest_on_ring(home);
+  endfunction
+
+  function automatic int random_loop();
+    if (loop_max <= 0)
+      return 0;
+    if (chance(15))
+      return loop_max;
+    return random_below(loop_max + 1);
+  endfunction
+
+  function automatic flit_t random_ring_flit(int r);
+    int pick = random_below(100);
+    if (pick < here_percent)
+      return ring_flit(stop_id, random_loop());
+    if (pick < here_percent + offhome_percent) begin
+      int home;
+      do
+        home = random_below(RINGS);
+      while (home == r);
+      return ring_flit(dest_on_ring(home), random_loop());
+    end
+    return ring_flit(dest_on_ring(r), random_loop());
+  endfunction
+
+  function automatic flit_t tile_flit(int cls);
+    int dest = other_stop();
+    flit_t f = make_flit(dest, cls, 0, stop_id, tile_tag);
+    tile_tag = (tile_tag + 1) % 1024;
+    return f;
+  endfunction
+
+  // slot state
+  function automatic bit slot_dropped(int s);
+    return s > reset_assert && s <= reset_release + 6;
+  endfunction
+
+  function automatic int output_mode(int c);
+    if (c >= reset_assert && c <= reset_assert + 3)
+      return 1;
+    if (c > reset_assert + 3 && (core_in_reset || c <= reset_release + 3))
+      return 2;
+    return 0;
+  endfunction
+
+  function automatic bit foreign_token(int s, bit forwardable);
+    int i = (s + HISTORY) % HISTORY;
+    if (s < 0 || s > cycle || slot_dropped(s) || !token_valid_history[i])
+      return 1'b0;
+    if (token_stop_history[i] == int'(model.config_at(s).stop))
+      return 1'b0;
+    return !forwardable || token_hops_history[i] < HOP_LIMIT;
+  endfunction
+
+  // one clk cycle: check what the stop did, then drive the next inputs
+  always @(negedge clk) begin
+    if (model != null && !finished)
+      step();
+  end
+
+  function automatic void step();
+    int c;
+    int s;
+    int mode;
+    bit arrive_valid [RINGS];
+    flit_t arrive_flit [RINGS];
+    bit leave_valid [RINGS];
+    flit_t leave_flit [RINGS];
+
+    cycle++;
+    c = cycle;
+    s = c - 3;
+
+    for (int r = 0; r < RINGS; r++) begin
+      leave_valid[r] = ring_out_valid[r] === 1'b1;
+      leave_flit[r] = ring_out_flit[r];
+    end
+    token_out_valid_history[c % HISTORY] = throttle_out_valid;
+    token_out_stop_history[c % HISTORY] = throttle_out_stop;
+    token_out_hops_history[c % HISTORY] = throttle_out_hops;
+
+    if (c == reset_assert + 4)
+      model.core_reset(reset_assert, c);
+
+    if (c >= judge_from) begin
+      mode = output_mode(c);
+
+      // ring outputs
+      for (int r = 0; r < RINGS; r++) begin
+        arrive_valid[r] = s >= 0 && !slot_dropped(s) && arrive_valid_history[s % HISTORY][r];
+        arrive_flit[r] = arrive_flit_history[(s + HISTORY) % HISTORY][r];
+        if (ring_out_valid[r] !== 1'b0 && ring_out_valid[r] !== 1'b1 && mode != 1)
+          error($sformatf("ring_out_valid_%0d is unknown", r));
+      end
+      model.slot(s, arrive_valid, arrive_flit, leave_valid, leave_flit,
+                 foreign_token(s - 2, 1) && foreign_token(s - 1, 1) && foreign_token(s, 1) &&
+                 foreign_token(s + 1, 1),
+                 foreign_token(s - 3, 0) || foreign_token(s - 2, 0) || foreign_token(s - 1, 0) ||
+                 foreign_token(s, 0) || foreign_token(s + 1, 0) || foreign_token(s + 2, 0),
+                 mode);
+
+      // throttle channel, two cycles behind
+      check_token(c - 2);
+
+      // follow one flit on request
+      for (int r = 0; r < RINGS; r++) begin
+        if (arrive_valid[r] && flit_serial(arrive_flit[r]) == trace_serial)
+          $display("trace: slot %0d ring_in_%0d %s", s, r, describe(arrive_flit[r]));
+        if (leave_valid[r] && flit_serial(leave_flit[r]) == trace_serial)
+          $display("trace: cycle %0d ring_out_%0d %s", c, r, describe(leave_flit[r]));
+      end
+      if (tile_eject_valid === 1'b1 && flit_serial(tile_eject_flit) == trace_serial)
+        $display("trace: cycle %0d tile_eject %s ready %b", c, describe(tile_eject_flit), tile_eject_ready);
+
+      // outputs go around the ring
+      for (int r = 0; r < RINGS; r++)
+        if (leave_valid[r]) begin
+          ring_flits_total++;
+          around_ring(c, r, leave_flit[r]);
+        end
+
+      if (throttle_out_valid === 1'b1 && int'(throttle_out_stop) == stop_id && throttle_out_hops == 0 &&
+          mode == 0) begin
+        own_tokens_seen++;
+        if (first_own_token < 0)
+          first_own_token = c;
+        token_lap_due.push_back(c + TOKEN_RETURN);
+        token_lap_stop.push_back(stop_id);
+      end
+    end
+
+    tile_eject_step(c);
+    tile_inject_step(c);
+    drive_ring(c);
+    drive_token(c);
+
+    if (c > WATCHDOG_CYCLES) begin
+      error($sformatf("watchdog: test %s still running after %0d cycles", test_name, c));
+      finish_run();
+    end
+    if (total_errors() >= 20)
+      finish_run();
+  endfunction
+
+  function automatic void check_token(int t);
+    int i;
+    int j;
+    int mode;
+    if (t < judge_from)
+      return;
+    mode = output_mode(t);
+    i = t % HISTORY;
+    j = (t - 2 + HISTORY) % HISTORY;
+    if (mode == 1)
+      return;
+    if (mode == 2) begin
+      if (token_out_valid_history[i] !== 1'b0)
+        error("throttle_out_valid high during core reset");
+      return;
+    end
+    model.token(t, token_valid_history[j] && !slot_dropped(t - 2), token_stop_history[j],
+                token_hops_history[j], token_out_valid_history[i], token_out_stop_history[i],
+                token_out_hops_history[i]);
+  endfunction
+
+  function automatic void around_ring(int c, int r, flit_t f);
+    int serial = flit_serial(f);
+    if (held.exists(serial)) begin
+      held_flit[serial] = f;
+      held_cycle[serial] = c;
+      return;
+    end
+    if (flit_dest(f) == stop_id || return_all) begin
+      lap_entry_t e;
+      e.due = c + RETURN_DELAY;
+      e.flit = f;
+      lap[r].push_back(e);
+    end
+  endfunction
+
+  // ring inputs for slot c
+  function automatic void drive_ring(int c);
+    bit pair = exchange_percent > 0 && !config_busy && !reset_quiet && chance(exchange_percent);
+    for (int r = 0; r < RINGS; r++) begin
+      bit valid = 1'b0;
+      flit_t f = '0;
+      if (directed_hole[r].exists(c)) begin
+        directed_hole[r].delete(c);
+      end else if (directed_flit[r].exists(c)) begin
+        valid = 1'b1;
+        f = directed_flit[r][c];
+        directed_flit[r].delete(c);
+      end else if (reset_quiet) begin
+        valid = 1'b0;
+      end else if (config_busy) begin
+        if (ring_mode[r] == MODE_NEUTRAL || ring_mode[r] == MODE_HERE) begin
+          valid = 1'b1;
+          f = ring_flit(dest_on_ring(r), 0);
+        end
+      end else if (lap[r].size() > 0 && lap[r][0].due <= c) begin
+        valid = 1'b1;
+        f = lap[r][0].flit;
+        void'(lap[r].pop_front());
+      end else if (pair && r >= 2) begin
+        valid = 1'b1;
+        f = ring_flit(dest_on_ring(r == 2 ? 3 : 2), random_loop());
+      end else begin
+        case (ring_mode[r])
+          MODE_NEUTRAL: begin
+            valid = 1'b1;
+            f = ring_flit(dest_on_ring(r), random_loop());
+          end
+          MODE_HERE: begin
+            valid = 1'b1;
+            f = ring_flit(stop_id, random_below(3));
+          end
+          MODE_RANDOM: begin
+            if (chance(fill_percent[r])) begin
+              valid = 1'b1;
+              f = random_ring_flit(r);
+            end
+          end
+          MODE_WANT: begin
+            if (chance(fill_percent[r])) begin
+              valid = 1'b1;
+              f = ring_flit(dest_toward(r, want_ring[r]), random_loop());
+            end
+          end
+          default: valid = 1'b0;
+        endcase
+      end
+      ring_in_valid[r] = valid;
+      ring_in_flit[r] = valid ? f : flit_t'(0);
+      arrive_valid_history[c % HISTORY][r] = valid;
+      arrive_flit_history[c % HISTORY][r] = f;
+    end
+  endfunction
+
+  function automatic void drive_token(int c);
+    bit valid = 1'b0;
+    int stop = 0;
+    int hops = 0;
+    if (directed_token_stop.exists(c)) begin
+      valid = 1'b1;
+      stop = directed_token_stop[c];
+      hops = directed_token_hops[c];
+      directed_token_stop.delete(c);
+      directed_token_hops.delete(c);
+    end else if (reset_quiet || config_busy) begin
+      valid = 1'b0;
+    end else if (token_mode == TOKENS_EVERY) begin
+      valid = 1'b1;
+      stop = token_every_stop;
+      hops = token_every_hops;
+      while (token_lap_due.size() > 0 && token_lap_due[0] <= c) begin
+        void'(token_lap_due.pop_front());
+        void'(token_lap_stop.pop_front());
+      end
+    end else if (token_lap_due.size() > 0 && token_lap_due[0] <= c) begin
+      valid = 1'b1;
+      stop = token_lap_stop[0];
+      hops = HOP_LIMIT;
+      void'(token_lap_due.pop_front());
+      void'(token_lap_stop.pop_front());
+    end else if (token_mode == TOKENS_RANDOM && chance(token_percent)) begin
+      valid = 1'b1;
+      if (chance(own_token_percent))
+        stop = stop_id;
+      else
+        stop = other_stop();
+      case (random_below(4))
+        0: hops = HOP_LIMIT;
+        1: hops = HOP_LIMIT - 1;
+        default: hops = random_below(HOP_LIMIT + 1);
+      endcase
+    end
+    throttle_in_valid = valid;
+    throttle_in_stop = 6'(stop);
+    throttle_in_hops = 6'(hops);
+    token_valid_history[c % HISTORY] = valid;
+    token_stop_history[c % HISTORY] = stop;
+    token_hops_history[c % HISTORY] = hops;
+  endfunction
+
+  // eject side of the tile
+  function automatic void tile_eject_step(int c);
+    int mode = output_mode(c);
+    logic valid = tile_eject_valid;
+    flit_t f = tile_eject_flit;
+    bit ready;
+    bit taken;
+
+    if (c >= judge_from && mode == 2 && valid !== 1'b0)
+      error("tile_eject_valid high during core reset");
+    if (c >= judge_from && mode == 0 && c > reset_release + 4) begin
+      if (eject_valid_before === 1'b1 && !eject_taken_before &&
+          (valid !== 1'b1 || f !== eject_flit_before))
+        error("tile_eject_valid dropped or its flit changed before the tile took it");
+      model.eject_port(c, valid, f);
+    end
+
+    case (eject_mode)
+      AGENT_ALWAYS: ready = 1'b1;
+      AGENT_RANDOM: ready = chance(eject_percent);
+      AGENT_COUNT: ready = eject_remaining > 0;
+      default: ready = 1'b0;
+    endcase
+    tile_eject_ready = ready;
+    taken = ready && valid === 1'b1 && c >= judge_from && mode != 2;
+    if (taken) begin
+      model.eject_take(c, f);
+      eject_taken_total++;
+      eject_flits_total++;
+      if (eject_mode == AGENT_COUNT)
+        eject_remaining--;
+      if (flit_dest(f) != stop_id && mode == 0)
+        error($sformatf("tile received %s, which is not for stop %0d", describe(f), stop_id));
+    end
+    eject_valid_before = valid;
+    eject_flit_before = f;
+    eject_taken_before = taken;
+  endfunction
+
+  // injects the model has not seen yet, at most one a cycle while enabled
+  function automatic int inject_slack(int c);
+    int slack = 0;
+    for (int x = c - 3; x <= c; x++)
+      if (model.config_at(x).enable || model.config_unsure(x))
+        slack++;
+    return slack;
+  endfunction
+
+  // inject side of the tile
+  function automatic void tile_inject_step(int c);
+    int mode = output_mode(c);
+    for (int k = 0; k < CLASSES; k++) begin
+      logic ready = tile_inject_ready[k];
+      inject_ready_sampled[k] = ready;
+      if (c >= judge_from && mode == 2 && ready !== 1'b0)
+        error($sformatf("tile_inject_ready[%0d] high during core reset", k));
+
+      if (!inject_holding[k]) begin
+        bit present;
+        case (inject_mode[k])
+          AGENT_ALWAYS: present = 1'b1;
+          AGENT_RANDOM: present = chance(inject_percent[k]);
+          AGENT_COUNT: present = inject_remaining[k] > 0;
+          default: present = 1'b0;
+        endcase
+        if (present) begin
+          inject_current[k] = tile_flit(k);
+          inject_holding[k] = 1'b1;
+          inject_waited[k] = 0;
+          if (inject_mode[k] == AGENT_COUNT)
+            inject_remaining[k]--;
+        end
+      end
+      tile_inject_valid[k] = inject_holding[k];
+      tile_inject_flit[k * FLIT_BITS +: FLIT_BITS] = inject_holding[k] ? inject_current[k] : flit_t'(0);
+
+      if (inject_holding[k] && ready === 1'b1 && c >= judge_from) begin
+        if (mode == 2)
+          error($sformatf("class %0d accepted a flit during core reset", k));
+        if (mode == 0 && model.inject_occupancy(k) - inject_slack(c) >= INJECT_ENTRIES)
+          error($sformatf("class %0d accepted a flit with %0d already queued", k, model.inject_occupancy(k)));
+        model.inject_accept(c, k, inject_current[k]);
+        inject_accepted_total[k]++;
+        inject_holding[k] = 1'b0;
+      end else if (inject_holding[k]) begin
+        inject_waited[k]++;
+        if (mode == 0 && c > reset_release + 40 && inject_waited[k] > 40 &&
+            model.inject_occupancy(k) < INJECT_ENTRIES - 8) begin
+          error($sformatf("class %0d holds %0d flits and has not taken a new one for %0d cycles",
+                          k, model.inject_occupancy(k), inject_waited[k]));
+          inject_waited[k] = 0;
+        end
+      end
+    end
+  endfunction
+
+  // ready must not follow what the tile drives in the same cycle
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    if (model != null && !finished && cycle >= judge_from && output_mode(cycle) == 0)
+      for (int k = 0; k < CLASSES; k++)
+        if (tile_inject_ready[k] !== inject_ready_sampled[k])
+          error($sformatf("tile_inject_ready[%0d] changed with tile_inject_valid in the same cycle", k));
+  end
+
+  // register port watch, away from the host's edge
+  logic reg_ack_before = 1'b0;
+  logic reg_req_before = 1'b0;
+  logic [31:0] reg_rdata_before = '0;
+  int reg_reset_cycles = 0;
+  always @(posedge reg_clk) begin
+    if (model != null && !finished) begin
+      if (!reg_rst_n)
+        reg_reset_cycles++;
+      else
+        reg_reset_cycles = 0;
+      if (reg_reset_cycles > 3 && reg_ack !== 1'b0)
+        error("reg_ack high during register reset");
+      if (reg_rst_n && reg_ack === 1'b1 && !reg_ack_before) begin
+        if (!reg_req_before)
+          error("reg_ack rose without reg_req");
+        if (core_in_reset && cycle > reset_assert + 4)
+          error("reg_ack rose while the core is in reset");
+      end
+      if (reg_rst_n && reg_ack === 1'b1 && reg_ack_before === 1'b1 && reg_rdata !== reg_rdata_before &&
+          !reg_write)
+        error("reg_rdata changed while reg_ack is high");
+      reg_ack_before = reg_ack;
+      reg_req_before = reg_req;
+      reg_rdata_before = reg_rdata;
+    end
+  end
+
+  // one register access, cut short by a register reset
+  task automatic reg_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done);
+    int req_cycle;
+    int ack_cycle;
+    int wait_cycles = 0;
+    int reset_before = resets_done;
+    logic [31:0] previous;
+    done = 1'b0;
+    rdata = '0;
+    while (reg_busy)
+      @(negedge reg_clk);
+    reg_busy = 1'b1;
+    @(negedge reg_clk);
+    while (!reg_rst_n || reg_ack === 1'b1)
+      @(negedge reg_clk);
+    previous = addr <= ADDR_STARVATION_THRESHOLD ? model.register_now(addr) : 32'd0;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    req_cycle = cycle;
+    model.register_request(write, addr, wdata, req_cycle);
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) begin
+        reg_req = 1'b0;
+        model.register_abort(write, addr, wdata, req_cycle, cycle + 40);
+        $display("%0t cycle %0d: register reset cut the %s of 0x%03x short", $time, cycle,
+                 write ? "write" : "read", addr);
+        reg_busy = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1)
+        break;
+      wait_cycles++;
+      if (wait_cycles > 400) begin
+        error($sformatf("no reg_ack for the %s of 0x%03x", write ? "write" : "read", addr));
+        reg_req = 1'b0;
+        reg_busy = 1'b0;
+        return;
+      end
+    end
+    ack_cycle = cycle;
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    if (resets_done != reset_before || (core_in_reset && cycle >= reset_assert - 1) ||
+        (req_cycle <= reset_release + 8 && ack_cycle >= reset_assert - 1 && reset_assert >= 0)) begin
+      // the access met a core reset
+      if (write && ack_cycle >= reset_assert - 1 && ack_cycle <= reset_assert + 5)
+        model.register_abort(write, addr, wdata, req_cycle, ack_cycle);
+      else if (write)
+        model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
+      else
+        model.register_read_across_reset(addr, rdata, previous);
+    end else begin
+      model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
+    end
+    wait_cycles = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n || reg_ack !== 1'b1)
+        break;
+      wait_cycles++;
+      if (wait_cycles > 400) begin
+        error("reg_ack stays high after reg_req fell");
+        break;
+      end
+    end
+    reg_accesses++;
+    done = 1'b1;
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic write_register(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    reg_access(1'b1, addr, data, unused, done);
+  endtask
+
+  task automatic read_register(logic [11:0] addr);
+    logic [31:0] unused;
+    bit done;
+    reg_access(1'b0, addr, 32'd0, unused, done);
+  endtask
+
+  task automatic read_register_value(logic [11:0] addr, output logic [31:0] data);
+    bit done;
+    reg_access(1'b0, addr, 32'd0, data, done);
+  endtask
+
+  task automatic read_all_registers();
+    for (int a = 0; a < 8; a++)
+      read_register(12'(a));
+  endtask
+
+  // configuration writes hold the rings to neutral traffic
+  task automatic set_control(int stop, bit enable);
+    config_busy = 1'b1;
+    write_register(ADDR_CONTROL, 32'((stop << 8) | int'(enable)));
+    stop_id = stop;
+    wait_cycles(6);
+    config_busy = 1'b0;
+  endtask
+
+  task automatic set_thresholds(int loop_threshold, int starvation_threshold);
+    config_busy = 1'b1;
+    write_register(ADDR_LOOP_THRESHOLD, 32'(loop_threshold));
+    write_register(ADDR_STARVATION_THRESHOLD, 32'(starvation_threshold));
+    wait_cycles(6);
+    config_busy = 1'b0;
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic wait_until(int c);
+    while (cycle < c)
+      @(negedge clk);
+  endtask
+
+  function automatic void send(int r, int s, flit_t f);
+    directed_flit[r][s] = f;
+  endfunction
+
+  function automatic void hole(int r, int s);
+    directed_hole[r][s] = 1'b1;
+  endfunction
+
+  function automatic void hold(flit_t f);
+    held[flit_serial(f)] = 1'b1;
+  endfunction
+
+  // send a held flit again as it last left the stop
+  function automatic void send_again(int r, int s, flit_t f);
+    int serial = flit_serial(f);
+    if (!held_flit.exists(serial)) begin
+      error($sformatf("held flit #%0d never left the stop", serial));
+      return;
+    end
+    directed_flit[r][s] = held_flit[serial];
+  endfunction
+
+  function automatic void set_rings(int m0, int m1, int m2, int m3);
+    ring_mode[0] = m0;
+    ring_mode[1] = m1;
+    ring_mode[2] = m2;
+    ring_mode[3] = m3;
+  endfunction
+
+  function automatic void set_inject(int mode, int percent);
+    for (int k = 0; k < CLASSES; k++) begin
+      inject_mode[k] = mode;
+      inject_percent[k] = percent;
+    end
+  endfunction
+
+  function automatic void inject_count(int k, int n);
+    inject_mode[k] = AGENT_COUNT;
+    inject_remaining[k] = n;
+  endfunction
+
+  function automatic void set_eject(int mode, int percent);
+    eject_mode = mode;
+    eject_percent = percent;
+  endfunction
+
+  function automatic bit rings_empty();
+    for (int r = 0; r < RINGS; r++)
+      if (lap[r].size() > 0 || directed_flit[r].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // let every flit in flight reach its end
+  task automatic drain(string label);
+    int start = cycle;
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    for (int k = 0; k < CLASSES; k++)
+      if (inject_mode[k] != AGENT_COUNT || inject_remaining[k] > 0)
+        inject_mode[k] = AGENT_IDLE;
+    exchange_percent = 0;
+    token_mode = TOKENS_NONE;
+    set_eject(AGENT_ALWAYS, 100);
+    wait_cycles(8);
+    while (cycle - start < 6 * LAP && (!rings_empty() || model.busy() ||
+           inject_holding[0] || inject_holding[1]))
+      wait_cycles(1);
+    wait_cycles(8);
+    if (!rings_empty() || model.busy() || inject_holding[0] || inject_holding[1]) begin
+      error($sformatf("%s: flits still in flight after %0d cycles of drain", label, cycle - start));
+      for (int r = 0; r < RINGS; r++) begin
+        for (int i = 0; i < lap[r].size(); i++)
+          error($sformatf("%s due back on ring %0d in cycle %0d", describe(lap[r][i].flit), r, lap[r][i].due));
+        foreach (directed_flit[r][x])
+          error($sformatf("%s never sent on ring %0d in slot %0d", describe(directed_flit[r][x]), r, x));
+      end
+      for (int k = 0; k < CLASSES; k++)
+        if (inject_holding[k])
+          error($sformatf("class %0d still offers %s", k, describe(inject_current[k])));
+      model.report_leftovers();
+    end
+    $display("%0t cycle %0d: %s drained", $time, cycle, label);
+  endtask
+
+  // core reset in mid-traffic: low for the given number of clk cycles
+  task automatic core_reset(int low_cycles);
+    @(negedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    reset_assert = cycle;
+    reset_release = cycle + 100000;
+    $display("%0t cycle %0d: core reset asserted after %0d register accesses", $time, cycle, reg_accesses);
+    wait_cycles(low_cycles - 2);
+    reset_quiet = 1'b1;
+    wait_cycles(2);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    reset_release = cycle;
+    core_in_reset = 1'b0;
+    resets_done++;
+    for (int k = 0; k < CLASSES; k++)
+      inject_waited[k] = 0;
+    $display("%0t cycle %0d: core reset released", $time, cycle);
+    wait_cycles(9);
+    reset_quiet = 1'b0;
+  endtask
+
+  task automatic register_reset(int low_cycles);
+    @(negedge reg_clk);
+    #(reg_period_ns * 0.2);
+    reg_rst_n = 1'b0;
+    $display("%0t cycle %0d: register reset asserted after %0d register accesses", $time, cycle, reg_accesses);
+    repeat (low_cycles) @(negedge reg_clk);
+    #(reg_period_ns * 0.2);
+    reg_rst_n = 1'b1;
+    reg_resets_done++;
+    $display("%0t cycle %0d: register reset released", $time, cycle);
+  endtask
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    $display("checked %0d ring outputs, %0d register reads", model.checked_outputs, model.register_reads_checked);
+    $display("flits: %0d injected, %0d ejected, %0d swapped (%0d exchanged pairs, %0d straight through, %0d buffered), %0d deflected",
+             model.injects_seen, model.ejects_seen, model.swaps_seen, model.exchanges_seen,
+             model.straight_seen, model.buffered_seen, model.deflects_seen);
+    $display("swap refusals %0d (%0d with room, while the buffer head refilled), contests %0d, swap reservations %0d made %0d taken, eject reservations %0d made %0d taken",
+             model.refusals_seen, model.hazard_refusals, model.contests_seen, model.swap_reservations_made,
+             model.swap_reservations_taken, model.eject_reservations_made, model.eject_reservations_taken);
+    $display("tokens: %0d forwarded, %0d removed, %0d inserted; %0d injects past the throttle while starved",
+             model.tokens_forwarded, model.tokens_removed, model.tokens_inserted, model.throttle_bypass_injects);
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // both resets from power on
+  task automatic power_on();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_assert = -100;
+    reset_release = -90;
+    core_in_reset = 1'b1;
+    repeat (12) @(negedge clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    reset_release = cycle;
+    reset_quiet = 1'b1;
+    wait_cycles(9);
+    reset_quiet = 1'b0;
+  endtask
+
+  // common start: the stop programmed and enabled
+  task automatic start(int stop, int loop_threshold, int starvation_threshold);
+    power_on();
+    stop_id = stop;
+    $display("%0t cycle %0d: test %s, seed %0d, stop %0d, clk period %0.3f ns", $time, cycle, test_name,
+             seed, stop, period_ns);
+    set_thresholds(loop_threshold, starvation_threshold);
+    set_control(stop, 1'b1);
+  endtask
+
+  // sustained workload: four full rings, one inject and one eject per cycle
+  task automatic test_workload();
+    int window_start;
+    int window_end;
+    longint rings_at_start;
+    longint ejects_at_start;
+    int injects_at_start;
+    real ring_rate;
+    real inject_rate;
+    real eject_rate;
+
+    start(37, 8, 256);
+    set_rings(MODE_NEUTRAL, MODE_HERE, MODE_NEUTRAL, MODE_NEUTRAL);
+    exchange_percent = 8;
+    loop_max = 2;
+    set_inject(AGENT_ALWAYS, 100);
+    set_eject(AGENT_ALWAYS, 100);
+    wait_cycles(300);
+
+    window_start = cycle;
+    rings_at_start = ring_flits_total;
+    ejects_at_start = eject_flits_total;
+    injects_at_start = model.injects_seen;
+    $display("%0t cycle %0d: measuring", $time, cycle);
+    fork
+      begin
+        read_register(ADDR_STATUS);
+        read_register(ADDR_INJECT_COUNT);
+        read_register(ADDR_EJECT_COUNT);
+        read_register(ADDR_SWAP_COUNT);
+        read_register(ADDR_DEFLECT_COUNT);
+        write_register(ADDR_SWAP_COUNT, 32'd0);
+        read_register(ADDR_SWAP_COUNT);
+      end
+      wait_cycles(2400);
+    join
+    window_end = cycle;
+    ring_rate = real'(ring_flits_total - rings_at_start) / real'(window_end - window_start);
+    inject_rate = real'(model.injects_seen - injects_at_start) / real'(window_end - window_start);
+    eject_rate = real'(eject_flits_total - ejects_at_start) / real'(window_end - window_start);
+    $display("FIGURE ring_flits_per_cycle %0.4f", ring_rate);
+    $display("FIGURE inject_flits_per_cycle %0.4f", inject_rate);
+    $display("FIGURE eject_flits_per_cycle %0.4f", eject_rate);
+    $display("FIGURE cycles %0d", window_end - window_start);
+    if (ring_rate < 3.99 || inject_rate < 0.99 || eject_rate < 0.99)
+      error("sustained workload below one flit per cycle on every ring, inject and eject");
+    drain("workload");
+    read_register(ADDR_INJECT_COUNT);
+    read_register(ADDR_EJECT_COUNT);
+  endtask
+
+  // swaps up, down and straight through, exchanges, contests and full buffers
+  task automatic test_swaps();
+    int t;
+    int level;
+
+    start(22, 8, 256);
+    $display("%0t cycle %0d: straight through and exchanges on idle rings", $time, cycle);
+    t = cycle + 10;
+    send(1, t, ring_flit(dest_on_ring(2), 0));
+    send(2, t + 6, ring_flit(dest_on_ring(1), 1));
+    send(0, t + 12, ring_flit(dest_on_ring(3), 0));
+    send(3, t + 18, ring_flit(dest_on_ring(0), 2));
+    send(3, t + 24, ring_flit(stop_id, 3));
+    send(1, t + 30, ring_flit(dest_on_ring(2), 0));
+    send(2, t + 30, ring_flit(stop_id, 0));
+    send(1, t + 36, ring_flit(dest_on_ring(3), 0));
+    send(2, t + 36, ring_flit(dest_on_ring(2), 0));
+    send(0, t + 42, ring_flit(dest_on_ring(1), 0));
+    send(1, t + 42, ring_flit(dest_on_ring(0), 0));
+    send(2, t + 48, ring_flit(dest_on_ring(3), 0));
+    send(3, t + 48, ring_flit(dest_on_ring(1), 0));
+    send(1, t + 54, ring_flit(dest_on_ring(2), 0));
+    send(2, t + 54, ring_flit(dest_on_ring(0), 0));
+    send(1, t + 60, ring_flit(dest_on_ring(0), 0));
+    send(0, t + 66, ring_flit(dest_on_ring(1), 0));
+    send(2, t + 66, ring_flit(dest_on_ring(0), 0));
+    send(0, t + 72, ring_flit(dest_on_ring(2), 0));
+    send(1, t + 72, ring_flit(dest_on_ring(1), 0));
+    send(2, t + 72, ring_flit(dest_on_ring(1), 0));
+    send(1, t + 78, ring_flit(dest_on_ring(3), 0));
+    send(3, t + 78, ring_flit(dest_on_ring(2), 0));
+    send(0, t + 84, ring_flit(stop_id, 0));
+    send(2, t + 84, ring_flit(dest_on_ring(3), 0));
+    send(3, t + 90, ring_flit(stop_id, 1));
+    send(2, t + 90, ring_flit(dest_on_ring(2), 0));
+    send(1, t + 94, ring_flit(stop_id, LOOP_LIMIT));
+    send(3, t + 96, ring_flit(stop_id, LOOP_LIMIT - 1));
+    wait_until(t + 100);
+    $display("%0t cycle %0d: %0d straight through, %0d exchanges, %0d buffered, %0d contests so far", $time,
+             cycle, model.straight_seen, model.exchanges_seen, model.buffered_seen, model.contests_seen);
+    if (model.straight_seen < 8 || model.exchanges_seen < 3)
+      error("directed swaps did not go straight through or exchange");
+
+    // fill buffers 1 and 2 behind full rings
+    $display("%0t cycle %0d: filling swap buffers 1 and 2", $time, cycle);
+    want_ring[0] = 1;
+    want_ring[3] = 2;
+    fill_percent[0] = 100;
+    fill_percent[3] = 100;
+    loop_max = 1;
+    set_rings(MODE_WANT, MODE_NEUTRAL, MODE_NEUTRAL, MODE_WANT);
+    inject_count(0, 2);
+    wait_cycles(90);
+    $display("%0t cycle %0d: buffers hold %0d and %0d flits", $time, cycle, model.buffer_level(1),
+             model.buffer_level(2));
+    if (model.buffer_level(1) != BUFFER_ENTRIES || model.buffer_level(2) != BUFFER_ENTRIES)
+      error("swap buffers 1 and 2 did not fill to 66 flits");
+
+    // exchanges while both buffers are full
+    set_rings(MODE_WANT, MODE_IDLE, MODE_IDLE, MODE_WANT);
+    t = cycle + 4;
+    for (int i = 0; i < 30; i++) begin
+      send(1, t + i, ring_flit(dest_toward(1, 2), 0));
+      send(2, t + i, ring_flit(dest_toward(2, 1), 0));
+    end
+    wait_until(t + 32);
+    set_rings(MODE_WANT, MODE_NEUTRAL, MODE_NEUTRAL, MODE_WANT);
+    wait_cycles(10);
+    $display("%0t cycle %0d: %0d exchanges, %0d refusals", $time, cycle, model.exchanges_seen,
+             model.refusals_seen);
+
+    // drain with injects and new swaps competing for the outputs
+    fill_percent[0] = 30;
+    fill_percent[3] = 0;
+    set_rings(MODE_WANT, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    set_inject(AGENT_RANDOM, 60);
+    wait_cycles(160);
+
+    // random swap traffic
+    $display("%0t cycle %0d: random swap traffic", $time, cycle);
+    for (int r = 0; r < RINGS; r++)
+      fill_percent[r] = 75;
+    here_percent = 10;
+    offhome_percent = 60;
+    loop_max = 3;
+    set_rings(MODE_RANDOM, MODE_RANDOM, MODE_RANDOM, MODE_RANDOM);
+    set_inject(AGENT_RANDOM, 40);
+    set_eject(AGENT_RANDOM, 70);
+    wait_cycles(500);
+    read_register(ADDR_SWAP_COUNT);
+    read_register(ADDR_DEFLECT_COUNT);
+    drain("swaps");
+    read_register(ADDR_SWAP_COUNT);
+    read_register(ADDR_STATUS);
+  endtask
+
+  // one reservation in buffer w, made by a flit from ring r
+  task automatic reserve_case(int w, int r, int loop_threshold);
+    int a;
+    flit_t below;
+    flit_t owner;
+    ring_mode[w] = MODE_NEUTRAL;
+    a = cycle + 4;
+    for (int i = 0; i < BUFFER_ENTRIES; i++)
+      send(r, a + i, ring_flit(dest_toward(r, w), 0));
+    a = a + BUFFER_ENTRIES + 2;
+    below = ring_flit(dest_toward(r, w), loop_threshold - 1);
+    owner = ring_flit(dest_toward(r, w), loop_threshold);
+    hold(owner);
+    send(r, a, below);
+    send(r, a + 2, owner);
+    hole(w, a + 6);
+    send(r, a + 10, ring_flit(dest_toward(r, w), 0));
+    wait_until(a + 12);
+    read_register(ADDR_STATUS);
+    send_again(r, cycle + 2, owner);
+    hole(w, cycle + 6);
+    send(r, cycle + 10, ring_flit(dest_toward(r, w), 0));
+    wait_cycles(14);
+    ring_mode[w] = MODE_IDLE;
+    while (model.buffer_level(w) > 0)
+      wait_cycles(1);
+    wait_cycles(2);
+  endtask
+
+  // swap reservations: made at the threshold, owner only, lapse
+  task automatic test_reserve();
+    int a;
+    int b;
+    flit_t owner;
+    flit_t second;
+    flit_t other_side;
+    flit_t loser;
+
+    start(45, 4, 1000);
+    $display("%0t cycle %0d: filling swap buffer 2 from ring 3", $time, cycle);
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_NEUTRAL, MODE_IDLE);
+    loop_max = 1;
+    a = cycle + 4;
+    for (int i = 0; i < 70; i++)
+      send(3, a + i, ring_flit(dest_toward(3, 2), 0));
+    a = a + 80;
+
+    // a qualified flit fails and reserves for side 3, a second cannot
+    owner = ring_flit(dest_on_ring(2), 5);
+    second = ring_flit(dest_on_ring(1), 6);
+    other_side = ring_flit(dest_on_ring(2), 7);
+    hold(owner);
+    hold(second);
+    hold(other_side);
+    send(3, a, owner);
+    send(3, a + 2, second);
+    send(1, a + 4, other_side);
+    hole(2, a + 40);
+    send(3, a + 60, ring_flit(dest_on_ring(2), 0));
+    send(3, a + 80, ring_flit(dest_on_ring(0), 9));
+    send(1, a + 90, ring_flit(dest_on_ring(2), 1));
+    wait_until(a + 10);
+    if (model.swap_reservations_made != 2)
+      error($sformatf("expected two swap reservations in buffer 2, model made %0d", model.swap_reservations_made));
+    read_register(ADDR_STATUS);
+    wait_until(a + 100);
+    read_register(ADDR_STATUS);
+
+    // the owner comes back after exactly 256 cycles and takes its entry
+    wait_until(a + 200);
+    send_again(3, a + 256, owner);
+    hole(2, a + 270);
+    send(1, a + 300, ring_flit(dest_on_ring(2), 0));
+    send(1, a + 340, ring_flit(dest_on_ring(3), 0));
+    wait_until(a + 262);
+    if (model.swap_reservations_taken != 1)
+      error("the owner returning after 256 cycles did not take its reservation");
+    $display("%0t cycle %0d: owner took its entry after 256 cycles", $time, cycle);
+    read_register(ADDR_STATUS);
+    wait_until(a + 350);
+    read_register(ADDR_STATUS);
+
+    // a contest loser at the threshold reserves in buffer 1
+    $display("%0t cycle %0d: contest for buffer 1", $time, cycle);
+    set_rings(MODE_IDLE, MODE_NEUTRAL, MODE_NEUTRAL, MODE_IDLE);
+    b = cycle + 10;
+    loser = ring_flit(dest_on_ring(0), 4);
+    hold(loser);
+    send(0, b, ring_flit(dest_on_ring(1), 0));
+    send(2, b, loser);
+    send(0, b + 1, ring_flit(dest_on_ring(2), 0));
+    send(2, b + 1, ring_flit(dest_on_ring(1), 6));
+    wait_until(b + 20);
+    read_register(ADDR_STATUS);
+    wait_until(b + 120);
+    send_again(2, b + LAP, loser);
+    wait_until(b + LAP + 8);
+    read_register(ADDR_STATUS);
+
+    // every other buffer and side
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    wait_cycles(20);
+    while (model.buffer_level(1) > 0 || model.buffer_level(2) > 0)
+      wait_cycles(1);
+    begin
+      int taken = model.swap_reservations_taken;
+      $display("%0t cycle %0d: reservations in every buffer", $time, cycle);
+      reserve_case(0, 1, 4);
+      reserve_case(1, 0, 4);
+      reserve_case(1, 2, 4);
+      reserve_case(2, 1, 4);
+      reserve_case(3, 2, 4);
+      if (model.swap_reservations_taken != taken + 5)
+        error("an owner did not take its reservation");
+    end
+
+    // random traffic at a low threshold to fill and reserve elsewhere
+    $display("%0t cycle %0d: random traffic with a low loop threshold", $time, cycle);
+    for (int r = 0; r < RINGS; r++)
+      fill_percent[r] = 85;
+    here_percent = 15;
+    offhome_percent = 55;
+    loop_max = 6;
+    set_rings(MODE_RANDOM, MODE_NEUTRAL, MODE_RANDOM, MODE_RANDOM);
+    set_inject(AGENT_RANDOM, 30);
+    set_eject(AGENT_RANDOM, 50);
+    wait_cycles(300);
+    set_rings(MODE_RANDOM, MODE_RANDOM, MODE_NEUTRAL, MODE_RANDOM);
+    wait_cycles(300);
+    read_register(ADDR_STATUS);
+    drain("reserve");
+    wait_cycles(340);
+    read_register(ADDR_STATUS);
+  endtask
+
+  // eject credits, the eject reservation and full and empty queues
+  task automatic test_eject();
+    int t;
+    flit_t late;
+    flit_t looping;
+    flit_t waiting;
+    flit_t absent;
+    flit_t blocked;
+
+    start(13, 3, 1000);
+    $display("%0t cycle %0d: single flits in the inject queues", $time, cycle);
+    inject_count(0, 1);
+    wait_cycles(30);
+    inject_count(1, 1);
+    wait_cycles(30);
+    inject_count(0, 3);
+    inject_count(1, 3);
+    wait_cycles(40);
+    if (model.injects_seen != 8)
+      error($sformatf("expected 8 injects, saw %0d", model.injects_seen));
+
+    // eject queue one entry from full, then two flits back to back
+    $display("%0t cycle %0d: eject queue to one entry from full", $time, cycle);
+    set_eject(AGENT_IDLE, 0);
+    t = cycle + 4;
+    for (int i = 0; i < EJECT_ENTRIES - 1; i++)
+      send(1, t + i, ring_flit(stop_id, random_below(2)));
+    t = t + EJECT_ENTRIES - 1;
+    late = ring_flit(stop_id, 0);
+    hold(late);
+    send(1, t, ring_flit(stop_id, 0));
+    send(1, t + 1, late);
+    wait_until(t + 8);
+    if (model.ejects_seen != EJECT_ENTRIES || model.eject_backlog() != EJECT_ENTRIES)
+      error($sformatf("expected 128 ejects with the tile not ready, saw %0d", model.ejects_seen));
+
+    // a looping flit at the threshold reserves the next credit
+    $display("%0t cycle %0d: eject reservation", $time, cycle);
+    looping = ring_flit(stop_id, 4);
+    hold(looping);
+    send(1, t + 10, looping);
+    wait_until(t + 14);
+    read_register(ADDR_STATUS);
+    eject_remaining = 1;
+    set_eject(AGENT_COUNT, 0);
+    waiting = ring_flit(stop_id, 0);
+    hold(waiting);
+    t = cycle;
+    send(1, t + 20, waiting);
+    wait_until(t + 100);
+    send_again(1, t + 101, looping);
+    wait_until(t + 110);
+    if (model.eject_reservations_taken != 1)
+      error("the looping flit did not eject on its reserved credit");
+    read_register(ADDR_STATUS);
+
+    // an unclaimed eject reservation lapses
+    $display("%0t cycle %0d: eject reservation lapse", $time, cycle);
+    absent = ring_flit(stop_id, 5);
+    hold(absent);
+    t = cycle + 4;
+    send(1, t, absent);
+    wait_cycles(12);
+    eject_remaining = 1;
+    wait_cycles(20);
+    blocked = ring_flit(stop_id, 0);
+    hold(blocked);
+    send(1, t + 100, blocked);
+    send(1, t + RESERVATION_LIFE + 20, ring_flit(stop_id, 0));
+    send(1, t + RESERVATION_LIFE + 24, ring_flit(stop_id, 2));
+    send(1, t + RESERVATION_LIFE + 26, ring_flit(stop_id, LOOP_LIMIT));
+    wait_until(t + RESERVATION_LIFE + 30);
+    if (model.eject_reservations_made != 3)
+      error("the absent flit or the saturated one did not reserve a credit");
+    read_register(ADDR_STATUS);
+
+    // empty the eject queue, then the held flits come back
+    $display("%0t cycle %0d: emptying the eject queue", $time, cycle);
+    set_eject(AGENT_RANDOM, 80);
+    wait_cycles(200);
+    send_again(1, cycle + 2, late);
+    send_again(1, cycle + 4, waiting);
+    send_again(1, cycle + 6, blocked);
+    wait_cycles(60);
+    read_register(ADDR_EJECT_COUNT);
+
+    // both inject queues full while the stop is disabled
+    $display("%0t cycle %0d: filling the inject queues with the stop disabled", $time, cycle);
+    set_control(stop_id, 1'b0);
+    set_inject(AGENT_ALWAYS, 100);
+    wait_cycles(300);
+    for (int k = 0; k < CLASSES; k++)
+      if (model.inject_occupancy(k) != INJECT_ENTRIES || tile_inject_ready[k] !== 1'b0)
+        error($sformatf("class %0d queue holds %0d flits with ready %b, expected 128 and low",
+                        k, model.inject_occupancy(k), tile_inject_ready[k]));
+    set_inject(AGENT_IDLE, 0);
+    set_control(stop_id, 1'b1);
+    wait_cycles(300);
+    read_register(ADDR_INJECT_COUNT);
+    drain("eject");
+  endtask
+
+  // a flit swapped into buffer w from ring r waits behind a full ring w
+  task automatic buffer_starvation(int w, int r, int threshold);
+    int buffered_at;
+    $display("%0t cycle %0d: buffer %0d head behind a full ring, threshold %0d", $time, cycle, w, threshold);
+    set_thresholds(8, threshold);
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    ring_mode[w] = MODE_NEUTRAL;
+    wait_cycles(10);
+    first_own_token = -1;
+    buffered_at = cycle + 2;
+    send(r, buffered_at, ring_flit(dest_on_ring(w), 0));
+    while (first_own_token < 0 && cycle < buffered_at + threshold + 100)
+      wait_cycles(1);
+    $display("%0t cycle %0d: first own token %0d cycles after the swap", $time, cycle,
+             first_own_token - buffered_at);
+    if (first_own_token < 0 || first_own_token - buffered_at > threshold + 12)
+      error($sformatf("the starved head of buffer %0d did not raise the throttle within the threshold", w));
+    wait_cycles(10);
+    ring_mode[w] = MODE_IDLE;
+    wait_cycles(20);
+    if (model.buffer_level(w) != 0)
+      error($sformatf("the head of buffer %0d did not leave after the ring drained", w));
+  endtask
+
+  // throttle tokens, starvation and the enable
+  task automatic test_throttle();
+    int t;
+
+    start(50, 8, 24);
+    $display("%0t cycle %0d: forwarding and removing tokens", $time, cycle);
+    token_mode = TOKENS_RANDOM;
+    token_percent = 60;
+    own_token_percent = 15;
+    wait_cycles(150);
+    t = cycle + 4;
+    directed_token_stop[t] = 9;
+    directed_token_hops[t] = HOP_LIMIT;
+    directed_token_stop[t + 1] = 9;
+    directed_token_hops[t + 1] = HOP_LIMIT - 1;
+    directed_token_stop[t + 2] = stop_id;
+    directed_token_hops[t + 2] = 3;
+    directed_token_stop[t + 3] = 0;
+    directed_token_hops[t + 3] = 0;
+    wait_until(t + 8);
+    token_mode = TOKENS_NONE;
+    if (own_tokens_seen != 0)
+      error("own tokens inserted with nothing waiting");
+
+    // the inject head starves behind four full rings
+    $display("%0t cycle %0d: inject starvation", $time, cycle);
+    set_rings(MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL);
+    inject_count(0, 1);
+    wait_cycles(90);
+    $display("%0t cycle %0d: %0d own tokens", $time, cycle, own_tokens_seen);
+    if (own_tokens_seen == 0)
+      error("no own token while the inject head starved");
+    read_register(ADDR_STATUS);
+    hole(0, cycle + 2);
+    wait_cycles(20);
+
+    // foreign tokens in every cycle while starved: the stop still injects
+    $display("%0t cycle %0d: foreign tokens while starved", $time, cycle);
+    inject_count(1, 1);
+    wait_cycles(60);
+    token_mode = TOKENS_EVERY;
+    token_every_stop = 7;
+    token_every_hops = 5;
+    wait_cycles(30);
+    t = model.injects_seen;
+    hole(3, cycle + 2);
+    wait_cycles(10);
+    if (model.injects_seen != t + 1)
+      error("a starved stop did not inject under foreign tokens");
+
+    // not starved and throttled: no inject
+    inject_count(0, 1);
+    wait_cycles(40);
+    t = model.injects_seen;
+    hole(1, cycle + 2);
+    hole(2, cycle + 3);
+    fork
+      read_register(ADDR_STATUS);
+      wait_cycles(100);
+    join
+    if (model.injects_seen != t)
+      error("a throttled stop injected");
+    token_mode = TOKENS_NONE;
+    wait_cycles(60);
+    hole(2, cycle + 2);
+    wait_cycles(10);
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    wait_cycles(20);
+
+    // a swap-buffer head behind a full ring raises the throttle
+    set_inject(AGENT_RANDOM, 50);
+    buffer_starvation(1, 0, 24);
+    buffer_starvation(0, 1, 16);
+    buffer_starvation(2, 3, 33);
+    buffer_starvation(3, 2, 9);
+    set_inject(AGENT_IDLE, 0);
+    wait_cycles(20);
+
+    // a threshold of zero: a waiting flit is starved at once
+    $display("%0t cycle %0d: starvation threshold zero", $time, cycle);
+    set_thresholds(8, 0);
+    set_rings(MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL);
+    wait_cycles(10);
+    t = own_tokens_seen;
+    inject_count(1, 1);
+    wait_cycles(30);
+    if (own_tokens_seen == t)
+      error("no own token with a starvation threshold of zero");
+    hole(2, cycle + 2);
+    wait_cycles(30);
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    wait_cycles(10);
+
+    // clearing the enable with a flit queued inserts no token
+    $display("%0t cycle %0d: enable cleared with a flit queued", $time, cycle);
+    set_thresholds(8, 150);
+    set_rings(MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL);
+    inject_count(0, 1);
+    wait_cycles(4);
+    set_control(stop_id, 1'b0);
+    t = own_tokens_seen;
+    wait_cycles(300);
+    read_register(ADDR_STATUS);
+    if (own_tokens_seen != t)
+      error("a disabled stop inserted tokens");
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    wait_cycles(10);
+    set_control(stop_id, 1'b1);
+
+    // random tokens and traffic
+    $display("%0t cycle %0d: random tokens and traffic", $time, cycle);
+    for (int r = 0; r < RINGS; r++)
+      fill_percent[r] = 90;
+    here_percent = 10;
+    offhome_percent = 30;
+    loop_max = 2;
+    set_rings(MODE_RANDOM, MODE_RANDOM, MODE_RANDOM, MODE_RANDOM);
+    set_inject(AGENT_RANDOM, 50);
+    set_eject(AGENT_RANDOM, 80);
+    token_mode = TOKENS_RANDOM;
+    token_percent = 20;
+    own_token_percent = 5;
+    wait_cycles(400);
+    read_register(ADDR_STATUS);
+    drain("throttle");
+  endtask
+
+  // every register, unmapped addresses and the disabled stop
+  task automatic test_registers();
+    logic [11:0] unmapped [10] = '{12'h008, 12'h00f, 12'h010, 12'h0ff, 12'h100, 12'h400, 12'h800,
+                                   12'h801, 12'h803, 12'hfff};
+    power_on();
+    stop_id = 0;
+    $display("%0t cycle %0d: test registers, reset values", $time, cycle);
+    read_all_registers();
+    foreach (unmapped[i])
+      read_register(unmapped[i]);
+
+    $display("%0t cycle %0d: writable fields", $time, cycle);
+    config_busy = 1'b1;
+    write_register(ADDR_CONTROL, 32'hffff_ffff);
+    read_register(ADDR_CONTROL);
+    write_register(ADDR_CONTROL, 32'h0000_0000);
+    read_register(ADDR_CONTROL);
+    write_register(ADDR_CONTROL, 32'h0000_2a01);
+    read_register(ADDR_CONTROL);
+    write_register(ADDR_LOOP_THRESHOLD, 32'hffff_fff0);
+    read_register(ADDR_LOOP_THRESHOLD);
+    write_register(ADDR_LOOP_THRESHOLD, 32'hffff_ffff);
+    read_register(ADDR_LOOP_THRESHOLD);
+    write_register(ADDR_STARVATION_THRESHOLD, 32'hdead_beef);
+    read_register(ADDR_STARVATION_THRESHOLD);
+    write_register(ADDR_STATUS, 32'hffff_ffff);
+    read_register(ADDR_STATUS);
+    foreach (unmapped[i])
+      write_register(unmapped[i], 32'hffff_ffff);
+    read_register(ADDR_CONTROL);
+    read_register(ADDR_LOOP_THRESHOLD);
+    read_register(ADDR_STARVATION_THRESHOLD);
+    write_register(ADDR_LOOP_THRESHOLD, 32'd8);
+    write_register(ADDR_STARVATION_THRESHOLD, 32'd256);
+    write_register(ADDR_CONTROL, 32'h0000_0601);
+    stop_id = 6;
+    wait_cycles(6);
+    config_busy = 1'b0;
+
+    // traffic to count
+    $display("%0t cycle %0d: counters", $time, cycle);
+    for (int r = 0; r < RINGS; r++)
+      fill_percent[r] = 70;
+    here_percent = 20;
+    offhome_percent = 40;
+    loop_max = 2;
+    set_rings(MODE_RANDOM, MODE_RANDOM, MODE_RANDOM, MODE_RANDOM);
+    set_inject(AGENT_RANDOM, 50);
+    set_eject(AGENT_RANDOM, 70);
+    for (int a = 4; a < 8; a++)
+      read_register(12'(a));
+    drain("counters");
+    for (int a = 4; a < 8; a++) begin
+      read_register(12'(a));
+      write_register(12'(a), 32'h1234_5678);
+      read_register(12'(a));
+    end
+
+    // the disabled stop passes everything unchanged and drains its buffers
+    $display("%0t cycle %0d: disabled stop", $time, cycle);
+    set_rings(MODE_IDLE, MODE_WANT, MODE_NEUTRAL, MODE_IDLE);
+    want_ring[1] = 2;
+    fill_percent[1] = 100;
+    wait_cycles(12);
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_NEUTRAL, MODE_IDLE);
+    wait_cycles(4);
+    if (model.buffer_level(2) == 0)
+      error("buffer 2 did not take the swaps before the stop was disabled");
+    set_control(stop_id, 1'b0);
+    set_rings(MODE_RANDOM, MODE_RANDOM, MODE_RANDOM, MODE_RANDOM);
+    here_percent = 30;
+    offhome_percent = 50;
+    loop_max = 15;
+    set_inject(AGENT_RANDOM, 30);
+    token_mode = TOKENS_RANDOM;
+    token_percent = 30;
+    own_token_percent = 10;
+    wait_cycles(300);
+    if (model.buffer_level(2) != 0)
+      error("a disabled stop did not drain its swap buffer");
+    for (int a = 4; a < 7; a++)
+      read_register(12'(a));
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    set_inject(AGENT_IDLE, 0);
+    token_mode = TOKENS_NONE;
+    wait_cycles(10);
+
+    // a new stop number moves the ejects
+    $display("%0t cycle %0d: new stop number", $time, cycle);
+    set_control(9, 1'b1);
+    loop_max = 2;
+    here_percent = 30;
+    set_rings(MODE_RANDOM, MODE_RANDOM, MODE_RANDOM, MODE_RANDOM);
+    set_inject(AGENT_RANDOM, 40);
+    wait_cycles(200);
+    drain("registers");
+    read_all_registers();
+  endtask
+
+  // background traffic for the reset runs
+  function automatic void busy_traffic();
+    for (int r = 0; r < RINGS; r++)
+      fill_percent[r] = 70;
+    here_percent = 15;
+    offhome_percent = 40;
+    loop_max = 2;
+    set_rings(MODE_RANDOM, MODE_RANDOM, MODE_RANDOM, MODE_RANDOM);
+    set_inject(AGENT_RANDOM, 50);
+    set_eject(AGENT_RANDOM, 70);
+    token_mode = TOKENS_RANDOM;
+    token_percent = 10;
+    own_token_percent = 5;
+  endfunction
+
+  // core reset alone, in mid-traffic
+  task automatic test_core_reset();
+    start(29, 8, 256);
+    busy_traffic();
+    wait_cycles(300);
+
+    // after an odd count, then an access in the first cycle after release
+    if (reg_accesses % 2 == 0)
+      read_register(ADDR_STATUS);
+    fork
+      core_reset(24);
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        config_busy = 1'b1;
+        write_register(ADDR_CONTROL, 32'((29 << 8) | 1));
+        wait_cycles(6);
+        config_busy = 1'b0;
+      end
+    join
+    wait_cycles(20);
+    read_all_registers();
+    wait_cycles(200);
+
+    // after an even count, with a write in flight
+    if (reg_accesses % 2 == 1)
+      read_register(ADDR_STATUS);
+    fork
+      write_register(ADDR_STARVATION_THRESHOLD, 32'h0000_0123);
+      begin
+        wait_cycles(12);
+        core_reset(20);
+      end
+    join
+    read_register(ADDR_STARVATION_THRESHOLD);
+    read_register(ADDR_CONTROL);
+    set_control(29, 1'b1);
+    wait_cycles(200);
+
+    // a request raised during the reset waits for its end
+    fork
+      core_reset(60);
+      begin
+        wait_cycles(10);
+        write_register(ADDR_LOOP_THRESHOLD, 32'd5);
+        read_register(ADDR_CONTROL);
+      end
+    join
+    read_register(ADDR_LOOP_THRESHOLD);
+    set_control(29, 1'b1);
+    wait_cycles(200);
+
+    // a read in flight, after an odd count
+    if (reg_accesses % 2 == 0)
+      read_register(ADDR_STATUS);
+    fork
+      read_register(ADDR_CONTROL);
+      begin
+        wait_cycles(20);
+        core_reset(16);
+      end
+    join
+    set_control(29, 1'b1);
+    wait_cycles(100);
+    read_all_registers();
+    drain("core reset");
+    read_all_registers();
+  endtask
+
+  // register reset alone, in mid-traffic
+  task automatic test_register_reset();
+    logic [31:0] value;
+    bit done;
+    start(54, 12, 256);
+    busy_traffic();
+    wait_cycles(200);
+
+    // after an odd count: the last access was a clear
+    if (reg_accesses % 2 == 1)
+      read_register(ADDR_STATUS);
+    write_register(ADDR_INJECT_COUNT, 32'd0);
+    register_reset(4);
+    read_register(ADDR_INJECT_COUNT);
+    read_register(ADDR_CONTROL);
+    wait_cycles(100);
+
+    // after an even count
+    if (reg_accesses % 2 == 0)
+      read_register(ADDR_STATUS);
+    write_register(ADDR_EJECT_COUNT, 32'd0);
+    register_reset(6);
+    read_register(ADDR_EJECT_COUNT);
+    read_register(ADDR_LOOP_THRESHOLD);
+    wait_cycles(100);
+
+    // a clear in flight takes effect once or not at all
+    fork
+      reg_access(1'b1, ADDR_SWAP_COUNT, 32'd0, value, done);
+      begin
+        repeat (2) @(negedge reg_clk);
+        register_reset(5);
+      end
+    join
+    if (done)
+      $display("%0t cycle %0d: the clear finished before the register reset", $time, cycle);
+    read_register(ADDR_SWAP_COUNT);
+    wait_cycles(100);
+    read_register(ADDR_SWAP_COUNT);
+
+    // reset while reg_ack is high
+    fork
+      begin
+        reg_busy = 1'b1;
+        @(negedge reg_clk);
+        reg_write = 1'b0;
+        reg_addr = ADDR_DEFLECT_COUNT;
+        reg_req = 1'b1;
+        wait (reg_ack === 1'b1);
+        register_reset(4);
+        reg_req = 1'b0;
+        reg_busy = 1'b0;
+      end
+    join
+    read_register(ADDR_DEFLECT_COUNT);
+
+    // a request raised during the reset waits for its end
+    reg_busy = 1'b1;
+    fork
+      register_reset(8);
+      begin
+        repeat (2) @(negedge reg_clk);
+        reg_write = 1'b0;
+        reg_addr = ADDR_CONTROL;
+        reg_req = 1'b1;
+        wait (reg_rst_n === 1'b1);
+      end
+    join
+    while (reg_ack !== 1'b1)
+      @(negedge reg_clk);
+    if (reg_rdata !== model.register_now(ADDR_CONTROL))
+      error($sformatf("CONTROL read through a register reset gave 0x%08x", reg_rdata));
+    reg_req = 1'b0;
+    while (reg_ack === 1'b1)
+      @(negedge reg_clk);
+    reg_busy = 1'b0;
+    read_register(ADDR_CONTROL);
+    read_register(ADDR_LOOP_THRESHOLD);
+    read_register(ADDR_STARVATION_THRESHOLD);
+    for (int a = 4; a < 8; a++)
+      read_register(12'(a));
+    drain("register reset");
+    for (int a = 4; a < 8; a++)
+      read_register(12'(a));
+  endtask
+
+  // mixed random traffic
+  task automatic test_random();
+    int stop = random_below(STOPS);
+    int phases = 8;
+    start(stop, random_below(6), random_below(80));
+    for (int phase = 0; phase < phases; phase++) begin
+      int pattern = random_below(5);
+      for (int r = 0; r < RINGS; r++)
+        fill_percent[r] = 40 + random_below(61);
+      here_percent = 5 + random_below(25);
+      offhome_percent = 20 + random_below(50);
+      loop_max = random_below(8);
+      set_rings(MODE_RANDOM, MODE_RANDOM, MODE_RANDOM, MODE_RANDOM);
+      case (pattern)
+        0: ring_mode[1 + random_below(2)] = MODE_NEUTRAL;
+        1: begin
+          int r = random_below(RINGS);
+          ring_mode[r] = MODE_NEUTRAL;
+          if (r > 0) begin
+            ring_mode[r - 1] = MODE_WANT;
+            want_ring[r - 1] = r;
+          end
+          if (r < RINGS - 1) begin
+            ring_mode[r + 1] = MODE_WANT;
+            want_ring[r + 1] = r;
+          end
+        end
+        2: for (int r = 0; r < RINGS; r++) fill_percent[r] = 15;
+        default: ;
+      endcase
+      set_inject(AGENT_RANDOM, random_below(100));
+      set_eject(AGENT_RANDOM, 20 + random_below(81));
+      token_mode = chance(50) ? TOKENS_RANDOM : TOKENS_NONE;
+      token_percent = random_below(30);
+      own_token_percent = 5;
+      $display("%0t cycle %0d: phase %0d, pattern %0d", $time, cycle, phase, pattern);
+      fork
+        begin
+          read_register(ADDR_STATUS);
+          read_register(12'(ADDR_INJECT_COUNT + random_below(4)));
+        end
+        wait_cycles(260);
+      join
+    end
+    drain("random");
+    read_all_registers();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%d", trace_serial));
+    random_state = random_state ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+    model = new();
+    case (test_name)
+      "workload": test_workload();
+      "swaps": test_swaps();
+      "reserve": test_reserve();
+      "eject": test_eject();
+      "throttle": test_throttle();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "register_reset": test_register_reset();
+      "random": test_random();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(4);
+    finish_run();
+  end
+
+endmodule
