@@ -1,0 +1,172 @@
+Hartland-RS design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported faults they could show. A second set of cases came
+from a later reading of the plan and the requirements, in which nothing was
+run. The tables keep each case, its fix and the test or run that covers it.
+Run names are those of the testbench (``+test=NAME``), the protocol models
+(``make model``) and the flow (``runs/``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The allocator reads inject heads and eject space one decision old, so
+       it injects the only flit of a class twice, or ejects two flits into
+       one free entry.
+     - high
+     - The allocator keeps eject credits and inject pops in flight, updated
+       by its own decisions; the queues present the two oldest headers of
+       each class.
+     - ``workload`` (scoreboard fails on a duplicate, inject rate 1.00),
+       ``eject`` (one-flit inject queue, eject queue one entry from full with
+       two back-to-back flits)
+   * - DR-2
+     - Two starved stops see each other's tokens and stop injecting for ever.
+     - high
+     - A stop whose inject counter is starved ignores foreign tokens;
+       throttled, disabled and reset cycles do not count; tokens go only into
+       an empty slot.
+     - ``make model`` (two stops starved at once), ``throttle`` (foreign
+       tokens every cycle while this stop is starved)
+   * - DR-3
+     - A swap-buffer head behind a full lane never leaves, and nothing
+       raises the throttle.
+     - high
+     - Each swap buffer has its own starvation counter, which raises the
+       throttle.
+     - ``throttle`` (lane held full after a swap into it; this stop's token
+       appears within the threshold and the head leaves after the drain)
+   * - DR-4
+     - A toggle handshake repeats an access after a reset of one domain, and
+       the reg_clk side accepts requests while the core is in reset.
+     - high
+     - Four-phase level handshake; the reg_clk side accepts only while it
+       sees the core ready; outcomes at each reset are specified.
+     - ``core_reset``, ``register_reset`` (each reset alone after odd and
+       even numbers of accesses, a request during core reset, an access in
+       the first cycle after each reset)
+   * - DR-5
+     - A token whose owner was reset or renumbered circulates for ever; a
+       disabled stop with a queued flit throttles the ring.
+     - high
+     - Tokens carry a hop count and die at 63 hops; counters stay at zero
+       while disabled or in reset.
+     - ``throttle`` (token with hop count 63 is not forwarded; enable cleared
+       with a flit queued inserts no token), ``make model`` (owner reset)
+   * - DR-6
+     - A reservation is held for a flit that swapped elsewhere, or taken by
+       another qualified flit.
+     - medium
+     - Reservations are keyed by source and tag, one per side, and lapse.
+     - ``make model`` (two qualified flits from one side), ``reserve``
+       (second qualified flit refused, unclaimed reservation lapses)
+   * - DR-7
+     - An uncontended swap takes six cycles through the SRAM.
+     - medium
+     - A swap into an empty buffer whose ring-out is free goes straight
+       through in three cycles; a swap into an empty memory writes the head
+       register.
+     - ``swaps`` (flit swapped into an idle lane appears on the adjacent
+       ring_out three cycles after ring_in)
+   * - DR-8
+     - tile_queues at 165 by 140 um holds neither its macros nor its cells.
+     - high
+     - tile_queues is sized from a legal array of its macros at 52%.
+     - tile_queues floorplan with check_placement clean, and the CI
+       floorplan check
+   * - DR-9
+     - The lane's flit path must cross its macros on M6 alone.
+     - medium
+     - The macros sit along one long edge of the lane with a cell band
+       beside them.
+     - ring_lane placement and global route, overflow in the runs table
+   * - DR-10
+     - M7 over the lane stack is over 80% full with four eject buses.
+     - medium
+     - The eject path is an AND-OR chain through the channels; lanes have
+       flit outputs and swap inputs on both edges.
+     - top-level global route with the partitions' abstracts, M7 overflow in
+       the runs table
+   * - DR-11
+     - The cell and area budgets leave out SRAM hold buffers.
+     - medium
+     - SRAMs are clocked from the register tree; the class count is set from
+       the placed count after hold repair.
+     - lane and tile_queues runs through the clock tree and hold repair,
+       cell counts in the runs table
+   * - DR-12
+     - Spare coverage at the top needs more than 2% of its cell area.
+     - low
+     - Coverage governs where it needs more than 2%, and the share is
+       reported.
+     - spare-coverage script on the placed top
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - Rings 1 and 2 fill with flits for each other's side while both swap
+       buffers are full at every stop, and nothing moves again.
+     - high
+     - Two flits on adjacent rings that each want the other's ring exchange
+       directly, whatever the buffers hold.
+     - ``swaps`` (exchange with both buffers full), ``make model`` (adjacent
+       rings full with full buffers)
+   * - S-2
+     - One starvation counter for the inject head and four buffer heads
+       either hides a starved buffer or exempts a tile that is not starved.
+     - medium
+     - Five counters, each cleared when its own flit is placed; any of them
+       raises the throttle, only the inject counter exempts the tile.
+     - ``throttle``
+   * - S-3
+     - A flit on its home ring is refused ejection on every lap while the
+       eject queue refills just ahead of it.
+     - medium
+     - A flit at the loop threshold that is refused reserves the next eject
+       credit, keyed by source and tag, for 320 cycles.
+     - ``eject`` (eject reservation for a looping flit)
+   * - S-4
+     - With a fourth pipeline stage a lap takes 256 cycles, exactly the
+       lapse of a reservation.
+     - medium
+     - The lapse is 320 cycles, above the longest permitted lap.
+     - ``reserve`` (reserved flit returns after exactly 256 cycles)
+   * - S-5
+     - A0 closes the contested-port grant with little slack, and the A1
+       change cannot add cells to repair it.
+     - medium
+     - The loop-count comparisons are registered at the lane's port, so the
+       A1 rule adds only the grant gates; the grant paths get a slack margin
+       for two spare gates and their wires.
+     - not built yet: the margin check on the routed top, and the A1 ECO
+       on the routed A0 before A0 is frozen
+   * - S-6
+     - The asynchronously asserted reset reaches synchronously reset
+       registers untimed, so some reset a cycle later than others.
+     - medium
+     - The synchronizer's output passes through two ordinary flops of its
+       domain, so assertion and release are both timed.
+     - ``core_reset`` (outputs low during the reset, nothing sent with a
+       mixed header), sign-off timing of the reset paths

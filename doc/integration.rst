@@ -1,0 +1,113 @@
+Hartland-RS integration notes
+=============================
+
+Hartland-RS is delivered as one hard macro, ``ring_stop``, that you place once
+for each tile. Its four rings enter on the west edge and leave on the east
+edge, so a row of stops abuts ring to ring without top-level ring wiring. The
+tile connects to the notch in the middle of the north edge.
+
+Views
+-----
+
+``make`` builds every view from the checkout. They are written under
+``build/ring_stop/final/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - layout
+     - ``ring_stop.gds``
+   * - abstract
+     - ``ring_stop.lef``
+   * - timing, slow, typical and fast corners
+     - ``ring_stop_slow.lib``, ``ring_stop_typical.lib``, ``ring_stop_fast.lib``
+   * - netlist
+     - ``ring_stop.v``
+   * - parasitics
+     - ``ring_stop.spef``
+   * - constraints, by mode
+     - ``constraints/ring_stop.func.sdc``, ``constraints/ring_stop.shift.sdc``
+
+Timing views are written one corner at a time, from constraints without a
+driving cell on the ports. A view written with several corners loaded would
+show the slow clock-to-output at the fast corner and hide hold misses.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Requirement
+   * - ``clk``
+     - 850 MHz in functional mode, 100 MHz in scan shift
+   * - ``reg_clk``
+     - 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``, ``reg_rst_n``
+     - asynchronous assertion; keep the clock running for at least eight
+       cycles while asserted
+
+Every port except the register port is timed on ``clk``. The register port is
+timed on ``reg_clk`` and crosses into ``clk`` inside the stop, so you need no
+synchronizer outside it.
+
+Port budgets
+------------
+
+The budgets below are the time that the logic outside the stop may use,
+counted from the mean clock arrival at the stop's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output budget
+   * - ``ring_in_*``, ``ring_out_*``, ``throttle_in_*``, ``throttle_out_*``
+     - 590 ps
+   * - ``tile_*``
+     - 470 ps
+   * - ``reg_*``
+     - 4 ns on ``reg_clk``
+   * - every port in scan shift
+     - 4 ns
+
+Ring and throttle ports connect directly to the neighbouring stop, which
+sits a tile away. The ring ports leave and enter through registers on both
+sides, so the 590 ps are for the wire and its repeaters.
+
+Scan
+----
+
+The stop has twelve scan chains, all shifted at 100 MHz with ``scan_en``
+high. ``scan_en`` is also the test enable of every clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Contents
+   * - 0 to 7
+     - ``clk``
+     - lanes 0 to 3, two chains each
+   * - 8 and 9
+     - ``clk``
+     - tile queues
+   * - 10
+     - ``clk``
+     - allocator, throttle control and registers
+   * - 11
+     - ``reg_clk``
+     - register port
+
+The reset synchronizers' first stages are not on any chain.
+
+Power
+-----
+
+M8 and M9 carry the stop's supply grid. Connect the bumps on a 50 um pitch on
+each rail. The stop's share of the static drop budget is 3% of the supply on
+each rail, split as 2.25% at the top level and 0.75% inside each partition.
