@@ -47,3 +47,26 @@ early-%: $$(EARLY_$$*) FORCE
 
 clean:
 	rm -rf build/*
+
+# Continuous integration: the function checks of every level, the lane
+# through placement with its equivalence proof, early sign-off of every level
+# and the floorplan check. The function checks of the three levels run side by
+# side, so call this with -j 3 or more.
+CI_CHECKS ?= lock,design,bench,mutants
+CI_CORES ?= 4
+
+.PHONY: ci ci-function
+ci: ci-function
+	$(MAKE) --no-print-directory place-ring_lane
+	$(MAKE) --no-print-directory eqcheck-ring_lane-place
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan-ring_lane
+	@echo "ci: all steps passed"
+
+ci-function: $(foreach level,$(LEVELS),ci-function-$(level))
+
+ci-function-%: FORCE
+	@mkdir -p build/signoff
+	@echo "function checks of $*"
+	@signoff run signoff/$*.toml --only $(CI_CHECKS) --out build/signoff/ci/$* -j $(CI_CORES) \
+	  > build/signoff/ci-$*.log 2>&1; status=$$?; cat build/signoff/ci-$*.log; exit $$status
