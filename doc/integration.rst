@@ -48,7 +48,8 @@ Clocks and resets
      - 100 MHz, asynchronous to ``clk``
    * - ``rst_n``, ``reg_rst_n``
      - asynchronous assertion; keep the clock running for at least eight
-       cycles while asserted
+       cycles while asserted; at power-up, release ``rst_n`` only after
+       ``reg_rst_n`` has been asserted for eight ``reg_clk`` cycles
 
 Every port except the register port is timed on ``clk``. The register port is
 timed on ``reg_clk`` and crosses into ``clk`` inside the stop, so you need no

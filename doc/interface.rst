@@ -407,6 +407,11 @@ domain. Each is asserted asynchronously and takes effect within three cycles
 of its clock. Both clocks must run while their reset is asserted, for at
 least eight cycles.
 
+At power-up, keep ``rst_n`` asserted until ``reg_rst_n`` has been asserted for
+at least eight ``reg_clk`` cycles. Until the register side has been reset, its
+request level is unknown, and a core that leaves reset first could perform a
+spurious access.
+
 A core reset (``rst_n``) drops every flit held in the stop, its buffers and
 its queues, and every token and reservation, and returns every register to
 its reset value. While it lasts and for four ``clk`` cycles after
