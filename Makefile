@@ -34,11 +34,14 @@ all: synth eqcheck $(RESULTS)
 
 # Early sign-off reads a level's placed layout where the flow makes one in
 # CI, and its synthesized netlist otherwise.
-EARLY_ring_lane ?= build/ring_lane/synth/ring_lane.v
+EARLY_ring_lane ?= build/ring_lane/place/ring_lane.def
 EARLY_tile_queues ?= build/tile_queues/synth/tile_queues.v
 EARLY_ring_stop ?= build/ring_stop/synth/ring_stop.v
 
 SIGNOFF_CORES ?= 4
+
+# The placed lane's netlist, proved equal to its RTL in CI
+PLACED_NETLIST_ring_lane ?= build/ring_lane/place/ring_lane.v
 
 early: $(foreach level,$(LEVELS),early-$(level))
 
