@@ -50,16 +50,15 @@ set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
-# Scan chain ends carry data only in shift mode, so in this mode they get
-# their domain's clock with no time outside the stop. Chains 0 to 10 are on
-# clk and chain 11 is on reg_clk.
-set_input_delay {*}$core -max 0 [get_ports {scan_in[10:0]}]
+# Scan chain ends take the budget of their domain's ports. Chains 0 to 10
+# are on clk and chain 11 is on reg_clk.
+set_input_delay {*}$core -max 590 [get_ports {scan_in[10:0]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[10:0]}]
-set_output_delay {*}$core -max 0 [get_ports {scan_out[10:0]}]
+set_output_delay {*}$core -max 590 [get_ports {scan_out[10:0]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[10:0]}]
-set_input_delay {*}$register -max 0 [get_ports {scan_in[11]}]
+set_input_delay {*}$register -max 4000 [get_ports {scan_in[11]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[11]}]
-set_output_delay {*}$register -max 0 [get_ports {scan_out[11]}]
+set_output_delay {*}$register -max 4000 [get_ports {scan_out[11]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[11]}]
 
 # Asynchronous resets
