@@ -182,8 +182,23 @@ on the target ring in that cycle, or the one that arrives ejects. Otherwise it
 is written to the buffer, if the buffer has room for it. A flit that finds no
 room passes, or deflects at its destination, and tries again at the next stop.
 
+Room is judged at the start of the cycle, so a flit that leaves a buffer makes
+room for the next cycle, not for its own. A write needs a free entry in the
+part of the buffer that it goes to: the head register while the memory is
+empty and no read is in flight, the memory otherwise. A write into a memory
+that holds flits is refused while the head register is empty, because the
+buffer's single port must then refill the head register.
+
 A buffer's oldest flit leaves on its own ring in every cycle in which no flit
-passes there. Buffers are first in, first out.
+passes there and the head register holds a flit. A refill from memory takes
+two cycles, so a buffer that drains from memory can leave a free output idle
+for one cycle. Buffers are first in, first out.
+
+On a contested port the winner is chosen before room is checked. If the
+winner then finds no room, both flits fail to swap. A reservation also ends
+when its owner goes straight through. Straight-through needs the target
+ring's arriving flit to be absent or to eject; one that swaps away does not
+free the output for it.
 
 Output priority
 ~~~~~~~~~~~~~~~
@@ -273,8 +288,8 @@ as follows:
 A token that reaches ``throttle_out`` does so two cycles after it arrived on
 ``throttle_in``. A disabled stop forwards and removes tokens but inserts none.
 
-In each cycle in which a token with another stop's number arrives, the stop is
-throttled and injects nothing from the tile, unless its own inject counter is
+In each cycle in which a token with another stop's number arrives, even one
+removed at a hop count of 63, the stop is throttled and injects nothing from the tile, unless its own inject counter is
 starved. So two starved stops never lock each other out.
 
 Registers
