@@ -34,6 +34,50 @@ Hierarchy
 ``CLASSES``, whose default is ``ring_stop_pkg::INJECT_CLASSES``. The top
 instantiates both without an override.
 
+Size and inject classes
+-----------------------
+
+The plan's estimates are 20,000 cells for each lane, 19,000 for tile_queues
+and 11,000 for the top's own logic, about 110,000 placed cells in all. The
+design comes out well below the first two at synthesis, because a lane is
+mostly its 2,725 flit registers and their muxes, and the queue's flit storage
+is in SRAM. No logic was added to reach the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed
+     - After clock tree and hold repair
+   * - ring_lane, each of four
+     - 8,295
+     - 9,309
+     - 12,086 (run ring_lane-05)
+   * - tile_queues, two classes
+     - 17,080
+     - 23,658
+     - not yet measured
+   * - ring_stop, own logic
+     - 4,592
+     - 24,969
+     - not yet measured
+   * - whole design
+     - 54,852
+     - 85,863
+     -
+
+The placed counts come from the placement runs of the scripts at commit
+36b451f. The lane gained about 2,800 cells in hold repair, five buffers for
+each of its 564 SRAM inputs, as the design review expected. tile_queues has
+3,384 SRAM inputs, so it is expected to gain about 17,000, which puts the
+design near 114,000 placed cells at two classes (an estimate until the
+queue's hold repair has run). One class takes 5,733 cells and six SRAMs from
+the queue (about 100,000 in all) and three classes add 6,868 cells and six
+SRAMs (about 130,000), so two classes come nearest 110,000 and are kept. Two
+classes also give the 30 SRAMs of the requirements. At three classes the
+queue's class select misses the clock by 7 ps at synthesis.
+
 Pipeline
 --------
 
