@@ -1,12 +1,49 @@
 # Tile queues clock tree
 
-# Not built yet. The plan, in order:
-# - Take the SRAMs' clock pins off the net before the tree and hang them on
-#   the register tree after it, so that the SRAMs are not clocked early from
-#   a macro tree of their own and hold into them needs fewer buffers.
-# - Build the tree on M5 (set_wire_rc -clock -layer M5 is already set) with a
-#   bound on skew, and leave the clock gates' branches to the builder.
-# - Set ::clock_tree_built, read the constraints again so that the port
-#   budgets count from the tree's mean arrival, then repair setup at the slow
-#   corner and hold at both, with about 50 ps of hold kept on SRAM inputs.
-error "the clock tree stage of $design is not written yet"
+source flow/tile_queues/setup.tcl
+set_thread_count $threads
+
+# Open the placement at both corners
+load_stage place $corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Build the register tree without the SRAMs
+set sram_clocks [detach_macro_clocks]
+clock_tree_synthesis -max_skew $clock_skew -max_sink_slew $clock_slew
+
+# Clock each SRAM a little ahead of the registers beside it. They are hung
+# on one at a time, with the buffers already added counted as old cells,
+# because otherwise the SRAM beside one that is already hung takes its new
+# buffer for a leaf and climbs from there to the top of the tree.
+lassign $sram_clocks sram_pins existing
+foreach entry $sram_pins {
+  attach_macro_clocks [list [list $entry] $existing] $sram_clock_buffer $sram_clock_levels
+  dict set existing clkbuf_[string map {/ _ . _} [plain_name [lindex $entry 0]]] 1
+}
+estimate_parasitics -placement
+repair_clock_tree -max_skew $clock_skew
+
+# Time the ports from the tree
+constrain_built_tree $sdc_file
+estimate_parasitics -placement
+report_clock_skew
+report_macro_clocks clk
+
+# Repair setup, then hold at both corners with the delay cells allowed
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+connect_supplies
+check_placement
+
+# Check and save
+check_constrained
+check_supplies cts
+estimate_parasitics -placement
+report_clock_skew
+report_stage cts
+report_corners cts
+count_cells cts
+save_stage cts

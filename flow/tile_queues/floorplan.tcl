@@ -11,9 +11,52 @@ link_design $design
 read_constraints $sdc_file
 set_kit_rules
 
+# Find the queues, inject classes first and the eject queue last
+set classes {}
+foreach inst [find_instances {*.g_bank[0].u_memory.u_data_low}] {
+  set name [plain_name $inst]
+  set queue [string range $name 0 [string first .g_bank $name]-1]
+  if {[regexp {g_class\[([0-9]+)\]} $queue -> class]} {
+    lappend classes [list $class $queue]
+  } else {
+    set eject_queue $queue
+  }
+}
+set queues {}
+foreach entry [lsort -integer -index 0 $classes] {
+  lappend queues [lindex $entry 1]
+}
+lappend queues $eject_queue
+
+# Stack one row of data SRAMs a queue above the header band, the first class
+# at the south and the eject queue at the north. Every other class row is
+# flipped, so that the read pins of two classes face each other across their
+# boundary, where the inject bus mux joins their prefetch registers. The
+# eject row stays upright, which keeps its read pins and prefetch registers
+# off the north end of the channels, where the tile ports' wires come in. A
+# flipped SRAM's pins lie half an M4 pitch off the tracks unless its row
+# starts 0.024 um off the grid of the upright rows.
+lassign [master_size fakeram7_64x256] sram_width sram_height
+lassign [master_size fakeram7_64x28] header_width header_height
+set track_pitch 0.048
+set row_y {}
+set flipped {}
+set top $south_band
+set row 0
+foreach queue $queues {
+  set flip [expr {$row % 2 == 0 && $queue ne $eject_queue}]
+  set offset [expr {$flip ? $track_pitch / 2 : 0.0}]
+  set y [expr {ceil(($top - $offset) / $track_pitch - 1e-6) * $track_pitch + $offset}]
+  lappend row_y $y
+  lappend flipped $flip
+  set top [expr {$y + $sram_height}]
+  incr row
+}
+
 # Size the outline from the cell area
 set sram_area [macro_area]
 set cell_area [scan_cell_area]
+set core_height [round_up [expr {$top + $north_band}] 0.27]
 set core_width [round_up [expr {($cell_area / $utilization + $sram_area) / $core_height}] $width_step]
 set outline [list 0 0 $core_width $core_height]
 initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $outline
@@ -22,67 +65,44 @@ puts [format "floorplan: %.3f x %.3f um, scan cells %.1f um2, SRAMs %.1f um2, ut
   $core_width $core_height $cell_area $sram_area \
   [expr {$cell_area / ($core_width * $core_height - $sram_area)}]]
 
-# Order the queues west to east: even inject classes, the eject queue, then
-# odd inject classes, so that each class lies under its flank
-set even {}
-set odd {}
-foreach inst [find_instances {*.g_bank[0].u_memory.u_data_low}] {
-  set name [plain_name $inst]
-  set queue [string range $name 0 [string first .g_bank $name]-1]
-  if {[regexp {g_class\[([0-9]+)\]} $queue -> class]} {
-    if {$class % 2} {
-      lappend odd [list $class $queue]
-    } else {
-      lappend even [list $class $queue]
-    }
-  } else {
-    set eject_queue $queue
-  }
-}
-set queues {}
-foreach entry [lsort -integer -index 0 $even] {
-  lappend queues [lindex $entry 1]
-}
-lappend queues $eject_queue
-foreach entry [lsort -integer -index 0 $odd] {
-  lappend queues [lindex $entry 1]
-}
-
-# Stack each queue's SRAMs in a column: low data words of both banks, then
-# high data words, then the two header words. The lower SRAM of each pair is
-# flipped, so that the data pins of a pair meet in the middle. Every column
-# faces west into its strip of cells but the last, which faces east.
-lassign [master_size fakeram7_64x256] sram_width sram_height
-lassign [master_size fakeram7_64x28] header_width header_height
-set strip_width [expr {floor(($core_width / [llength $queues] - $sram_width) / 0.054) * 0.054}]
+# Place the rows. Bank 0 faces east and bank 1 west, so both banks of a word
+# meet in one channel with every bit's two pins on the same M4 track. The low
+# words share the west channel and the high words the east one, so each bit
+# of every queue lies in one channel.
+set middle [expr {$core_width / 2}]
+set word_columns [list \
+  u_data_low 0 [expr {$middle - $sram_width}] \
+  u_data_high $middle [expr {$core_width - $sram_width}]]
 set planned {}
-set column 0
-foreach queue $queues {
-  set last [expr {$column == [llength $queues] - 1}]
-  set x [expr {$column * ($strip_width + $sram_width) + ($last ? 0 : $strip_width)}]
-  if {$last} {
-    set flipped R180
-    set upright MY
-    set header_x [expr {$x + $sram_width - $header_width}]
+foreach queue $queues y $row_y flip $flipped {
+  if {$flip} {
+    lassign {R180 MX} east_facing west_facing
   } else {
-    set flipped MX
-    set upright R0
-    set header_x $x
+    lassign {MY R0} east_facing west_facing
   }
-  set y 0
-  foreach {word orientation} [list \
-      {g_bank[0].u_memory.u_data_low} $flipped {g_bank[1].u_memory.u_data_low} $upright \
-      {g_bank[0].u_memory.u_data_high} $flipped {g_bank[1].u_memory.u_data_high} $upright] {
-    set inst [place_macro_query $queue.$word $x $y $orientation]
-    lappend planned [plain_name $inst] $orientation
-    set y [expr {$y + $sram_height}]
+  foreach {word west_x east_x} $word_columns {
+    set inst [place_macro_query "$queue.g_bank\[0\].u_memory.$word" $west_x $y $east_facing]
+    lappend planned [plain_name $inst] $east_facing
+    set inst [place_macro_query "$queue.g_bank\[1\].u_memory.$word" $east_x $y $west_facing]
+    lappend planned [plain_name $inst] $west_facing
   }
-  foreach bank {0 1} {
-    set inst [place_macro_query "$queue.g_bank\[$bank\].u_memory.u_header" $header_x $y $upright]
-    lappend planned [plain_name $inst] $upright
-    set y [expr {$y + $header_height}]
-  }
-  incr column
+}
+set channel_width [expr {$middle - 2 * $sram_width}]
+puts [format "floorplan: %d rows of SRAMs, channels %.3f um wide" [llength $queues] $channel_width]
+
+# Stand the header SRAMs of each queue in the south band as a facing pair,
+# the pairs spread evenly along the edge in the same order as the rows
+set pitch [expr {$core_width / [llength $queues]}]
+set index 0
+foreach queue $queues {
+  set center [expr {round(($index + 0.5) * $pitch / $width_step) * $width_step}]
+  set west_x [expr {$center - $header_gap / 2 - $header_width}]
+  set east_x [expr {$center + $header_gap / 2}]
+  set inst [place_macro_query "$queue.g_bank\[0\].u_memory.u_header" $west_x 0 MY]
+  lappend planned [plain_name $inst] MY
+  set inst [place_macro_query "$queue.g_bank\[1\].u_memory.u_header" $east_x 0 R0]
+  lappend planned [plain_name $inst] R0
+  incr index
 }
 check_macros $planned
 
@@ -93,30 +113,36 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # Build the grid
 partition_grid $strap_pitch [list $sram_halo_x $sram_halo_y]
 
-# Place the tile ports on the north edge: each inject class above its own
-# column, and the eject port in the middle 30% of the edge, which lies under
-# the notch floor of the top
-set column_width [expr {$strip_width + $sram_width}]
-set flit_bits [llength [ports_matching inject_flit*]]
-set column 0
-foreach queue $queues {
-  if {[regexp {g_class\[([0-9]+)\]} $queue -> class]} {
-    set all [ports_matching tile_inject_flit*]
-    set flit [lrange $all [expr {$class * $flit_bits}] [expr {($class + 1) * $flit_bits - 1}]]
-    set ports [concat [list tile_inject_valid\[$class\] tile_inject_ready\[$class\]] $flit]
-    spread_pins $ports north $flit_pin_layer [expr {$column * $column_width + 0.5}] \
-      [expr {($column + 1) * $column_width - 0.5}]
-  }
-  incr column
-}
+# Place the tile ports on the north edge: the eject port in the middle 30%,
+# which lies under the notch floor of the top, even inject classes west of it
+# and odd classes east of it, toward the notch walls that they come from
 set notch_share 0.30
+set notch_west [expr {(1 - $notch_share) / 2 * $core_width}]
+set notch_east [expr {(1 + $notch_share) / 2 * $core_width}]
 spread_pins [concat [ports_matching {tile_eject_valid tile_eject_ready}] [ports_matching tile_eject_flit*]] \
-  north $flit_pin_layer [expr {(1 - $notch_share) / 2 * $core_width}] [expr {(1 + $notch_share) / 2 * $core_width}]
+  north $flit_pin_layer $notch_west $notch_east
+set flit_bits [llength [ports_matching inject_flit*]]
+set all_flits [ports_matching tile_inject_flit*]
+foreach parity {0 1} from [list 0.5 $notch_east] to [list $notch_west [expr {$core_width - 0.5}]] {
+  set side_classes {}
+  foreach entry [lsort -integer -index 0 $classes] {
+    if {[lindex $entry 0] % 2 == $parity} {
+      lappend side_classes [lindex $entry 0]
+    }
+  }
+  set share [expr {($to - $from) / max(1, [llength $side_classes])}]
+  set start $from
+  foreach class $side_classes {
+    set flit [lrange $all_flits [expr {$class * $flit_bits}] [expr {($class + 1) * $flit_bits - 1}]]
+    set ports [concat [list tile_inject_valid\[$class\] tile_inject_ready\[$class\]] $flit]
+    spread_pins $ports north $flit_pin_layer $start [expr {$start + $share}]
+    set start [expr {$start + $share}]
+  }
+}
 
 # Place the inject bus to the lanes and the eject bus from the chain on the
 # south edge, bit by bit in the order of the lanes' pins. The allocator's
-# selects fan out to every bit of the class mux, so their pins sit in the
-# middle of the edge.
+# selects and heads sit in the middle of the edge.
 set allocator_pins [ports_matching {ctl_inject_* inject_head_* inject_popped* eject_write eject_freed}]
 set bus_pins {}
 foreach inject [ports_matching inject_flit*] eject [ports_matching eject_flit*] {
@@ -127,9 +153,11 @@ set south_pins [concat [lrange $bus_pins 0 $half-1] $allocator_pins [lrange $bus
 spread_pins $south_pins south $flit_pin_layer 0.5 [expr {$core_width - 0.5}]
 
 # Place clock and scan at the south end of the west edge. The reset clears
-# the tile's ready and valid at once, so it enters at the north end, near them.
-spread_pins [ports_matching {clk scan_en scan_in* scan_out*}] west $edge_layers 0.5 10.0
-spread_pins [ports_matching rst] west $edge_layers [expr {$core_height - 10.0}] [expr {$core_height - 0.5}]
+# the tile's ready and valid at once, so it enters at the north end, near
+# them. SRAMs line most of the edge, and their obstruction covers M4, so
+# these pins take M6.
+spread_pins [ports_matching {clk scan_en scan_in* scan_out*}] west $edge_layer 0.5 10.0
+spread_pins [ports_matching rst] west $edge_layer [expr {$core_height - 10.0}] [expr {$core_height - 0.5}]
 
 # Check and save
 check_macros $planned

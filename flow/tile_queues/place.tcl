@@ -10,20 +10,22 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Swap in scan flops
 swap_scan_flops scan_en
 
-# Keep the inject bus mux near the south edge. Its selects arrive late and
-# reach every bit, so a short select tree counts for more than short wires
-# from the queues' registers.
-set die [[block] getDieArea]
-confine_cells inject_mux [output_cone [ports_matching inject_flit*] $mux_depth] \
-  [list [list 0 0 [microns [$die xMax]] $mux_band]]
-
 # Place for timing
 global_placement -timing_driven -density $place_density
 
-# Stitch the west and east halves into the two chains
+# Stitch the west and east halves into the two chains. Within a chain the
+# flops of each clock gate stay together, because a chain that hops between
+# gated branches every few flops needs a hold buffer on most of its links.
 set chains [split_by_location [scan_flops] $chain_count]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set flops [serpentine [lindex $chains $chain] $scan_column]
+  set branches [dict create]
+  foreach inst [lindex $chains $chain] {
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set flops {}
+  foreach branch [lsort [dict keys $branches]] {
+    lappend flops {*}[serpentine [dict get $branches $branch] $scan_column]
+  }
   stitch_chain scan_in\[$chain\] scan_out\[$chain\] $flops $buffer_master
 }
 

@@ -14,31 +14,57 @@ set tap_master TAPCELL_ASAP7_75t_L
 set buffer_master BUFx4_ASAP7_75t_L
 
 # Outline
-# Each queue has a column of its own: four 64x256 SRAMs and two 64x28 SRAMs
-# stacked 199.2 um high along one edge, with a strip of cells on their pin
-# side. The height is that stack and a band above it for the tile ports. The
-# width follows from the scan netlist's cell area at the starting
-# utilization, in whole sites.
+# Every queue takes one row of 64x256 SRAMs across the block: its low word in
+# the west pair of columns and its high word in the east pair. The two banks
+# of a word face each other across a channel, so that the two SRAM pins of
+# each bit share one M4 track. The 64x28 header SRAMs stand in a band along
+# the south edge, one facing pair a queue. A band of rows along the north
+# edge gives the tile port wires room to turn toward the channel that they
+# feed. The height is the rows and the two bands, and the width follows from
+# the scan netlist's cell area at the starting utilization, in whole sites.
 set utilization 0.52
-set stack_height 199.2
-set top_band 2.76
-set core_height [expr {$stack_height + $top_band}]
+set south_band 6.48
+set north_band 4.32
 set width_step 0.054
 
 # Macros
 set sram_halo_x 1.08
 set sram_halo_y 0.45
+set header_gap 6.48
 
 # Layers
 set signal_layers M2-M6
 set clock_layers M4-M6
-set edge_layers {M4 M6}
+set edge_layer M6
 set flit_pin_layer M5
 set strap_pitch 10.8
 
 # Placement
-set place_density 0.70
-set mux_depth 3
-set mux_band 15.0
+# The density is held low because at 0.70 the placer packed the channels at
+# the class boundary to 75%, and the trial route overflowed there.
+set place_density 0.60
 set chain_count 2
 set scan_column 4.32
+
+# Clock tree and hold
+# Every SRAM input needs 50 ps of hold at each corner, and the write data
+# comes straight from the hold registers through one mux. Each SRAM is
+# therefore clocked from two levels above the leaf nearest its clock pin, a
+# tree stage ahead of those registers, which saves hold buffers on its
+# inputs and costs its write paths setup slack that they have.
+set corners {slow fast}
+set clock_skew 30
+set clock_slew 50
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_levels 2
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 50
+set hold_cells {HB*}
+
+# Routing
+set route_adjustment 0.25
+set bottom_layer M2
+set top_layer M6
+set route_iterations 64
+set route_time_limit 1200
