@@ -5,8 +5,8 @@ The die is a tall rectangle with a notch in the middle of its north edge.
 From south to north it holds a strip of top-level logic for the register
 port, resets, clock entry and scan, the four lanes (``u_lane0`` to
 ``u_lane3``) one channel apart, and ``u_queues`` under the notch floor. The
-lanes run the width of the die, with the allocator's column at their west
-end. The two flanks beside the notch are top-level area, through which the
+lanes stand under the bus pins of ``u_queues``, with the allocator's column
+at their west end and the ring outputs' margin at the east. The two flanks beside the notch are top-level area, through which the
 inject buses come down from the notch walls.
 
 Every size below is worked out by the flow from the synthesized netlists, so
@@ -63,13 +63,32 @@ these halos are the lane's keep-outs. The header SRAM sits two halos
 Tile queues
 -----------
 
-Each queue has a column of its own: the low data words of both banks, then
-the high data words, then the two header words, stacked 199.2 um high along
-one edge. Each pair of data SRAMs is flipped against the other, so that the
-data pins of the two banks meet in the middle. The columns stand in the order
-of the tile ports above them: even inject classes, the eject queue, then odd
-inject classes. Every column faces west into its strip of cells but the last,
-which faces east, so the last two stand back to back.
+Each queue takes one row of 64x256 SRAMs across the block: class 0 at the
+south, class 1 above it and the eject queue at the north. The low data word
+of a queue (flit bits 28 to 283) stands in the west pair of columns and its
+high word (bits 284 to 539) in the east pair. In each pair, bank 0 is turned
+to face east and bank 1 to face west, so the two banks of a word face each
+other across a channel with their pins at the same heights. Every bit's two
+write pins then lie on one M4 track, driven from the hold register's mux
+between them, and its two read pins lie on one track that ends at its read
+mux. Every bit of every queue lives in one channel, and the inject bus mux
+of a bit finds the prefetch registers of both classes there.
+
+The class 0 row is flipped (R180 and MX), so that its read pins face those
+of class 1 across their boundary, where the inject bus mux joins the two
+classes. The eject row stays upright, which keeps its read pins and prefetch
+registers clear of the north end of the channels, where the tile ports'
+wires come in. A flipped SRAM's pins lie half an M4 pitch off the tracks
+unless its row starts 0.024 um off the grid of the upright rows, so the rows
+stand at 6.504, 53.328 and 100.128 um.
+
+The header SRAMs stand in a band along the south edge, one facing pair a
+queue with a 6.48 um gap between the two banks. The pairs are centred at one
+sixth, one half and five sixths of the width, in the order of the rows, and
+the band between them holds the queues' control logic next to the
+allocator's pins. A band of rows 4.32 um deep runs along the north edge,
+where the tile port wires turn toward the channel that they feed and the
+eject queue's outputs reach its port.
 
 .. list-table::
    :header-rows: 1
@@ -78,8 +97,9 @@ which faces east, so the last two stand back to back.
      - Value
      - From
    * - height
-     - 201.96 um
-     - 4 x 46.80 + 2 x 6.00 of SRAM and a 2.76 um band, 748 rows
+     - 151.47 um
+     - 6.48 (south band) + 3 x 46.80 + 0.048 (offsets of the flipped row)
+       + 4.32 (north band), rounded up to 561 rows
    * - SRAM area
      - 19,199.9 um2
      - 12 x 33.25 x 46.80 + 6 x 14.63 x 6.00
@@ -87,26 +107,43 @@ which faces east, so the last two stand back to back.
      - 3,954.8 um2
      - synthesized netlist, each flop counted as its scan flop
    * - width
-     - 132.732 um
-     - (3,954.8 / 0.52 + 19,199.9) / 201.96, in sites
-   * - cell strip
-     - 10.962 um
-     - 132.732 / 3 - 33.25, in sites
+     - 177.012 um
+     - (3,954.8 / 0.52 + 19,199.9) / 151.47, in sites
+   * - channels
+     - 22.006 um
+     - 177.012 / 2 - 2 x 33.25
+   * - header pairs
+     - 35.74 um
+     - 2 x 14.63 + 6.48
 
-Four SRAMs across, as in the first floorplan of the plan, would take 133 um
-before any cells, which is wider than the lanes, so the array is three
-columns of four. Rows in the strips are under 14 um wide, and each still gets
-tap cells at both ends. The class mux of the inject bus is held in the lowest
-15 um of the block during placement (the ``inject_mux`` region), because its
-two selects arrive 300 ps into the cycle and reach all 1,080 of its gates.
+The channel width follows from the area at 52% once the rows and bands fix
+the height, and it suits the pins and tracks. A channel holds one word of each
+queue. A bit takes two hold and three prefetch scan flops and four to five
+gates, about 2.3 um2, so a row puts 590 um2 of cells beside 46.8 um of
+channel, 57% of the channel. The pin bands need no extra width, because the
+two pins of a bit share the track that the band already spans, and no pin
+has to leave its track. Through a channel run half of the eject bus (270
+wires) up to the eject row and half of the inject bus (270) down from the
+class boundary, on M3 and M5 (611 and 458 tracks across 22 um), and over
+the SRAMs on M5. Each bit of the inject bus has one class whose tile port
+lies over the other channel (class 0's high word and class 1's low word, 512
+wires), and these cross on M6 over the inner columns.
+
+Global placement is held to a density of 60%, which spreads the cells
+evenly over the channels. The scan chains keep the flops of each clock gate
+together, because chains in plain order of location hopped between gated
+branches and needed a hold buffer on 3,336 of their 8,208 links.
 
 Top level
 ---------
 
 The die's width is the wider of the lane row and tile_queues with its
-margins. Its height follows from the notch: the stack below the notch floor
-is 60% of the height. Partitions stand on a 0.144 by 0.192 um grid, so that
-the top's tracks meet their pins.
+margins, and its height follows from the notch, since the stack below the
+notch floor is 60% of the height. Partitions stand on a 0.144 by 0.192 um
+grid, so that the top's tracks meet their pins. tile_queues is centred
+under the notch, because its eject pins fill the middle 30% of its north
+edge. The lanes are set under its bus pins, so that the inject bus and the
+eject chain come down over the lanes as straight as the two pin rows allow.
 
 .. list-table::
    :header-rows: 1
@@ -115,34 +152,52 @@ the top's tracks meet their pins.
      - Value
      - From
    * - width
-     - 139.536 um
-     - 17.28 (allocator column) + 113.292 (lane) + 8.64 (east margin), over
-       132.732 + 2 x 2.16 for tile_queues, rounded up to 0.432 um
+     - 181.440 um
+     - 177.012 + 2 x 2.16 for tile_queues, over 17.28 (allocator column) +
+       105.246 (lane) + 8.64 (east margin), rounded up to 0.432 um
    * - lane pitch
-     - 67.584 um
-     - 56.70 + 10.80, rounded up to 0.192 um, so the channels are 10.884 um
+     - 72.000 um
+     - 61.02 + 10.80, rounded up to 0.192 um, so the channels are 10.98 um
    * - tile_queues at
-     - y = 281.088 um
-     - 10.752 (south strip) + 4 x 67.584
+     - y = 298.752 um
+     - 10.752 (south strip) + 4 x 72.000
    * - stack below the floor
-     - 489.528 um
-     - 281.088 + 201.96 + 6.48 (band of rows under the floor)
+     - 456.702 um
+     - 298.752 + 151.47 + 6.48 (band of rows under the floor)
    * - height
-     - 815.94 um
-     - 489.528 / 0.6, rounded up to rows
+     - 761.40 um
+     - 456.702 / 0.6, rounded up to rows
    * - notch
-     - 41.904 x 326.16 um
+     - 54.432 x 304.56 um
      - 30% of the width and 40% of the height, in sites and rows
-   * - lanes at
-     - x = 17.568 um
-     - leaves 8.676 um at the east for the ring output buffers
    * - tile_queues at
-     - x = 3.312 um
+     - x = 2.160 um
      - centred
+   * - lanes at
+     - x = 38.016 um
+     - centre of the lanes' inject pins under the centre of the bus pins of
+       tile_queues, which leaves 38.2 um at the east for the ring outputs
 
-The flanks are about 31,800 um2 of the die's 100,186 um2 and hold little but
-the inject buses. The row under the notch floor is removed, because its upper
-rail would lie on the floor, where the grid leaves it off.
+The core is 121,571 um2, of which the flanks beside the notch take
+38,682 um2. They hold the inject buses, which leave each wall at the floor
+and turn down to tile_queues. The row under the notch floor is removed,
+because its upper rail would lie on the floor, where the grid leaves it off.
+
+The buses of the stack are built in the channels. Synthesis merges the four
+links of each eject bit into two gates fed from lanes far apart, so the
+placement script rebuilds the chain with one gate a lane (an AND2 above
+lane 0, an AO21 above each other lane) under the bit's flit pins, and
+removes the merged gates. Each lane's eject select reaches its 540 links
+through one buffer for every 45 of them. Every inject bit gets a buffer
+beside the inject pin of each lane, fed from the one in the channel above.
+The links, select buffers and repeaters stand still while the other cells
+are placed and are then freed for repair. Each bus then crosses every lane
+on M7 once, about 940 signals on the 1,644 M7 tracks over a lane.
+
+Global placement keeps none of its own repairs, which buffered the buses
+before the repeaters counted and left up to 19,900 buffers. Signal wires are
+estimated on M4 and M5, where the top's nets route, and every port gets a
+buffer.
 
 Pins
 ----
@@ -176,7 +231,8 @@ Pins
    * - tile_queues
      - tile_inject of each class, tile_eject
      - north
-     - M5, each class above its column, the eject port in the middle 30%
+     - M5, the eject port in the middle 30%, even classes west of it and odd
+       classes east of it
    * - tile_queues
      - inject_flit and eject_flit by turns, with the allocator's group in the
        middle
@@ -185,8 +241,8 @@ Pins
    * - tile_queues
      - clock and scan; reset
      - west
-     - M4 and M6, at the south end; the reset at the north end, near the tile
-       ready and valid that it clears
+     - M6, at the south end; the reset at the north end, near the tile ready
+       and valid that it clears
    * - ring_stop
      - ring_in and ring_out of each lane
      - west and east
@@ -196,18 +252,20 @@ Pins
      - west, east
      - M4 and M6, level with the south strip
    * - ring_stop
-     - tile_inject of even and odd classes
-     - notch west and east wall
-     - M4 and M6 over the lowest 60 um of the wall, valid and ready nearest
-       the floor
+     - tile_inject of each class
+     - notch wall on the side of its pins on tile_queues
+     - M4 and M6 over the lowest 60 um of the wall, ordered by how far the
+       pin on tile_queues lies from the wall, nearest at the floor
    * - ring_stop
      - tile_eject
      - notch floor
      - above the tile_queues pin that each is fed by
    * - ring_stop
-     - clk, rst_n, scan; reg_clk, reg_rst_n, register port
+     - clk, rst_n, scan_en, scan; reg_clk, reg_rst_n, register port
      - south
-     - M5 and M7, west half; east half
+     - M5 and M7. Each scan port takes the free track nearest the partition
+       pin that it meets, the other ports stand near the lanes' west edge,
+       and the register port just east of them
 
 A lane's flit output and the neighbour's swap input of the same bit share an
 x position, so every swap wire crosses one channel straight, and the eject
@@ -290,53 +348,53 @@ clock gates, 5% derates and 35 ps of uncertainty. Cells leave out taps.
      - Run
    * - die (um)
      - 113.292 x 56.70
-     - 132.732 x 201.96
-     - 139.536 x 815.94, notched
+     - 177.012 x 151.47
+     - 181.440 x 761.40, notched
      - ``make place``
    * - core area (um2)
      - 6,423.7
-     - 26,806.6
-     - 100,185.6
+     - 26,812.0
+     - 121,570.6
      - ``make check-floorplan``
    * - utilization at the start
      - 46.0%
      - 52.0%
-     - 1.4%
+     - 1.0%
      - ``make check-floorplan``
    * - utilization placed
      - 48.5%
-     - 59.4%
-     - 5.2%
+     - 56.8%
+     - 3.2%
      - ``make check-floorplan``
    * - cells synthesized
      - 8,298
      - 17,098
-     - 4,597
+     - 4,577
      - ``make synth``
    * - cells placed
      - 9,309
-     - 23,658
-     - 24,969
+     - 20,901
+     - 20,629
      - ``make slvt-share``
    * - SLVT share
      - 6.0%
-     - 13.4%
-     - 1.1% (6.6% for the design)
+     - 15.2%
+     - 6.2% (5.8% for the design)
      - ``make slvt-share``
    * - WNS, TNS (ns)
      - +0.051, 0
-     - -0.025, -0.058
-     - -0.126, -0.367
+     - +0.006, 0
+     - -0.004, -0.009
      - ``make place``
    * - global route, share of resources
      - 82.3%
-     - 99.8%
-     - 15.5%
+     - 65.3%
+     - 9.9%
      - ``make congestion-LEVEL``
    * - global route, overflow (tracks)
      - 17,363
-     - 336,970
-     - 48,347
+     - 5,183
+     - 1 (on M7)
      - ``make congestion-LEVEL``
 
 These figures come from the netlists of the first synthesis and rest on the
@@ -347,17 +405,152 @@ Open problems
 
 The trial global routes are the flow's first look at routing. The lane uses
 82% of its resources, with the vertical layers and M6 the fullest, and the
-router judges that most such dies close. tile_queues asks for all of its
-resources and 128% of M3, and will not route as it stands: 6,642 SRAM pins
-face three strips of 11 um, since the SRAMs take 72% of the block at 52%
-utilization. It needs a decision on the block's starting utilization or
-shape. At the top, 3% of the die is over full, mostly in the east margin
-beside the lanes, where the ring output buffers stand.
+router judges that most such dies close. tile_queues uses 65%, and its
+overflow lies within the router's 25% reserve: without the reserve the
+placement routes with none. After the clock tree, hold repair and the
+repair at global route, 11,712 tracks remain over, at the north ends of the
+channels and at the feet of the hold chains on the tile and eject inputs,
+so the detailed route has not been started. The top routes globally with one track of overflow, and about
+940 signals cross each of the middle lanes on its 1,644 M7 tracks.
 
-At the top, the worst path is tile_queues' scan output (chain 9) to its port
-on the south edge, 348 um away, held to the 590 ps functional port budget
-(-0.126 ns). Next come the throttle's starvation counters, whose threshold
-compare is a ripple chain of 16 full adders (560 to 790 ps of logic,
--0.047 ns), and the reset into tile_queues over 358 um (-0.028 ns).
-tile_queues' worst path is the class select into the inject bus (-0.025 ns,
-mostly wire).
+At the top, the worst path after placement is tile_queues' scan output
+(chain 9) to its port straight below, 308 um away and held to the 590 ps
+functional port budget (-0.004 ns), because the chain end inside
+tile_queues drives 40 fF to its pin and takes 282 ps. A register file
+traffic counter misses by the same 4 ps. After a trial clock tree against
+the lane's routed views, the lanes' swap paths miss by up to 31 ps, since
+the two lanes use 1,140 ps of the cycle, and paths at tile_queues are timed
+against a clock pin without its insertion delay until its routed views
+exist.
+
+tile_queues' worst path after the clock tree is the class select into the
+inject bus, a path from port to port that loses 54 ps of its 301 ps to the
+5% derates on a 420 ps tree (-0.015 ns after the tree, -0.044 ns at global
+route, and -0.098 ns on the header bit inject_flit[13]).
+
+Spare cells
+-----------
+
+Every level carries spare cells for the metal-only respin, in sets of nine
+cells over two rows, 1.944 um wide and 0.54 um tall. All are LVT cells of
+the smallest size that the flow allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Name
+     - Pins
+   * - tie-low
+     - TIELOx1
+     - ``spare_tie_N``
+     - drives every tied input of the set
+   * - NAND2
+     - NAND2x1
+     - ``spare_nand2_N``
+     - A, B tied, Y open
+   * - NOR2
+     - NOR2x1
+     - ``spare_nor2_N``
+     - A, B tied, Y open
+   * - AOI
+     - AOI21x1
+     - ``spare_aoi21_N``
+     - A1, A2, B tied, Y open
+   * - MUX2
+     - AO22x1 and INVx1
+     - ``spare_mux2_N``, ``spare_mux2_N_select``
+     - inputs tied, outputs open
+   * - inverter
+     - INVx1
+     - ``spare_inverter_N``
+     - A tied, Y open
+   * - buffer
+     - BUFx2
+     - ``spare_buffer_N``
+     - A tied, Y open
+   * - scan flop
+     - SDFHx1
+     - ``spare_flop_N``
+     - D tied, CLK, SE and the chain as below
+
+ASAP7 has no MUX2 cell, so the AO22 stands for one, with the inverter giving
+the complement of the select. The combinational spares, the tie cells and the
+tie nets are dont_touch. The flops are not, because a dont_touch flop stops
+the tree builder. Each spare flop takes the clock net and the scan enable of
+the chain flop nearest to it, and is stitched into the chain just ahead of
+that flop. It therefore adds one stage and one inversion to its chain, which
+the scan check follows because it traces the chains from the netlist. At the
+top all spare flops lie nearest to clk flops, so they join chain 10.
+
+``place_spares`` runs after global placement and the stitching of the chains,
+before repair and legalization. A spare of each type must lie within 25 um of
+every point of the core outside the macros. The sets are planned to reach
+22 um, which leaves 3 um for the spread of a set's cells (0.74 um), the 1 um
+grid on which the core is sampled (0.71 um) and the legalizer's moves
+(1.4 um at most on these runs). Points within one row height of a macro are
+counted as the macro's, since a thinner strip (such as the 0.024 um between
+stacked SRAMs) holds no cell. The grid starts at a pitch of
+22 x sqrt(2) = 31.1 um and is tightened in steps of 1% until the spare gates
+make up 2.5% of the standard-cell area, spares included and taps left out.
+Sets are then added wherever a point is still out of reach, and dropped where
+every point that they reach lies within reach of another set, as long as the
+share holds. The share is 2.5% rather than 2%, because the clock tree and
+the hold buffers added 16% to the lane's cell area between placement and
+routing, so 2.5% at placement leaves about 2.15% at routing.
+
+Run ``make spare-coverage`` to measure every level, with ``SPARE_STAGE=final``
+for the hand-off. The script samples the core on a 0.25 um grid, measures the
+distance from each point to the centre of the nearest spare of each type, and
+adds half the grid's diagonal (0.18 um) before it compares that with 25 um.
+It fails when a type is missing, a distance or a share is short, a spare
+input is not tied, a spare flop is not connected, or the DEF or a LEF cannot
+be read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ring_lane
+     - tile_queues
+     - ring_stop
+   * - sets
+     - 43
+     - 118
+     - 104
+   * - grid pitch (um)
+     - 8.71 x 8.10
+     - 9.11 x 9.20
+     - 31.10 x 30.19
+   * - spare gates (um2)
+     - 40.8
+     - 111.8
+     - 98.6
+   * - share of the cell area
+     - 2.54%
+     - 2.51%
+     - 3.54%
+   * - worst distance, any type (um)
+     - 21.10
+     - 21.07
+     - 75.03
+   * - governed by
+     - share
+     - share
+     - coverage
+
+These figures come from the placed databases of the first synthesis, with the
+spares added and legalized but not repaired. Neither partition's slack moved.
+At the top the spare flops load the output nets of the chain flops ahead of
+them, which cost 21 ps of slack until repair, after which the top's worst
+slack was -5.8 ps. Clock tree, routing and sign-off with the spares have not
+been run.
+
+The top misses the reach beside tile_queues. Its margins there are 2.16 um
+(west) and 2.27 um (east), so their rows are 1.08 and 1.19 um wide after the
+halo, narrower than a set (1.944 um) and a spare flop (1.35 um). The points
+midway along tile_queues are 75 um from the nearest set. Elsewhere the worst
+distance at the top is 23.1 um. If tile_queues is placed flush with one edge
+of the die, the other margin is 4.43 um and its rows are 3.35 um wide, which
+holds a set.

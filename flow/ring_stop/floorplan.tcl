@@ -11,6 +11,43 @@ link_design $design
 read_constraints $sdc_file
 set_kit_rules
 
+# Span in x of the pins of a partition whose names match a pattern, in um
+proc pin_span {master pattern} {
+  set low ""
+  set high ""
+  foreach mterm [$master getMTerms] {
+    if {[name_matches $pattern [$mterm getName]]} {
+      set box [$mterm getBBox]
+      if {$low eq "" || [$box xMin] < $low} {
+        set low [$box xMin]
+      }
+      if {$high eq "" || [$box xMax] > $high} {
+        set high [$box xMax]
+      }
+    }
+  }
+  if {$low eq ""} {
+    error "no pin of [$master getName] matches $pattern"
+  }
+  return [list [microns $low] [microns $high]]
+}
+
+# Position of the partition pin that a port's net meets, in database units,
+# or nothing where the net meets no partition pin or several
+proc partition_pin {port} {
+  set found {}
+  foreach iterm [[port_net $port] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      lappend found [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  if {[llength $found] != 1} {
+    return {}
+  }
+  return [lindex $found 0]
+}
+
 # Read the partition sizes from their abstracts
 set lanes [lsort [find_instances u_lane*]]
 set queues [lindex [find_instances u_queues] 0]
@@ -24,8 +61,20 @@ set queue_height [microns [[$queues getMaster] getHeight]]
 # margin, or of tile_queues with its margins, whichever is wider
 set die_width [round_up [expr {max($allocator_least + $lane_width + $east_margin,
   $queue_width + 2 * $queue_margin)}] 0.432]
-set lane_x [expr {floor(($die_width - $lane_width - $east_margin) / $block_step_x) * $block_step_x}]
+
+# Line the lanes' inject pins up under the bus pins of tile_queues, so that
+# the inject bus and the eject chain jog as little as they can in the
+# channel below it. The lanes keep the allocator's column at the west and
+# the east margin for the ring outputs, and tile_queues stays centred, since
+# its eject pins fill the middle 30% of its north edge and must stay over the
+# notch floor.
+lassign [pin_span [$queues getMaster] inject_flit*] queue_bus_low queue_bus_high
+lassign [pin_span $lane_master inject_flit*] lane_bus_low lane_bus_high
+set bus_offset [expr {($queue_bus_low + $queue_bus_high - $lane_bus_low - $lane_bus_high) / 2}]
 set queue_x [expr {floor(($die_width - $queue_width) / 2 / $block_step_x) * $block_step_x}]
+set lane_x [expr {round(($queue_x + $bus_offset) / $block_step_x) * $block_step_x}]
+set lane_x_most [expr {floor(($die_width - $lane_width - $east_margin) / $block_step_x) * $block_step_x}]
+set lane_x [expr {min(max($lane_x, $allocator_least), $lane_x_most)}]
 
 # Take the height from the stack below the notch floor, which is 60% of the
 # die since the notch takes the top 40%
@@ -44,14 +93,20 @@ if {$floor_y < $stack_top} {
 }
 set notch_west [expr {round((1.0 - $notch_width_share) / 2 * $die_width / 0.054) * 0.054}]
 set notch_east [expr {$die_width - $notch_west}]
+lassign [pin_span [$queues getMaster] tile_eject*] eject_low eject_high
+if {$queue_x + $eject_low < $notch_west || $queue_x + $eject_high > $notch_east} {
+  error "the eject pins of tile_queues reach beyond the notch floor"
+}
 
 # Lay out the die as a rectangle with the notch cut out of its north edge
 set outline [list 0 0 $die_width 0 $die_width $die_height $notch_east $die_height \
   $notch_east $floor_y $notch_west $floor_y $notch_west $die_height 0 $die_height]
 initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $outline
 make_kit_tracks
-puts [format "floorplan: %.3f x %.3f um, notch %.3f x %.3f um, channel %.3f um, lanes at x %.3f, queues at x %.3f" \
-  $die_width $die_height [expr {$notch_east - $notch_west}] $notch_depth $channel $lane_x $queue_x]
+puts [format "floorplan: %.3f x %.3f um, notch %.3f x %.3f um (%.1f%% x %.1f%%), channel %.3f um, lanes at x %.3f, queues at x %.3f" \
+  $die_width $die_height [expr {$notch_east - $notch_west}] $notch_depth \
+  [expr {100 * ($notch_east - $notch_west) / $die_width}] [expr {100 * $notch_depth / $die_height}] \
+  $channel $lane_x $queue_x]
 
 # Place the partitions: lanes from the south, tile_queues under the notch
 set planned {}
@@ -109,33 +164,83 @@ foreach inst $lanes {
 spread_pins [ports_matching throttle_in_*] west $edge_layers 0.5 [expr {$strip_height - 0.5}]
 spread_pins [ports_matching throttle_out_*] east $edge_layers 0.5 [expr {$strip_height - 0.5}]
 
-# Place the tile ports on the notch: even inject classes on its west wall,
-# odd ones on its east wall, the eject port on its floor above the pins of
-# tile_queues.
-# The inject pins take the lowest stretch of each wall, valid and ready
-# nearest the floor. Each bus turns from its wall down to tile_queues, so the
-# west wall takes its bits from the top, and no two wires cross.
-set classes [llength [ports_matching tile_inject_valid*]]
-set inject_flits [ports_matching tile_inject_flit*]
-set flit_bits [expr {[llength $inject_flits] / $classes}]
+# Place the tile ports on the notch, each inject port on the wall on the side
+# of its pin on tile_queues and the eject port on the floor above its pins.
+# The inject pins take the lowest stretch of each wall, ordered by how far
+# the pin that each feeds lies from the wall, nearest at the floor, so that
+# the buses turn down to tile_queues without crossing.
+set die_middle [expr {[dbu $die_width] / 2}]
+set wall_ports [dict create east {} west {}]
+foreach port [ports_matching {tile_inject_valid* tile_inject_ready* tile_inject_flit*}] {
+  lassign [partition_pin $port] x y
+  if {$x < $die_middle} {
+    dict lappend wall_ports east [list [expr {abs($x - [dbu $notch_west])}] $port]
+  } else {
+    dict lappend wall_ports west [list [expr {abs($x - [dbu $notch_east])}] $port]
+  }
+}
 set wall_from [expr {$floor_y + 0.5}]
 set wall_to [expr {$floor_y + $wall_stretch}]
-for {set class 0} {$class < $classes} {incr class} {
-  set handshake [list tile_inject_valid\[$class\] tile_inject_ready\[$class\]]
-  set flit [lrange $inject_flits [expr {$class * $flit_bits}] [expr {($class + 1) * $flit_bits - 1}]]
-  if {$class % 2} {
-    spread_pins [concat $handshake $flit] west $edge_layers $wall_from $wall_to $notch_east
-  } else {
-    spread_pins [concat $handshake [lreverse $flit]] east $edge_layers $wall_from $wall_to $notch_west
-  }
+
+# A wall is named by the side of the die that it bounds, so the notch's west
+# wall is an east edge
+foreach edge {east west} wall_x [list $notch_west $notch_east] {
+  set ordered [lmap entry [lsort -integer -index 0 [dict get $wall_ports $edge]] {lindex $entry 1}]
+  spread_pins $ordered $edge $edge_layers $wall_from $wall_to $wall_x
 }
 face_block_pins $queues north tile_eject* $floor_y
 
-# Place clocks, resets and scan in the west half of the south edge, and the
-# register port in the east half
+# Place clocks, resets and scan in the west part of the south edge. Each
+# scan port takes the free track nearest the partition pin that it meets,
+# and the ports whose pins lie farthest north choose first, so that the chain
+# ends of tile_queues get the straightest wires. The others stand near the
+# lanes' west edge, where the partitions' clock and reset pins are.
 set half [expr {$die_width / 2}]
-spread_pins [ports_matching {clk rst_n scan_en scan_in* scan_out*}] south $floor_layers 1.0 [expr {$half - 1.0}]
-spread_pins [ports_matching {reg_clk reg_rst_n reg_*}] south $floor_layers [expr {$half + 1.0}] [expr {$die_width - 1.0}]
+set keyed {}
+foreach port [ports_matching {clk rst_n scan_en scan_in* scan_out*}] {
+  lassign [partition_pin $port] x y
+  if {$x eq ""} {
+    lappend keyed [list -1 [dbu $lane_x] $port]
+  } else {
+    lappend keyed [list $y $x $port]
+  }
+}
+set tracks {}
+foreach layer $floor_layers {
+  foreach track [free_tracks $layer south 1.0 [expr {$half - 1.0}]] {
+    lappend tracks [list $layer $track]
+  }
+}
+set pin_spacing [dbu 0.5]
+set taken {}
+foreach entry [lsort -integer -decreasing -index 0 $keyed] {
+  lassign $entry y target port
+  set best ""
+  foreach slot $tracks {
+    set position [lindex $slot 1]
+    set clear 1
+    foreach other $taken {
+      if {abs($position - $other) < $pin_spacing} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best eq "" || abs($position - $target) < abs([lindex $best 1] - $target))} {
+      set best $slot
+    }
+  }
+  lassign $best layer position
+  place_pins_at [list $port] south $layer [list $position]
+  lappend taken $position
+}
+
+# Place the register port just east of them, near the allocator's column,
+# because the configuration registers feed the allocator and the lanes' west
+# edges, and only the bridge works on reg_clk
+set register_ports [ports_matching {reg_clk reg_rst_n reg_*}]
+set register_from [expr {[microns [lindex [lsort -integer $taken] end]] + 1.0}]
+set register_to [expr {$register_from + $register_pin_pitch * [llength $register_ports]}]
+spread_pins $register_ports south $floor_layers $register_from $register_to
 
 # Check and save
 check_macros $planned

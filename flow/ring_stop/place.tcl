@@ -7,11 +7,191 @@ set_thread_count $threads
 load_stage floorplan slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Estimate signal wires on M4 and M5. The platform's figure fits blocks whose
+# nets stay on M2 and M3, and spaces the repeaters of the top's buses, which
+# route on M4 and above, three times too close.
+set_wire_rc -signal -layers $estimate_layers
+
 # Swap in scan flops
 swap_scan_flops scan_en
 
-# Place for timing
-global_placement -timing_driven -density $place_density
+# Rebuild the eject chain lane by lane. Synthesis merges the four links of
+# each bit into two gates fed from lanes far apart, whose wires would cross
+# the middle lanes three times on M7. Each bit gets one gate a lane instead,
+# in the channel above that lane under its flit pins, fed from the link
+# below.
+set db [ord::get_db]
+set lanes [lsort [find_instances u_lane*]]
+set queues [lindex [find_instances u_queues] 0]
+set selects {}
+foreach inst $lanes {
+  regexp {u_lane([0-9]+)} [plain_name $inst] -> lane
+  set flop [lindex [find_instances "u_allocator.ctl_eject\[$lane\]*"] 0]
+  set select [odb::dbNet_create [block] eject_select_$lane]
+  set inverter [odb::dbInst_create [block] [$db findMaster $eject_select_master] eject_select_$lane]
+  [$inverter findITerm A] connect [[$flop findITerm QN] getNet]
+  [$inverter findITerm Y] connect $select
+  $inverter setLocation {*}[$flop getLocation]
+  $inverter setPlacementStatus PLACED
+  lappend selects $select
+}
+
+set old_gates {}
+set anchors {}
+set select_pins [dict create]
+foreach iterm [$queues getITerms] {
+  if {![regexp {^eject_flit\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+    continue
+  }
+  set target [$iterm getNet]
+  foreach driver [$target getITerms] {
+    if {[$driver isOutputSignal]} {
+      lappend old_gates [[$driver getInst] getName]
+      $driver disconnect
+    }
+  }
+  set previous ""
+  foreach inst $lanes select $selects {
+    regexp {u_lane([0-9]+)} [plain_name $inst] -> lane
+    set pin [$inst findITerm flit_out_north\[$bit\]]
+    set name eject_link_${lane}_$bit
+    if {$previous eq ""} {
+      set gate [odb::dbInst_create [block] [$db findMaster $eject_first_master] $name]
+      [$gate findITerm A] connect [$pin getNet]
+      set select_pin [$gate findITerm B]
+    } else {
+      set gate [odb::dbInst_create [block] [$db findMaster $eject_link_master] $name]
+      [$gate findITerm A1] connect [$pin getNet]
+      set select_pin [$gate findITerm A2]
+      [$gate findITerm B] connect $previous
+    }
+    if {$inst eq [lindex $lanes end]} {
+      set output $target
+    } else {
+      set output [odb::dbNet_create [block] $name]
+    }
+    [$gate findITerm Y] connect $output
+    lassign [$pin getAvgXY] found x y
+    lappend anchors [list $gate $x [expr {$y + [dbu $block_halo]}]]
+    dict lappend select_pins $lane [list $x $y $select_pin]
+    set previous $output
+  }
+}
+
+# Drive each lane's select through one buffer for every group of links, at
+# the middle of its group, so that no select wire spans the channel
+set repeater_offset [dbu $repeater_rows]
+foreach inst $lanes select $selects {
+  regexp {u_lane([0-9]+)} [plain_name $inst] -> lane
+  set members [lsort -integer -index 0 [dict get $select_pins $lane]]
+  for {set first 0} {$first < [llength $members]} {incr first $eject_select_group} {
+    set group [lrange $members $first [expr {$first + $eject_select_group - 1}]]
+    set name eject_select_${lane}_[expr {$first / $eject_select_group}]
+    set buffer [odb::dbInst_create [block] [$db findMaster $eject_select_buffer] $name]
+    set net [odb::dbNet_create [block] $name]
+    [$buffer findITerm A] connect $select
+    [$buffer findITerm Y] connect $net
+    set sum 0
+    foreach member $group {
+      lassign $member x y select_pin
+      $select_pin connect $net
+      incr sum $x
+    }
+    set y [expr {$y + [dbu $block_halo] + 2 * $repeater_offset}]
+    lappend anchors [list $buffer [expr {$sum / [llength $group]}] $y]
+  }
+}
+
+# Remove the merged gates and the logic that fed only them
+set dead $old_gates
+set removed 0
+while {[llength $dead] > 0} {
+  set next {}
+  foreach name [lsort -unique $dead] {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"
+          && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        set loaded 1
+      }
+    }
+    if {$loaded} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend next [[$other getInst] getName]
+        }
+      }
+    }
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : "NULL"}}]
+    odb::dbInst_destroy $inst
+    incr removed
+    foreach net $outputs {
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  set dead $next
+}
+
+puts "eject chain: $removed merged gates replaced by [llength [concat {*}[dict values $select_pins]]] links"
+
+# Repeat the inject bus in every channel. Each bit gets a buffer beside the
+# inject pin of every lane, fed from the buffer in the channel above, so
+# that the bus drops straight down over the lanes on M7. Repair would
+# otherwise space its buffers for the estimated wire and push those that
+# fall over a lane out to the lanes' ends.
+foreach iterm [$queues getITerms] {
+  if {![regexp {^inject_flit\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+    continue
+  }
+  set previous [$iterm getNet]
+  foreach inst [lreverse $lanes] {
+    regexp {u_lane([0-9]+)} [plain_name $inst] -> lane
+    set pin [$inst findITerm inject_flit\[$bit\]]
+    set name inject_repeater_${lane}_$bit
+    set repeater [odb::dbInst_create [block] [$db findMaster $inject_repeater_master] $name]
+    set output [odb::dbNet_create [block] $name]
+    $pin disconnect
+    [$repeater findITerm A] connect $previous
+    [$repeater findITerm Y] connect $output
+    $pin connect $output
+    lassign [$pin getAvgXY] found x y
+    lappend anchors [list $repeater $x [expr {$y + [dbu $block_halo] + $repeater_offset}]]
+    set previous $output
+  }
+}
+
+# Hold the links, select buffers and repeaters at their bits while the rest
+# is placed
+foreach anchor $anchors {
+  lassign $anchor inst x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# Place for timing. The placer's own repair passes buffered the buses for
+# wires that were not yet in place and left 15,000 to 20,000 buffers that
+# the repair after placement does not need, so only that repair changes the
+# netlist.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# Free them for repair and legalization
+foreach anchor $anchors {
+  [lindex $anchor 0] setPlacementStatus PLACED
+}
 
 # Stitch one chain for each clock domain, none of them ending on a
 # synchronizer's first stage
@@ -19,6 +199,10 @@ foreach {clock chain} $top_chains {
   set flops [keep_off_chain_end [serpentine [scan_flops $clock] $scan_column] $chain_end_guard]
   stitch_chain scan_in\[$chain\] scan_out\[$chain\] $flops $buffer_master
 }
+
+# Buffer every port, since sign-off wants a buffer at each one and many
+# ports meet a partition pin directly
+buffer_ports
 
 # Repair and legalize
 estimate_parasitics -placement

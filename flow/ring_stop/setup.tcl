@@ -24,10 +24,10 @@ foreach file $::env(BLOCK_LIBS) {
 # Outline
 # From south to north: the strip for the register port, resets, clock entry
 # and scan, the four lanes one channel apart, and tile_queues under the
-# notch floor. The lanes run the die's width but for the allocator's column
-# at their west end and a margin for the ring output buffers at the east.
-# A band of rows between tile_queues and the notch floor holds the buffers
-# of the eject port.
+# notch floor. The lanes stand under the bus pins of tile_queues, with at
+# least the allocator's column at their west end and a margin for the ring
+# outputs at the east. A band of rows between tile_queues and the notch
+# floor holds the buffers of the eject port.
 # Partitions sit on a 0.144 by 0.192 um grid, so that the top's M3 to M6
 # tracks meet their pins.
 set strip_height 10.752
@@ -47,8 +47,10 @@ set block_halo 1.08
 # Layers
 set signal_layers M2-M7
 set clock_layers M4-M7
+set estimate_layers {M4 M5}
 set edge_layers {M4 M6}
 set floor_layers {M5 M7}
+set register_pin_pitch 0.5
 
 # Grid: straps on M5 and M6 between the partitions, M7 over everything to
 # reach the partitions' M6 pins, and M8 and M9 for the bumps, which stand
@@ -56,8 +58,28 @@ set floor_layers {M5 M7}
 set strap_pitch 10.8
 set bump_pitch 50.0
 
-# Placement and scan: one chain for each clock domain
+# Placement, the buses in the channels, and scan with one chain for each
+# clock domain
 set place_density 0.60
+set eject_first_master AND2x2_ASAP7_75t_L
+set eject_link_master AO21x1_ASAP7_75t_L
+set eject_select_master INVx4_ASAP7_75t_L
+set eject_select_buffer BUFx4_ASAP7_75t_L
+set eject_select_group 45
+set inject_repeater_master BUFx4_ASAP7_75t_L
+set repeater_rows 1.08
 set top_chains {clk 10 reg_clk 11}
 set chain_end_guard {*first_stage*}
 set scan_column 4.32
+
+# Clock tree and hold
+set corners {slow fast}
+set clock_skew 30
+set clock_slew 50
+set setup_margin 10
+set hold_margin 3
+set hold_buffer_percent 20
+set hold_cells {HB*}
+
+# Routing
+set route_adjustment 0.25
