@@ -160,8 +160,10 @@ Second review
      - The loop-count comparisons are registered at the lane's port, so the
        A1 rule adds only the grant gates; the grant paths get a slack margin
        for two spare gates and their wires.
-     - not built yet: the margin check on the routed top, and the A1 ECO
-       on the routed A0 before A0 is frozen
+     - ``make a1-margin`` (grant paths of buffers 1 and 2 against a
+       220 ps margin derived from two spare gates and 50 um of wire at SS;
+       304 ps on the placed top, run ring_stop-04); not yet run on the
+       routed top, and the A1 ECO on the routed A0 is not built yet
    * - S-6
      - The asynchronously asserted reset reaches synchronously reset
        registers untimed, so some reset a cycle later than others.
