@@ -8,7 +8,10 @@ pnr_version := $(shell laypnr --version 2>/dev/null)
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= build/$(level)/synth/$(level).v))
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
 
-pnr_library := $(sort $(wildcard flow/lib/*.tcl))
+# The stages up to placement call nothing from the libraries of the later
+# stages, so editing those does not place the levels again.
+pnr_late_library := flow/lib/clock.tcl flow/lib/route.tcl flow/lib/finish.tcl
+pnr_library := $(filter-out $(pnr_late_library),$(sort $(wildcard flow/lib/*.tcl)))
 pnr_corners := slow fast
 
 # Partition views that the top reads
@@ -24,7 +27,7 @@ define pnr_stamp
 endef
 
 # Environment of a run of one level
-pnr_env = BUILD_DIR=build/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+pnr_env = PNR_HOOKS=tools/pnr_hooks.tcl BUILD_DIR=build/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
   BLOCK_LEFS="$(if $(filter ring_stop,$(1)),$(block_lefs))" \
   BLOCK_LIBS="$(if $(filter ring_stop,$(1)),$(block_libs))"
 
@@ -93,3 +96,59 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_congestion,$(level))))
 .PHONY: floorplan place
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+
+# Stages behind placement, each from the database of the one before:
+# level, stage, script, previous stage
+define pnr_late_stage
+build/$(1)/$(2)/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl \
+  build/$(1)/$(4)/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl FORCE
+	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
+
+build/$(1)/$(2)/$(1).odb build/$(1)/$(2)/$(1).def &: build/$(1)/$(2)/inputs.sha256
+	@echo "$(2) of $(1)"
+	$$(call pnr_env,$(1)) $(PNR) flow/$(1)/$(3).tcl > build/$(1)/$(2)/$(1).log 2>&1 \
+	  || { tail -20 build/$(1)/$(2)/$(1).log; exit 1; }
+	@grep -h '^\(check_\|cells:\|corner \|eco:\|wns\|tns\|Design area\)' build/$(1)/$(2)/$(1).log || true
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): build/$(1)/$(2)/$(1).odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),cts,clock,place)))
+$(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),global_route,global_route,cts)))
+$(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),route,route,global_route)))
+$(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),eco,eco,route)))
+$(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),final,final,eco)))
+
+# Hand-off views of a routed level: the merged GDS, and the LEF and one
+# Liberty file a corner, each corner in a session of its own and from
+# constraints without the port drivers
+final_corners := slow fast typical
+kit_gds := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+define pnr_views
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def scripts/merge_gds.py
+	@echo "GDS of $(1)"
+	$(PYTHON_EXE) scripts/merge_gds.py $(1) $$< "$(kit_gds)" $$@ > build/$(1)/final/gds.log 2>&1 \
+	  || { tail -20 build/$(1)/final/gds.log; exit 1; }
+
+build/$(1)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/$(1)/setup.tcl flow/views.tcl \
+  build/$(1)/final/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl FORCE
+	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
+
+build/$(1)/final/$(1).lef $(foreach corner,$(final_corners),build/$(1)/final/$(1)_$(corner).lib) &: build/$(1)/views/inputs.sha256
+	@echo "views of $(1)"
+	$(foreach corner,$(final_corners),$$(call pnr_env,$(1)) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=$(1) \
+	  $(PNR) flow/views.tcl > build/$(1)/views/$(1)_$(corner).log 2>&1 \
+	  || { tail -20 build/$(1)/views/$(1)_$(corner).log; exit 1; };)
+
+.PHONY: views-$(1)
+views-$(1): build/$(1)/final/$(1).gds build/$(1)/final/$(1).lef
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call pnr_views,$(level))))
+
+.PHONY: cts route views
+cts: $(foreach level,$(LEVELS),cts-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+views: $(foreach level,$(LEVELS),views-$(level))
