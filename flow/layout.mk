@@ -25,3 +25,20 @@ images: $(foreach level,$(LEVELS),build/$(level)/place/$(level).def)
 	  IMAGE=doc/images/$(level)_placed.png IMAGE_WIDTH=$(image_width_$(level)) \
 	  BLOCK_LEFS="$(if $(filter ring_stop,$(level)),$(block_lefs))" \
 	  openroad -exit scripts/layout_image.tcl > build/$(level)/place/image.log 2>&1 || exit 1;)
+
+# Pictures of the routed levels, also drawn only when asked for. They wait
+# for the whole hand-off, so that a picture never leaves a new DEF beside
+# an old GDS.
+define routed_image
+doc/images/$(1)_routed.png: build/$(1)/final/$(1).def build/$(1)/final/$(1).gds build/$(1)/final/$(1).lef
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$$< IMAGE=$$@ IMAGE_WIDTH=$(image_width_routed) \
+	  BLOCK_LEFS="$(if $(filter ring_stop,$(1)),$(block_lefs))" \
+	  openroad -exit scripts/layout_image.tcl > build/$(1)/final/image.log 2>&1
+endef
+
+image_width_routed := 320
+$(foreach level,$(LEVELS),$(eval $(call routed_image,$(level))))
+
+.PHONY: images-routed
+images-routed: $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/route.tcl),doc/images/$(level)_routed.png))

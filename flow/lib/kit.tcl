@@ -1,5 +1,11 @@
 # ASAP7 views
 
+# Read the router's own steps, which the make rules name; a picture or
+# report session without them needs none
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set kit_lib_dir $kit_dir/lib/NLDM
 set kit_macros {fakeram7_64x256 fakeram7_64x28}

@@ -37,7 +37,7 @@ proc report_stage {stage} {
   report_wns
   report_tns
   report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report
-  report_failing_paths -format tsv -max_count 40 -file [stage_dir $stage]/failing_paths.tsv
+  write_failing_paths [stage_dir $stage]/failing_paths.tsv
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   puts "report_stage: $report"
 }

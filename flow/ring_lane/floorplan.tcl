@@ -30,14 +30,30 @@ set sram_width [lindex [master_size fakeram7_64x256] 0]
 set header_width [lindex [master_size fakeram7_64x28] 0]
 set side_width [expr {floor(($core_width - 2 * $sram_width) / 2 / 0.054) * 0.054}]
 set header_x [expr {$side_width - 2 * $sram_halo_x - $header_width}]
-place_macro_query *u_data_low $side_width 0 MX
-place_macro_query *u_data_high [expr {$side_width + $sram_width}] 0 R180
+place_macro_query *u_data_low $side_width $sram_lift MX
+place_macro_query *u_data_high [expr {$side_width + $sram_width}] $sram_lift R180
 place_macro_query *u_header $header_x 0 R0
 check_macros $sram_orientations
 
 # Cut rows around the SRAMs and add taps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y
+
+# Keep cells off a strip beside the pin edge of each data SRAM, beyond its
+# halo and the end caps of the rows there
+foreach pattern {*u_data_low *u_data_high} {
+  set inst [lindex [find_instances $pattern] 0]
+  set box [$inst getBBox]
+  set gap [dbu [expr {$sram_halo_x + 4 * 0.054}]]
+  if {[$inst getOrient] eq "MX"} {
+    set strip_east [expr {[$box xMin] - $gap}]
+    set strip_west [expr {$strip_east - [dbu $pin_strip]}]
+  } else {
+    set strip_west [expr {[$box xMax] + $gap}]
+    set strip_east [expr {$strip_west + [dbu $pin_strip]}]
+  }
+  odb::dbBlockage_create [block] $strip_west [$box yMin] $strip_east [expr {[$box yMax] + [dbu $sram_halo_y]}]
+}
 
 # Build the grid
 partition_grid $strap_pitch [list $sram_halo_x $sram_halo_y]

@@ -15,19 +15,32 @@ set buffer_master BUFx4_ASAP7_75t_L
 
 # Outline
 # The height holds the 46.8 um SRAMs along the south edge and a band above
-# them, in whole rows. The flit path crosses the SRAMs on M6 and in the band,
-# and a taller band would lengthen every bit's five links to the north and
-# south edges, which load the vertical layers most. The width follows from
-# the scan netlist's cell area at the starting utilization, in whole sites.
+# them, in whole rows. Every bit crosses the lane from west to east over the
+# SRAMs, where only M5 and M6 are free, or in the band. With a band of
+# 9.72 um the detailed route stalled at 2,300 to 3,400 violations, most of
+# them M6 shorts over the SRAMs' pin edges. With 14.04 um it ends near 80,
+# at the SRAMs' upper corners, for the change stage to mend.
+# The width follows from the scan netlist's cell area at the starting
+# utilization, in whole sites.
 set utilization 0.46
 set sram_height 46.8
-set band_height 9.72
+set band_height 14.04
 set core_height [round_up [expr {$sram_height + $band_height}] 0.27]
 set width_step 0.054
 
 # Macros
 set sram_halo_x 1.08
-set sram_halo_y 0.45
+set sram_halo_y 0.426
+
+# The flipped data SRAMs stand 0.024 um above the edge, so that their M4 pins
+# lie on the M4 tracks, which the router needs to reach them. Their halo is
+# that much lower, so the keep-out still ends 0.45 um above the SRAMs.
+set sram_lift 0.024
+
+# The data SRAMs have a pin on every M4 track over a third of their height.
+# A strip without cells beyond the halo on that side leaves the router room
+# to take them up to M5, and keeps their hold buffers from crowding there.
+set pin_strip 1.5
 set sram_orientations {
   *u_data_low MX
   *u_data_high R180
@@ -46,3 +59,34 @@ set strap_pitch 10.8
 set place_density 0.62
 set chain_count 2
 set scan_column 4.32
+
+# Clock tree and hold
+# The SRAMs' inputs need 50 ps of hold at every corner, and most of them are
+# written straight from the swap ports, whose minimum delay is 0. Each SRAM
+# gets a strong clock buffer of its own, fed from the net two levels above
+# the leaf beside it, and the tree is evened out again with it. The SRAMs
+# then sit within 6 ps of the registers' mean arrival, a tree stage earlier
+# than from their own leaf, and no leaf carries an SRAM's 25 fF clock pin.
+set corners {slow fast}
+set clock_skew 30
+set clock_slew 50
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_levels 2
+set setup_margin 10
+set hold_margin 3
+set hold_buffer_percent 50
+set hold_cells {HB*}
+
+# Routing
+# The global route keeps a tenth of every layer in reserve for the detailed
+# router. A quarter, as on the trial route, left 17,700 tracks of overflow
+# with half the die judged unroutable. No reserve gave no overflow but packed
+# the guides too tightly for the detailed router to close.
+set route_adjustment 0.10
+set bottom_layer M2
+set top_layer M6
+set route_iterations 64
+set eco_hold_margin 2
+
+# Finishing
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # reads each partition's insertion delay from its timing view and feeds its
 # clock pin that much earlier, so that registers on both sides of a
 # partition edge see the same clock.
-clock_tree_synthesis -max_skew $clock_skew -max_sink_slew $clock_slew
+build_clock_tree $clock_skew $clock_slew
 estimate_parasitics -placement
 
 # Time the ports from the tree

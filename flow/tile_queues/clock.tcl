@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Build the register tree without the SRAMs
 set sram_clocks [detach_macro_clocks]
-clock_tree_synthesis -max_skew $clock_skew -max_sink_slew $clock_slew
+build_clock_tree $clock_skew $clock_slew
 
 # Clock each SRAM a little ahead of the registers beside it. They are hung
 # on one at a time, with the buffers already added counted as old cells,
@@ -21,7 +21,7 @@ foreach entry $sram_pins {
   dict set existing clkbuf_[string map {/ _ . _} [plain_name [lindex $entry 0]]] 1
 }
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_skew
+balance_clock_tree $clock_skew
 
 # Time the ports from the tree
 constrain_built_tree $sdc_file

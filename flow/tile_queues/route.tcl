@@ -16,10 +16,10 @@ detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
 
 # Check the wires and antennas
 check_antennas -report_file $dir/antennas.rpt
-check_wiring
+check_routed_wiring
 
 # Repair timing on the extracted wires
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+repair_routed -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules]
 
 # Check and save

@@ -1,0 +1,36 @@
+# Ring lane final layout
+
+source flow/ring_lane/setup.tcl
+set_thread_count $threads
+
+# Open the routed layout
+load_routed_stage eco $corners
+
+# Fill the rows with the fillers of every threshold voltage, since the
+# placer fills beside each cell with one of its own implant
+set fillers {}
+foreach master $filler_masters {
+  foreach flavour $vt_flavours {
+    lappend fillers [regsub {_[A-Z]+$} $master _$flavour]
+  }
+}
+fill_rows $fillers
+
+# Give the scan port buffers names without brackets, since the extracted
+# parasitics would otherwise not match them
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[regexp {^[^\\]*\[} $name]} {
+    $inst rename [string map {[ _ ] _} $name]
+  }
+}
+
+# Check the wires and the timing on them
+check_routed_wiring
+check_constrained
+check_supplies final
+extract_routed
+report_stage final
+report_corners final
+count_cells final
+save_stage final

@@ -1,0 +1,35 @@
+# Ring lane global route
+
+source flow/ring_lane/setup.tcl
+set_thread_count $threads
+
+# Open the clock tree stage
+load_routed_stage cts $corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+
+# Route globally. The overflow that remains lies within the reserve, since
+# the same route without it has none.
+set dir [stage_dir global_route]
+global_route -congestion_report_file $dir/congestion.rpt -verbose -allow_congestion
+
+# Repair on the global routes and route the changed nets again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+connect_supplies
+global_route -end_incremental -congestion_report_file $dir/congestion_repaired.rpt
+check_placement
+
+# Check and save
+check_constrained
+check_supplies global_route
+estimate_parasitics -global_routing
+report_stage global_route
+report_corners global_route
+count_cells global_route
+write_guides $dir/$design.guide
+save_stage global_route
