@@ -73,3 +73,26 @@ ci-function-%: FORCE
 	@echo "function checks of $*"
 	@signoff run signoff/$*.toml --only $(CI_CHECKS) --out build/signoff/ci/$* -j $(CI_CORES) \
 	  > build/signoff/ci-$*.log 2>&1; status=$$?; cat build/signoff/ci-$*.log; exit $$status
+
+# Full sign-off: every level to GDS and views, the sign-off command on each,
+# partitions first, then the project's own checks. It runs outside CI.
+SIGNOFF_FULL_CORES ?= 4
+
+.PHONY: signoff signoff-own
+signoff: views-ring_lane views-tile_queues views-ring_stop
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_FULL_CORES) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-own:
+	@status=0; \
+	for check in reset-check a1-margin spare-coverage check-floorplan slvt-share; do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+	  echo "== scan-check $$level"; $(MAKE) --no-print-directory scan-check LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
