@@ -12,26 +12,29 @@ partition (`tile_queues`) with 18 SRAMs and a top level (`ring_stop`).
 
 ## Status
 
-The design is placed at every level at full size. It is **not signed off**:
-clock trees, routing, GDS and the sign-off runs are the next work, and the
-misses that are already known stand in `signoff/pending`. The figures below
-come from the placement runs of the scripts at commit 36b451f (see
-`runs/runs.rst`) and from the function checks at the commit that this README
-is part of.
+Every level is placed at full size. The lane is routed to GDS and its views,
+and passes sign-off timing in every mode at every corner, but not yet
+routing, DRC, LVS, IR drop or port buffers. The queue partition has reached
+global route and the top a trial clock tree and global route. The design is
+**not signed off**. Every known miss stands in `signoff/pending` with its
+figure, and `runs/runs.rst` has the runs behind the figures below. Layout
+figures come from the scripts at commit a6603fe; function figures from the
+commit that this README is part of.
 
-| Target | Limit | Measured | Where |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | lane WNS +0.051 ns, queues -0.025 ns, top -0.126 ns after placement (ideal clocks) | runs: placement |
-| Hold at FF | 0 ns | not yet measured | |
-| Ring flits per cycle | at least 3.99 | 4.00 | bench, `+test=workload` |
-| Inject flits per cycle | at least 0.99 | 1.00 | bench, `+test=workload` |
-| Eject flits per cycle | at least 0.99 | 1.00 | bench, `+test=workload` |
-| SLVT share of cells | at most 28% | 6.6% | `make slvt-share` after placement |
-| Lane utilization at start | 46% | 46.0% (48.5% placed) | `make check-floorplan` |
-| Queue utilization at start | 52% | 52.0% (59.4% placed) | `make check-floorplan` |
-| Placed cells | about 110,000 | 85,863 before clock tree and hold repair | placement runs |
-| IR drop | 0.75% per partition, 2.25% top | not yet measured | |
-| Spare cells | 2% of cell area, 25 um coverage | not yet placed | |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | lane: sign-off setup passes (WNS +0.014 ns in the flow); queues: +0.006 ns placed, -0.098 ns at global route; top: -0.004 ns placed | ring_lane-09, tile_queues-04, ring_stop-04 |
+| Hold at FF | 0 ns | lane: sign-off hold passes | ring_lane-09 |
+| Ring flits per cycle | at least 3.99 | 4.00 | bench `+test=workload` |
+| Inject flits per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
+| Eject flits per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
+| SLVT share of cells | at most 28% | 5.8% of the design | ring_stop-04 |
+| Lane utilization at start | 46% | 46.0% | ring_lane-09 |
+| Queue utilization at start | 52% | 52.0% | tile_queues-04 |
+| Placed cells | about 110,000 | about 93,000 (lane 11,385 routed, queues 26,739 at global route, top 20,629 placed) | as above |
+| Channels between partitions | at most 12 um | 10.98 um | ring_stop-04 |
+| IR drop | 0.75% per partition, 2.25% top | lane 2.63% | ring_lane-09 |
+| Spare cells | 2% of cell area, 25 um coverage | not yet placed by the flow | |
 
 ## Using the repository
 
@@ -43,6 +46,7 @@ scripts installed where `$PDK_ROOT` and `$FLOW_HOME` point.
 |---|---|
 | `make -j 3 ci` | the test command: function checks of every level (lock, design, bench, mutants), the lane through placement, equivalence of the placed lane, early sign-off of every level and the floorplan check |
 | `make` | synthesis, equivalence and placement of every level |
+| `make signoff` | every level to GDS and views, the sign-off command on each, and the project's own checks (outside CI) |
 | `make model` | the protocol models, outside CI |
 | `make reset-check`, `make scan-check LEVEL=NAME` | the four-state reset simulation and the scan shift simulation |
 
@@ -53,4 +57,5 @@ scripts installed where `$PDK_ROOT` and `$FLOW_HOME` point.
 - [doc/floorplan.rst](doc/floorplan.rst): floorplan, pins and power grid
 - [doc/integration.rst](doc/integration.rst): views, clocks, budgets and scan for chip integration
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the runs that cover them
+- [doc/verification.rst](doc/verification.rst): testbench runs, protocol models and the project's own checks
 - [runs/runs.rst](runs/runs.rst): the runs table and records
