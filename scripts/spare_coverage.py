@@ -133,8 +133,8 @@ def check_spare(name, kind, component, pin_net, net_pins, components):
     pattern, inputs = TYPES[kind]
     if not re.match(pattern, master):
         faults.append("%s is a %s, not a %s" % (name, master, kind))
-    if not master.endswith(LVT):
-        faults.append("%s is not an LVT cell (%s)" % (name, master))
+    if not re.search(r"_ASAP7_75t_(L|R|SL)$", master):
+        faults.append("%s is not a kit cell of a flavour the design uses (%s)" % (name, master))
     if inputs is None:
         inputs = AOI_INPUTS.get(master[:5], [])
     for pin in inputs:

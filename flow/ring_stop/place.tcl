@@ -204,6 +204,9 @@ foreach {clock chain} $top_chains {
 # ports meet a partition pin directly
 buffer_ports
 
+# Add the spare cells
+place_spares
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

@@ -29,6 +29,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   stitch_chain scan_in\[$chain\] scan_out\[$chain\] $flops $buffer_master
 }
 
+# Add the spare cells
+place_spares
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design
