@@ -23,7 +23,8 @@ module tile_queue
 );
 
   localparam int HOLD_ENTRIES = 2;
-  localparam int PREFETCH_ENTRIES = 3;
+  localparam int PREFETCH_ENTRIES = 4;
+  localparam int PREFETCH_COUNT_BITS = $clog2(PREFETCH_ENTRIES + 1);
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH) + 1;
   localparam int ADDRESS_BITS = POINTER_BITS - 2;
 
@@ -57,7 +58,7 @@ module tile_queue
   logic [PREFETCH_ENTRIES-1:0] prefetch_clk;
   logic [PREFETCH_ENTRIES-1:0] prefetch_head;
   logic [PREFETCH_ENTRIES-1:0] prefetch_tail;
-  logic [1:0]                  prefetch_count;
+  logic [PREFETCH_COUNT_BITS-1:0] prefetch_count;
   logic                        prefetch_full;
   logic                        prefetch_spare;
   logic                        prefetch_room;
@@ -99,18 +100,19 @@ module tile_queue
 
   // send the oldest held flit past an empty memory
   assign memory_empty = write_pointer == read_pointer;
-  assign prefetch_full = prefetch_count == 2'd3;
+  assign prefetch_full = prefetch_count == PREFETCH_COUNT_BITS'(PREFETCH_ENTRIES);
   assign bypass = hold_valid & memory_empty & !read_pending & !prefetch_full;
   assign write_wanted = hold_valid & !bypass;
 
-  // Three prefetch entries carry a pop in every cycle. The allocator decides
-  // before its previous pop shows, so two flits must be presented in each
-  // cycle, and a read issued in cycle n fills an entry only at the end of n+1.
-  // The read for cycle n+2 therefore goes out while two entries are full and
-  // one read is in flight, which fits only if the pop in cycle n gives up its
-  // entry at once. The eject queue presents one flit and has that entry to
-  // spare, which keeps the tile's ready off the memory pins.
-  assign prefetch_spare = {1'b0, prefetch_count} + 3'(read_pending) <= 3'd2;
+  // Keep one entry beyond what a pop in every cycle needs. The allocator
+  // decides before its previous pop shows, so two flits are presented, and a
+  // read fills an entry only at the end of the next cycle, which takes three
+  // entries. The fourth covers the one read that a write can delay on a shared
+  // bank, which happens only when reads restart after the buffer has filled.
+  // The inject queue also reads in the cycle of a pop, since the pop frees its
+  // entry at once. The eject queue does not, to keep the tile's ready off the
+  // memory pins.
+  assign prefetch_spare = prefetch_count + PREFETCH_COUNT_BITS'(read_pending) < PREFETCH_COUNT_BITS'(PREFETCH_ENTRIES);
   if (INJECT) begin : g_read_on_pop
     assign prefetch_room = prefetch_spare | pop;
   end else begin : g_read_on_space
@@ -120,7 +122,8 @@ module tile_queue
 
   // A read wins a shared bank, so that a writer with gaps never holds back the
   // reads. The flit that arrives meanwhile waits in the second hold entry, and
-  // only with both entries full does the write win.
+  // only with both entries full does the write win. The write then moves the
+  // banks out of step, so the read goes in the next cycle.
   assign same_bank = write_pointer[0] == read_pointer[0];
   assign memory_read = read_wanted & !(write_wanted & hold_full & same_bank);
   assign memory_write = write_wanted & !(memory_read & same_bank);
@@ -172,9 +175,10 @@ module tile_queue
   end
 
   // present the two oldest entries
-  assign oldest_select = prefetch_head & {PREFETCH_ENTRIES{prefetch_count != 2'd0}};
-  assign second_select = {prefetch_head[1:0], prefetch_head[2]} & {PREFETCH_ENTRIES{prefetch_count[1]}};
-  assign head_valid = {prefetch_count[1], prefetch_count != 2'd0};
+  assign head_valid[0] = prefetch_count != '0;
+  assign head_valid[1] = prefetch_count > PREFETCH_COUNT_BITS'(1);
+  assign oldest_select = prefetch_head & {PREFETCH_ENTRIES{head_valid[0]}};
+  assign second_select = {prefetch_head[PREFETCH_ENTRIES-2:0], prefetch_head[PREFETCH_ENTRIES-1]} & {PREFETCH_ENTRIES{head_valid[1]}};
 
   always_comb begin
     head_flit = '0;
@@ -216,15 +220,15 @@ module tile_queue
     if (rst) begin
       prefetch_head <= PREFETCH_ENTRIES'(1);
       prefetch_tail <= PREFETCH_ENTRIES'(1);
-      prefetch_count <= 2'd0;
+      prefetch_count <= '0;
     end else begin
       if (pop) begin
-        prefetch_head <= {prefetch_head[1:0], prefetch_head[2]};
+        prefetch_head <= {prefetch_head[PREFETCH_ENTRIES-2:0], prefetch_head[PREFETCH_ENTRIES-1]};
       end
       if (fill) begin
-        prefetch_tail <= {prefetch_tail[1:0], prefetch_tail[2]};
+        prefetch_tail <= {prefetch_tail[PREFETCH_ENTRIES-2:0], prefetch_tail[PREFETCH_ENTRIES-1]};
       end
-      prefetch_count <= prefetch_count + 2'(fill) - 2'(pop);
+      prefetch_count <= prefetch_count + PREFETCH_COUNT_BITS'(fill) - PREFETCH_COUNT_BITS'(pop);
     end
   end
 
