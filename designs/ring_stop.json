@@ -58,6 +58,7 @@
       "+test=workload",
       "+test=swaps",
       "+test=reserve",
+      "+test=lapse",
       "+test=eject",
       "+test=throttle",
       "+test=registers",

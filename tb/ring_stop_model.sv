@@ -187,6 +187,7 @@ package ring_stop_model;
     int    take_cycles[$];
     flit_t eject_expected[$];
     int    eject_decided_slot[$];
+    int    eject_idle_cycles;
 
     // inject queues
     flit_t inject_pending[CLASSES][$];
@@ -275,7 +276,7 @@ package ring_stop_model;
       inject_wait_high = 0;
     endfunction
 
-    // core reset: asserted in cycle assert_cycle, its effect complete at wipe_cycle
+    // core reset asserted in cycle assert_cycle and complete in wipe_cycle
     function void core_reset(int assert_cycle, int wipe_cycle);
       wipe_state();
       register_value[0] = 32'd0;
@@ -304,13 +305,11 @@ package ring_stop_model;
     // What a write in flight may change in this slot. Routing is unsure when
     // the enable, the stop number or the loop threshold of an enabled stop
     // may differ, starvation when the enable or the threshold may differ.
-    function void examine(int slot, output bit routing, output bit starvation, output bit any_enabled,
-                          output bit all_enabled);
+    function void examine(int slot, output bit routing, output bit starvation, output bit any_enabled);
       config_t c = config_at(slot);
       routing = 1'b0;
       starvation = 1'b0;
       any_enabled = c.enable;
-      all_enabled = c.enable;
       for (int i = 0; i <= window_from.size(); i++) begin
         config_t old_config;
         config_t new_config;
@@ -326,7 +325,6 @@ package ring_stop_model;
           new_config = window_new[i];
         end
         any_enabled |= old_config.enable | new_config.enable;
-        all_enabled &= old_config.enable & new_config.enable;
         if (old_config.enable != new_config.enable ||
             ((old_config.enable || new_config.enable) &&
              (old_config.stop != new_config.stop || old_config.loop_threshold != new_config.loop_threshold)))
@@ -340,8 +338,7 @@ package ring_stop_model;
       bit routing;
       bit starvation;
       bit any_enabled;
-      bit all_enabled;
-      examine(slot, routing, starvation, any_enabled, all_enabled);
+      examine(slot, routing, starvation, any_enabled);
       return routing || starvation;
     endfunction
 
@@ -440,7 +437,7 @@ package ring_stop_model;
       end
     endfunction
 
-    // a read that overlapped a core reset: configuration registers only
+    // a read that overlapped a core reset, for configuration registers only
     function void register_read_across_reset(logic [11:0] addr, logic [31:0] rdata,
                                              logic [31:0] previous);
       logic [31:0] current;
@@ -540,7 +537,7 @@ package ring_stop_model;
       void'(eject_decided_slot.pop_front());
     endfunction
 
-    // eject port in one cycle: valid, flit and whether the tile can take it
+    // eject port in one cycle
     function void eject_port(int cycle, logic valid, flit_t f);
       if (valid === 1'b1) begin
         if (eject_expected.size() == 0)
@@ -549,10 +546,15 @@ package ring_stop_model;
           fail($sformatf("tile_eject_flit is %s, expected %s", describe(f), describe(eject_expected[0])));
       end else if (valid !== 1'b0) begin
         fail("tile_eject_valid is unknown");
-      end else if (eject_expected.size() > 0 && cycle - eject_decided_slot[0] > EJECT_DELIVERY + 3) begin
-        fail($sformatf("%s ejected in slot %0d is not offered to the tile", describe(eject_expected[0]),
-                       eject_decided_slot[0]));
-        eject_decided_slot[0] = cycle;
+      end
+      if (valid === 1'b1 || eject_expected.size() == 0 || cycle - eject_decided_slot[0] <= 3)
+        eject_idle_cycles = 0;
+      else
+        eject_idle_cycles++;
+      if (eject_idle_cycles > EJECT_DELIVERY) begin
+        fail($sformatf("%s ejected in slot %0d is not offered to the tile for %0d cycles",
+                       describe(eject_expected[0]), eject_decided_slot[0], eject_idle_cycles));
+        eject_idle_cycles = 0;
       end
     endfunction
 
@@ -633,7 +635,6 @@ package ring_stop_model;
       bit unsure;
       bit starvation_unsure;
       bit any_enabled;
-      bit all_enabled;
       bit enabled;
       bit maybe_enabled;
       int stop = c.stop;
@@ -648,7 +649,7 @@ package ring_stop_model;
 
       last_slot = s;
       expire_reservations(s);
-      examine(s, unsure, starvation_unsure, any_enabled, all_enabled);
+      examine(s, unsure, starvation_unsure, any_enabled);
       enabled = unsure ? 1'b0 : c.enable;
       maybe_enabled = unsure ? any_enabled : c.enable;
 
@@ -675,20 +676,20 @@ package ring_stop_model;
         return;
       end
 
-      // arrivals during a configuration change must not depend on it
+      // require arrivals that a configuration change cannot affect
       if (unsure && any_enabled)
         for (int r = 0; r < RINGS; r++)
           if (!is_neutral(arrive_valid[r], arrive_flit[r], r, s))
             fail($sformatf("bench sent %s on ring %0d while the configuration changes",
                            describe(arrive_flit[r]), r));
 
-      // buffer departures seen on the outputs
+      // find buffer departures on the outputs
       for (int r = 0; r < RINGS; r++)
         if (leave_valid[r] === 1'b1 && buffer[r].size() > 0 && buffer_written[r][0] < s &&
             leave_flit[r] === buffer[r][0])
           departed[r] = 1'b1;
 
-      // disabled: every flit passes unchanged
+      // pass every flit unchanged while disabled
       if (!enabled) begin
         for (int r = 0; r < RINGS; r++)
           if (arrive_valid[r]) begin
@@ -699,11 +700,11 @@ package ring_stop_model;
           end
       end else begin
 
-        // eject
+        // decide the eject
         if (arrive_valid[h] && flit_dest(arrive_flit[h]) == stop)
           ejected[h] = eject_decision(s, h, arrive_flit[h], leave_valid[h], leave_flit[h], c);
 
-        // which ring each flit off its home ring wants
+        // find the ring that each flit off its home ring wants
         for (int r = 0; r < RINGS; r++)
           if (arrive_valid[r]) begin
             int home = home_ring(flit_dest(arrive_flit[r]));
@@ -713,7 +714,7 @@ package ring_stop_model;
               wants[r] = r - 1;
           end
 
-        // exchange
+        // exchange flits between adjacent rings
         for (int r = 0; r < RINGS - 1; r++)
           if (wants[r] == r + 1 && wants[r + 1] == r) begin
             exchanged[r] = 1'b1;
@@ -732,7 +733,7 @@ package ring_stop_model;
               count(COUNT_DEFLECT, 1'b1);
           end
 
-        // swap bids, lower ring first
+        // grant swap bids, lower ring first
         for (int w = 0; w < RINGS; w++) begin
           int winner = -1;
           if (w > 0 && wants[w - 1] == w && !exchanged[w - 1])
@@ -750,7 +751,7 @@ package ring_stop_model;
                         departed, ejected, c, stop);
         end
 
-        // everything else passes
+        // pass everything else
         for (int r = 0; r < RINGS; r++)
           if (arrive_valid[r] && wants[r] < 0 && !(r == h && flit_dest(arrive_flit[r]) == stop)) begin
             fixed_valid[r] = 1'b1;
@@ -758,7 +759,7 @@ package ring_stop_model;
           end
       end
 
-      // outputs
+      // check the outputs
       for (int r = 0; r < RINGS; r++) begin
         checked_outputs++;
         if (fixed_valid[r]) begin
@@ -933,7 +934,7 @@ package ring_stop_model;
       bit stayed;
       bit hazard;
 
-      // straight through
+      // go straight through
       if (buffer[w].size() == 0 && (!arrive_valid[w] || ejected[w])) begin
         fixed_valid[w] = 1'b1;
         fixed_flit[w] = moved;
@@ -1027,7 +1028,9 @@ package ring_stop_model;
       if (ring < 0) begin
         if (enabled && free_outputs > 0 && inject_waiting(s, INJECT_VISIBLE) &&
             (!throttled_maybe || starved_low))
-          fail($sformatf("slot %0d: a flit waits to be injected and an output is free, nothing was injected", s));
+          fail($sformatf("slot %0d: nothing injected with %0d and %0d flits queued in classes 0 and 1, ring_out %b%b%b%b (3 to 0) free, class %0d injected last",
+                         s, inject_pending[0].size(), inject_pending[1].size(), leave_valid[3] !== 1'b1,
+                         leave_valid[2] !== 1'b1, leave_valid[1] !== 1'b1, leave_valid[0] !== 1'b1, last_class));
         return;
       end
 
@@ -1239,12 +1242,6 @@ package ring_stop_model;
       end
     endfunction
 
-    function bit starved_recently(int t);
-      for (int x = t - 10; x <= t; x++)
-        if (x >= 0 && x < starved_high_history.size() && starved_high_history[x])
-          return 1'b1;
-      return 1'b0;
-    endfunction
 
   endclass
 

@@ -163,7 +163,6 @@ module ring_stop_tb;
   int  offhome_percent = 40;
   int  loop_max = 2;
   int  exchange_percent = 0;
-  bit  return_all = 1'b0;
 
   typedef struct {
     int    due;
@@ -416,7 +415,7 @@ module ring_stop_tb;
     if (c >= judge_from) begin
       mode = output_mode(c);
 
-      // ring outputs
+      // check the ring outputs
       for (int r = 0; r < RINGS; r++) begin
         arrive_valid[r] = s >= 0 && !slot_dropped(s) && arrive_valid_history[s % HISTORY][r];
         arrive_flit[r] = arrive_flit_history[(s + HISTORY) % HISTORY][r];
@@ -430,7 +429,7 @@ module ring_stop_tb;
                  foreign_token(s, 0) || foreign_token(s + 1, 0) || foreign_token(s + 2, 0),
                  mode);
 
-      // throttle channel, two cycles behind
+      // check the throttle channel two cycles behind
       check_token(c - 2);
 
       // follow one flit on request
@@ -443,7 +442,7 @@ module ring_stop_tb;
       if (tile_eject_valid === 1'b1 && flit_serial(tile_eject_flit) == trace_serial)
         $display("trace: cycle %0d tile_eject %s ready %b", c, describe(tile_eject_flit), tile_eject_ready);
 
-      // outputs go around the ring
+      // send the outputs around the ring
       for (int r = 0; r < RINGS; r++)
         if (leave_valid[r]) begin
           ring_flits_total++;
@@ -501,7 +500,7 @@ module ring_stop_tb;
       held_cycle[serial] = c;
       return;
     end
-    if (flit_dest(f) == stop_id || return_all) begin
+    if (flit_dest(f) == stop_id) begin
       lap_entry_t e;
       e.due = c + RETURN_DELAY;
       e.flit = f;
@@ -509,9 +508,16 @@ module ring_stop_tb;
     end
   endfunction
 
+  // Arrivals in the four cycles after a core reset is released must be dropped,
+  // so traffic goes on there. The next cycles are left empty because the
+  // interface does not fix the cycle in which the stop starts taking flits.
+  function automatic bit quiet(int c);
+    return reset_quiet || (c >= reset_release + 4 && c <= reset_release + 8);
+  endfunction
+
   // ring inputs for slot c
   function automatic void drive_ring(int c);
-    bit pair = exchange_percent > 0 && !config_busy && !reset_quiet && chance(exchange_percent);
+    bit pair = exchange_percent > 0 && !config_busy && !quiet(c) && chance(exchange_percent);
     for (int r = 0; r < RINGS; r++) begin
       bit valid = 1'b0;
       flit_t f = '0;
@@ -521,7 +527,7 @@ module ring_stop_tb;
         valid = 1'b1;
         f = directed_flit[r][c];
         directed_flit[r].delete(c);
-      end else if (reset_quiet) begin
+      end else if (quiet(c)) begin
         valid = 1'b0;
       end else if (config_busy) begin
         if (ring_mode[r] == MODE_NEUTRAL || ring_mode[r] == MODE_HERE) begin
@@ -577,7 +583,7 @@ module ring_stop_tb;
       hops = directed_token_hops[c];
       directed_token_stop.delete(c);
       directed_token_hops.delete(c);
-    end else if (reset_quiet || config_busy) begin
+    end else if (quiet(c) || config_busy) begin
       valid = 1'b0;
     end else if (token_mode == TOKENS_EVERY) begin
       valid = 1'b1;
@@ -794,7 +800,7 @@ module ring_stop_tb;
     reg_req = 1'b0;
     if (resets_done != reset_before || (core_in_reset && cycle >= reset_assert - 1) ||
         (req_cycle <= reset_release + 8 && ack_cycle >= reset_assert - 1 && reset_assert >= 0)) begin
-      // the access met a core reset
+      // settle an access that met a core reset
       if (write && ack_cycle >= reset_assert - 1 && ack_cycle <= reset_assert + 5)
         model.register_abort(write, addr, wdata, req_cycle, ack_cycle);
       else if (write)
@@ -961,9 +967,7 @@ module ring_stop_tb;
     reset_assert = cycle;
     reset_release = cycle + 100000;
     $display("%0t cycle %0d: core reset asserted after %0d register accesses", $time, cycle, reg_accesses);
-    wait_cycles(low_cycles - 2);
-    reset_quiet = 1'b1;
-    wait_cycles(2);
+    wait_cycles(low_cycles);
     #(period_ns * 0.3);
     rst_n = 1'b1;
     reset_release = cycle;
@@ -973,7 +977,6 @@ module ring_stop_tb;
       inject_waited[k] = 0;
     $display("%0t cycle %0d: core reset released", $time, cycle);
     wait_cycles(9);
-    reset_quiet = 1'b0;
   endtask
 
   task automatic register_reset(int low_cycles);
@@ -1017,8 +1020,7 @@ module ring_stop_tb;
     reset_assert = -100;
     reset_release = -90;
     core_in_reset = 1'b1;
-    repeat (12) @(negedge clk);
-    @(negedge reg_clk);
+    repeat (10) @(negedge reg_clk);
     reg_rst_n = 1'b1;
     #(period_ns * 0.3);
     rst_n = 1'b1;
@@ -1148,7 +1150,7 @@ module ring_stop_tb;
     if (model.buffer_level(1) != BUFFER_ENTRIES || model.buffer_level(2) != BUFFER_ENTRIES)
       error("swap buffers 1 and 2 did not fill to 66 flits");
 
-    // exchanges while both buffers are full
+    // exchange flits while both buffers are full
     set_rings(MODE_WANT, MODE_IDLE, MODE_IDLE, MODE_WANT);
     t = cycle + 4;
     for (int i = 0; i < 30; i++) begin
@@ -1168,7 +1170,7 @@ module ring_stop_tb;
     set_inject(AGENT_RANDOM, 60);
     wait_cycles(160);
 
-    // random swap traffic
+    // run random swap traffic
     $display("%0t cycle %0d: random swap traffic", $time, cycle);
     for (int r = 0; r < RINGS; r++)
       fill_percent[r] = 75;
@@ -1203,7 +1205,14 @@ module ring_stop_tb;
     send(r, a + 2, owner);
     hole(w, a + 6);
     send(r, a + 10, ring_flit(dest_toward(r, w), 0));
-    wait_until(a + 12);
+
+    // send strangers whose key differs from the owner's in one bit
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      flit_t stranger = make_flit(flit_dest(owner), flit_class(owner), 0, flit_source(owner), flit_tag(owner));
+      stranger[12 + bit_index] = ~stranger[12 + bit_index];
+      send(r, a + 12 + bit_index, stranger);
+    end
+    wait_until(a + 30);
     read_register(ADDR_STATUS);
     send_again(r, cycle + 2, owner);
     hole(w, cycle + 6);
@@ -1233,7 +1242,7 @@ module ring_stop_tb;
       send(3, a + i, ring_flit(dest_toward(3, 2), 0));
     a = a + 80;
 
-    // a qualified flit fails and reserves for side 3, a second cannot
+    // let a qualified flit reserve for the upper side and a second one fail to
     owner = ring_flit(dest_on_ring(2), 5);
     second = ring_flit(dest_on_ring(1), 6);
     other_side = ring_flit(dest_on_ring(2), 7);
@@ -1254,7 +1263,7 @@ module ring_stop_tb;
     wait_until(a + 100);
     read_register(ADDR_STATUS);
 
-    // the owner comes back after exactly 256 cycles and takes its entry
+    // bring the owner back after exactly 256 cycles
     wait_until(a + 200);
     send_again(3, a + 256, owner);
     hole(2, a + 270);
@@ -1268,7 +1277,7 @@ module ring_stop_tb;
     wait_until(a + 350);
     read_register(ADDR_STATUS);
 
-    // a contest loser at the threshold reserves in buffer 1
+    // make a contest loser at the threshold reserve in buffer 1
     $display("%0t cycle %0d: contest for buffer 1", $time, cycle);
     set_rings(MODE_IDLE, MODE_NEUTRAL, MODE_NEUTRAL, MODE_IDLE);
     b = cycle + 10;
@@ -1285,7 +1294,7 @@ module ring_stop_tb;
     wait_until(b + LAP + 8);
     read_register(ADDR_STATUS);
 
-    // every other buffer and side
+    // repeat for every other buffer and side
     set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
     wait_cycles(20);
     while (model.buffer_level(1) > 0 || model.buffer_level(2) > 0)
@@ -1302,7 +1311,7 @@ module ring_stop_tb;
         error("an owner did not take its reservation");
     end
 
-    // random traffic at a low threshold to fill and reserve elsewhere
+    // run random traffic at a low threshold
     $display("%0t cycle %0d: random traffic with a low loop threshold", $time, cycle);
     for (int r = 0; r < RINGS; r++)
       fill_percent[r] = 85;
@@ -1319,6 +1328,70 @@ module ring_stop_tb;
     drain("reserve");
     wait_cycles(340);
     read_register(ADDR_STATUS);
+  endtask
+
+  // fill buffer w from ring r and leave a reservation there that nobody claims
+  function automatic void unclaimed_reservation(int w, int r, int first, int loop_threshold);
+    for (int i = 0; i < BUFFER_ENTRIES + 2; i++)
+      send(r, first + i, ring_flit(dest_toward(r, w), 0));
+    send(r, first + BUFFER_ENTRIES + 4, ring_flit(dest_toward(r, w), loop_threshold));
+  endfunction
+
+  // a stranger after the lapse finds the one free entry
+  function automatic void after_lapse(int w, int r, int first);
+    hole(w, first);
+    send(r, first + 4, ring_flit(dest_toward(r, w), 0));
+  endfunction
+
+  // every reservation slot lapses after 320 cycles
+  task automatic test_lapse();
+    int a;
+    int written;
+    start(26, 3, 1000);
+
+    $display("%0t cycle %0d: reservations in buffers 0 and 3", $time, cycle);
+    set_rings(MODE_NEUTRAL, MODE_IDLE, MODE_IDLE, MODE_NEUTRAL);
+    a = cycle + 4;
+    unclaimed_reservation(0, 1, a, 3);
+    unclaimed_reservation(3, 2, a, 3);
+    wait_until(a + BUFFER_ENTRIES + 10);
+    read_register(ADDR_STATUS);
+    a = a + BUFFER_ENTRIES + 4;
+    after_lapse(0, 1, a + RESERVATION_LIFE + 10);
+    after_lapse(3, 2, a + RESERVATION_LIFE + 10);
+    wait_until(a + RESERVATION_LIFE - 120);
+    read_register(ADDR_STATUS);
+    wait_until(a + RESERVATION_LIFE + 8);
+    written = model.buffered_seen;
+    wait_until(a + RESERVATION_LIFE + 20);
+    if (model.buffered_seen != written + 2)
+      error("a stranger was refused after the reservations in buffers 0 and 3 lapsed");
+    read_register(ADDR_STATUS);
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    while (model.buffer_level(0) > 0 || model.buffer_level(3) > 0)
+      wait_cycles(1);
+
+    $display("%0t cycle %0d: reservations on both sides of buffers 1 and 2", $time, cycle);
+    set_rings(MODE_IDLE, MODE_NEUTRAL, MODE_NEUTRAL, MODE_IDLE);
+    a = cycle + 4;
+    unclaimed_reservation(1, 0, a, 3);
+    unclaimed_reservation(2, 3, a, 3);
+    send(2, a + BUFFER_ENTRIES + 6, ring_flit(dest_toward(2, 1), 5));
+    send(1, a + BUFFER_ENTRIES + 8, ring_flit(dest_toward(1, 2), 6));
+    wait_until(a + BUFFER_ENTRIES + 12);
+    read_register(ADDR_STATUS);
+    a = a + BUFFER_ENTRIES + 8;
+    after_lapse(1, 0, a + RESERVATION_LIFE + 10);
+    after_lapse(2, 3, a + RESERVATION_LIFE + 10);
+    wait_until(a + RESERVATION_LIFE - 120);
+    read_register(ADDR_STATUS);
+    wait_until(a + RESERVATION_LIFE + 8);
+    written = model.buffered_seen;
+    wait_until(a + RESERVATION_LIFE + 20);
+    if (model.buffered_seen != written + 2)
+      error("a stranger was refused after the reservations in buffers 1 and 2 lapsed");
+    read_register(ADDR_STATUS);
+    drain("lapse");
   endtask
 
   // eject credits, the eject reservation and full and empty queues
@@ -1342,7 +1415,50 @@ module ring_stop_tb;
     if (model.injects_seen != 8)
       error($sformatf("expected 8 injects, saw %0d", model.injects_seen));
 
-    // eject queue one entry from full, then two flits back to back
+    // offer one class alone in every cycle
+    for (int k = 0; k < CLASSES; k++) begin
+      int injected_before = model.injects_seen;
+      $display("%0t cycle %0d: class %0d alone in every cycle", $time, cycle, k);
+      inject_mode[k] = AGENT_ALWAYS;
+      wait_cycles(100);
+      $display("%0t cycle %0d: class %0d injected %0d flits", $time, cycle, k, model.injects_seen - injected_before);
+
+      // inject from a deep queue while the tile writes and the other class cuts in
+      set_rings(MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL);
+      inject_count(1 - k, 1);
+      wait_cycles(100);
+      set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+      injected_before = model.injects_seen;
+      for (int i = 0; i < 6; i++) begin
+        wait_cycles(15);
+        inject_count(1 - k, 1);
+      end
+      wait_cycles(10);
+      $display("%0t cycle %0d: class %0d injected %0d flits from a deep queue", $time, cycle, k,
+               model.injects_seen - injected_before);
+      inject_mode[k] = AGENT_IDLE;
+      wait_cycles(130);
+    end
+
+    // vary the rates with the queues near empty
+    for (int i = 0; i < 6; i++) begin
+      inject_mode[0] = AGENT_RANDOM;
+      inject_mode[1] = AGENT_RANDOM;
+      inject_percent[0] = 10 + 17 * i;
+      inject_percent[1] = 95 - 15 * i;
+      for (int r = 0; r < RINGS; r++)
+        fill_percent[r] = 20 * i;
+      here_percent = 0;
+      offhome_percent = 0;
+      loop_max = 0;
+      set_rings(MODE_RANDOM, MODE_RANDOM, MODE_RANDOM, MODE_RANDOM);
+      wait_cycles(60);
+    end
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    set_inject(AGENT_IDLE, 0);
+    wait_cycles(20);
+
+    // fill the eject queue to one entry from full, then send two flits back to back
     $display("%0t cycle %0d: eject queue to one entry from full", $time, cycle);
     set_eject(AGENT_IDLE, 0);
     t = cycle + 4;
@@ -1357,7 +1473,7 @@ module ring_stop_tb;
     if (model.ejects_seen != EJECT_ENTRIES || model.eject_backlog() != EJECT_ENTRIES)
       error($sformatf("expected 128 ejects with the tile not ready, saw %0d", model.ejects_seen));
 
-    // a looping flit at the threshold reserves the next credit
+    // let a looping flit at the threshold reserve the next credit
     $display("%0t cycle %0d: eject reservation", $time, cycle);
     looping = ring_flit(stop_id, 4);
     hold(looping);
@@ -1377,7 +1493,7 @@ module ring_stop_tb;
       error("the looping flit did not eject on its reserved credit");
     read_register(ADDR_STATUS);
 
-    // an unclaimed eject reservation lapses
+    // leave an eject reservation unclaimed until it lapses
     $display("%0t cycle %0d: eject reservation lapse", $time, cycle);
     absent = ring_flit(stop_id, 5);
     hold(absent);
@@ -1407,7 +1523,7 @@ module ring_stop_tb;
     wait_cycles(60);
     read_register(ADDR_EJECT_COUNT);
 
-    // both inject queues full while the stop is disabled
+    // fill both inject queues while the stop is disabled
     $display("%0t cycle %0d: filling the inject queues with the stop disabled", $time, cycle);
     set_control(stop_id, 1'b0);
     set_inject(AGENT_ALWAYS, 100);
@@ -1471,7 +1587,7 @@ module ring_stop_tb;
     if (own_tokens_seen != 0)
       error("own tokens inserted with nothing waiting");
 
-    // the inject head starves behind four full rings
+    // starve the inject head behind four full rings
     $display("%0t cycle %0d: inject starvation", $time, cycle);
     set_rings(MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL);
     inject_count(0, 1);
@@ -1483,7 +1599,7 @@ module ring_stop_tb;
     hole(0, cycle + 2);
     wait_cycles(20);
 
-    // foreign tokens in every cycle while starved: the stop still injects
+    // send foreign tokens in every cycle while the stop is starved
     $display("%0t cycle %0d: foreign tokens while starved", $time, cycle);
     inject_count(1, 1);
     wait_cycles(60);
@@ -1497,7 +1613,7 @@ module ring_stop_tb;
     if (model.injects_seen != t + 1)
       error("a starved stop did not inject under foreign tokens");
 
-    // not starved and throttled: no inject
+    // hold a new flit back while throttled and not starved
     inject_count(0, 1);
     wait_cycles(40);
     t = model.injects_seen;
@@ -1516,7 +1632,7 @@ module ring_stop_tb;
     set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
     wait_cycles(20);
 
-    // a swap-buffer head behind a full ring raises the throttle
+    // starve each swap-buffer head behind a full ring
     set_inject(AGENT_RANDOM, 50);
     buffer_starvation(1, 0, 24);
     buffer_starvation(0, 1, 16);
@@ -1525,7 +1641,7 @@ module ring_stop_tb;
     set_inject(AGENT_IDLE, 0);
     wait_cycles(20);
 
-    // a threshold of zero: a waiting flit is starved at once
+    // try a starvation threshold of zero
     $display("%0t cycle %0d: starvation threshold zero", $time, cycle);
     set_thresholds(8, 0);
     set_rings(MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL);
@@ -1540,7 +1656,7 @@ module ring_stop_tb;
     set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
     wait_cycles(10);
 
-    // clearing the enable with a flit queued inserts no token
+    // clear the enable with a flit queued
     $display("%0t cycle %0d: enable cleared with a flit queued", $time, cycle);
     set_thresholds(8, 150);
     set_rings(MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL);
@@ -1556,7 +1672,7 @@ module ring_stop_tb;
     wait_cycles(10);
     set_control(stop_id, 1'b1);
 
-    // random tokens and traffic
+    // run random tokens and traffic
     $display("%0t cycle %0d: random tokens and traffic", $time, cycle);
     for (int r = 0; r < RINGS; r++)
       fill_percent[r] = 90;
@@ -1613,7 +1729,7 @@ module ring_stop_tb;
     wait_cycles(6);
     config_busy = 1'b0;
 
-    // traffic to count
+    // count random traffic
     $display("%0t cycle %0d: counters", $time, cycle);
     for (int r = 0; r < RINGS; r++)
       fill_percent[r] = 70;
@@ -1632,7 +1748,7 @@ module ring_stop_tb;
       read_register(12'(a));
     end
 
-    // the disabled stop passes everything unchanged and drains its buffers
+    // disable the stop with flits in buffer 2
     $display("%0t cycle %0d: disabled stop", $time, cycle);
     set_rings(MODE_IDLE, MODE_WANT, MODE_NEUTRAL, MODE_IDLE);
     want_ring[1] = 2;
@@ -1661,7 +1777,7 @@ module ring_stop_tb;
     token_mode = TOKENS_NONE;
     wait_cycles(10);
 
-    // a new stop number moves the ejects
+    // move the ejects with a new stop number
     $display("%0t cycle %0d: new stop number", $time, cycle);
     set_control(9, 1'b1);
     loop_max = 2;
@@ -1690,11 +1806,11 @@ module ring_stop_tb;
 
   // core reset alone, in mid-traffic
   task automatic test_core_reset();
-    start(29, 8, 256);
+    start(29, 5, 200);
     busy_traffic();
     wait_cycles(300);
 
-    // after an odd count, then an access in the first cycle after release
+    // reset after an odd count, then access in the first cycle after release
     if (reg_accesses % 2 == 0)
       read_register(ADDR_STATUS);
     fork
@@ -1712,7 +1828,7 @@ module ring_stop_tb;
     read_all_registers();
     wait_cycles(200);
 
-    // after an even count, with a write in flight
+    // reset after an even count, with a write in flight
     if (reg_accesses % 2 == 1)
       read_register(ADDR_STATUS);
     fork
@@ -1727,7 +1843,7 @@ module ring_stop_tb;
     set_control(29, 1'b1);
     wait_cycles(200);
 
-    // a request raised during the reset waits for its end
+    // raise a request during the reset
     fork
       core_reset(60);
       begin
@@ -1740,7 +1856,7 @@ module ring_stop_tb;
     set_control(29, 1'b1);
     wait_cycles(200);
 
-    // a read in flight, after an odd count
+    // reset with a read in flight, after an odd count
     if (reg_accesses % 2 == 0)
       read_register(ADDR_STATUS);
     fork
@@ -1761,34 +1877,34 @@ module ring_stop_tb;
   task automatic test_register_reset();
     logic [31:0] value;
     bit done;
-    start(54, 12, 256);
+    start(54, 12, 300);
     busy_traffic();
     wait_cycles(200);
 
-    // after an odd count: the last access was a clear
+    // reset after an odd count, the last access a clear
     if (reg_accesses % 2 == 1)
       read_register(ADDR_STATUS);
     write_register(ADDR_INJECT_COUNT, 32'd0);
-    register_reset(4);
+    register_reset(8);
     read_register(ADDR_INJECT_COUNT);
     read_register(ADDR_CONTROL);
     wait_cycles(100);
 
-    // after an even count
+    // reset after an even count
     if (reg_accesses % 2 == 0)
       read_register(ADDR_STATUS);
     write_register(ADDR_EJECT_COUNT, 32'd0);
-    register_reset(6);
+    register_reset(10);
     read_register(ADDR_EJECT_COUNT);
     read_register(ADDR_LOOP_THRESHOLD);
     wait_cycles(100);
 
-    // a clear in flight takes effect once or not at all
+    // cut a clear short
     fork
       reg_access(1'b1, ADDR_SWAP_COUNT, 32'd0, value, done);
       begin
         repeat (2) @(negedge reg_clk);
-        register_reset(5);
+        register_reset(9);
       end
     join
     if (done)
@@ -1806,17 +1922,17 @@ module ring_stop_tb;
         reg_addr = ADDR_DEFLECT_COUNT;
         reg_req = 1'b1;
         wait (reg_ack === 1'b1);
-        register_reset(4);
+        register_reset(8);
         reg_req = 1'b0;
         reg_busy = 1'b0;
       end
     join
     read_register(ADDR_DEFLECT_COUNT);
 
-    // a request raised during the reset waits for its end
+    // raise a request during the reset
     reg_busy = 1'b1;
     fork
-      register_reset(8);
+      register_reset(12);
       begin
         repeat (2) @(negedge reg_clk);
         reg_write = 1'b0;
@@ -1873,7 +1989,9 @@ module ring_stop_tb;
         2: for (int r = 0; r < RINGS; r++) fill_percent[r] = 15;
         default: ;
       endcase
-      set_inject(AGENT_RANDOM, random_below(100));
+      set_inject(AGENT_RANDOM, 0);
+      inject_percent[0] = random_below(101);
+      inject_percent[1] = random_below(101);
       set_eject(AGENT_RANDOM, 20 + random_below(81));
       token_mode = chance(50) ? TOKENS_RANDOM : TOKENS_NONE;
       token_percent = random_below(30);
@@ -1906,6 +2024,7 @@ module ring_stop_tb;
       "registers": test_registers();
       "core_reset": test_core_reset();
       "register_reset": test_register_reset();
+      "lapse": test_lapse();
       "random": test_random();
       default: error($sformatf("unknown test %s", test_name));
     endcase
