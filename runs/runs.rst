@@ -132,3 +132,146 @@ uncommitted.
      - 11,385
      - 4,992
      - uncommitted
+   * - place-01
+     - ring_lane
+     - place, trial route, first floorplan (113.3 x 56.7 um)
+     - +0.051
+     - 0
+     - 
+     - 17,363 (trial)
+     - 
+     - 9,309
+     - 4,788
+     - 36b451f
+   * - tile_queues-01
+     - tile_queues
+     - place, trial route, three SRAM columns
+     - -0.025
+     - -0.058
+     - 
+     - 336,970 (trial)
+     - 
+     - 23,658
+     - 26,812
+     - 36b451f
+   * - tile_queues-02
+     - tile_queues
+     - place, trial route, one SRAM row per queue
+     - 0.000
+     - 0
+     - 
+     - 5,831 (trial)
+     - 
+     - 20,424
+     - 26,812
+     - uncommitted
+   * - tile_queues-03
+     - tile_queues
+     - global route
+     - -0.126
+     - -4.50
+     - +0.006
+     - 15,254
+     - 
+     - 26,944
+     - 26,812
+     - uncommitted
+   * - tile_queues-04
+     - tile_queues
+     - global route, channels 22.0 um
+     - -0.098
+     - -13.11
+     - +0.007
+     - 11,712 (trial 5,183)
+     - not routed
+     - 26,739
+     - 26,812
+     - 9087b8e
+   * - ring_stop-01
+     - ring_stop
+     - place, scan ports by partition pin
+     - -0.098
+     - -0.149
+     - 
+     - not run
+     - 
+     - 
+     - 55,869
+     - uncommitted
+   * - ring_stop-02
+     - ring_stop
+     - place, trial route, eject chain rebuilt
+     - -0.026
+     - -0.051
+     - 
+     - 20,819 (M7 1,759)
+     - 
+     - 
+     - 55,593
+     - uncommitted
+   * - ring_stop-03
+     - ring_stop
+     - place, trial route, bus repeaters per channel
+     - 0.000
+     - 0
+     - 
+     - 1 (M7 1)
+     - 
+     - 21,075
+     - 55,230
+     - uncommitted
+   * - ring_stop-04
+     - ring_stop
+     - place, trial route, eject selects buffered
+     - -0.004
+     - -0.009
+     - 
+     - 1 (M7 1)
+     - 
+     - 20,629
+     - 55,161
+     - 5e09729
+   * - ring_stop-05
+     - ring_stop
+     - clock tree and global route, trial by hand
+     - -0.047
+     - -0.073
+     - +0.012
+     - 1 (M7 1)
+     - 
+     - 37,032
+     - 56,756
+     - uncommitted
+   * - spares-01
+     - ring_lane
+     - place with spare cells
+     - +0.048
+     - 0
+     - 
+     - 
+     - 
+     - 9,572
+     - 
+     - 262cdec
+   * - spares-01
+     - tile_queues
+     - place with spares and four prefetch entries
+     - -0.057
+     - -12.95
+     - 
+     - 
+     - 
+     - 24,856
+     - 28,302
+     - 262cdec
+   * - spares-01
+     - ring_stop
+     - place with spares on the new partitions
+     - +0.030
+     - 0
+     - 
+     - 
+     - 
+     - 21,971
+     - 
+     - 262cdec
