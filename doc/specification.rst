@@ -48,35 +48,35 @@ is in SRAM. No logic was added to reach the estimate.
 
    * - Level
      - Synthesized
-     - Placed
+     - Placed, with spares
      - After clock tree and hold repair
    * - ring_lane, each of four
      - 8,295
-     - 9,309
-     - 12,086 (run ring_lane-05)
+     - 9,572
+     - 11,385 (run ring_lane-09, without spares)
    * - tile_queues, two classes
-     - 17,080
-     - 23,658
-     - not yet measured
+     - 19,485
+     - 24,856
+     - 26,739 (run tile_queues-04, with three prefetch entries)
    * - ring_stop, own logic
      - 4,592
-     - 24,969
+     - 21,971
      - not yet measured
    * - whole design
-     - 54,852
-     - 85,863
-     -
+     - 57,257
+     - 85,115
+     - about 94,000
 
-The placed counts come from the placement runs of the scripts at commit
-36b451f. The lane gained about 2,800 cells in hold repair, five buffers for
-each of its 564 SRAM inputs, as the design review expected. tile_queues has
-3,384 SRAM inputs, so it is expected to gain about 17,000, which puts the
-design near 114,000 placed cells at two classes (an estimate until the
-queue's hold repair has run). One class takes 5,733 cells and six SRAMs from
-the queue (about 100,000 in all) and three classes add 6,868 cells and six
-SRAMs (about 130,000), so two classes come nearest 110,000 and are kept. Two
-classes also give the 30 SRAMs of the requirements. At three classes the
-queue's class select misses the clock by 7 ps at synthesis.
+The placed counts come from run spares-01. Hold repair added about 1,700
+cells in each lane and about 4,400 in tile_queues, far fewer than the design
+review's five buffers for every SRAM input, because the SRAMs are clocked from
+the register tree. With the top still to be counted after its own clock tree,
+the design comes to about 94,000 cells at two classes. Three classes would add
+about 6,900 cells at synthesis and six SRAMs, which on the same growth gives
+about 108,000 to 112,000, nearer the 110,000 of the plan. Two classes are kept
+for now: they give the 30 SRAMs that the requirements name, and at three
+classes the queue's class select missed the clock by 7 ps at synthesis. The
+choice stands open until the top's count after hold repair is known.
 
 Pipeline
 --------
