@@ -118,9 +118,12 @@ eject queue's outputs reach its port.
 
 The channel width follows from the area at 52% once the rows and bands fix
 the height, and it suits the pins and tracks. A channel holds one word of each
-queue. A bit takes two hold and three prefetch scan flops and four to five
-gates, about 2.3 um2, so a row puts 590 um2 of cells beside 46.8 um of
-channel, 57% of the channel. The pin bands need no extra width, because the
+queue. With three prefetch entries a bit took two hold and three prefetch
+scan flops and four to five gates, about 2.3 um2, so a row put 590 um2 of
+cells beside 46.8 um of channel, 57% of a 22.0 um channel (run
+tile_queues-04). The fourth prefetch entry adds a scan flop to every bit, and
+the flow then derives channels of 26.92 um and an outline of 186.84 by
+151.47 um (run spares-01). The pin bands need no extra width, because the
 two pins of a bit share the track that the band already spans, and no pin
 has to leave its track. Through a channel run half of the eject bus (270
 wires) up to the eject row and half of the inject bus (270) down from the
