@@ -97,3 +97,10 @@ plusargs = [
   "+test=eject_fill",
   "+test=core_reset",
 ]
+
+# No register field lies above bit 15, so the upper write data bits are read
+# by nothing; the port keeps its 32-bit width for the host.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field above bit 15"
