@@ -12,29 +12,32 @@ partition (`tile_queues`) with 18 SRAMs and a top level (`ring_stop`).
 
 ## Status
 
-Every level is placed at full size. The lane is routed to GDS and its views,
-and passes sign-off timing in every mode at every corner, but not yet
-routing, DRC, LVS, IR drop or port buffers. The queue partition has reached
-global route and the top a trial clock tree and global route. The design is
-**not signed off**. Every known miss stands in `signoff/pending` with its
-figure, and `runs/runs.rst` has the runs behind the figures below. Layout
-figures come from the scripts at commit a6603fe; function figures from the
-commit that this README is part of.
+Every level is placed at full size with its spare cells. The lane is routed
+to GDS and its views, and passes sign-off timing in every mode at every
+corner, but not yet routing, DRC, LVS, IR drop or port buffers. The queue
+partition has reached global route and the top a trial clock tree and global
+route. The design is **not signed off**. Every known miss stands in
+`signoff/pending` with its figure, and `runs/runs.rst` has the runs behind
+the figures below. Placement figures come from run spares-01 (scripts at
+commit 262cdec), routing figures from runs ring_lane-09, tile_queues-04 and
+ring_stop-05, and function figures from the commit that this README is part
+of.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | lane: sign-off setup passes (WNS +0.014 ns in the flow); queues: +0.006 ns placed, -0.098 ns at global route; top: -0.004 ns placed | ring_lane-09, tile_queues-04, ring_stop-04 |
-| Hold at FF | 0 ns | lane: sign-off hold passes | ring_lane-09 |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | placed WNS: lane +0.048 ns, queues -0.057 ns, top +0.030 ns; lane routed: sign-off setup passes | spares-01, ring_lane-09 |
+| Hold at FF | 0 ns | lane: sign-off hold passes; others not yet routed | ring_lane-09 |
 | Ring flits per cycle | at least 3.99 | 4.00 | bench `+test=workload` |
 | Inject flits per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
 | Eject flits per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
-| SLVT share of cells | at most 28% | 5.8% of the design | ring_stop-04 |
-| Lane utilization at start | 46% | 46.0% | ring_lane-09 |
-| Queue utilization at start | 52% | 52.0% | tile_queues-04 |
-| Placed cells | about 110,000 | about 93,000 (lane 11,385 routed, queues 26,739 at global route, top 20,629 placed) | as above |
+| Mutants caught (all, control) | 85%, 70% | lane 28/30, 19/20; queues 28/30, 19/20; top 28/30, 19/20 (with the directed bench) | CI |
+| SLVT share of cells | at most 28% | 6.3% of the design | spares-01 |
+| Lane utilization at start | 46% | 46.0% | spares-01 |
+| Queue utilization at start | 52% | 52.0% | spares-01 |
+| Placed cells | about 110,000 | 85,115 placed; about 94,000 after hold repair | spares-01, ring_lane-09, tile_queues-04 |
 | Channels between partitions | at most 12 um | 10.98 um | ring_stop-04 |
 | IR drop | 0.75% per partition, 2.25% top | lane 2.63% | ring_lane-09 |
-| Spare cells | 2% of cell area, 25 um coverage | not yet placed by the flow | |
+| Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.54%, queues 2.46%, both within 25 um; top 5.32%, 77 um beside the queues | spares-01 |
 
 ## Using the repository
 
