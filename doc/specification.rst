@@ -73,10 +73,11 @@ review's five buffers for every SRAM input, because the SRAMs are clocked from
 the register tree. With the top still to be counted after its own clock tree,
 the design comes to about 94,000 cells at two classes. Three classes would add
 about 6,900 cells at synthesis and six SRAMs, which on the same growth gives
-about 108,000 to 112,000, nearer the 110,000 of the plan. Two classes are kept
-for now: they give the 30 SRAMs that the requirements name, and at three
-classes the queue's class select missed the clock by 7 ps at synthesis. The
-choice stands open until the top's count after hold repair is known.
+about 108,000 to 112,000, nearer the 110,000 of the plan, but with 36 SRAMs.
+The requirements name 30 SRAM macros, which only two classes give, so the
+class count is set at two, and the design stands below the cell estimate at
+that setting. At three classes the queue's class select also missed the
+clock by 7 ps at synthesis.
 
 Pipeline
 --------
