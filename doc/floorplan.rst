@@ -280,9 +280,17 @@ Power grid
 In each partition, rails on M1 and M2 join straps on M5 (0.12 um) and M6
 (0.288 um), both at a 10.8 um pitch, and the M6 straps are the partition's
 supply pins. The SRAMs' M4 rails join the M5 straps that cross them. The
-partitions' share of the drop is 0.75% of the supply. Their straps carry a
-few milliamperes over tens of micrometres, so the pitch is set by the room
-that the pins and signals need on M5 rather than by the drop.
+partitions' share of the drop is 0.75% of the supply.
+
+In the lane that pitch was not enough. Only one strap pair crossed the
+14.6 um header SRAM, whose 2.9 mW then ran up to 8.6 um along its thin M4
+pins, and the M2 rails east of the data SRAMs were fed only every 10.8 um.
+The lane dropped 2.63% (run ring_lane-09). Its M5 straps now stand 5.4 um
+apart, and the header SRAM has a grid of its own with M5 straps every
+1.08 um and vias onto its pins. On the routed lane's signals with the new
+grid the drop reads 0.50% on VDD and 0.53% on VSS (run ring_lane-10), an
+estimate until the lane is routed again on this grid. tile_queues keeps the
+10.8 um pitch.
 
 The top repeats the rails and the M5 and M6 straps between the partitions,
 runs M7 straps (0.544 um, 10.8 um pitch) over everything to meet the

@@ -275,3 +275,14 @@ uncommitted.
      - 21,971
      - 
      - 262cdec
+   * - ring_lane-10
+     - ring_lane
+     - floorplan with the denser grid; sign-off ir on run 09's signals
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - uncommitted
