@@ -42,7 +42,7 @@ of.
 ## Using the repository
 
 You need the sign-off command `signoff` and the tools named in
-[tools/README.rst](tools/README.rst), with the ASAP7 kit and OpenROAD flow
+the [tools page](tools/README.rst), with the ASAP7 kit and OpenROAD flow
 scripts installed where `$PDK_ROOT` and `$FLOW_HOME` point.
 
 | Command | What it does |
@@ -55,10 +55,10 @@ scripts installed where `$PDK_ROOT` and `$FLOW_HOME` point.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the plan, with the pipeline, partitions, clocks and timing budgets
-- [doc/interface.rst](doc/interface.rst): ports, routing rules, registers and resets
-- [doc/floorplan.rst](doc/floorplan.rst): floorplan, pins and power grid
-- [doc/integration.rst](doc/integration.rst): views, clocks, budgets and scan for chip integration
-- [doc/design_review.rst](doc/design_review.rst): the review findings and the runs that cover them
-- [doc/verification.rst](doc/verification.rst): testbench runs, protocol models and the project's own checks
-- [runs/runs.rst](runs/runs.rst): the runs table and records
+- [Hartland-RS specification](doc/specification.rst): the plan, with the pipeline, partitions, clocks and timing budgets
+- [Hartland-RS interface](doc/interface.rst): ports, routing rules, registers and resets
+- [Hartland-RS floorplan](doc/floorplan.rst): floorplan, pins, power grid and spare cells
+- [Hartland-RS integration notes](doc/integration.rst): views, clocks, budgets and scan for chip integration
+- [Hartland-RS design review](doc/design_review.rst): the review findings and the runs that cover them
+- [Hartland-RS verification](doc/verification.rst): testbench runs, protocol models and the project's own checks
+- [Runs](runs/runs.rst): the runs table and records
