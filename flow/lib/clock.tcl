@@ -1,4 +1,4 @@
-# Clock tree helpers
+# Clock tree procedures
 
 # Clock pins of the hard macros, as {instance pin net} triples
 proc macro_clock_pins {} {

@@ -1,4 +1,4 @@
-# Finishing helpers
+# Finishing procedures
 
 # Fill every gap in the rows, so that the wells and rails run unbroken
 proc fill_rows {masters} {

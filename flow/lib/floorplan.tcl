@@ -1,4 +1,4 @@
-# Floorplan helpers
+# Floorplan procedures
 
 proc block {} {
   return [ord::get_db_block]

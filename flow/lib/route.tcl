@@ -1,4 +1,4 @@
-# Routing helpers
+# Routing procedures
 
 # Open a stage behind the clock tree, with the port budgets counted from the
 # tree and the wires estimated as the extractor will see them
