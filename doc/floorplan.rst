@@ -282,15 +282,14 @@ In each partition, rails on M1 and M2 join straps on M5 (0.12 um) and M6
 supply pins. The SRAMs' M4 rails join the M5 straps that cross them. The
 partitions' share of the drop is 0.75% of the supply.
 
-In the lane that pitch was not enough. Only one strap pair crossed the
-14.6 um header SRAM, whose 2.9 mW then ran up to 8.6 um along its thin M4
-pins, and the M2 rails east of the data SRAMs were fed only every 10.8 um.
-The lane dropped 2.63% (run ring_lane-09). Its M5 straps now stand 5.4 um
-apart, and the header SRAM has a grid of its own with M5 straps every
-1.08 um and vias onto its pins. On the routed lane's signals with the new
-grid the drop reads 0.50% on VDD and 0.53% on VSS (run ring_lane-10), an
-estimate until the lane is routed again on this grid. tile_queues keeps the
-10.8 um pitch.
+In the lane that pitch is not enough. Only one strap pair crosses the
+14.6 um header SRAM, whose 2.9 mW then runs up to 8.6 um along its thin M4
+pins, and the M2 rails east of the data SRAMs are fed only every 10.8 um.
+The lane drops 2.63% (run ring_lane-09). Denser M5 straps cure the drop
+(0.50% and 0.53%, run ring_lane-10), but take the M5 tracks that the flit
+path needs, and the lane then left 672 to 10,600 routing violations (run
+ring_lane-11). The drop stays open until the flit path leaves M5 room for
+them.
 
 The top repeats the rails and the M5 and M6 straps between the partitions,
 runs M7 straps (0.544 um, 10.8 um pitch) over everything to meet the

@@ -286,3 +286,25 @@ uncommitted.
      - 
      - 
      - uncommitted
+   * - ring_lane-11
+     - ring_lane
+     - route on the dense core and header grid
+     - -0.00015
+     - 0
+     - 
+     - 3,860
+     - 10,600
+     - 12,362
+     - 5,070
+     - uncommitted
+   * - ring_lane-11
+     - ring_lane
+     - route on the header grid alone
+     - 0
+     - 0
+     - 
+     - 2,086
+     - 672
+     - 12,003
+     - 
+     - uncommitted

@@ -56,15 +56,11 @@ set inject_pin_layer M3
 set strap_pitch 10.8
 
 # Grid
-# The header SRAM draws 4 mA through a single M5 strap pair at the 10.8 um
-# pitch, along M4 pins up to 8.6 um long, and dropped 2.6% at sign-off
-# against 0.75%. Its own M5 straps every 1.08 um take that current straight
-# up to the M6 pins across it. The M5 straps in the core are twice as dense
-# as the M6 ones, because the 0.018 um rails between them dropped 1.2% east
-# of the data SRAMs. The data SRAMs keep the core straps, because the south
-# flit pins cross them on M5.
-set rail_strap_pitch 5.4
-set sram_strap_pitch {fakeram7_64x28 1.08}
+# The partition grid alone leaves the header SRAM on one M5 strap pair and
+# drops 2.6% at sign-off against 0.75%. A 1.08 um M5 grid over the header
+# SRAM left 672 routing violations, and core M5 straps at 5.4 um as well left
+# 10,600, against 50 with this grid, so neither is set until the flit path
+# has room for them.
 
 # Placement
 set place_density 0.62

@@ -36,7 +36,7 @@ of.
 | Queue utilization at start | 52% | 52.0% | spares-01 |
 | Placed cells | about 110,000 | 85,115 placed; about 94,000 after hold repair | spares-01, ring_lane-09, tile_queues-04 |
 | Channels between partitions | at most 12 um | 10.98 um | ring_stop-04 |
-| IR drop | 0.75% per partition, 2.25% top | lane 2.63% routed; 0.50% and 0.53% on the denser grid now committed, an estimate on the same signals | ring_lane-09, ring_lane-10 |
+| IR drop | 0.75% per partition, 2.25% top | lane 2.63%; a denser grid gives 0.50% but does not route | ring_lane-09 to -11 |
 | Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.54%, queues 2.46%, both within 25 um; top 5.32%, 77 um beside the queues | spares-01 |
 
 ## Using the repository
