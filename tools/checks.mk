@@ -30,14 +30,20 @@ endef
 RESET_CASES ?= sequence register
 RESET_PLUSARGS ?=
 RESET_RTL ?= $(call rtl_files,ring_stop)
-RESET_NETLIST ?= build/ring_stop/synth/ring_stop.v
+RESET_STAGE ?= final
+RESET_NETLIST ?= build/ring_stop/$(RESET_STAGE)/ring_stop.v
 
-# The top's netlist keeps the partitions as black boxes, so their RTL runs
-# with it.
+# The top's netlist keeps the partitions as instances, so their netlists of
+# the same stage run with it, or their RTL where the top's netlist is the
+# synthesized one. The testbench takes its sizes from the package.
+ifeq ($(RESET_STAGE),synth)
 reset_partition_files = $(call rtl_files,ring_lane) $(filter-out $(call rtl_files,ring_lane),$(call rtl_files,tile_queues))
+else
+reset_partition_files = rtl/ring_stop_pkg.sv $(foreach block,$(PARTITIONS),build/$(block)/$(RESET_STAGE)/$(block).v)
+endif
 
 .PHONY: reset-check
-reset-check: $(kit_cell_models) $(RESET_NETLIST)
+reset-check: $(kit_cell_models) $(RESET_NETLIST) $(filter build/%,$(reset_partition_files))
 	@mkdir -p build/reset_check
 	@failed=0; \
 	for view in rtl netlist; do \
@@ -59,9 +65,10 @@ reset-check: $(kit_cell_models) $(RESET_NETLIST)
 # Scan shift check of one level: make scan-check LEVEL=ring_lane
 
 scan_partitions_ring_stop := $(PARTITIONS)
-SCAN_NETLIST ?= build/$(LEVEL)/place/$(LEVEL).v
-scan_netlists = $(SCAN_NETLIST) $(foreach block,$(scan_partitions_$(LEVEL)),build/$(block)/place/$(block).v)
-scan_layouts = $(foreach level,$(LEVEL) $(scan_partitions_$(LEVEL)),build/$(level)/place/$(level).odb)
+SCAN_STAGE ?= final
+SCAN_NETLIST ?= build/$(LEVEL)/$(SCAN_STAGE)/$(LEVEL).v
+scan_netlists = $(SCAN_NETLIST) $(foreach block,$(scan_partitions_$(LEVEL)),build/$(block)/$(SCAN_STAGE)/$(block).v)
+scan_layouts = $(foreach level,$(LEVEL) $(scan_partitions_$(LEVEL)),build/$(level)/$(SCAN_STAGE)/$(level).odb)
 scan_dir = build/scan_check/$(LEVEL)
 
 .PHONY: scan-check

@@ -14,9 +14,13 @@ pnr_late_library := flow/lib/clock.tcl flow/lib/route.tcl flow/lib/finish.tcl
 pnr_library := $(filter-out $(pnr_late_library),$(sort $(wildcard flow/lib/*.tcl)))
 pnr_corners := slow fast
 
-# Partition views that the top reads
-block_lefs := $(foreach block,$(PARTITIONS),build/$(block)/abstract/$(block).lef)
-block_libs := $(foreach block,$(PARTITIONS),$(foreach corner,$(pnr_corners),build/$(block)/abstract/$(block)_$(corner).lib))
+# Partition views that the top reads, from each partition's routed hand-off.
+# A trial of the top can name other views of a partition, such as its
+# placed abstract (VIEWS_tile_queues=build/tile_queues/abstract).
+$(foreach block,$(PARTITIONS),$(eval VIEWS_$(block) ?= build/$(block)/final))
+block_lefs := $(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block).lef)
+block_libs := $(foreach block,$(PARTITIONS),$(foreach corner,$(pnr_corners),$(VIEWS_$(block))/$(block)_$(corner).lib))
+block_gds := $(foreach block,$(PARTITIONS),build/$(block)/final/$(block).gds)
 
 # Rewrite a stamp only when the content of its inputs changes, so that a
 # fresh checkout or a touched file does not start the stage again.
@@ -98,10 +102,11 @@ floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 
 # Stages behind placement, each from the database of the one before:
-# level, stage, script, previous stage
+# level, stage, script, previous stage. The top's stages also read the
+# partitions' timing views.
 define pnr_late_stage
 build/$(1)/$(2)/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl \
-  build/$(1)/$(4)/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl FORCE
+  build/$(1)/$(4)/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl $(if $(filter ring_stop,$(1)),$(block_libs)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
 
 build/$(1)/$(2)/$(1).odb build/$(1)/$(2)/$(1).def &: build/$(1)/$(2)/inputs.sha256
@@ -120,23 +125,25 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),route,route,glob
 $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),eco,eco,route)))
 $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),final,final,eco)))
 
-# Hand-off views of a routed level: the merged GDS, and the LEF and one
-# Liberty file a corner, each corner in a session of its own and from
-# constraints without the port drivers
+# Hand-off views of a routed level: the merged GDS, the LEF, and one
+# Liberty file and one parasitics file a corner, each corner in a session of
+# its own and from constraints without the port drivers
 final_corners := slow fast typical
 kit_gds := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
+# The top's GDS takes in the partitions' own GDS, each placed by its LEF.
 define pnr_views
-build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def scripts/merge_gds.py
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def scripts/merge_gds.py $(if $(filter ring_stop,$(1)),$(block_lefs) $(block_gds))
 	@echo "GDS of $(1)"
-	$(PYTHON_EXE) scripts/merge_gds.py $(1) $$< "$(kit_gds)" $$@ > build/$(1)/final/gds.log 2>&1 \
-	  || { tail -20 build/$(1)/final/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/merge_gds.py $(1) $$< "$(kit_gds)" $$@ \
+	  "$(if $(filter ring_stop,$(1)),$(block_lefs))" "$(if $(filter ring_stop,$(1)),$(block_gds))" \
+	  > build/$(1)/final/gds.log 2>&1 || { tail -20 build/$(1)/final/gds.log; exit 1; }
 
 build/$(1)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/$(1)/setup.tcl flow/views.tcl \
   build/$(1)/final/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
 
-build/$(1)/final/$(1).lef $(foreach corner,$(final_corners),build/$(1)/final/$(1)_$(corner).lib) &: build/$(1)/views/inputs.sha256
+build/$(1)/final/$(1).lef $(foreach corner,$(final_corners),build/$(1)/final/$(1)_$(corner).lib build/$(1)/final/$(1)_$(corner).spef) &: build/$(1)/views/inputs.sha256
 	@echo "views of $(1)"
 	$(foreach corner,$(final_corners),$$(call pnr_env,$(1)) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=$(1) \
 	  $(PNR) flow/views.tcl > build/$(1)/views/$(1)_$(corner).log 2>&1 \
