@@ -9,9 +9,10 @@ set corner $::env(CORNER)
 load_routed_stage final $corner
 extract_routed
 
-# Write the timing view of this corner
+# Write the timing view and the parasitics of this corner
 set dir [stage_dir final]
 write_timing_model -library_name ${design}_$corner $dir/${design}_$corner.lib
+write_spef $dir/${design}_$corner.spef
 
 # Block every layer up to the partition's top layer over it, since the top
 # may route only above it

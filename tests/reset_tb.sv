@@ -133,6 +133,8 @@ module reset_tb;
       active = {active, " ", `"signal`"}; \
     end
 
+  // scan_out is left out, because once the chains are stitched it shows the
+  // last flop of its chain, which no reset clears
   function automatic string unknown_core();
     string unknown = "";
     `UNKNOWN(ring_out_valid_0)
@@ -142,7 +144,6 @@ module reset_tb;
     `UNKNOWN(throttle_out_valid)
     `UNKNOWN(tile_inject_ready)
     `UNKNOWN(tile_eject_valid)
-    `UNKNOWN(scan_out)
     `UNKNOWN(dut.u_lane0.arrival_valid)
     `UNKNOWN(dut.u_lane1.arrival_valid)
     `UNKNOWN(dut.u_lane2.arrival_valid)

@@ -1,0 +1,90 @@
+# Flat timing across the hierarchy
+
+# Inputs from the environment
+foreach name {FLOW_HOME CORNER MODE SDC TOP TOP_NETLIST TOP_SPEF BLOCKS REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "flat-timing: $name is not set"
+    exit 1
+  }
+}
+set corner $::env(CORNER)
+set report $::env(REPORT)
+set vt_flavours {L R SL}
+source flow/lib/kit.tcl
+
+# Stop on any input file that is missing
+proc need_file {file} {
+  if {![file readable $file]} {
+    puts "flat-timing: $file is missing"
+    exit 1
+  }
+  return $file
+}
+
+# Read the cells, the SRAMs and every level's routed netlist
+read_kit_liberty $corner
+set blocks {}
+foreach entry $::env(BLOCKS) {
+  lassign [split $entry :] module netlist spef
+  dict set blocks $module [need_file $spef]
+  read_verilog [need_file $netlist]
+}
+read_verilog [need_file $::env(TOP_NETLIST)]
+if {![link_design $::env(TOP)]} {
+  puts "flat-timing: $::env(TOP) does not link"
+  exit 1
+}
+
+# Annotate each partition instance with its own parasitics, then the top
+set instances 0
+foreach cell [get_cells *] {
+  set module [get_property $cell ref_name]
+  if {[dict exists $blocks $module]} {
+    set path [get_full_name $cell]
+    puts "flat-timing: parasitics of $path from [dict get $blocks $module]"
+    read_spef -path $path [dict get $blocks $module]
+    incr instances
+  }
+}
+if {$instances == 0} {
+  puts "flat-timing: no partition instance found in $::env(TOP)"
+  exit 1
+}
+read_spef [need_file $::env(TOP_SPEF)]
+
+# Constrain from the built tree
+set ::clock_tree_built 1
+read_sdc [need_file $::env(SDC)]
+set_propagated_clock [all_clocks]
+
+# Count the driven nets without parasitics
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "flat-timing: the annotation report could not be read"
+  puts $annotation
+  exit 1
+}
+
+# Report both checks in ns and the worst paths
+with_output_to_variable units {report_units}
+if {![regexp {time 1ps} $units]} {
+  puts "flat-timing: the time unit is not 1 ps"
+  exit 1
+}
+set setup [expr {[worst_slack -max] / 1000.0}]
+set hold [expr {[worst_slack -min] / 1000.0}]
+set setup_total [expr {[total_negative_slack -max] / 1000.0}]
+set hold_total [expr {[total_negative_slack -min] / 1000.0}]
+set file [open $report w]
+puts $file "flat timing of $::env(TOP), mode $::env(MODE), corner $corner"
+puts $file "partition instances annotated: $instances"
+puts $file "unannotated drivers: $unannotated, partially unannotated: $partial"
+puts $file [format "setup WNS %.4f ns, TNS %.4f ns" $setup $setup_total]
+puts $file [format "hold WNS %.4f ns, TNS %.4f ns" $hold $hold_total]
+close $file
+report_checks -path_delay max -group_path_count 5 -digits 4 >> $report
+report_checks -path_delay min -group_path_count 5 -digits 4 >> $report
+puts [format "flat-timing: %s %s setup %.4f ns (TNS %.4f), hold %.4f ns (TNS %.4f), %d unannotated and %d partially unannotated drivers" \
+  $::env(MODE) $corner $setup $setup_total $hold $hold_total $unannotated $partial]
+exit 0
