@@ -11,7 +11,8 @@ $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
 # The stages up to placement call nothing from the libraries of the later
 # stages, so editing those does not place the levels again.
 pnr_late_library := flow/lib/clock.tcl flow/lib/route.tcl flow/lib/finish.tcl
-pnr_library := $(filter-out $(pnr_late_library),$(sort $(wildcard flow/lib/*.tcl)))
+pnr_final_library := flow/lib/names.tcl
+pnr_library := $(filter-out $(pnr_late_library) $(pnr_final_library),$(sort $(wildcard flow/lib/*.tcl)))
 pnr_corners := slow fast
 
 # Partition views that the top reads, from each partition's routed hand-off.
@@ -102,10 +103,10 @@ floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 
 # Stages behind placement, each from the database of the one before:
-# level, stage, script, previous stage. The top's stages also read the
-# partitions' timing views.
+# level, stage, script, previous stage, and library files that only this
+# stage calls. The top's stages also read the partitions' timing views.
 define pnr_late_stage
-build/$(1)/$(2)/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl \
+build/$(1)/$(2)/inputs.sha256: $(pnr_library) $(pnr_late_library) $(5) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl \
   build/$(1)/$(4)/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl $(if $(filter ring_stop,$(1)),$(block_libs)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
 
@@ -123,7 +124,7 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),cts,clock,place)
 $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),global_route,global_route,cts)))
 $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),route,route,global_route)))
 $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),eco,eco,route)))
-$(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),final,final,eco)))
+$(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),final,final,eco,$(pnr_final_library))))
 
 # Hand-off views of a routed level: the merged GDS, the LEF, and one
 # Liberty file and one parasitics file a corner, each corner in a session of
