@@ -25,6 +25,9 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Give the nets that the placement named after their driver names of their own
+rename_clashing_nets
+
 # Check the wires and the timing on them
 check_routed_wiring
 check_constrained
