@@ -261,9 +261,20 @@ module ring_lane
     ring_out_flit <= ring_out_next;
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset, because a two-state simulation
+  // starts every flop, the reset's own included, from a random value
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // check the allocator's selects
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_armed && !rst) begin
       assert ($onehot0({ctl_out_own, ctl_out_north, ctl_out_south, ctl_out_buffer, ctl_out_inject}))
         else $error("ring_lane: more than one ring-out source selected");
       assert (!(ctl_buffer_write_memory && ctl_buffer_read))
@@ -272,5 +283,6 @@ module ring_lane
         else $error("ring_lane: swap buffer head written while another write or read data arrives");
     end
   end
+`endif
 
 endmodule
