@@ -42,3 +42,9 @@ proc trial_end {outcome} {
 proc write_failing_paths {file} {
   report_failing_paths -format tsv -max_count 40 -file $file
 }
+
+# Repair slew, capacitance and fanout on every net, those of ports held by
+# case analysis included, such as the scan enable tree
+proc repair_all_nets {} {
+  repair_design -case_ports
+}
