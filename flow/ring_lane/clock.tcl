@@ -21,7 +21,7 @@ report_clock_skew
 report_macro_clocks clk
 
 # Repair setup, then hold at both corners with the delay cells allowed
-repair_design
+repair_all_nets
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

@@ -16,7 +16,7 @@ global_route -congestion_report_file $dir/congestion.rpt -verbose -allow_congest
 # Repair on the global routes and route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_all_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -10,6 +10,62 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Swap in scan flops
 swap_scan_flops scan_en
 
+# Buffer every port that meets logic. The buffers go in ahead of the global
+# placement, which sets each one beside its logic,
+# because the south pins stand under the SRAMs, where there are no rows. The
+# repair would take most of them out again, so they are kept from it, and a
+# port with more than two loads gets a strong one. Outputs whose net feeds
+# nothing inside are left to the repair, which buffers them.
+set buffered 0
+foreach port [[block] getBTerms] {
+  set net [$port getNet]
+  set name [$port getName]
+  if {$net eq "NULL" || [$net isSpecial] || [string match scan_* $name] || $name eq "clk"} {
+    continue
+  }
+  set pins [$net getITerms]
+  set input [expr {[$port getIoType] eq "INPUT"}]
+  if {!$input && [llength $pins] < 2} {
+    continue
+  }
+  set bare 0
+  foreach pin $pins {
+    if {![regexp {^(BUF|INV|HB)} [[[$pin getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    # keep the netlist's own port buffers, which the repair would otherwise
+    # merge into the logic behind them
+    foreach pin $pins {
+      [$pin getInst] setDoNotTouch 1
+    }
+    continue
+  }
+  set master $port_buffer_master
+  if {[llength $pins] > 2} {
+    set master $port_strong_buffer_master
+  }
+  set plain [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] port_buffer_$plain]
+  set inside [odb::dbNet_create [block] port_net_$plain]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $inside
+  }
+  if {$input} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inside
+  } else {
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setDoNotTouch 1
+  incr buffered
+}
+connect_supplies
+puts "place: $buffered ports buffered"
+
 # Place for timing
 global_placement -timing_driven -density $place_density
 
@@ -25,7 +81,7 @@ place_spares
 
 # Repair and legalize
 estimate_parasitics -placement
-repair_design
+repair_all_nets
 repair_timing -setup
 detailed_placement
 connect_supplies

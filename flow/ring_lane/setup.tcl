@@ -56,14 +56,24 @@ set inject_pin_layer M3
 set strap_pitch 10.8
 
 # Grid
-# The partition grid alone leaves the header SRAM on one M5 strap pair and
-# drops 2.6% at sign-off against 0.75%. A 1.08 um M5 grid over the header
-# SRAM left 672 routing violations, and core M5 straps at 5.4 um as well left
-# 10,600, against 50 with this grid, so neither is set until the flit path
-# has room for them.
+# Core M5 straps at 5.4 um left 10,600 routing violations, because they took
+# the M5 tracks of the flit pins that cross the SRAMs. The partition grid's
+# 10.8 um stays over the SRAMs, and the floorplan adds straps only where the
+# drop is: over the header SRAM, beside the data SRAMs and in the band.
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_clearance 0.5
+set strap_edge_gap 0.2
+set strap_pin_gap 0.2
+set header_strap_gap 3.6
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set band_pair_inset 1.0
 
 # Placement
 set place_density 0.62
+set port_buffer_master BUFx2_ASAP7_75t_R
+set port_strong_buffer_master BUFx6f_ASAP7_75t_SL
 set chain_count 2
 set scan_column 4.32
 
