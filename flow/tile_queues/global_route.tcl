@@ -5,6 +5,7 @@ set_thread_count $threads
 
 # Open the clock tree stage
 load_routed_stage cts $corners
+set_max_transition $output_slew [all_outputs]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
@@ -16,7 +17,39 @@ global_route -congestion_report_file $dir/congestion.rpt -verbose -allow_congest
 # Repair on the global routes and route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Buffer each port that still meets logic. An output is judged by its
+# driver alone, so an output whose buffer also feeds logic inside is left
+# as it is. The repairs behind the tree buffer most ports, and buffering
+# the 1,647 that met logic at the tree cost 28 ps at global route.
+set buffered 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+      continue
+    }
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name port_buffer -net_name port_net
+    incr buffered
+  }
+}
+puts "cells: $buffered port buffers"
+
+# Repair with the scan enable switching, as at the tree, then setup and hold
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

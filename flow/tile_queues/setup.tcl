@@ -55,6 +55,7 @@ set scan_column 4.32
 set corners {slow fast}
 set clock_skew 30
 set clock_slew 50
+set slow_clock_buffers {BUFx*_ASAP7_75t_R BUFx*_ASAP7_75t_SL}
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_levels 2
 set setup_margin 10
@@ -62,9 +63,23 @@ set hold_margin 5
 set hold_buffer_percent 50
 set hold_cells {HB*}
 
+# Output ports get a slew limit under the library's 320 ps, because the
+# constraints set none and the slowest port reached 264 ps at global route,
+# before the detailed route lengthens its wire.
+set output_slew 250
+
 # Routing
 set route_adjustment 0.25
 set bottom_layer M2
 set top_layer M6
 set route_iterations 64
 set route_time_limit 1200
+
+# Changes on the routed layout, each route bounded in seconds
+set eco_hold_margin 2
+set eco_route_time_limit 600
+set eco_round_time_limit 300
+set eco_marker_rounds 3
+
+# Finishing
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
