@@ -40,8 +40,9 @@ build/$(1)/eqcheck/reference/reference.v: build/$(1)/eqcheck/reference/inputs.sh
 	  || { tail -20 $$(@D)/reference.log; exit 1; }
 endef
 
-# Prove one netlist of a level: synth is the synthesized netlist, and place
-# the one that the flow names in PLACED_NETLIST_<level>. The checker refuses
+# Prove one netlist of a level: synth is the synthesized netlist, place
+# the one that the flow names in PLACED_NETLIST_<level>, and final the
+# routed and filled one. The checker refuses
 # symbolic links and inputs in its own folder, so it runs in the real folder
 # with every input copied one folder below. Scan is stitched in layout, so
 # scan_out leaves both designs and scan_en is held low.
@@ -69,9 +70,10 @@ endef
 
 $(foreach level,$(LEVELS),$(eval eqcheck_netlist_synth_$(level) := build/$(level)/synth/$(level).v))
 $(foreach level,$(LEVELS),$(eval eqcheck_netlist_place_$(level) = $$(PLACED_NETLIST_$(level))))
+$(foreach level,$(LEVELS),$(eval eqcheck_netlist_final_$(level) := build/$(level)/final/$(level).v))
 
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_reference,$(level))))
-$(foreach level,$(LEVELS),$(foreach stage,synth place,$(eval $(call eqcheck_stage,$(level),$(stage)))))
+$(foreach level,$(LEVELS),$(foreach stage,synth place final,$(eval $(call eqcheck_stage,$(level),$(stage)))))
 
 # Every synthesized netlist, and every placed one that the flow names
 .PHONY: eqcheck
