@@ -51,11 +51,12 @@ early-%: $$(EARLY_$$*) FORCE
 clean:
 	rm -rf build/*
 
-# Continuous integration: the function checks of every level, the lane
-# through placement with its equivalence proof, early sign-off of every level
-# and the floorplan check. The function checks of the three levels run side by
-# side, so call this with -j 3 or more.
-CI_CHECKS ?= lock,design,bench,mutants
+# Continuous integration: the function checks of every level, coverage
+# included since the RTL freeze, the lane through placement with its
+# equivalence proof, early sign-off of every level and the floorplan check.
+# The function checks of the three levels run side by side, so call this
+# with -j 3 or more.
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CORES ?= 4
 
 .PHONY: ci ci-function
