@@ -90,10 +90,11 @@ signoff: views-ring_lane views-tile_queues views-ring_stop
 
 signoff-own:
 	@status=0; \
-	for check in reset-check a1-margin spare-coverage check-floorplan slvt-share; do \
-	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	for check in reset-check flat-timing a1-margin spare-coverage check-floorplan slvt-share \
+	  $(foreach level,$(LEVELS),eqcheck-$(level)-final); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check A1_STAGE=final SPARE_STAGE=final || status=1; \
 	done; \
 	for level in $(LEVELS); do \
-	  echo "== scan-check $$level"; $(MAKE) --no-print-directory scan-check LEVEL=$$level || status=1; \
+	  echo "== scan-check $$level"; $(MAKE) --no-print-directory scan-check LEVEL=$$level SCAN_STAGE=final || status=1; \
 	done; \
 	exit $$status

@@ -64,15 +64,24 @@ proc write_port_pins {buffer} {
   return $pins
 }
 
-# Open the placed top at the slow corner
-set database $build_dir/place/$design.odb
+# Open the placed or the routed top at the slow corner
+set stage place
+if {[info exists ::env(A1_STAGE)] && $::env(A1_STAGE) ne ""} {
+  set stage $::env(A1_STAGE)
+}
+set database $build_dir/$stage/$design.odb
 if {![file exists $database]} {
-  fail "no placed database $database"
+  fail "no database $database"
 }
 puts "a1_margin: reading $database"
-load_stage place slow
-set_wire_rc -signal -layers $estimate_layers
-estimate_parasitics -placement
+if {$stage eq "place"} {
+  load_stage place slow
+  set_wire_rc -signal -layers $estimate_layers
+  estimate_parasitics -placement
+} else {
+  load_routed_stage $stage slow
+  extract_routed
+}
 
 # Trace the fan-in of every buffer's write port
 foreach buffer {0 1 2 3} {
