@@ -64,8 +64,9 @@ build/$(1)/eqcheck/$(2)/verdict.txt: build/$(1)/eqcheck/$(2)/inputs.sha256 build
 	@cd $$$$(realpath $$(@D)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
 	@grep -h 'Verdict' $$(@D)/eqcheck.out | sed 's/.*Verdict: //' | tee $$@
 
-.PHONY: eqcheck-$(1)-$(2)
+.PHONY: eqcheck-$(1)-$(2) equivalence-$(1)-$(2)
 eqcheck-$(1)-$(2): build/$(1)/eqcheck/$(2)/verdict.txt
+equivalence-$(1)-$(2): eqcheck-$(1)-$(2)
 endef
 
 $(foreach level,$(LEVELS),$(eval eqcheck_netlist_synth_$(level) := build/$(level)/synth/$(level).v))
@@ -78,3 +79,7 @@ $(foreach level,$(LEVELS),$(foreach stage,synth place final,$(eval $(call eqchec
 # Every synthesized netlist, and every placed one that the flow names
 .PHONY: eqcheck
 eqcheck: $$(foreach level,$$(LEVELS),eqcheck-$$(level)-synth $$(if $$(PLACED_NETLIST_$$(level)),eqcheck-$$(level)-place))
+
+# Names for the rest of the project, which speaks of equivalence
+.PHONY: equivalence
+equivalence: eqcheck
