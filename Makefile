@@ -30,7 +30,7 @@ include $(wildcard tools/*.mk)
 -include model.mk
 
 # The flow's includes add their final targets to RESULTS
-all: synth eqcheck $(RESULTS)
+all: synth equivalence $(RESULTS)
 
 # Early sign-off reads a level's placed layout where the flow makes one in
 # CI, and its synthesized netlist otherwise.
@@ -62,7 +62,7 @@ CI_CORES ?= 4
 .PHONY: ci ci-function
 ci: ci-function
 	$(MAKE) --no-print-directory place-ring_lane
-	$(MAKE) --no-print-directory eqcheck-ring_lane-place
+	$(MAKE) --no-print-directory equivalence-ring_lane-place
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan-ring_lane
 	@echo "ci: all steps passed"
@@ -91,7 +91,7 @@ signoff: views-ring_lane views-tile_queues views-ring_stop
 signoff-own:
 	@status=0; \
 	for check in reset-check flat-timing a1-margin spare-coverage check-floorplan slvt-share \
-	  $(foreach level,$(LEVELS),eqcheck-$(level)-final); do \
+	  $(foreach level,$(LEVELS),equivalence-$(level)-final); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check A1_STAGE=final SPARE_STAGE=final || status=1; \
 	done; \
 	for level in $(LEVELS); do \

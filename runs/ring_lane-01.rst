@@ -37,5 +37,5 @@ leaf keeps its load. Run ring_lane-02 tried a feed one level higher still.
      - 1,958, stopped
      - 2,501
 
-The figures come from ``laypnr flow/ring_lane/clock.tcl`` on estimated wires.
+The figures come from the clock tree stage (``flow/ring_lane/clock.tcl``) on estimated wires.
 Nothing was routed in this run.

@@ -58,7 +58,7 @@ The undecided registers are spare flops, whose D input is tied low and whose
 scan input is used only in shift, so their next state is 0 with scan_en held
 low. The same 22 rest on random cycles in the command's rtl check, which
 passed. The project's own proof of the final netlist against the RTL (``make
-eqcheck-ring_lane-final``) is equivalent, with the spare flops and fillers
+equivalence-ring_lane-final``) is equivalent, with the spare flops and fillers
 dropped from the candidate, so the equiv item stands in signoff/pending as a
 fault of the command. The 7 slews are the far port buffers of run
 ring_lane-14. The record waits for a passing run.
