@@ -6,8 +6,6 @@ After the clock tree and hold repair (11,843 cells, setup +0.019 ns, hold
 the trial route, failed::
 
   Total           533069        448775           84.19%            11 /  8 / 17746
-  GRT-9012 59% of the die asks for more than detailed routing can fill, up to
-  167% near (86.6, 31.9) um ... it is unlikely to close
   GRT-0116 Global routing finished with congestion.
 
 The crowded gcells lie along the north edge, where the flit and inject pins

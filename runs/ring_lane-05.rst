@@ -42,11 +42,8 @@ change stage found no timing to mend. Sign-off was run on the result
      -
 
 The router did not close. Its count fell to about 2,300 and stayed there over
-five starts::
-
-  DRT-9910 2327 violations are left after 30 rounds; this call does not close the route.
-  DRT-9984 Why: the count falls too slowly to reach 0 ... Cure: ... more room at
-  the places above: a lower density or more padding, a larger die, or more layers.
+five starts. The router left 2,327 violations after 30 rounds, because the
+count fell too slowly to reach zero where the violations clustered.
 
 Nine in ten of the violations lie between x = 80 and 100 um and
 y = 20 and 56 um, over the east edge of the high data SRAM and in the cells

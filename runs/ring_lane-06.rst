@@ -4,11 +4,9 @@ ring_lane-06: port buffers and the lane's room
 Sign-off wants a buffer between every port and the logic behind it, and
 1,663 ports of the lane had none (ring_lane-05). Buffering every port at
 placement (``buffer_ports``) put 2,172 buffers on the inputs alone, and the
-lane no longer routed::
-
-  GRT-9012 66% of the die asks for more than detailed routing can fill, up to
-  195% near (86.6, 10.3) um ... it is unlikely to close
-  DRT-9910 21699 violations are left after 8 rounds; this layout does not close.
+lane no longer routed. The global router judged 66% of the die over what
+detailed routing can fill (up to 195% near (86.6, 10.3) um), and the
+detailed route left 21,699 violations after 8 rounds.
 
 The south flit pins stand under the SRAMs, where there are no rows, so their
 1,080 buffers were legalized into the rows at the SRAMs' lower corners, which
@@ -16,7 +14,8 @@ overflowed. The same happened with a taller band.
 
 Several other changes were judged at global route from the same netlist,
 each with the SRAM clock of ring_lane-02 and a hold margin of 3 ps. The
-router's judgement is that of GRT-9012 after the repairs.
+router's judgement is its estimate of demand against what detailed routing
+can fill, after the repairs.
 
 .. list-table::
    :header-rows: 1

@@ -37,10 +37,9 @@ from the starting utilization (101.682 x 63.18 um).
 
 The rows under the SRAMs took the south buffers (the worst global route cell
 moved from the SRAM corner at y = 0 to the band at (34.2, 43.3) um), but the
-route still needs more room than twenty minutes can clear::
-
-  DRT-9984 Why: the count falls too slowly to reach 0 in the time that is left
-  (3162, 2882 and 2520 after the last starts; at this pace 1784 s more are wanted).
+route still needs more room than twenty minutes can clear. The count fell
+to 3,162, 2,882 and 2,520 over the last starts, and at that pace the router
+wanted about 1,800 s more.
 
 This was a trial outside the flow and was not kept. Buffering the ports
 needs about 3,000 more cells in a lane whose routing is already tight, so it

@@ -7,9 +7,9 @@ its own M5 grid every 1.08 um. That estimate kept run ring_lane-09's signal
 wires. Routing the lane again on those grids showed what they cost::
 
   dense core and header grid   global route overflow 3,860 tracks
-                               DRT-9910 10600 violations are left after 6 rounds
+                               10,600 router violations left after 6 rounds
   header grid alone            global route overflow 2,086 tracks
-                               DRT-9910 672 violations are left after 29 rounds
+                               672 router violations left after 29 rounds
 
 The core straps take every second M5 track over the cell band, which the
 flit path crosses on M5, and the header grid takes a third of the M5 tracks

@@ -29,8 +29,9 @@ The regions are now removed after global placement. The trial global route
 most of it at the lanes' ends at the height of the channels::
 
   M2  5400   M3 1632   M4 5264   M5 1561   M6 5203   M7 1759
-  GRT-9012 2% of the die asks for more than detailed routing can fill,
-  up to 292% near (65.0, 264.5) um
+
+The global router judged 2% of the die over what detailed routing can fill,
+up to 292% near (65.0, 264.5) um.
 
 The repair spaced the buffers of the buses for the platform's wire estimate,
 about 30 um apart, so most fell over a lane and were moved to its end.

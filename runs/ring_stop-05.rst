@@ -11,7 +11,7 @@ so this run was made by hand into a scratch folder, with the same scripts
 The tree builder read the lane's insertion delay (185 to 239 ps) from its
 view and fed the lanes' clock pins that much ahead of the top's registers::
 
-  CTS-0901 Latency 253.4 - 452.5 ps, skew 199.1 ps, largest slew at a register 489.8 ps
+  tree latency 253.4 to 452.5 ps, skew 199.1 ps, largest slew at a register 489.8 ps
   report_macro_clocks: slow u_lane0/clk at 249.7, registers' mean 443.1
   report_macro_clocks: slow u_queues/clk at 414.5, registers' mean 443.1
 
@@ -32,8 +32,7 @@ come from the lane. Hold was met at both corners after 413 hold buffers.
 
 On the global routes the repair then added 20,196 buffers. It reported
 4,705 long wires and 13,005 nets over or into blocks that need sharper
-edges against switching neighbours (``RSZ-9972``, ``RSZ-9976``), which no
-limit asks for. The same stage without
+edges against switching neighbours, which no limit asks for. The same stage without
 ``repair_design`` kept 21,588 cells but left 133 slew violations at the
 lanes' swap inputs, so the repair is needed for slew alone.
 

@@ -13,8 +13,9 @@ congestion-tile_queues``.
    M5              693480        701067          101.09%             0 / 32 / 119175
    M6              452760        444575           98.19%             9 /  0 / 77046
    Total          1744882       1740845           99.77%            34 / 107 / 336970
-   [WARNING GRT-9012] 66% of the die asks for more than detailed routing can
-   fill, up to 551% near (11.4, 0.0) um ... it is unlikely to close
+
+The global router judged 66% of the die over what detailed routing can
+fill, up to 551% near (11.4, 0.0) um.
 
 Summed over 10 um squares, the vertical overflow lay in the three strips over
 the low data words (y below 80 um), and the horizontal overflow along the

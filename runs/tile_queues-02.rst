@@ -16,8 +16,9 @@ congestion-tile_queues``.
    M3              265671        225539           84.89%             0 /  4 / 1113
    M6              453937        295481           65.09%             4 /  0 / 3983
    Total          1766001       1176379           66.61%             8 /  7 / 6598
-   [WARNING GRT-9012] 19% of the die asks for more than detailed routing can
-   fill, up to 145% near (147.1, 17.1) um ... most such dies close.
+
+The global router judged 19% of the die over what detailed routing can
+fill, up to 145% near (147.1, 17.1) um, which it rates as likely to close.
 
 The overflow fell by a factor of 50. What was left lay at the foot of the
 east channel, above the eject queue's header pair, and on M6 over the inner

@@ -14,9 +14,10 @@ room for cells beside the pins. The area stays at 52%, so the block became
 .. code-block:: text
 
    trial route   Total  1754125  1145750  65.32%  10 /  7 /  5183
-   [WARNING GRT-9012] 14% of the die asks for more than detailed routing can
-   fill, up to 136% near (143.6, 21.7) um. With 811 tracks over 115% and 0
-   gcell edges short of free tracks ... most such dies close.
+
+The global router judged 14% of the die over what detailed routing can
+fill, up to 136% near (143.6, 21.7) um, with 811 tracks over 115% and no
+gcell edge short of free tracks, which it rates as likely to close.
 
 .. list-table::
    :header-rows: 1

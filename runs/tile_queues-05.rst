@@ -18,7 +18,9 @@ follows them was taken back:
 
    report_macro_clocks: slow u_eject.g_bank[1].u_memory.u_data_low/clk at 249.5, registers' mean 434.7
    report_macro_clocks: slow u_eject.g_bank[0].u_memory.u_data_low/clk at 473.7, registers' mean 434.7
-   [INFO CTS-0905] Round 1 undone: skew 241.7 ps, slew 65.3 ps, setup slack -494.6 ps, hold slack -501.5 ps, 2 pins over a limit.
+
+The tree's balancing round was taken back at a skew of 241.7 ps, with a
+setup slack of -494.6 ps and a hold slack of -501.5 ps.
 
 The clock stage now walks through the clock gates to the leaves of the
 gated registers, takes only registers as sinks, climbs through a gate's

@@ -26,8 +26,8 @@ insertion is 299 to 315 ps, and the same charge 52 ps.
 
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 425.6 - 440.9 ps, skew 15.2 ps, largest slew at a register 37.8 ps, wire 27746 um
-   [INFO CTS-0901]  Latency 299.0 - 314.8 ps, skew 15.8 ps, largest slew at a register 40.1 ps, wire 26397 um
+   RVT and LVT buffers   latency 425.6 to 440.9 ps, skew 15.2 ps, largest slew 37.8 ps, wire 27,746 um
+   LVT buffers only      latency 299.0 to 314.8 ps, skew 15.8 ps, largest slew 40.1 ps, wire 26,397 um
 
 Scan enable. Sign-off reads slew in both modes, and at least 12 of its 40
 slews over 0.32 ns at SS lay on the scan enable's buffer tree, where one
@@ -54,7 +54,7 @@ first is kept with no pin over a limit:
 
 .. code-block:: text
 
-   [INFO RCX-0911] Round 1 kept: setup slack -66.884, total -29210.950, hold slack 9.311, pins at or over limits 0.
+   repair round 1 kept: setup slack -66.884 ps, total -29,210.950 ps, hold slack 9.311 ps, no pin over a limit
 
 .. list-table::
    :header-rows: 1
