@@ -308,3 +308,80 @@ uncommitted.
      - 12,003
      - 
      - uncommitted
+   * - ring_lane-12
+     - ring_lane
+     - sign-off of routing, DRC, LVS: strap out of the SRAM pin column, port buffers
+     - +0.039 (sign-off)
+     - 0
+     - +0.006 (sign-off)
+     - 1,544
+     - 1
+     - 13,043
+     - 
+     - uncommitted
+   * - ring_lane-13
+     - ring_lane
+     - supply pins over the header SRAM and the top of the band
+     - 
+     - 
+     - 
+     - 1,360
+     - 0
+     - 
+     - 
+     - uncommitted
+   * - ring_lane-14
+     - ring_lane
+     - straps over the band, scan enable tree repaired
+     - +0.039 (sign-off)
+     - 0
+     - +0.001 (sign-off)
+     - 1,431
+     - 0
+     - 13,752
+     - 5,146
+     - uncommitted
+   * - ring_lane-15
+     - ring_lane
+     - port buffers moved back to their pins (not kept)
+     - 
+     - 
+     - 
+     - 
+     - 54 to 1,047
+     - 
+     - 
+     - uncommitted
+   * - ring_lane-16
+     - ring_lane
+     - whole sign-off run of the committed lane
+     - +0.039 (sign-off)
+     - 0
+     - +0.0014 (sign-off)
+     - 1,431
+     - 0
+     - 13,752
+     - 5,146
+     - 9e5298c
+   * - tile_queues-05
+     - tile_queues
+     - detailed route and change stage
+     - -0.088
+     - -36.38
+     - +0.006
+     - 9,146
+     - 20
+     - 29,479
+     - 25,017
+     - uncommitted
+   * - tile_queues-06
+     - tile_queues
+     - GDS and views; sign-off slack and electrical
+     - -0.067 (-0.045 sign-off)
+     - -29.13
+     - +0.009 (+0.003 sign-off)
+     - 1,323
+     - 8
+     - 28,668
+     - 24,917
+     - b564227
