@@ -385,3 +385,14 @@ uncommitted.
      - 28,668
      - 24,917
      - b564227
+   * - ring_lane-17
+     - ring_lane
+     - relays at the far ring-in pins in the change stage; sign-off electrical, slack, routing, DRC, LVS
+     - +0.0387 (sign-off)
+     - 0
+     - +0.0055 (sign-off)
+     - 1,431
+     - 0
+     - 13,781
+     - 
+     - this commit

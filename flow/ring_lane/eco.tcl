@@ -8,9 +8,89 @@ load_routed_stage route $corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_routed
 report_corners eco routed
+set dir [stage_dir eco]
+
+# Relay slow input ports
+# A port buffer that the placer set beside its logic, across the lane from
+# its pin, leaves the outside driver a wire of up to 190 um. Such ports get a
+# strong buffer beside the pin, added here so that only their nets are routed
+# again. The target lies well under the 0.32 ns limit, because sign-off has
+# read these slews up to 5% from this extraction. Times are in ps, as in the
+# constraints.
+set relay_slew 250
+set relay_master $port_strong_buffer_master
+set core [[block] getCoreArea]
+set relays {}
+set relay_nets {}
+foreach port [[block] getBTerms] {
+  set net [$port getNet]
+  set name [$port getName]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || $name eq "clk"} {
+    continue
+  }
+  set slew 0
+  foreach pin [$net getITerms] {
+    set load [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    set slew [expr {max($slew, [get_property $load slew_max])}]
+  }
+  if {$slew <= $relay_slew} {
+    continue
+  }
+  lappend relays [list $port $net $slew]
+}
+
+# Lock every placed cell, so that only the relays move
+set placed {}
+foreach inst [[block] getInsts] {
+  set status [$inst getPlacementStatus]
+  if {$status ni {NONE UNPLACED}} {
+    lappend placed $inst $status
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# Insert each relay at its pin, inside the core
+global_route -start_incremental
+foreach relay $relays {
+  lassign $relay port net slew
+  set box [$port getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + [dbu 1]), [$core xMax] - [dbu 1])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + [dbu 1]), [$core yMax] - [dbu 1])}]
+  set plain [string map {[ _ ] {}} [$port getName]]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $relay_master \
+    -location [list [microns $x] [microns $y]] \
+    -buffer_name port_relay_$plain -net_name port_relay_net_$plain
+
+  # Name the relay and its net after the port, since the tool appends a
+  # count to the names it is given
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set inside [[$buffer findITerm Y] getNet]
+  $buffer rename port_relay_$plain
+  $inside rename port_relay_net_$plain
+  $buffer setDoNotTouch 1
+  lappend relay_nets $net $inside
+  puts [format "eco: relay %s at %s, %.0f ps before" [$buffer getName] [$port getName] $slew]
+}
+connect_supplies
+detailed_placement
+foreach {inst status} $placed {
+  $inst setPlacementStatus $status
+}
+check_placement
+
+# Route the relayed nets again
+foreach net $relay_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -droute_time_limit 600
+extract_routed
+puts "eco: [llength $relays] input ports relayed"
 
 # Mend the router's last violations on the standing wires
-set dir [stage_dir eco]
 set left [finish_routing]
 puts "eco: $left router violations left"
 
