@@ -16,12 +16,29 @@ pnr_library := $(filter-out $(pnr_late_library) $(pnr_final_library),$(sort $(wi
 pnr_corners := slow fast
 
 # Partition views that the top reads, from each partition's routed hand-off.
-# A trial of the top can name other views of a partition, such as its
-# placed abstract (VIEWS_tile_queues=build/tile_queues/abstract).
+# A run of the top can name another folder of views and the database that
+# they come from, such as a copy of a hand-off that is being rebuilt, or a
+# placed abstract for a trial (VIEWS_tile_queues=build/tile_queues/abstract
+# DB_tile_queues=build/tile_queues/place/tile_queues.odb).
 $(foreach block,$(PARTITIONS),$(eval VIEWS_$(block) ?= build/$(block)/final))
-block_lefs := $(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block).lef)
+$(foreach block,$(PARTITIONS),$(eval DB_$(block) ?= build/$(block)/final/$(block).odb))
 block_libs := $(foreach block,$(PARTITIONS),$(foreach corner,$(pnr_corners),$(VIEWS_$(block))/$(block)_$(corner).lib))
-block_gds := $(foreach block,$(PARTITIONS),build/$(block)/final/$(block).gds)
+block_gds := $(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block).gds)
+
+# The top routes to the partitions through copies of their LEFs whose
+# blockages end at the outline (flow/ring_stop/block_lef.tcl)
+block_lefs := $(foreach block,$(PARTITIONS),build/ring_stop/blocks/$(block).lef)
+
+define pnr_block_lef
+build/ring_stop/blocks/$(1).lef: $(VIEWS_$(1))/$(1).lef $(DB_$(1)) flow/ring_stop/block_lef.tcl flow/lib/kit.tcl
+	@mkdir -p $$(dir $$@)
+	@echo "routing LEF of $(1) for the top"
+	DESIGN=$(1) HANDOFF_LEF=$$< PARTITION_DB=$(DB_$(1)) OUTPUT_LEF=$$@ \
+	  $(PNR) flow/ring_stop/block_lef.tcl > build/ring_stop/blocks/$(1).log 2>&1 \
+	  || { tail -20 build/ring_stop/blocks/$(1).log; exit 1; }
+endef
+
+$(foreach block,$(PARTITIONS),$(eval $(call pnr_block_lef,$(block))))
 
 # Rewrite a stamp only when the content of its inputs changes, so that a
 # fresh checkout or a touched file does not start the stage again.

@@ -43,6 +43,12 @@ proc write_failing_paths {file} {
   report_failing_paths -format tsv -max_count 40 -file $file
 }
 
+# Leave out the repair against switching neighbours. No limit asks for it,
+# and at the top it buffered every net into or over a partition.
+proc skip_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}
+
 # Repair slew, capacitance and fanout on every net, those of ports held by
 # case analysis included, such as the scan enable tree
 proc repair_all_nets {} {
