@@ -43,12 +43,21 @@ set_output_delay {*}$core -max 470 $tile_outputs
 set_output_delay {*}$core -min 0 $tile_outputs
 
 # Register port
-set register_inputs [get_ports {reg_req reg_write reg_addr reg_wdata}]
+set register_inputs [get_ports {reg_req reg_write reg_addr reg_wdata[15:0]}]
 set register_outputs [get_ports {reg_ack reg_rdata}]
 set_input_delay {*}$register -max 4000 $register_inputs
 set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# Unread write data
+# No register field lies above bit 15, so reg_wdata[31:16] drive nothing.
+# Their delay is taken from the clock alone. Counted from a register's clock
+# pin, as above, each port would end a path without a check once the tree
+# is built.
+set unread_inputs [get_ports {reg_wdata[31:16]}]
+set_input_delay -clock reg_clk -max 4000 $unread_inputs
+set_input_delay -clock reg_clk -min 0 $unread_inputs
 
 # Scan chain ends take the budget of their domain's ports. Chains 0 to 10
 # are on clk and chain 11 is on reg_clk.

@@ -33,12 +33,19 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # Ports on reg_clk
-set register_inputs [get_ports {reg_req reg_write reg_addr reg_wdata scan_in[11]}]
+set register_inputs [get_ports {reg_req reg_write reg_addr reg_wdata[15:0] scan_in[11]}]
 set register_outputs [get_ports {reg_ack reg_rdata scan_out[11]}]
 set_input_delay {*}$register -max 4000 $register_inputs
 set_input_delay {*}$register -min 0 $register_inputs
 set_output_delay {*}$register -max 4000 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
+
+# Unread write data
+# reg_wdata[31:16] drive nothing, so their delay is taken from the clock
+# alone, as in functional mode.
+set unread_inputs [get_ports {reg_wdata[31:16]}]
+set_input_delay -clock reg_clk -max 4000 $unread_inputs
+set_input_delay -clock reg_clk -min 0 $unread_inputs
 
 # Asynchronous resets
 

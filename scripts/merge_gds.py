@@ -13,9 +13,58 @@ CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_R_1x_220121a.lef
 EMPTY_ALLOWED = ("fakeram7_",)
 
 
+def same_layout(first, second):
+    """Whether two cells of two layouts hold the same shapes on every layer."""
+    if first.bbox() != second.bbox():
+        return False
+    layers = {}
+    for cell in (first, second):
+        for index in cell.layout().layer_indexes():
+            layers[str(cell.layout().get_info(index))] = cell.layout().get_info(index)
+    for info in layers.values():
+        regions = []
+        for cell in (first, second):
+            index = cell.layout().find_layer(info)
+            regions.append(db.Region(cell.begin_shapes_rec(index)) if index is not None else db.Region())
+        if not (regions[0] ^ regions[1]).is_empty():
+            return False
+    return True
+
+
+def merge_block(layout, gds):
+    """Fill a hardened block's empty cell from its own GDS, and return the
+    number of cells that the block holds in a form other than the design's."""
+    block = db.Layout()
+    block.read(gds)
+    if block.dbu != layout.dbu:
+        sys.exit(f"merge_gds: {gds} has a database unit of {block.dbu}, the design {layout.dbu}")
+    (block_top,) = block.top_cells()
+    if not layout.has_cell(block_top.name):
+        sys.exit(f"merge_gds: the design places no cell {block_top.name} for {gds}")
+
+    # Cells of the kit and vias that both hold are taken from the design, so
+    # they must match exactly
+    faults = 0
+    for cell in block.each_cell():
+        if cell.cell_index() == block_top.cell_index() or not layout.has_cell(cell.name):
+            continue
+        if not same_layout(layout.cell(cell.name), cell):
+            print(f"merge_gds: {cell.name} differs between {gds} and the design")
+            faults += 1
+
+    # Read the block into its placeholder, keeping the design's own cells
+    layout.cell(block_top.name).ghost_cell = True
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    layout.read(gds, options)
+    print(f"merge_gds: read {gds} into {block_top.name}, {block.cells()} cells")
+    return faults
+
+
 def main():
     design, def_file, gds_files, out_file = sys.argv[1], sys.argv[2], sys.argv[3].split(), sys.argv[4]
-    extra_lefs = sys.argv[5].split() if len(sys.argv) > 5 else []
+    extra_lefs = [os.path.abspath(path) for path in sys.argv[5].split()] if len(sys.argv) > 5 else []
+    block_gds = sys.argv[6].split() if len(sys.argv) > 6 else []
 
     # Read the DEF with the technology's layer map and every LEF named
     # in full, since the technology file finds its LEFs from the DEF's folder
@@ -41,12 +90,16 @@ def main():
         layout.read(gds)
         print(f"merge_gds: read {gds}")
 
+    # Fill the hardened blocks from their own GDS
+    faults = 0
+    for gds in block_gds:
+        faults += merge_block(layout, gds)
+
     # Keep only the design's own tree
     merged = db.Layout()
     merged.dbu = layout.dbu
     merged.create_cell(design).copy_tree(top)
 
-    faults = 0
     for cell in merged.each_cell():
         if cell.is_empty() and not cell.name.startswith(EMPTY_ALLOWED):
             print(f"merge_gds: cell {cell.name} has no layout")

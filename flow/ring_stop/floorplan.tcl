@@ -48,6 +48,70 @@ proc partition_pin {port} {
   return [lindex $found 0]
 }
 
+# Move the ports of a pattern on one edge that stand within two tracks of a
+# supply strap to the nearest clear track. The router shorted ports one
+# track from an M6 strap, since a wide strap needs more than the least
+# spacing.
+proc clear_of_straps {pattern edge from to {coordinate ""}} {
+  global edge_layers
+  set moved 0
+  foreach layer $edge_layers {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid [[block] findTrackGrid $tech_layer]
+    if {[$tech_layer getDirection] eq "VERTICAL"} {
+      set step [lindex [$grid getGridPatternX 0] 2]
+    } else {
+      set step [lindex [$grid getGridPatternY 0] 2]
+    }
+    set free [free_tracks $layer $edge $from $to $coordinate]
+    set clear {}
+    foreach track $free {
+      if {[expr {$track - $step}] in $free && [expr {$track + $step}] in $free} {
+        lappend clear $track
+      }
+    }
+    set line [edge_line $edge $coordinate]
+    set placed [dict create]
+    foreach port [ports_matching $pattern] {
+      set pins [[[block] findBTerm $port] getBPins]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set box [lindex [[lindex $pins 0] getBoxes] 0]
+      switch $edge {
+        west { set on_line [expr {[$box xMin] == $line}] }
+        east { set on_line [expr {[$box xMax] == $line}] }
+        south { set on_line [expr {[$box yMin] == $line}] }
+        north { set on_line [expr {[$box yMax] == $line}] }
+      }
+      if {[$box getTechLayer] ne $tech_layer || !$on_line} {
+        continue
+      }
+      if {$edge eq "west" || $edge eq "east"} {
+        dict set placed $port [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        dict set placed $port [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    set taken [dict values $placed]
+    dict for {port position} $placed {
+      if {$position in $clear} {
+        continue
+      }
+      set best ""
+      foreach track $clear {
+        if {$track ni $taken && ($best eq "" || abs($track - $position) < abs($best - $position))} {
+          set best $track
+        }
+      }
+      place_pins_at [list $port] $edge $layer [list $best] $coordinate
+      lappend taken $best
+      incr moved
+    }
+  }
+  puts "clear_of_straps: $moved ports of $pattern moved on the $edge edge"
+}
+
 # Read the partition sizes from their abstracts
 set lanes [lsort [find_instances u_lane*]]
 set queues [lindex [find_instances u_queues] 0]
@@ -161,6 +225,13 @@ foreach inst $lanes {
   face_block_pins $inst west ring_in_*
   face_block_pins $inst east ring_out_*
 }
+
+# Move each ring port that came to lie on or beside a supply strap of the
+# top to the nearest clear track of its layer. The lanes' pins follow the
+# lanes' own grid, so some of them face the top's M6 straps.
+clear_of_straps {ring_in_*} west 0 $die_height
+clear_of_straps {ring_out_*} east 0 $die_height
+
 spread_pins [ports_matching throttle_in_*] west $edge_layers 0.5 [expr {$strip_height - 0.5}]
 spread_pins [ports_matching throttle_out_*] east $edge_layers 0.5 [expr {$strip_height - 0.5}]
 
@@ -187,6 +258,7 @@ set wall_to [expr {$floor_y + $wall_stretch}]
 foreach edge {east west} wall_x [list $notch_west $notch_east] {
   set ordered [lmap entry [lsort -integer -index 0 [dict get $wall_ports $edge]] {lindex $entry 1}]
   spread_pins $ordered $edge $edge_layers $wall_from $wall_to $wall_x
+  clear_of_straps {tile_inject_*} $edge $wall_from $wall_to $wall_x
 }
 face_block_pins $queues north tile_eject* $floor_y
 

@@ -8,6 +8,11 @@ load_routed_stage cts $corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
+# Repair for limits and timing only. Against switching neighbours the
+# repair buffered some 20,000 nets into or over the partitions, which no
+# limit asks for.
+skip_noise_repair
+
 # Route globally
 set dir [stage_dir global_route]
 global_route -congestion_report_file $dir/congestion.rpt -verbose -allow_congestion

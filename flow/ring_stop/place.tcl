@@ -7,6 +7,9 @@ set_thread_count $threads
 load_stage floorplan slow
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Repair for limits and timing only, not against switching neighbours
+skip_noise_repair
+
 # Estimate signal wires on M4 and M5. The platform's figure fits blocks whose
 # nets stay on M2 and M3, and spaces the repeaters of the top's buses, which
 # route on M4 and above, three times too close.

@@ -30,12 +30,15 @@ foreach file $::env(BLOCK_LIBS) {
 # floor holds the buffers of the eject port.
 # Partitions sit on a 0.144 by 0.192 um grid, so that the top's M3 to M6
 # tracks meet their pins.
+# The margins beside tile_queues hold a column of spare sets. At 2.16 um
+# their rows were 1.08 um wide after the halo, too narrow for a set of
+# 1.944 um, and the middle of each margin lay 75 um from the nearest one.
 set strip_height 10.752
 set channel_least 10.8
 set channel_most 12.0
 set east_margin 8.64
 set allocator_least 17.28
-set queue_margin 2.16
+set queue_margin 3.456
 set notch_gap 6.48
 set notch_width_share 0.30
 set notch_depth_share 0.40
@@ -73,13 +76,38 @@ set chain_end_guard {*first_stage*}
 set scan_column 4.32
 
 # Clock tree and hold
+# Hold is repaired to 10 ps at the top, because flat timing reads hold
+# inside a partition 4 to 6 ps worse than its timing view does.
 set corners {slow fast}
 set clock_skew 30
 set clock_slew 50
 set setup_margin 10
-set hold_margin 3
+set hold_margin 10
 set hold_buffer_percent 20
 set hold_cells {HB*}
+set lane_branch_buffer BUFx12f_ASAP7_75t_R
+set lane_branch_gap 1.0
+
+# The leaf of lane 1 is a smaller buffer, which clocks that lane 6 ps after
+# the others. The swap from lane 2 into lane 1 is the one that crosses the
+# two halves of the lanes' branch and missed by 4.7 ps at sign-off, while the
+# swap from lane 1 into lane 0 had 11 ps to spare.
+set lane_leaf_buffers {BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # Routing
 set route_adjustment 0.25
+set bottom_layer M2
+set top_layer M7
+set route_iterations 64
+set route_time_limit 1200
+# Sign-off read the hold of the ring inputs into the lanes 10 ps worse than
+# the change stage's extraction, so that stage aims 4 ps higher than the
+# tree's margin.
+set eco_hold_margin 10
+set eco_route_time_limit 600
+set eco_round_time_limit 300
+set eco_marker_rounds 3
+
+# Finishing
+set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_gap_limit 2.16
