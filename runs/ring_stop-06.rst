@@ -14,10 +14,9 @@ routed views and a stand-in view of tile_queues written from its global
 route, and routed once with the repair and once without. With the repair::
 
   RSZ-0037 Found 6079 long wires.
-  RSZ-9972 Found 15943 net(s) into or over blocks that need sharper edges.
+  15943 nets into or over blocks taken to need sharper edges
   RSZ-0038 Inserted 28135 buffers in 19855 nets.
-  RSZ-9976 Among hardened blocks, switching neighbours may throw wires with
-           edges over 71.263. 1870 pin(s) have such
+  1870 pins among the hardened blocks taken to see switching neighbours
 
 Without it, only the slew limit remains to be met::
 

@@ -5,10 +5,9 @@ The top was routed in detail for the first time, on the lane's routed
 views. The route did not converge. The count fell from 43,982 to 18,580 in
 the first passes and rose again to 34,508, and the router stopped::
 
-  DRT-9910 34508 violations are left after 5 rounds; this layout does not close.
-  DRT-9984 Why: the count falls too little from its peak (18580 to 31839 in
-           10 passes). Cure: move what is fixed at the places above
-           (obstructions, straps, pins), or give the pins there room.
+  34,508 violations left after 5 rounds, the count falling too little from
+  its peak (18,580 to 31,839 in 10 passes) where fixed shapes (obstructions,
+  straps, pins) crowd the pins
 
 Nearly every violation lay on a partition edge, at the rows of flit, swap
 and inject pins (``Short`` 9,772 on M6, 9,365 on M5 and 2,160 on M3). A
@@ -33,8 +32,8 @@ to the outline, and the shapes that really stand beyond it (54 on the lane,
 as blockages of their own. The pins are unchanged. With that copy::
 
   Number of violations = 11467, 2837, 2512, 923, ... 121.
-  DRT-9950 3252 violations lie between ports or fixed metal and a notch of
-           the die, which counts as an obstruction
+  3,252 violations between ports or fixed metal and the die's notch, which
+  the router counts as an obstruction
 
 The 3,252 are the 542 eject ports on the notch floor and the 1,084 inject
 ports on its walls, each counted as a short and an end-of-line violation
