@@ -396,3 +396,14 @@ uncommitted.
      - 13,781
      - 
      - this commit
+   * - tile_queues-07
+     - tile_queues
+     - port buffers kept and heads given their own driver (not kept)
+     - -0.111 (-0.058 sign-off)
+     - -33.09
+     - +0.008 (sign-off)
+     - 
+     - 11
+     - 29,117
+     - 
+     - uncommitted
