@@ -407,3 +407,25 @@ uncommitted.
      - 29,117
      - 
      - uncommitted
+   * - ring_lane-18
+     - ring_lane
+     - whole sign-off run: open on equiv (command) and record only
+     - +0.0387 (sign-off)
+     - 0
+     - +0.0055 (sign-off)
+     - 1,431
+     - 0
+     - 13,781
+     - 5,150
+     - a441ecd
+   * - tile_queues-08
+     - tile_queues
+     - whole sign-off run of tile_queues-06
+     - -0.0446 (sign-off)
+     - -1.475 (sign-off)
+     - +0.0031 (sign-off)
+     - 1,323
+     - 8
+     - 28,668
+     - 24,917
+     - b564227
