@@ -85,33 +85,41 @@ First review
      - high
      - tile_queues is sized from a legal array of its macros at 52%.
      - tile_queues floorplan with check_placement clean, and the CI
-       floorplan check
+       floorplan check; the routed block passes sign-off's placement, macro,
+       DRC and LVS checks (run tile_queues-08)
    * - DR-9
      - The lane's flit path must cross its macros on M6 alone.
      - medium
      - The macros sit along one long edge of the lane with a cell band
        beside them.
      - ring_lane placement and global route, overflow in the runs table
+       (ring_lane-03); the routed lane passes sign-off's routing, DRC and
+       LVS checks (run ring_lane-18)
    * - DR-10
      - M7 over the lane stack is over 80% full with four eject buses.
      - medium
      - The eject path is an AND-OR chain through the channels; lanes have
        flit outputs and swap inputs on both edges.
      - top-level global route with the partitions' abstracts, M7 overflow in
-       the runs table
+       the runs table (1 track, run ring_stop-05), and with their routed
+       views (1 track after repair, run ring_stop-11)
    * - DR-11
      - The cell and area budgets leave out SRAM hold buffers.
      - medium
      - SRAMs are clocked from the register tree; the class count is set from
        the placed count after hold repair.
      - lane and tile_queues runs through the clock tree and hold repair,
-       cell counts in the runs table
+       cell counts in the runs table; at sign-off 1,994 and 2,892 hold
+       buffers, 13,781 and 28,668 cells, and hold at the fast corner of
+       +0.0055 and +0.0031 ns (runs ring_lane-18, tile_queues-08)
    * - DR-12
      - Spare coverage at the top needs more than 2% of its cell area.
      - low
      - Coverage governs where it needs more than 2%, and the share is
        reported.
-     - spare-coverage script on the placed top
+     - spare-coverage script on the placed top, and on every routed level
+       (``make spare-coverage SPARE_STAGE=final``): lane 2.32%, tile_queues
+       2.28%, top 5.81%, each type within 23.9 um everywhere
 
 Second review
 -------------

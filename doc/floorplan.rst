@@ -29,10 +29,9 @@ SRAM faces west.
 
 The height is the SRAM height and a band above it, in whole rows. The flit
 path crosses the SRAMs on M6 and in the band. Every bit also has five links to
-the north and south edges, which load the vertical layers most. A trial route
-of a lane with an 18 um band and unflipped SRAMs had twice the overflow of
-the present plan, most of it vertical, so the band is kept to what the flit
-path needs:
+the north and south edges, which load the vertical layers most. With a band
+of 9.72 um the detailed route stalled at 2,300 to 3,400 violations, most of
+them M6 shorts over the SRAMs' pin edges, and with 14.04 um it closes:
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +40,8 @@ path needs:
      - Value
      - From
    * - height
-     - 56.70 um
-     - 46.80 um of SRAM and 9.72 um of band, rounded up to 210 rows
+     - 61.02 um
+     - 46.80 um of SRAM and 14.04 um of band, rounded up to 226 rows
    * - SRAM area
      - 3,200.0 um2
      - 2 x 33.25 x 46.80 + 14.63 x 6.00
@@ -50,11 +49,12 @@ path needs:
      - 1,482.0 um2
      - synthesized netlist, each flop counted as its scan flop
    * - width
-     - 113.292 um
-     - (1,482.0 / 0.46 + 3,200.0) / 56.70, rounded up to whole sites
-   * - SRAM columns
-     - 23.382 um from each side
-     - (113.292 - 2 x 33.25) / 2, in sites
+     - 105.246 um
+     - (1,482.0 / 0.46 + 3,200.0) / 61.02, rounded up to 1,949 sites
+   * - data SRAMs at
+     - x = 19.332 and 52.582 um
+     - the header SRAM at x = 2.542 um and two halos beyond it, which leaves
+       19.414 um east of the high data SRAM
 
 Rows within 1.08 um of an SRAM's side and 0.45 um of its top are cut, and
 these halos are the lane's keep-outs. The header SRAM sits two halos
@@ -79,8 +79,10 @@ of class 1 across their boundary, where the inject bus mux joins the two
 classes. The eject row stays upright, which keeps its read pins and prefetch
 registers clear of the north end of the channels, where the tile ports'
 wires come in. A flipped SRAM's pins lie half an M4 pitch off the tracks
-unless its row starts 0.024 um off the grid of the upright rows, so the rows
-stand at 6.504, 53.328 and 100.128 um.
+unless its row starts 0.024 um off the grid of the upright rows. Rows that do
+not abut stand at least 0.072 um apart, the M4 wide-metal spacing, because
+the SRAMs' M4 obstructions 0.024 um apart broke it (run tile_queues-06). The
+rows stand at 6.504, 53.376 and 100.176 um.
 
 The header SRAMs stand in a band along the south edge, one facing pair a
 queue with a 6.48 um gap between the two banks. The pairs are centred at one
@@ -98,20 +100,21 @@ eject queue's outputs reach its port.
      - From
    * - height
      - 151.47 um
-     - 6.48 (south band) + 3 x 46.80 + 0.048 (offsets of the flipped row)
+     - 6.48 (south band) + 3 x 46.80 + 0.096 (offsets and the row gap)
        + 4.32 (north band), rounded up to 561 rows
    * - SRAM area
      - 19,199.9 um2
      - 12 x 33.25 x 46.80 + 6 x 14.63 x 6.00
    * - cell area at the start
-     - 3,954.8 um2
-     - synthesized netlist, each flop counted as its scan flop
+     - 4,728.8 um2
+     - synthesized netlist with four prefetch entries, each flop counted as
+       its scan flop
    * - width
-     - 177.012 um
-     - (3,954.8 / 0.52 + 19,199.9) / 151.47, in sites
+     - 186.840 um
+     - (4,728.8 / 0.52 + 19,199.9) / 151.47, rounded up to 3,460 sites
    * - channels
-     - 22.006 um
-     - 177.012 / 2 - 2 x 33.25
+     - 26.920 um
+     - 186.840 / 2 - 2 x 33.25
    * - header pairs
      - 35.74 um
      - 2 x 14.63 + 6.48
@@ -145,7 +148,8 @@ margins, and its height follows from the notch, since the stack below the
 notch floor is 60% of the height. Partitions stand on a 0.144 by 0.192 um
 grid, so that the top's tracks meet their pins. tile_queues is centred
 under the notch, because its eject pins fill the middle 30% of its north
-edge. The lanes are set under its bus pins, so that the inject bus and the
+edge. Its margins hold a column of spare sets, which a margin of 2.16 um
+was too narrow for. The lanes are set under its bus pins, so that the inject bus and the
 eject chain come down over the lanes as straight as the two pin rows allow.
 
 .. list-table::
@@ -155,9 +159,10 @@ eject chain come down over the lanes as straight as the two pin rows allow.
      - Value
      - From
    * - width
-     - 181.440 um
-     - 177.012 + 2 x 2.16 for tile_queues, over 17.28 (allocator column) +
-       105.246 (lane) + 8.64 (east margin), rounded up to 0.432 um
+     - 193.968 um
+     - 186.840 + 2 x 3.456 for tile_queues, over 17.28 (allocator column) +
+       105.246 (lane) + 8.64 (east margin), rounded up to 0.432 um, which
+       leaves 3.672 um east of tile_queues
    * - lane pitch
      - 72.000 um
      - 61.02 + 10.80, rounded up to 0.192 um, so the channels are 10.98 um
@@ -171,18 +176,21 @@ eject chain come down over the lanes as straight as the two pin rows allow.
      - 761.40 um
      - 456.702 / 0.6, rounded up to rows
    * - notch
-     - 54.432 x 304.56 um
-     - 30% of the width and 40% of the height, in sites and rows
+     - 58.212 x 304.56 um
+     - 30% of the width and 40% of the height, rounded up to 1,078 sites
+       and 1,128 rows
    * - tile_queues at
-     - x = 2.160 um
-     - centred
+     - x = 3.456 um
+     - its west margin
    * - lanes at
-     - x = 38.016 um
+     - x = 44.208 um
      - centre of the lanes' inject pins under the centre of the bus pins of
-       tile_queues, which leaves 38.2 um at the east for the ring outputs
+       tile_queues, which leaves 44.5 um at the east for the ring outputs
+   * - die area
+     - 129,958 um2
+     - 193.968 x 761.40 - 58.212 x 304.56
 
-The core is 121,571 um2, of which the flanks beside the notch take
-38,682 um2. They hold the inject buses, which leave each wall at the floor
+The flanks beside the notch take 41,346 um2 of the die. They hold the inject buses, which leave each wall at the floor
 and turn down to tile_queues. The row under the notch floor is removed,
 because its upper rail would lie on the floor, where the grid leaves it off.
 
@@ -282,14 +290,27 @@ In each partition, rails on M1 and M2 join straps on M5 (0.12 um) and M6
 supply pins. The SRAMs' M4 rails join the M5 straps that cross them. The
 partitions' share of the drop is 0.75% of the supply.
 
-In the lane that pitch is not enough. Only one strap pair crosses the
-14.6 um header SRAM, whose 2.9 mW then runs up to 8.6 um along its thin M4
-pins, and the M2 rails east of the data SRAMs are fed only every 10.8 um.
-The lane drops 2.63% (run ring_lane-09). Denser M5 straps cure the drop
-(0.50% and 0.53%, run ring_lane-10), but take the M5 tracks that the flit
-path needs, and the lane then left 672 to 10,600 routing violations (run
-ring_lane-11). The drop stays open until the flit path leaves M5 room for
-them.
+In the lane that pitch is not enough, and the lane's floorplan reworks its
+grid after the pins are placed. The pitch left one strap pair over the
+14.6 um header SRAM, whose 2.9 mW then ran up to 8.6 um along its thin M4
+pins, and put a pair inside the high data SRAM's pin column, where it fed
+no row and its vias blocked the read outputs. The lane dropped 2.63% (run
+ring_lane-09), and denser core straps took the M5 tracks of the flit pins
+that cross the SRAMs (run ring_lane-11). The lane therefore adds straps only
+where the drop is:
+
+- The pair in the pin column is removed, and pairs stand just outside both
+  pin columns and near the east edge.
+- Pairs over the header SRAM stand at most 3.6 um apart, one centred on it,
+  and an M6 pair of supply pins crosses it at half height.
+- The band above the SRAMs gets M5 pairs at half the pitch, starting at the
+  SRAMs' top edge, and M6 pairs of supply pins just above the SRAMs and 1 um
+  below the top edge.
+- The M6 straps end 0.2 um inside the west and east edges, clear of the
+  ring pins.
+
+The lane then drops 0.59% on each rail (run ring_lane-14), and the top's M7
+straps, 10.8 um apart, cross every new supply pin.
 
 The top repeats the rails and the M5 and M6 straps between the partitions,
 runs M7 straps (0.544 um, 10.8 um pitch) over everything to meet the

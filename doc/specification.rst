@@ -41,43 +41,41 @@ The plan's estimates are 20,000 cells for each lane, 19,000 for tile_queues
 and 11,000 for the top's own logic, about 110,000 placed cells in all. The
 design comes out well below the first two at synthesis, because a lane is
 mostly its 2,725 flit registers and their muxes, and the queue's flit storage
-is in SRAM. No logic was added to reach the estimate.
+is in SRAM. The clock trees, hold repair, port buffers and the top's bus
+repeaters bring it to 106,564 routed cells, 3% under the estimate. No logic
+was added to reach it.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Synthesized
-     - Placed, with spares
-     - After clock tree and hold repair
+     - Routed, with spares
+     - Run
    * - ring_lane, each of four
      - 8,295
-     - 9,572
-     - 11,385 (run ring_lane-09, without spares)
+     - 13,781
+     - ring_lane-18
    * - tile_queues, two classes
      - 19,485
-     - 24,856
-     - 26,739 (run tile_queues-04, with three prefetch entries)
+     - 28,668
+     - tile_queues-08
    * - ring_stop, own logic
      - 4,592
-     - 21,971
-     - not yet measured
+     - 22,772
+     - ring_stop-11
    * - whole design
      - 57,257
-     - 85,115
-     - about 94,000
+     - 106,564
+     -
 
-The placed counts come from run spares-01. Hold repair added about 1,700
-cells in each lane and about 4,400 in tile_queues, far fewer than the design
-review's five buffers for every SRAM input, because the SRAMs are clocked from
-the register tree. With the top still to be counted after its own clock tree,
-the design comes to about 94,000 cells at two classes. Three classes would add
-about 6,900 cells at synthesis and six SRAMs, which on the same growth gives
-about 108,000 to 112,000, nearer the 110,000 of the plan, but with 36 SRAMs.
-The requirements name 30 SRAM macros, which only two classes give, so the
-class count is set at two, and the design stands below the cell estimate at
-that setting. At three classes the queue's class select also missed the
-clock by 7 ps at synthesis.
+Cells leave out taps and fill. Hold repair added 1,994 buffers in each lane,
+2,892 in tile_queues and 3,754 at the top, far fewer than the design
+review's five buffers for every SRAM input, because the SRAMs are clocked
+from the register tree. Three classes would add about 6,900 cells at synthesis and
+six SRAMs, 36 in all. The requirements name 30 SRAM macros, which only two
+classes give, so the class count is set at two. At three classes the
+queue's class select also missed the clock by 7 ps at synthesis.
 
 Pipeline
 --------
@@ -454,3 +452,43 @@ asynchronous resets ``rst_n`` and ``reg_rst_n`` have a maximum delay of one
 core period (1,176 ps), counted without clock latency, and no hold check.
 The held data settles within that bound, before the synchronized level that
 qualifies it can be seen.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 49e9fa8, whose last change arms the lane's
+assertions at the first reset and leaves every synthesized netlist as it
+was. From the freeze on, a change to the design goes in as an ECO on the
+routed databases, with its RTL change as a patch, and CI counts coverage
+with the function checks. The freeze rests on the first full pass, in which
+every level was routed to GDS and signed off once. Its misses stand in
+signoff/pending. They lie in placement, routing and timing closure, and
+none has been traced to the RTL.
+
+The outline is that of the frozen netlists at the starting utilizations,
+with channels of 10.98 um between the partitions, within the 12 um bound.
+The floorplan page derives each figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - From
+   * - ring_lane
+     - 105.246 x 61.020
+     - 46.80 um of SRAM and a 14.04 um band, rounded up to 226 rows, and
+       (1,482.0 / 0.46 + 3,200.0) / 61.02 rounded up to 1,949 sites
+   * - tile_queues
+     - 186.840 x 151.470
+     - three SRAM rows and the 6.48 and 4.32 um bands, rounded up to 561
+       rows, and (4,728.8 / 0.52 + 19,199.9) / 151.47 rounded up to 3,460
+       sites
+   * - ring_stop
+     - 193.968 x 761.400, less a notch of 58.212 x 304.560 centred on the
+       north edge
+     - width: tile_queues and two spare margins of 3.456 um (193.752 um),
+       rounded up to 0.432 um; height: the south strip (10.752 um), four
+       lanes at a 72.0 um pitch, tile_queues and the 6.48 um band under the
+       floor (456.702 um) as 60% of the height, rounded up to 2,820 rows;
+       notch: 30% of the width and 40% of the height

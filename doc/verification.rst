@@ -91,5 +91,29 @@ Own checks
      - ``make spare-coverage``
      - a lane layout with the NOR2 spares removed from its east half
    * - slack margin of the A1 grant paths
-     - ``make a1-margin``
+     - ``make a1-margin``, with ``A1_STAGE=final`` on the routed top
      - a margin above the measured slack, and a misspelled lane pin
+   * - flat timing of the top with every partition's routed netlist and
+       parasitics, both modes at both corners
+     - ``make flat-timing``
+     - the routed top before tile_queues had parasitics of its own (a
+       missing file), and the routed top of run ring_stop-11 (hold misses)
+
+The reset and scan checks run on the final netlists of every level, as
+``make signoff`` calls them, and on the synthesized or placed netlists with
+``RESET_STAGE`` and ``SCAN_STAGE``. The reset check leaves ``scan_out`` out
+of the control outputs, because once the chains are stitched it shows the
+last flop of its chain, which no reset clears.
+
+Flat timing reads each partition's parasitics into every instance with
+``read_spef -path`` and the top's own on top of them. OpenSTA does not join
+a net that crosses a partition's edge from the two files, so such nets are
+counted as partially annotated (14,610 drivers on the top of run
+ring_stop-11), and 3,198 drivers of the top have no parasitics at all. The
+check prints both counts but does not fail on them, so its slack near a
+partition's edge rests on part of the wire only.
+
+Coverage is measured by the sign-off command. The design's own testbench
+reaches 93.3% of the lane's lines and 91.3% of its branches, all of
+tile_queues' and 99.3% of the top's (runs ring_lane-18 and tile_queues-08,
+and the coverage runs of the RTL freeze).
