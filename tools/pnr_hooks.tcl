@@ -20,9 +20,38 @@ proc finish_routing {} {
   return [finish_route]
 }
 
-# Repair timing on the routed database with extraction
-proc repair_routed {args} {
-  repair_routed_timing {*}$args
+# Repair timing on the routed database in rounds, each extracted with the
+# given rules and routed again within the time limit
+proc repair_routed {rounds setup_margin hold_margin rules time_limit route_args} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [concat $route_args [list -droute_time_limit $time_limit]]
+}
+
+# Route in detail, stopping at the time limit in seconds
+proc route_detailed {time_limit args} {
+  detailed_route {*}$args -droute_time_limit $time_limit
+}
+
+# Write the router's violations of the standing wires to a report
+proc check_routed_rules {report} {
+  detailed_route -check_only -output_drc $report
+}
+
+# Name the extraction rules that timing on routed wires uses
+proc use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# Extract the routed wires for timing
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
+
+# Write an abstract whose blockages follow the layout's edges to the given
+# detail in microns
+proc write_edge_abstract {detail file} {
+  write_abstract_lef -edge_detail $detail $file
 }
 
 # Start a trial, and keep it or take it back
