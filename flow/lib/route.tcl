@@ -7,11 +7,11 @@ proc load_routed_stage {stage corners} {
   set ::clock_tree_built 1
   load_stage $stage $corners
   set_propagated_clock [all_clocks]
-  set_extraction_rules_file $kit_dir/rcx_patterns.rules
+  use_extraction_rules $kit_dir/rcx_patterns.rules
 }
 
 # Extract the routed wires at every corner
 proc extract_routed {} {
   global kit_dir
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
+  extract_for_timing $kit_dir/rcx_patterns.rules
 }

@@ -85,8 +85,8 @@ foreach net $relay_nets {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -droute_time_limit 600
+route_detailed 600 -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer
 extract_routed
 puts "eco: [llength $relays] input ports relayed"
 
@@ -100,17 +100,16 @@ puts "eco: $left router violations left"
 # lane.
 unset_dont_use $hold_cells
 set hold_target [expr {$eco_hold_margin + 4}]
-repair_routed -rounds 1 -setup_margin 0 -hold_margin $hold_target \
-  -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $dir/drc.rpt -droute_time_limit 600]
+repair_routed 1 0 $hold_target $kit_dir/rcx_patterns.rules 600 \
+  [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $dir/drc.rpt]
 
 # Take up the wires of the nets at the violations that are left and route
 # them again, since the router alone stalls on them at the SRAMs' corners.
 # A round that leaves more violations is taken back.
 proc count_markers {report} {
   file delete -force $report
-  detailed_route -check_only -output_drc $report
+  check_routed_rules $report
   if {![file exists $report]} {
     return 0
   }
@@ -140,8 +139,8 @@ for {set round 1} {$round <= 4 && $left > 0} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -droute_time_limit 300
+  route_detailed 300 -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer
   set count [count_markers $dir/markers_$round.rpt]
   puts "eco: round $round took up [llength $names] nets, $left violations before, $count after"
   if {$count >= $left} {
@@ -152,7 +151,7 @@ for {set round 1} {$round <= 4 && $left > 0} {incr round} {
   set left $count
 }
 check_routed_wiring
-detailed_route -check_only -output_drc $dir/drc.rpt
+check_routed_rules $dir/drc.rpt
 
 # Check and save
 check_constrained

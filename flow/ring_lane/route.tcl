@@ -12,9 +12,8 @@ read_guides $build_dir/global_route/$design.guide
 # leaves is mended on the routed database by the change stage.
 set dir [stage_dir route]
 set time_limit 1200
-detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -droute_end_iter $route_iterations \
-  -droute_time_limit $time_limit
+route_detailed $time_limit -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -droute_end_iter $route_iterations
 
 # Check the wires and antennas
 check_antennas -report_file $dir/antennas.rpt

@@ -23,7 +23,7 @@ set height [expr {double([$die yMax]) / $units}]
 
 # Write the shapes near the edge, to find those beyond it
 set edge_lef $output_lef.edge
-write_abstract_lef -edge_detail 0.5 $edge_lef
+write_edge_abstract 0.5 $edge_lef
 
 # Blockage rectangles of a LEF, as {layer {x0 y0 x1 y1}} pairs
 proc blockages {text} {

@@ -23,10 +23,9 @@ puts "eco: $left router violations left"
 unset_dont_use $hold_cells
 set hold_target [expr {$eco_hold_margin + 4}]
 set setup_target 10
-repair_routed -rounds 1 -setup_margin $setup_target -hold_margin $hold_target \
-  -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $dir/drc.rpt -droute_time_limit $eco_route_time_limit]
+repair_routed 1 $setup_target $hold_target $kit_dir/rcx_patterns.rules $eco_route_time_limit \
+  [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $dir/drc.rpt]
 
 # Find the inner edges of the die, those of the notch, in um
 set notch_edges {}
@@ -47,7 +46,7 @@ foreach point $points next [concat [lrange $points 1 end] [lrange $points 0 0]] 
 proc count_markers {report} {
   global notch_edges
   file delete -force $report
-  detailed_route -check_only -output_drc $report
+  check_routed_rules $report
   set count 0
   set notch 0
   set names {}
@@ -96,8 +95,8 @@ for {set round 1} {$round <= $eco_marker_rounds && $left > 0} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -droute_time_limit $eco_round_time_limit
+  route_detailed $eco_round_time_limit -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer
   lassign [count_markers $dir/markers_$round.rpt] count next_names
   puts "eco: round $round took up [llength $names] nets, $left violations before, $count after"
   if {$count >= $left} {
@@ -110,7 +109,7 @@ for {set round 1} {$round <= $eco_marker_rounds && $left > 0} {incr round} {
 }
 check_antennas -report_file $dir/antennas.rpt
 check_routed_wiring
-detailed_route -check_only -output_drc $dir/drc.rpt
+check_routed_rules $dir/drc.rpt
 
 # Check and save
 check_constrained

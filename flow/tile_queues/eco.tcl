@@ -22,15 +22,14 @@ puts "eco: $left router violations left"
 # slews of the detoured nets.
 unset_dont_use $hold_cells
 set hold_target [expr {$eco_hold_margin + 4}]
-repair_routed -rounds 3 -setup_margin 0 -hold_margin $hold_target \
-  -extract_args [list -ext_model_file $kit_dir/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $dir/drc.rpt -droute_time_limit $eco_route_time_limit]
+repair_routed 3 0 $hold_target $kit_dir/rcx_patterns.rules $eco_route_time_limit \
+  [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $dir/drc.rpt]
 
 # Count the violations that a route leaves, into a report
 proc count_markers {report} {
   file delete -force $report
-  detailed_route -check_only -output_drc $report
+  check_routed_rules $report
   if {![file exists $report]} {
     return 0
   }
@@ -63,8 +62,8 @@ for {set round 1} {$round <= $eco_marker_rounds && $left > 0} {incr round} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -droute_time_limit $eco_round_time_limit
+  route_detailed $eco_round_time_limit -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer
   set count [count_markers $dir/markers_$round.rpt]
   puts "eco: round $round took up [llength $names] nets, $left violations before, $count after"
   if {$count >= $left} {
@@ -75,7 +74,7 @@ for {set round 1} {$round <= $eco_marker_rounds && $left > 0} {incr round} {
   set left $count
 }
 check_routed_wiring
-detailed_route -check_only -output_drc $dir/drc.rpt
+check_routed_rules $dir/drc.rpt
 
 # Check and save
 check_constrained
