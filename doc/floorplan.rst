@@ -366,8 +366,8 @@ the 28% SLVT cap, with each lane counted four times.
 Results
 -------
 
-Slack is at the slow corner after placement, with ideal clocks, scan flops,
-clock gates, 5% derates and 35 ps of uncertainty. Cells leave out taps.
+Slack is sign-off's, setup at the slow corner and hold at the fast one.
+Cells leave out taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -376,88 +376,71 @@ clock gates, 5% derates and 35 ps of uncertainty. Cells leave out taps.
      - ring_lane
      - tile_queues
      - ring_stop
-     - Run
    * - die (um)
-     - 113.292 x 56.70
-     - 177.012 x 151.47
-     - 181.440 x 761.40, notched
-     - ``make place``
-   * - core area (um2)
-     - 6,423.7
-     - 26,812.0
-     - 121,570.6
-     - ``make check-floorplan``
+     - 105.246 x 61.020
+     - 186.840 x 151.470
+     - 193.968 x 761.400, notched
    * - utilization at the start
      - 46.0%
      - 52.0%
-     - 1.0%
-     - ``make check-floorplan``
-   * - utilization placed
-     - 48.5%
-     - 56.8%
-     - 3.2%
-     - ``make check-floorplan``
-   * - cells synthesized
-     - 8,298
-     - 17,098
-     - 4,577
-     - ``make synth``
-   * - cells placed
-     - 9,309
-     - 20,901
-     - 20,629
-     - ``make slvt-share``
-   * - SLVT share
-     - 6.0%
-     - 15.2%
-     - 6.2% (5.8% for the design)
-     - ``make slvt-share``
-   * - WNS, TNS (ns)
-     - +0.051, 0
-     - +0.006, 0
-     - -0.004, -0.009
-     - ``make place``
-   * - global route, share of resources
-     - 82.3%
-     - 65.3%
-     - 9.9%
-     - ``make congestion-LEVEL``
-   * - global route, overflow (tracks)
-     - 17,363
-     - 5,183
-     - 1 (on M7)
-     - ``make congestion-LEVEL``
+     -
+   * - routed cells
+     - 13,781
+     - 28,668
+     - 22,772
+   * - SLVT share of the routed cells
+     - 2.8%
+     - 13.9%
+     - 4.5%
+   * - setup WNS (ns)
+     - +0.0387
+     - -0.0446
+     - -0.0272
+   * - hold WNS (ns)
+     - +0.0055
+     - +0.0031
+     - see the open problems
+   * - global route overflow (tracks)
+     - 1,431, within the reserve
+     - 1,323, within the reserve
+     - 1
+   * - static IR drop
+     - 0.59%
+     - 2.90%
+     - 4.38% with ideal supplies on the M9 straps
+   * - run
+     - ring_lane-18
+     - tile_queues-08
+     - ring_stop-11
 
-These figures come from the netlists of the first synthesis and rest on the
-typical-only SRAM views, so they are estimates.
+The SRAMs have typical views only, so every figure that rests on their
+timing or power is an estimate.
 
 Open problems
 -------------
 
-The trial global routes are the flow's first look at routing. The lane uses
-82% of its resources, with the vertical layers and M6 the fullest, and the
-router judges that most such dies close. tile_queues uses 65%, and its
-overflow lies within the router's 25% reserve: without the reserve the
-placement routes with none. After the clock tree, hold repair and the
-repair at global route, 11,712 tracks remain over, at the north ends of the
-channels and at the feet of the hold chains on the tile and eject inputs,
-so the detailed route has not been started. The top routes globally with one track of overflow, and about
-940 signals cross each of the middle lanes on its 1,644 M7 tracks.
+tile_queues drops 2.9% at its header SRAMs, which stand in the south band
+on one M5 strap pair each, as the lane's header SRAM did before its grid was
+reworked. The lane's cure, straps at most 3.6 um apart over the header and
+an M6 pair of supply pins across it, has still to be applied there. Its
+inject heads and inject bus miss setup by up to 45 ps on port-to-port paths
+of 301 ps, eight of its ports lose their buffers to the repairs on the
+routed layout, and where the eject row abuts class 1 the eject SRAMs'
+lowest read pin lies 0.048 um from the class 1 SRAMs' M4 obstruction, which
+leaves eight routing spacings (runs tile_queues-06 to -08).
 
-At the top, the worst path after placement is tile_queues' scan output
-(chain 9) to its port straight below, 308 um away and held to the 590 ps
-functional port budget (-0.004 ns), because the chain end inside
-tile_queues drives 40 fF to its pin and takes 282 ps. A register file
-traffic counter misses by the same 4 ps. After a trial clock tree against
-the lane's routed views, the lanes' swap paths miss by up to 31 ps, since
-the two lanes use 1,140 ps of the cycle, and paths at tile_queues are timed
-against a clock pin without its insertion delay until its routed views
-exist.
-
-tile_queues' worst path after the clock tree is the class select into the
-inject bus, a path from port to port that loses 54 ps of its 301 ps to the
-5% derates on a 420 ps tree (-0.015 ns after the tree, -0.044 ns at global
-route, and -0.098 ns on the header bit inject_flit[13]).
+At the top, the sign-off command checks the routes against the partitions'
+hand-off abstracts, whose blockages stand 9 to 23 nm past their outlines,
+while the top was routed against copies that end at the outline. This gives
+thousands of spacing and short markers at every partition edge. The views
+must end their blockages at the outline. The rows that are left unfilled
+break the n-well tap rule, an M6 strap at the west notch wall shorts six
+tile_inject_flit ports, a lane output's wire to its repeater slews at
+0.349 ns against 0.32 ns, and one inject bus bit misses setup by 27 ps
+because tile_queues drives it about 300 ps later than the rest of the bus.
+Flat timing shows hold misses of up to 34 ps on the lanes' ring inputs,
+where the lanes' registers are clocked about 64 ps after the top's mean
+arrival (run ring_stop-11).
 
 Spare cells
 -----------
@@ -578,10 +561,7 @@ them, which cost 21 ps of slack until repair, after which the top's worst
 slack was -5.8 ps. Clock tree, routing and sign-off with the spares have not
 been run.
 
-The top misses the reach beside tile_queues. Its margins there are 2.16 um
-(west) and 2.27 um (east), so their rows are 1.08 and 1.19 um wide after the
-halo, narrower than a set (1.944 um) and a spare flop (1.35 um). The points
-midway along tile_queues are 75 um from the nearest set. Elsewhere the worst
-distance at the top is 23.1 um. If tile_queues is placed flush with one edge
-of the die, the other margin is 4.43 um and its rows are 3.35 um wide, which
-holds a set.
+The top once missed the reach beside tile_queues, whose margins of 2.16 um
+left rows narrower than a set. The margins are now 3.456 and 3.672 um, and
+every type lies within 22.2 um of every point of the routed top of run
+ring_stop-11.

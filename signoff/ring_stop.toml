@@ -14,6 +14,45 @@ sdc = ["constraints/ring_stop.func.sdc"]
 name = "shift"
 sdc = ["constraints/ring_stop.shift.sdc"]
 
+# Supply bumps
+# The bumps stand 50 um apart on each rail, VDD's over the M9 straps at
+# x = 6.6 + 50i um and VSS's over those at x = 29.0 + 50i um, the two grids
+# 25 um apart in y, so that every bump has a strap of its rail under it.
+# None stands over the notch.
+[power]
+sources.VDD = [
+  ["M9", 6.6, 12.5], ["M9", 6.6, 62.5], ["M9", 6.6, 112.5], ["M9", 6.6, 162.5],
+  ["M9", 6.6, 212.5], ["M9", 6.6, 262.5], ["M9", 6.6, 312.5], ["M9", 6.6, 362.5],
+  ["M9", 6.6, 412.5], ["M9", 6.6, 462.5], ["M9", 6.6, 512.5], ["M9", 6.6, 562.5],
+  ["M9", 6.6, 612.5], ["M9", 6.6, 662.5], ["M9", 6.6, 712.5], ["M9", 56.6, 12.5],
+  ["M9", 56.6, 62.5], ["M9", 56.6, 112.5], ["M9", 56.6, 162.5], ["M9", 56.6, 212.5],
+  ["M9", 56.6, 262.5], ["M9", 56.6, 312.5], ["M9", 56.6, 362.5], ["M9", 56.6, 412.5],
+  ["M9", 56.6, 462.5], ["M9", 56.6, 512.5], ["M9", 56.6, 562.5], ["M9", 56.6, 612.5],
+  ["M9", 56.6, 662.5], ["M9", 56.6, 712.5], ["M9", 106.6, 12.5], ["M9", 106.6, 62.5],
+  ["M9", 106.6, 112.5], ["M9", 106.6, 162.5], ["M9", 106.6, 212.5], ["M9", 106.6, 262.5],
+  ["M9", 106.6, 312.5], ["M9", 106.6, 362.5], ["M9", 106.6, 412.5], ["M9", 156.6, 12.5],
+  ["M9", 156.6, 62.5], ["M9", 156.6, 112.5], ["M9", 156.6, 162.5], ["M9", 156.6, 212.5],
+  ["M9", 156.6, 262.5], ["M9", 156.6, 312.5], ["M9", 156.6, 362.5], ["M9", 156.6, 412.5],
+  ["M9", 156.6, 462.5], ["M9", 156.6, 512.5], ["M9", 156.6, 562.5], ["M9", 156.6, 612.5],
+  ["M9", 156.6, 662.5], ["M9", 156.6, 712.5],
+]
+sources.VSS = [
+  ["M9", 29.0, 37.5], ["M9", 29.0, 87.5], ["M9", 29.0, 137.5], ["M9", 29.0, 187.5],
+  ["M9", 29.0, 237.5], ["M9", 29.0, 287.5], ["M9", 29.0, 337.5], ["M9", 29.0, 387.5],
+  ["M9", 29.0, 437.5], ["M9", 29.0, 487.5], ["M9", 29.0, 537.5], ["M9", 29.0, 587.5],
+  ["M9", 29.0, 637.5], ["M9", 29.0, 687.5], ["M9", 29.0, 737.5], ["M9", 79.0, 37.5],
+  ["M9", 79.0, 87.5], ["M9", 79.0, 137.5], ["M9", 79.0, 187.5], ["M9", 79.0, 237.5],
+  ["M9", 79.0, 287.5], ["M9", 79.0, 337.5], ["M9", 79.0, 387.5], ["M9", 79.0, 437.5],
+  ["M9", 129.0, 37.5], ["M9", 129.0, 87.5], ["M9", 129.0, 137.5], ["M9", 129.0, 187.5],
+  ["M9", 129.0, 237.5], ["M9", 129.0, 287.5], ["M9", 129.0, 337.5], ["M9", 129.0, 387.5],
+  ["M9", 129.0, 437.5], ["M9", 129.0, 487.5], ["M9", 129.0, 537.5], ["M9", 129.0, 587.5],
+  ["M9", 129.0, 637.5], ["M9", 129.0, 687.5], ["M9", 129.0, 737.5], ["M9", 179.0, 37.5],
+  ["M9", 179.0, 87.5], ["M9", 179.0, 137.5], ["M9", 179.0, 187.5], ["M9", 179.0, 237.5],
+  ["M9", 179.0, 287.5], ["M9", 179.0, 337.5], ["M9", 179.0, 387.5], ["M9", 179.0, 437.5],
+  ["M9", 179.0, 487.5], ["M9", 179.0, 537.5], ["M9", 179.0, 587.5], ["M9", 179.0, 637.5],
+  ["M9", 179.0, 687.5], ["M9", 179.0, 737.5],
+]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
