@@ -429,3 +429,14 @@ uncommitted.
      - 28,668
      - 24,917
      - b564227
+   * - ring_stop-11
+     - ring_stop
+     - GDS on the final hand-offs; whole sign-off run
+     - -0.0272 (sign-off), flat -0.0216
+     - -0.044 (sign-off)
+     - +0.010 (sign-off), flat -0.0341
+     - 1
+     - 28, and 3,252 at the notch
+     - 22,772
+     - 56,547
+     - c369066

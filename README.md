@@ -8,36 +8,62 @@ reservations and an injection throttle keep every flit moving. The design is
 in ASAP7 at 850 MHz, as four hardened lane partitions (`ring_lane`), one queue
 partition (`tile_queues`) with 18 SRAMs and a top level (`ring_stop`).
 
-<img src="doc/images/ring_stop_placed.png" width="90" alt="placed top level">
-
 ## Status
 
-Every level is placed at full size with its spare cells. The lane is routed
-to GDS and its views, and passes sign-off timing in every mode at every
-corner, but not yet routing, DRC, LVS, IR drop or port buffers. The queue
-partition has reached global route and the top a trial clock tree and global
-route. The design is **not signed off**. Every known miss stands in
-`signoff/pending` with its figure, and `runs/runs.rst` has the runs behind
-the figures below. Placement figures come from run spares-01 (scripts at
-commit 262cdec), routing figures from runs ring_lane-09, tile_queues-04 and
-ring_stop-05, and function figures from the commit that this README is part
-of.
+The RTL is frozen (commit 49e9fa8). Every level has been routed to GDS and
+put through a whole `signoff run` once, and the design is **not signed off**.
+The lane is open only on two items: the equivalence check leaves its spare
+flops undecided, a fault of the command for which the project's own proof of
+the final netlist stands in, and its figures are not yet recorded.
+tile_queues misses setup on its inject heads, IR drop at its header SRAMs,
+eight port buffers and eight routing spacings. The top misses setup on one
+inject bus bit, IR drop from its bumps, slew at a lane output, routing
+against the partitions' abstracts, DRC and a short at the west notch wall,
+and n-well taps in its unfilled rows, and flat timing shows hold misses at
+the lanes' ring inputs. Every miss stands in `signoff/pending` with its figure, and
+`runs/runs.rst` has the runs behind the figures below. Layout figures come
+from runs ring_lane-18 (scripts at commit a441ecd), tile_queues-08
+(b564227) and ring_stop-11 (c369066). The later commits change only
+documents, records, the top's sign-off bumps and the way the layout scripts
+call the router's own commands. Rebuilt at commit c2b2e5b, the lane gave
+the same layout. Function figures come from the commit that this README is
+part of.
+
+| Level | Stage | Setup WNS, TNS (ns) | Hold WNS (ns) | Overflow | Router violations | Cells | Area (um2) | SLVT | IR drop | Sign-off |
+|---|---|---|---|---|---|---|---|---|---|---|
+| ring_lane | GDS | +0.0387, 0 | +0.0055 | 1,431 tracks within the reserve | 0 | 13,781 | 6,422 die, 1,923 cells | 2.8% | 0.59% | open: equiv (command), record |
+| tile_queues | GDS | -0.0446, -1.475 | +0.0031 | 1,323 tracks within the reserve | 8 | 28,668 | 28,301 die, 5,644 cells | 13.9% | 2.90% | fail: ir, equiv (command); open: slack, electrical, routing, record |
+| ring_stop | GDS | -0.0272, -0.044 | +0.010 by the partitions' views | 1 track | 28, and 3,252 counted against the notch | 22,772 | 129,958 die, 2,127 cells | 4.5% | 11.8% from the bumps | fail: slack, electrical, routing, DRC, LVS, IR, levels; open: record |
+| design | | | | | | 106,564 | | 3.7% at placement | | |
+
+Setup is read at the slow corner and hold at the fast one, by the sign-off
+command. The top's sign-off times the partitions by their views; flat timing
+of the whole die (`make flat-timing`) reads -0.022 ns of setup at the slow
+corner and -0.034 ns of hold at the fast corner, on the ring inputs of the
+lanes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | placed WNS: lane +0.048 ns, queues -0.057 ns, top +0.030 ns; lane routed: sign-off setup passes | spares-01, ring_lane-09 |
-| Hold at FF | 0 ns | lane: sign-off hold passes; others not yet routed | ring_lane-09 |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | lane +0.039 ns, tile_queues -0.045 ns, top -0.027 ns | ring_lane-18, tile_queues-08, ring_stop-11 |
+| Hold at FF | 0 ns | lane +0.006 ns, tile_queues +0.003 ns, top +0.010 ns by the partitions' views; flat -0.034 ns | ring_lane-18, tile_queues-08, ring_stop-11 |
 | Ring flits per cycle | at least 3.99 | 4.00 | bench `+test=workload` |
 | Inject flits per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
 | Eject flits per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
 | Mutants caught (all, control) | 85%, 70% | lane 28/30, 19/20; queues 28/30, 19/20; top 28/30, 19/20 (with the directed bench) | CI |
-| SLVT share of cells | at most 28% | 6.3% of the design | spares-01 |
-| Lane utilization at start | 46% | 46.0% | spares-01 |
-| Queue utilization at start | 52% | 52.0% | spares-01 |
-| Placed cells | about 110,000 | 85,115 placed; about 94,000 after hold repair | spares-01, ring_lane-09, tile_queues-04 |
-| Channels between partitions | at most 12 um | 10.98 um | ring_stop-04 |
-| IR drop | 0.75% per partition, 2.25% top | lane 2.63%; a denser grid gives 0.50% but does not route | ring_lane-09 to -11 |
-| Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.54%, queues 2.46%, both within 25 um; top 5.32%, 77 um beside the queues | spares-01 |
+| Coverage of lines and branches | 90% | lane 93.3% and 91.3%, tile_queues 100%, top 99.3% | CI |
+| SLVT share of cells | at most 28% | 3.7% of the design at placement | `make slvt-share` |
+| Lane utilization at start | 46% | 46.0% | `make check-floorplan` |
+| Queue utilization at start | 52% | 52.0% | `make check-floorplan` |
+| Placed cells | about 110,000 | 106,564 routed | ring_lane-18, tile_queues-08, ring_stop-11 |
+| Channels between partitions | at most 12 um | 10.98 um | ring_stop-11 |
+| IR drop | 0.75% per partition, 2.25% top | lane 0.59%, tile_queues 2.90%, top 11.8% from the bumps (4.4% with the M9 straps as ideal sources) | ring_lane-18, tile_queues-08, ring_stop-11 |
+| Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.32%, tile_queues 2.28%, top 5.81%, all within 23.9 um | `make spare-coverage SPARE_STAGE=final` |
+
+The die is 193.968 by 761.400 um less a notch of 58.212 by 304.560 um
+(129,958 um2 inside the outline, 147,687 um2 in its bounding box), as the
+specification's section on the RTL freeze derives.
+
+<img src="doc/images/ring_lane_routed.png" width="240" alt="routed lane"> <img src="doc/images/tile_queues_routed.png" width="240" alt="routed tile_queues"> <img src="doc/images/ring_stop_routed.png" width="80" alt="routed top">
 
 ## Using the repository
 
@@ -47,11 +73,14 @@ scripts installed where `$PDK_ROOT` and `$FLOW_HOME` point.
 
 | Command | What it does |
 |---|---|
-| `make -j 3 ci` | the test command: function checks of every level (lock, design, bench, mutants), the lane through placement, equivalence of the placed lane, early sign-off of every level and the floorplan check |
+| `make -j 3 ci` | the test command: function checks of every level (lock, design, bench, mutants, coverage), the lane through placement, equivalence of the placed lane, early sign-off of every level and the floorplan check |
 | `make` | synthesis, equivalence and placement of every level |
-| `make signoff` | every level to GDS and views, the sign-off command on each, and the project's own checks (outside CI) |
+| `make signoff` | every level to GDS and views, the sign-off command on each, and the project's own checks (`make signoff-own`), outside CI |
 | `make model` | the protocol models, outside CI |
-| `make reset-check`, `make scan-check LEVEL=NAME` | the four-state reset simulation and the scan shift simulation |
+| `make views-NAME` | one level to GDS and its hand-off views, each stage redone only when its inputs change |
+| `make reset-check`, `make scan-check LEVEL=NAME` | the four-state reset simulation and the scan shift simulation, on the final netlists |
+| `make flat-timing` | flat timing of the routed top with every partition's netlist and parasitics |
+| `make equivalence-NAME-final` | proof of a level's final netlist against its RTL |
 
 ## Documents
 
