@@ -170,8 +170,9 @@ Second review
        for two spare gates and their wires.
      - ``make a1-margin`` (grant paths of buffers 1 and 2 against a
        220 ps margin derived from two spare gates and 50 um of wire at SS;
-       304 ps on the placed top, run ring_stop-04); not yet run on the
-       routed top, and the A1 ECO on the routed A0 is not built yet
+       304 ps on the placed top, run ring_stop-04, and 235.8 ps on the
+       routed top with extracted wires, run ring_stop-11, with
+       ``A1_STAGE=final``); the A1 ECO on the routed A0 is not built yet
    * - S-6
      - The asynchronously asserted reset reaches synchronously reset
        registers untimed, so some reset a cycle later than others.
