@@ -39,3 +39,7 @@ equivalence-ring_lane-final``) is equivalent, and the scan shift through
 both chains passes on the final netlist (``make scan-check
 LEVEL=ring_lane``). The DRC deck ran on 36 of the die's 77 windows, as the
 command draws them.
+
+The same layout was signed off again with ``--record``, which wrote its 16
+main figures to runs/signoff.csv. With that, the lane's only open item is
+the command's equivalence fault on the spare flops.

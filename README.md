@@ -12,9 +12,9 @@ partition (`tile_queues`) with 18 SRAMs and a top level (`ring_stop`).
 
 The RTL is frozen (commit 49e9fa8). Every level has been routed to GDS and
 put through a whole `signoff run` once, and the design is **not signed off**.
-The lane is open only on two items: the equivalence check leaves its spare
+The lane is open only on one item: the equivalence check leaves its spare
 flops undecided, a fault of the command for which the project's own proof of
-the final netlist stands in, and its figures are not yet recorded.
+the final netlist stands in. Its figures are recorded in `runs/signoff.csv`.
 tile_queues misses setup on its inject heads, IR drop at its header SRAMs,
 eight port buffers and eight routing spacings. The top misses setup on one
 inject bus bit, IR drop from its bumps, slew at a lane output, routing
@@ -31,7 +31,7 @@ part of.
 
 | Level | Stage | Setup WNS, TNS (ns) | Hold WNS (ns) | Overflow | Router violations | Cells | Area (um2) | SLVT | IR drop | Sign-off |
 |---|---|---|---|---|---|---|---|---|---|---|
-| ring_lane | GDS | +0.0387, 0 | +0.0055 | 1,431 tracks within the reserve | 0 | 13,781 | 6,422 die, 1,923 cells | 2.8% | 0.59% | open: equiv (command), record |
+| ring_lane | GDS | +0.0387, 0 | +0.0055 | 1,431 tracks within the reserve | 0 | 13,781 | 6,422 die, 1,923 cells | 2.8% | 0.59% | open: equiv (command) |
 | tile_queues | GDS | -0.0446, -1.475 | +0.0031 | 1,323 tracks within the reserve | 8 | 28,668 | 28,301 die, 5,644 cells | 13.9% | 2.90% | fail: ir, equiv (command); open: slack, electrical, routing, record |
 | ring_stop | GDS | -0.0272, -0.044 | +0.010 by the partitions' views | 1 track | 28, and 3,252 counted against the notch | 22,772 | 129,958 die, 2,127 cells | 4.5% | 11.8% from the bumps | fail: slack, electrical, routing, DRC, LVS, IR, levels; open: record |
 | design | | | | | | 106,564 | | 3.7% at placement | | |
