@@ -33,3 +33,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at the RTL freeze: 105.246 x 61.020 um, 46% utilization at start
+[[goal]]
+figure = "die_area_um2"
+max = 6430

@@ -81,3 +81,10 @@ min = 0.99
 [[goal]]
 figure = "bench_eject_flits_per_cycle"
 min = 0.99
+
+# die outline at the RTL freeze: 193.968 x 761.400 um bounding box, less the
+# 30% x 40% notch; the partitions at 46% and 52% utilization, channels of at
+# most 12 um and the notch give it
+[[goal]]
+figure = "die_area_um2"
+max = 147700

@@ -33,3 +33,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# outline at the RTL freeze: 186.840 x 151.470 um, 52% utilization at start
+[[goal]]
+figure = "die_area_um2"
+max = 28310
