@@ -4,6 +4,7 @@
     "rtl/ring_stop_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/tie_low.sv",
+    "rtl/keep_buffer.sv",
     "rtl/sync_level.sv",
     "rtl/reset_sync.sv",
     "rtl/flit_memory.sv",

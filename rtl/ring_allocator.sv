@@ -278,11 +278,19 @@ module ring_allocator
       assign north_owner[buffer] = 1'b0;
     end
 
-    // Revision A0 grants a contested port to the lower lane. The
-    // at-threshold nets stay beside the grant because the revision A1 rule
-    // is wired from them.
-    assign grant_south[buffer] = south_bid[buffer];
-    assign grant_north[buffer] = north_bid[buffer] && !south_bid[buffer];
+    // Revision A0 grants a contested port to the lower lane. At the
+    // contested ports the south grant passes a kept buffer and the north
+    // grant follows it, so that the revision A1 rule can be wired into the
+    // buffer's input from the at-threshold nets by a metal-only change.
+    if (buffer > 0 && buffer < LANES - 1) begin : g_contested
+      keep_buffer u_grant_south (
+        .in(south_bid[buffer]),
+        .out(grant_south[buffer])
+      );
+    end else begin : g_uncontested
+      assign grant_south[buffer] = south_bid[buffer];
+    end
+    assign grant_north[buffer] = north_bid[buffer] && !grant_south[buffer];
 
     // check room after reservations
     assign reservations[buffer] = {1'b0, south_held[buffer]} + {1'b0, north_held[buffer]};
