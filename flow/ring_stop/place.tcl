@@ -15,6 +15,10 @@ skip_noise_repair
 # route on M4 and above, three times too close.
 set_wire_rc -signal -layers $estimate_layers
 
+# Keep the nets that the revision A1 change taps under their names, so that
+# its script finds them in the routed database
+set_dont_touch [get_nets {token_inserted u_register_file.status_write u_register_file.status_write_data}]
+
 # Swap in scan flops
 swap_scan_flops scan_en
 
