@@ -33,7 +33,7 @@ define pnr_block_lef
 build/ring_stop/blocks/$(1).lef: $(VIEWS_$(1))/$(1).lef $(DB_$(1)) flow/ring_stop/block_lef.tcl flow/lib/kit.tcl
 	@mkdir -p $$(dir $$@)
 	@echo "routing LEF of $(1) for the top"
-	DESIGN=$(1) HANDOFF_LEF=$$< PARTITION_DB=$(DB_$(1)) OUTPUT_LEF=$$@ \
+	PNR_HOOKS=tools/pnr_hooks.tcl DESIGN=$(1) HANDOFF_LEF=$$< PARTITION_DB=$(DB_$(1)) OUTPUT_LEF=$$@ \
 	  $(PNR) flow/ring_stop/block_lef.tcl > build/ring_stop/blocks/$(1).log 2>&1 \
 	  || { tail -20 build/ring_stop/blocks/$(1).log; exit 1; }
 endef
