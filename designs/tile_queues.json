@@ -16,6 +16,7 @@
     "top": "ring_stop_tb",
     "files": [
       "rtl/tie_low.sv",
+      "rtl/keep_buffer.sv",
       "rtl/sync_level.sv",
       "rtl/reset_sync.sv",
       "rtl/ring_lane.sv",

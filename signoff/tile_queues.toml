@@ -78,6 +78,7 @@ load_ff = 4.0
 top = "ring_stop_directed_tb"
 files = [
   "rtl/tie_low.sv",
+  "rtl/keep_buffer.sv",
   "rtl/sync_level.sv",
   "rtl/reset_sync.sv",
   "rtl/ring_lane.sv",
