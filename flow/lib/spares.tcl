@@ -73,6 +73,20 @@ proc spare_spot {x y pairs keepouts taken width height site} {
   return $best
 }
 
+# Nearest flop of a list of {x y inst} to a point
+proc nearest_flop {flops x y} {
+  set nearest {}
+  set nearest_distance 1e30
+  foreach entry $flops {
+    set distance [expr {hypot([lindex $entry 0] - $x, [lindex $entry 1] - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set nearest [lindex $entry 2]
+    }
+  }
+  return $nearest
+}
+
 # Spare sets after global placement, each type within reach of every point
 # of the core. Spots are planned 3 um inside the reach, for the spread of a
 # set, the sampling and the legalizer. The share is 2.5% rather than 2%
@@ -371,8 +385,9 @@ proc place_spares {{share 0.025} {reach 25.0} {margin 3.0}} {
       $aim [llength $unreachable] {*}$worst]
   }
 
-  # Find the chain flops
+  # Find the chain flops, and those clocked straight from a clock port
   set chain_flops {}
+  set free_clock_flops {}
   foreach inst [[block] getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
@@ -382,9 +397,12 @@ proc place_spares {{share 0.025} {reach 25.0} {margin 3.0}} {
     }
     lassign [$inst getLocation] x y
     lappend chain_flops [list [microns $x] [microns $y] $inst]
+    if {[llength [[[$inst findITerm CLK] getNet] getBTerms]] > 0} {
+      lappend free_clock_flops [list [microns $x] [microns $y] $inst]
+    }
   }
-  if {[llength $chain_flops] == 0} {
-    error "place_spares: no flop on a scan chain"
+  if {[llength $chain_flops] == 0 || [llength $free_clock_flops] == 0} {
+    error "place_spares: no flop on a scan chain, or none on a clock port"
   }
 
   # Build the sets
@@ -413,17 +431,13 @@ proc place_spares {{share 0.025} {reach 25.0} {margin 3.0}} {
         continue
       }
 
-      # Splice the flop in ahead of the nearest chain flop, on its clock
-      set nearest {}
-      set nearest_distance 1e30
-      foreach entry $chain_flops {
-        set distance [expr {hypot([lindex $entry 0] - $x, [lindex $entry 1] - $y)}]
-        if {$distance < $nearest_distance} {
-          set nearest_distance $distance
-          set nearest [lindex $entry 2]
-        }
-      }
-      [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+      # Splice the flop in ahead of the nearest chain flop. Clock it like
+      # the nearest flop behind no clock gate, because a spare behind a gate
+      # keeps its own state while the gate is off, and the equivalence proof
+      # cannot decide a register that matches nothing and holds itself.
+      set nearest [nearest_flop $chain_flops $x $y]
+      set clocked_like [nearest_flop $free_clock_flops $x $y]
+      [$inst findITerm CLK] connect [[$clocked_like findITerm CLK] getNet]
       [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
       set next_scan_in [$nearest findITerm SI]
       set chain_net [$next_scan_in getNet]
