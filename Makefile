@@ -28,6 +28,7 @@ endef
 include $(wildcard tools/*.mk)
 -include $(wildcard flow/*.mk)
 -include model.mk
+include eco/a1.mk
 
 # The flow's includes add their final targets to RESULTS
 all: synth equivalence $(RESULTS)
