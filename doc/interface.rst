@@ -176,6 +176,39 @@ takes at most one flit per cycle. When both neighbours want to write the
 same buffer in one cycle, revision A0 gives the write to the flit from the
 lower-numbered ring, and the other flit fails to swap at this stop.
 
+Revision A1 gives a contested write port first to a flit whose loop count,
+as it arrives, has reached ``LOOP_THRESHOLD``, and then to the flit from the
+lower-numbered ring. The two revisions differ only when the upper ring's flit
+has reached the threshold and the lower ring's has not.
+
+.. list-table:: Winner of a contested write port
+   :header-rows: 1
+
+   * - Lower ring's flit
+     - Upper ring's flit
+     - Revision A0
+     - Revision A1
+   * - below the threshold
+     - at or above it
+     - lower
+     - upper
+   * - at or above it
+     - at or above it
+     - lower
+     - lower
+   * - below the threshold
+     - below the threshold
+     - lower
+     - lower
+   * - at or above it
+     - below the threshold
+     - lower
+     - lower
+
+The loser fails to swap and makes a reservation by the usual rule, so in
+revision A1 a contest loser at the threshold is always the upper ring's flit,
+and only when both flits have reached it.
+
 A swapped flit goes straight through to the target ring's output, three
 cycles after it arrived, when the target buffer is empty and no flit arrives
 on the target ring in that cycle, or the one that arrives ejects. Otherwise it
@@ -349,7 +382,13 @@ zero.
      - 2
      - RO
      - 0
-     - reserved, reads zero
+     - revision A0: reserved, reads zero
+   * - 0x003
+     - ``STATUS``
+     - 2
+     - write one to clear
+     - 0
+     - revision A1: throttle raised, set when this stop inserts its own token
    * - 0x003
      - ``STATUS``
      - 3
@@ -389,6 +428,39 @@ zero.
 
 Counters wrap at 2\ :sup:`32`. A write that clears a counter in the same cycle
 as an event leaves the counter at zero.
+
+Throttle flag (revision A1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 2 of revision A1 is a sticky flag that tells you this stop has
+raised the throttle since you last cleared it. It is set in every cycle in
+which the stop inserts its own token, and it reads one from the cycle in
+which that token appears on ``throttle_out``. Tokens of other stops, whether
+forwarded or removed, leave it unchanged.
+
+.. list-table:: Events of the throttle flag
+   :header-rows: 1
+
+   * - Event
+     - Flag afterwards
+   * - own token inserted
+     - 1
+   * - write of one to ``STATUS`` bit 2
+     - 0
+   * - write of one to ``STATUS`` bit 2 in the cycle in which a token is
+       inserted
+     - 1
+   * - write of zero to ``STATUS`` bit 2
+     - unchanged
+   * - core reset (``rst_n``)
+     - 0
+   * - register reset (``reg_rst_n``) alone
+     - unchanged
+
+The other bits of a write to ``STATUS`` have no effect. Because a write takes
+effect in an unspecified cycle between ``reg_req`` rising and ``reg_ack``
+rising, you can be sure that a write of one has cleared the flag only if the
+stop inserted no token while the access was in flight.
 
 While ``CONTROL.enable`` is 0, the stop passes every arriving flit unchanged on
 its own ring, neither injects nor ejects, makes no swap or reservation, and

@@ -282,11 +282,12 @@ the presented inject headers. In order of precedence:
 2. Exchange. Lanes r and r+1 exchange when each flit wants the other's ring.
 3. Swap. Every other flit that is off its home ring bids for the buffer of the
    adjacent lane toward home. Buffers 1 and 2 can get two bids; the lower lane
-   wins in revision A0. The winner goes straight through when the buffer is
-   empty (memory, head and read in flight) and the target lane's arriving flit
-   is absent or ejects. Otherwise it is written if there is room after
-   reservations. A swap into a buffer whose memory is empty and has no read in
-   flight writes the head register directly.
+   wins in revision A0. In revision A1 a flit at the loop threshold wins over
+   one below it, and the lower lane wins otherwise. The winner goes straight
+   through when the buffer is empty (memory, head and read in flight) and the
+   target lane's arriving flit is absent or ejects. Otherwise it is written
+   if there is room after reservations. A swap into a buffer whose memory is
+   empty and has no read in flight writes the head register directly.
 4. Buffer port. A buffer whose memory holds flits and whose head register has
    room (counting a read in flight) reads, unless a swap writes its memory and
    the head register still holds a flit. A swap into memory is refused when the
@@ -299,7 +300,7 @@ the presented inject headers. In order of precedence:
 
 The contested write ports of buffers 1 and 2 keep each contender's
 ``arrival_at_threshold`` as a named net beside the grant, for the revision A1
-rule.
+rule, which the section on revision A1 gives.
 
 Clocks and resets
 -----------------
@@ -492,3 +493,69 @@ The floorplan page derives each figure.
        lanes at a 72.0 um pitch, tile_queues and the 6.48 um band under the
        floor (456.702 um) as 60% of the height, rounded up to 2,820 rows;
        notch: 30% of the width and 40% of the height
+
+Revision A1
+-----------
+
+Revision A1 belongs to the B stepping and carries two changes to the top
+level: the allocator rule for contested write ports and a sticky throttle
+flag in ``STATUS`` bit 2. The interface page states what you see of both.
+They are made by an ECO on the routed A0 top that changes only metal and via
+layers and uses at most 30 spare gates for each change. The frozen RTL and
+the A0 scripts stay as they are, so that make still rebuilds A0.
+
+The A1 RTL is the frozen RTL with ``eco/rtl.patch`` applied. ``make a1-src``
+copies ``rtl/`` and ``tb/`` to ``build/a1/src`` and applies that patch and
+``eco/testbench.patch`` to the copy. A patch that does not apply exactly
+fails, and the copy is removed. The A1 design description
+(``designs/ring_stop_a1.json``) names the patched files. It leaves out
+``tie_low.sv``, because A1 no longer instantiates it.
+
+.. list-table:: A1 RTL change
+   :header-rows: 1
+
+   * - Module
+     - A0
+     - A1
+   * - ``ring_allocator``, ``g_contested`` of buffers 1 and 2
+     - the kept buffer ``u_grant_south`` takes ``south_bid``
+     - ``u_grant_south`` takes
+       ``south_bid && !(north_bid && north_at_threshold && !south_at_threshold)``,
+       and ``grant_north`` stays ``north_bid && !grant_south``
+   * - ``register_file``
+     - ``STATUS`` bit 2 reads the tie ``u_status_tie``
+     - ``STATUS`` bit 2 reads the register ``throttle_raised``, which ``rst``
+       clears, ``token_inserted`` sets, and ``status_write && status_write_data``
+       clears when no token is inserted
+   * - ``ring_stop``
+     - ``token_inserted`` is kept but unread
+     - ``token_inserted`` drives the new input of ``u_register_file``
+
+Nothing else changes. Reservations still follow the bids, and the flag
+takes the core reset ``rst`` like every other register of the ``clk``
+domain, so the register reset alone leaves it as it is. The A0 netlist keeps
+every net that the change reads under its RTL name: the kept buffers'
+inputs, ``south_at_threshold`` and ``north_at_threshold`` through the lanes'
+``arrival_at_threshold`` ports, ``token_inserted``, ``status_write`` and
+``status_write_data``.
+
+These targets build and test A1. Each A1 run is judged by its exit and its
+last line, and each prints its time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make a1-src``
+     - the patched copy in ``build/a1/src``
+   * - ``make a1-bench``
+     - every run of the A1 description, the A0 configuration's extra
+       benches and each A1 case on its own, on the A1 RTL
+   * - ``make a1-bench A1_DESIGN=ring_stop A1_RUNS=cases``
+     - the A1 cases on the A0 RTL, where those that the two revisions
+       decide differently must fail
+   * - ``make a1-bench-netlist A1_NETLIST=FILE``
+     - the same runs on the top's netlist ``FILE``, with the partitions'
+       netlists of ``A1_PARTITION_STAGE`` (``final`` by default)
+

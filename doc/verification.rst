@@ -49,6 +49,87 @@ on the netlists and under mutation.
    * - ``random``
      - random traffic with two seeds
 
+Revision A1
+~~~~~~~~~~~
+
+The A1 testbench is the patched copy of the testbench and the model in
+``build/a1/src``, which ``make a1-src`` makes (specification, section
+Revision A1). The model takes the revision from ``+revision=A0`` or
+``+revision=A1``, and A1 is the default. Under A1 it applies the A1 rule to
+every contested write port and follows the throttle flag from the tokens on
+``throttle_out``, so every ``STATUS`` read of every run checks bit 2. The
+directed testbench's contest check takes the same rule. One A0 run changes:
+in ``reserve`` the lower flit of the contest for buffer 1 is at the loop
+threshold under A1, so that the upper flit still loses and reserves.
+
+``+test=a1`` runs the cases below in turn after one start, and
+``+test=a1 +case=NAME`` runs one of them. The loop threshold is 6 and the
+starvation threshold 24. Each case checks its outcome by its own assertion,
+on the ring that each contender leaves on or on ``STATUS`` bit 2 as read, and
+against the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it covers
+   * - ``grant_upper``
+     - loop counts 5 against 6 and 0 against 15 from the lower and the upper
+       ring, at buffers 1 and 2, straight through and into the buffer: the
+       upper flit wins
+   * - ``grant_both``
+     - 6 against 6 and 15 against 9: the lower flit wins, and the upper one
+       reserves
+   * - ``grant_neither``
+     - 0 against 5 and 5 against 0: the lower flit wins
+   * - ``flag_raise``
+     - another stop's tokens leave the flag clear, a starved inject sets it,
+       and it stays set after the starvation ends and after the own tokens
+       come back and are removed
+   * - ``flag_write_one``
+     - writes of 0x4 and of 0xffffffff clear it
+   * - ``flag_write_zero``
+     - writes of 0 and of 0xfffffffb leave it clear or set
+   * - ``flag_same_cycle``
+     - a write of one while the stop inserts a token in every cycle leaves it
+       set
+   * - ``flag_core_reset``
+     - a core reset in mid-traffic clears it, read in the first access after
+       the reset and again later
+   * - ``flag_register_reset``
+     - a register reset in mid-traffic leaves it set, with a starvation
+       threshold high enough that no token is inserted around the reset
+
+These figures come from the commit that adds this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``make a1-bench``, A1 RTL, with the simulator of the tools page
+     - 29 of 29 runs pass: the 12 of the A1 description, the 8 extra
+       directed runs and the 9 cases alone
+     - 12.3 s, each run compiled on its own
+   * - ``signoff run --only design,bench`` on a configuration with the
+       top's limits and macros and the A1 description
+     - design and bench pass, 12 runs
+     - 87 s, of which the 12 runs take 0.96 s and the rest is compilation
+   * - ``make a1-bench A1_DESIGN=ring_stop A1_RUNS=cases``, A0 RTL
+     - 7 of 9 fail: ``grant_upper`` and every flag case, each by the model
+       and by its own assertion
+     - 2.6 s
+
+``grant_both`` and ``grant_neither`` pass on A0 as well, because both
+revisions give the port to the lower ring there.
+
+The testbench sees the flag only through the register port, and a write
+takes effect in a cycle that the port does not show. ``flag_same_cycle``
+therefore makes the clear meet a set, but it cannot tell a flag that stays
+set from one that is cleared and set again in the next cycle. The cycle in
+which the flag rises is likewise checked only to within one register access.
+
 Protocol models
 ---------------
 

@@ -81,6 +81,7 @@ scripts installed where `$PDK_ROOT` and `$FLOW_HOME` point.
 | `make reset-check`, `make scan-check LEVEL=NAME` | the four-state reset simulation and the scan shift simulation, on the final netlists |
 | `make flat-timing` | flat timing of the routed top with every partition's netlist and parasitics |
 | `make equivalence-NAME-final` | proof of a level's final netlist against its RTL |
+| `make a1-src`, `make a1-bench` | the revision A1 copy of the RTL and testbench, and its testbench runs |
 
 ## Documents
 
