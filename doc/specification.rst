@@ -533,11 +533,13 @@ fails, and the copy is removed. The A1 design description
 
 Nothing else changes. Reservations still follow the bids, and the flag
 takes the core reset ``rst`` like every other register of the ``clk``
-domain, so the register reset alone leaves it as it is. The A0 netlist keeps
-every net that the change reads under its RTL name: the kept buffers'
-inputs, ``south_at_threshold`` and ``north_at_threshold`` through the lanes'
+domain, so the register reset alone leaves it as it is. The A0 RTL keeps
+what the change reads under its RTL names: the kept buffers, the lanes'
 ``arrival_at_threshold`` ports, ``token_inserted``, ``status_write`` and
-``status_write_data``.
+``status_write_data``. The placement script holds the last three as
+dont-touch nets. The kept buffers are in the placed top, but the timing
+repair of the clock tree stage has been seen to remove them, which
+signoff/pending lists.
 
 These targets build and test A1. Each A1 run is judged by its exit and its
 last line, and each prints its time.
