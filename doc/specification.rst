@@ -537,9 +537,8 @@ domain, so the register reset alone leaves it as it is. The A0 RTL keeps
 what the change reads under its RTL names: the kept buffers, the lanes'
 ``arrival_at_threshold`` ports, ``token_inserted``, ``status_write`` and
 ``status_write_data``. The placement script holds the last three as
-dont-touch nets. The kept buffers are in the placed top, but the timing
-repair of the clock tree stage has been seen to remove them, which
-signoff/pending lists.
+dont-touch nets, and the kept buffers and the status tie as dont-touch
+cells, because the timing repair after the clock tree removes buffers.
 
 These targets build and test A1. Each A1 run is judged by its exit and its
 last line, and each prints its time.
