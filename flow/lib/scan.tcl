@@ -164,7 +164,21 @@ proc drive_port_from {port_name source_net buffer_master near} {
 
 # Stitch one chain from a scan input port to a scan output port
 proc stitch_chain {in_port out_port flops buffer_master} {
-  set previous [port_net $in_port]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set buffer [odb::dbInst_create [block] $master "${in_port}_buffer"]
+  set previous [odb::dbNet_create [block] "${in_port}_buffered"]
+  [$buffer findITerm A] connect [port_net $in_port]
+  [$buffer findITerm Y] connect $previous
+  set pin [[[block] findBTerm $in_port] getBBox]
+  set core [[block] getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
+  # Hold the input buffer, since the port-buffer rule wants one and the
+  # timing repair removes buffers
+  $buffer setDoNotTouch 1
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]

@@ -18,6 +18,12 @@ set dir [stage_dir eco]
 # read these slews up to 5% from this extraction. Times are in ps, as in the
 # constraints.
 set relay_slew 250
+
+# Relay also a port whose load stands farther than this from its pin, in
+# um, since the router's later rounds can move such a wire to thinner
+# layers (ring_in_flit[407], 97 um: 218 ps at the route stage, 345 ps after
+# the rounds).
+set relay_reach 60
 set relay_master $port_strong_buffer_master
 set core [[block] getCoreArea]
 set relays {}
@@ -29,11 +35,15 @@ foreach port [[block] getBTerms] {
     continue
   }
   set slew 0
+  set reach 0
+  set port_box [$port getBBox]
   foreach pin [$net getITerms] {
     set load [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
     set slew [expr {max($slew, [get_property $load slew_max])}]
+    lassign [$pin getAvgXY] found x y
+    set reach [expr {max($reach, abs($x - [$port_box xMin]) + abs($y - [$port_box yMin]))}]
   }
-  if {$slew <= $relay_slew} {
+  if {$slew <= $relay_slew && $reach <= [dbu $relay_reach]} {
     continue
   }
   lappend relays [list $port $net $slew]
