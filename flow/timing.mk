@@ -3,29 +3,38 @@
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 FLAT_THREADS ?= 4
+FLAT_INSTANCES := u_lane0:ring_lane u_lane1:ring_lane u_lane2:ring_lane u_lane3:ring_lane u_queues:tile_queues
 flat_dir := build/flat_timing
-flat_blocks = $(foreach block,$(PARTITIONS),$(block):build/$(block)/final/$(block).v:build/$(block)/final/$(block)_$(1).spef)
+flat_blocks := $(foreach block,$(PARTITIONS),$(block):build/$(block)/final/$(block).v)
+flat_partition_views = $(foreach entry,$(FLAT_INSTANCES),$(word 1,$(subst :, ,$(entry)))=$(call flat_partition,$(word 2,$(subst :, ,$(entry))),$(1)))
+flat_partition = build/$(1)/final/$(1)_$(2).spef:build/$(1)/final/$(1).v
 
-# Pass when every session reads all its files, every parasitic name matches
+# Stitch the partitions' parasitics into the top's, one file a corner, then
+# time each mode at each corner. Pass when every session reads all its
+# files, every driven net is fully annotated, every parasitic name matches
 # the netlists, and setup and hold are met in every mode at every corner.
 .PHONY: flat-timing
-flat-timing: scripts/flat_timing.tcl
+flat-timing: scripts/flat_timing.tcl scripts/stitch_spef.py
 	@mkdir -p $(flat_dir)
 	@failed=0; \
+	$(foreach corner,$(FLAT_CORNERS),echo "flat-timing: stitching the parasitics of the $(corner) corner"; \
+	  python3 scripts/stitch_spef.py build/ring_stop/final/ring_stop_$(corner).spef build/ring_stop/final/ring_stop.v \
+	    $(flat_dir)/ring_stop_$(corner).spef $(call flat_partition_views,$(corner)) > $(flat_dir)/stitch_$(corner).log 2>&1 \
+	    || { tail -5 $(flat_dir)/stitch_$(corner).log; echo "flat-timing: FAIL"; exit 1; }; \
+	  tail -1 $(flat_dir)/stitch_$(corner).log;) \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(flat_dir)/$$mode-$$corner.log; \
 	    echo "flat-timing: $$mode mode at the $$corner corner"; \
-	    if [ $$corner = slow ]; then blocks="$(call flat_blocks,slow)"; else blocks="$(call flat_blocks,fast)"; fi; \
 	    env CORNER=$$corner MODE=$$mode SDC=constraints/ring_stop.$$mode.sdc TOP=ring_stop \
-	      TOP_NETLIST=build/ring_stop/final/ring_stop.v TOP_SPEF=build/ring_stop/final/ring_stop_$$corner.spef \
-	      BLOCKS="$$blocks" REPORT=$(flat_dir)/$$mode-$$corner.rpt \
+	      TOP_NETLIST=build/ring_stop/final/ring_stop.v TOP_SPEF=$(flat_dir)/ring_stop_$$corner.spef \
+	      BLOCKS="$(flat_blocks)" REPORT=$(flat_dir)/$$mode-$$corner.rpt \
 	      sta -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    summary=$$(grep '^flat-timing: ' $$log | tail -1); echo "$$summary"; \
-	    mismatches=$$(grep -c 'spef line [0-9]*, .* not found' $$log); \
+	    mismatches=$$(grep -c 'spef line [0-9]*, .* not\( found\| connected\)\|not a subnode or pin' $$log); \
 	    if [ $$status -ne 0 ] || ! echo "$$summary" | grep -q ' setup '; then \
-	      echo "flat-timing: $$mode $$corner did not finish, see $$log"; failed=1; \
+	      echo "flat-timing: $$mode $$corner failed, see $$log"; failed=1; \
 	    elif [ $$mismatches -ne 0 ]; then \
 	      echo "flat-timing: $$mismatches parasitic names match nothing, see $$log"; failed=1; \
 	    elif ! echo "$$summary" | awk '{ if ($$5 < 0 || $$10 < 0) exit 1 }'; then \

@@ -23,10 +23,10 @@ proc need_file {file} {
 
 # Read the cells, the SRAMs and every level's routed netlist
 read_kit_liberty $corner
-set blocks {}
+set modules {}
 foreach entry $::env(BLOCKS) {
-  lassign [split $entry :] module netlist spef
-  dict set blocks $module [need_file $spef]
+  lassign [split $entry :] module netlist
+  lappend modules $module
   read_verilog [need_file $netlist]
 }
 read_verilog [need_file $::env(TOP_NETLIST)]
@@ -34,22 +34,20 @@ if {![link_design $::env(TOP)]} {
   puts "flat-timing: $::env(TOP) does not link"
   exit 1
 }
-
-# Annotate each partition instance with its own parasitics, then the top
-set instances 0
+set instances {}
 foreach cell [get_cells *] {
-  set module [get_property $cell ref_name]
-  if {[dict exists $blocks $module]} {
-    set path [get_full_name $cell]
-    puts "flat-timing: parasitics of $path from [dict get $blocks $module]"
-    read_spef -path $path [dict get $blocks $module]
-    incr instances
+  if {[get_property $cell ref_name] in $modules} {
+    lappend instances [get_full_name $cell]
   }
 }
-if {$instances == 0} {
+if {[llength $instances] == 0} {
   puts "flat-timing: no partition instance found in $::env(TOP)"
   exit 1
 }
+puts "flat-timing: partition instances [join $instances {, }]"
+
+# Read the parasitics of the whole die, in which every net that crosses a
+# partition's edge is one net
 read_spef [need_file $::env(TOP_SPEF)]
 
 # Constrain from the built tree
@@ -121,7 +119,7 @@ set setup_total [expr {[total_negative_slack -max] / 1000.0}]
 set hold_total [expr {[total_negative_slack -min] / 1000.0}]
 set file [open $report w]
 puts $file "flat timing of $::env(TOP), mode $::env(MODE), corner $corner"
-puts $file "partition instances annotated: $instances"
+puts $file "partition instances: [join $instances {, }]"
 puts $file "drivers without parasitics: $unannotated, all without a load"
 puts $file [format "setup WNS %.4f ns, TNS %.4f ns" $setup $setup_total]
 puts $file [format "hold WNS %.4f ns, TNS %.4f ns" $hold $hold_total]
