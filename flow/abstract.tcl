@@ -13,8 +13,8 @@ estimate_parasitics -placement
 set dir [stage_dir abstract]
 write_timing_model -library_name ${design}_$corner $dir/${design}_$corner.lib
 
-# Block every layer up to M6 over the partition, since the top may route
-# only M7 above it
+# Write the abstract, inside the outline
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $dir/$design.lef
+  source flow/partition_lef.tcl
+  write_partition_lef $dir/$design.lef
 }

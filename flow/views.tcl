@@ -14,8 +14,8 @@ set dir [stage_dir final]
 write_timing_model -library_name ${design}_$corner $dir/${design}_$corner.lib
 write_spef $dir/${design}_$corner.spef
 
-# Block every layer up to the partition's top layer over it, since the top
-# may route only above it
+# Write the abstract, inside the outline
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $dir/$design.lef
+  source flow/partition_lef.tcl
+  write_partition_lef $dir/$design.lef
 }
