@@ -9,6 +9,15 @@ set corner $::env(CORNER)
 load_routed_stage final $corner
 extract_routed
 
+# Stop on a hardened block without a timing view at this corner, since the
+# view would leave out every path through it
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [llength [get_lib_cells -quiet [$master getName]]] == 0} {
+    error "views: [$inst getName] has no timing view of [$master getName] at the $corner corner"
+  }
+}
+
 # Write the timing view and the parasitics of this corner
 set dir [stage_dir final]
 write_timing_model -library_name ${design}_$corner $dir/${design}_$corner.lib
