@@ -16,29 +16,15 @@ pnr_library := $(filter-out $(pnr_late_library) $(pnr_final_library),$(sort $(wi
 pnr_corners := slow fast
 
 # Partition views that the top reads, from each partition's routed hand-off.
-# A run of the top can name another folder of views and the database that
-# they come from, such as a copy of a hand-off that is being rebuilt, or a
-# placed abstract for a trial (VIEWS_tile_queues=build/tile_queues/abstract
-# DB_tile_queues=build/tile_queues/place/tile_queues.odb).
+# A run of the top can name another folder of views, such as a copy of a
+# hand-off that is being rebuilt, or a placed abstract for a trial
+# (VIEWS_tile_queues=build/tile_queues/abstract).
 $(foreach block,$(PARTITIONS),$(eval VIEWS_$(block) ?= build/$(block)/final))
-$(foreach block,$(PARTITIONS),$(eval DB_$(block) ?= build/$(block)/final/$(block).odb))
 block_libs := $(foreach block,$(PARTITIONS),$(foreach corner,$(pnr_corners),$(VIEWS_$(block))/$(block)_$(corner).lib))
 block_gds := $(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block).gds)
 
-# The top routes to the partitions through copies of their LEFs whose
-# blockages end at the outline (flow/ring_stop/block_lef.tcl)
-block_lefs := $(foreach block,$(PARTITIONS),build/ring_stop/blocks/$(block).lef)
-
-define pnr_block_lef
-build/ring_stop/blocks/$(1).lef: $(VIEWS_$(1))/$(1).lef $(DB_$(1)) flow/ring_stop/block_lef.tcl flow/lib/kit.tcl
-	@mkdir -p $$(dir $$@)
-	@echo "routing LEF of $(1) for the top"
-	PNR_HOOKS=tools/pnr_hooks.tcl DESIGN=$(1) HANDOFF_LEF=$$< PARTITION_DB=$(DB_$(1)) OUTPUT_LEF=$$@ \
-	  $(PNR) flow/ring_stop/block_lef.tcl > build/ring_stop/blocks/$(1).log 2>&1 \
-	  || { tail -20 build/ring_stop/blocks/$(1).log; exit 1; }
-endef
-
-$(foreach block,$(PARTITIONS),$(eval $(call pnr_block_lef,$(block))))
+# The top routes to the partitions through their hand-off LEFs
+block_lefs := $(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block).lef)
 
 # Rewrite a stamp only when the content of its inputs changes, so that a
 # fresh checkout or a touched file does not start the stage again.
@@ -81,8 +67,8 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_stage,$(level),place,$(call place_in
 # Abstract and timing views of a placed partition, one session a corner,
 # from constraints without the port drivers
 define pnr_abstract
-build/$(1)/abstract/inputs.sha256: $(pnr_library) flow/$(1)/setup.tcl flow/abstract.tcl build/$(1)/place/$(1).odb \
-  $(SDC_$(1)) /opt/signoff/sdc.tcl FORCE
+build/$(1)/abstract/inputs.sha256: $(pnr_library) flow/$(1)/setup.tcl flow/abstract.tcl flow/partition_lef.tcl \
+  build/$(1)/place/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
 
 build/$(1)/abstract/$(1).lef $(foreach corner,$(pnr_corners),build/$(1)/abstract/$(1)_$(corner).lib) &: build/$(1)/abstract/inputs.sha256
@@ -149,6 +135,10 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),final,final,eco,
 final_corners := slow fast typical
 kit_gds := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
+# The top's views read the partitions' views of the same corner, typical
+# included.
+view_block_libs := $(foreach block,$(PARTITIONS),$(foreach corner,$(final_corners),$(VIEWS_$(block))/$(block)_$(corner).lib))
+
 # The top's GDS takes in the partitions' own GDS, each placed by its LEF.
 define pnr_views
 build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def scripts/merge_gds.py $(if $(filter ring_stop,$(1)),$(block_lefs) $(block_gds))
@@ -158,14 +148,17 @@ build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def scripts/merge_gds.py $(if $
 	  > build/$(1)/final/gds.log 2>&1 || { tail -20 build/$(1)/final/gds.log; exit 1; }
 
 build/$(1)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/$(1)/setup.tcl flow/views.tcl \
-  build/$(1)/final/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl FORCE
+  flow/partition_lef.tcl scripts/check_lef_outline.py build/$(1)/final/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl \
+  $(if $(filter ring_stop,$(1)),$(view_block_libs)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
 
 build/$(1)/final/$(1).lef $(foreach corner,$(final_corners),build/$(1)/final/$(1)_$(corner).lib build/$(1)/final/$(1)_$(corner).spef) &: build/$(1)/views/inputs.sha256
 	@echo "views of $(1)"
 	$(foreach corner,$(final_corners),$$(call pnr_env,$(1)) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=$(1) \
+	  BLOCK_LIBS="$(if $(filter ring_stop,$(1)),$(view_block_libs))" \
 	  $(PNR) flow/views.tcl > build/$(1)/views/$(1)_$(corner).log 2>&1 \
 	  || { tail -20 build/$(1)/views/$(1)_$(corner).log; exit 1; };)
+	python3 scripts/check_lef_outline.py build/$(1)/final/$(1).lef
 
 .PHONY: views-$(1)
 views-$(1): build/$(1)/final/$(1).gds build/$(1)/final/$(1).lef
