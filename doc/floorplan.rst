@@ -430,17 +430,23 @@ lowest read pin lies 0.048 um from the class 1 SRAMs' M4 obstruction, which
 leaves eight routing spacings (runs tile_queues-06 to -08).
 
 At the top, the sign-off command checks the routes against the partitions'
-hand-off abstracts, whose blockages stand 9 to 23 nm past their outlines,
-while the top was routed against copies that end at the outline. This gives
-thousands of spacing and short markers at every partition edge. The views
-must end their blockages at the outline. The rows that are left unfilled
+hand-off abstracts. Those of runs ring_lane-18 and tile_queues-08 had
+blockages that stood 9 to 23 nm past their outlines, while the top of run
+ring_stop-11 was routed against copies that ended at the outline, which
+gave thousands of spacing and short markers at every partition edge. The
+views now clip every shape to the outline, and the top routes against the
+hand-off LEFs themselves. Note that the partitions' rail ends and strap
+vias still stand up to 23 nm outside their outlines in the GDS, where the
+LEFs no longer show them. The rows that are left unfilled
 break the n-well tap rule, an M6 strap at the west notch wall shorts six
 tile_inject_flit ports, a lane output's wire to its repeater slews at
 0.349 ns against 0.32 ns, and one inject bus bit misses setup by 27 ps
 because tile_queues drives it about 300 ps later than the rest of the bus.
-Flat timing shows hold misses of up to 34 ps on the lanes' ring inputs,
-where the lanes' registers are clocked about 64 ps after the top's mean
-arrival (run ring_stop-11).
+With the whole parasitics, flat timing meets hold at both corners and
+misses setup by 20 ps at SS on the lanes' ring-valid inputs. The top's tree
+clocks the partitions' registers 9 to 23 ps after its own at SS and 25 to
+31 ps after at FF, which moves the port budgets' origin in flat timing
+(run ring_stop-30).
 
 Spare cells
 -----------

@@ -32,7 +32,10 @@ Views
 
 Timing views are written one corner at a time, from constraints without a
 driving cell on the ports. A view written with several corners loaded would
-show the slow clock-to-output at the fast corner and hide hold misses.
+show the slow clock-to-output at the fast corner and hide hold misses. Each
+corner's view of the stop is made from the partitions' views of the same
+corner, and every shape of the abstract lies inside the outline's bounding
+box.
 
 Clocks and resets
 -----------------

@@ -178,7 +178,12 @@ Own checks
        parasitics, both modes at both corners
      - ``make flat-timing``
      - the routed top before tile_queues had parasitics of its own (a
-       missing file), and the routed top of run ring_stop-11 (hold misses)
+       missing file), and the routed top of run ring_stop-11 read with
+       ``read_spef -path`` (14,610 drivers partly annotated)
+   * - every shape of a LEF that the views stage writes inside its outline
+     - ``scripts/check_lef_outline.py``, in ``make views-NAME``
+     - the lane's and tile_queues' hand-off LEFs of runs ring_lane-18 and
+       tile_queues-08
 
 The reset and scan checks run on the final netlists of every level, as
 ``make signoff`` calls them, and on the synthesized or placed netlists with
@@ -186,13 +191,14 @@ The reset and scan checks run on the final netlists of every level, as
 of the control outputs, because once the chains are stitched it shows the
 last flop of its chain, which no reset clears.
 
-Flat timing reads each partition's parasitics into every instance with
-``read_spef -path`` and the top's own on top of them. OpenSTA does not join
-a net that crosses a partition's edge from the two files, so such nets are
-counted as partially annotated (14,610 drivers on the top of run
-ring_stop-11), and 3,198 drivers of the top have no parasitics at all. The
-check prints both counts but does not fail on them, so its slack near a
-partition's edge rests on part of the wire only.
+Flat timing reads one parasitics file a corner, in which
+``scripts/stitch_spef.py`` has joined each partition's wires to the top's.
+A net that crosses a partition's edge is one net there, named as the top
+names it, because the timer looks up a driver's parasitics on the top's
+net and would drop a partition's wire read with ``read_spef -path``. The
+check fails on any driver with a load that lacks parasitics and on any net
+annotated in part. Drivers without a load (spare cells, nets kept for the
+respin) are only counted.
 
 Coverage is measured by the sign-off command. The design's own testbench
 reaches 93.3% of the lane's lines and 91.3% of its branches, all of

@@ -440,3 +440,14 @@ uncommitted.
      - 22,772
      - 56,547
      - c369066
+   * - ring_stop-30
+     - ring_stop
+     - flat timing of ring_stop-11 with stitched parasitics; views written again
+     - flat -0.0198
+     - flat -0.091
+     - flat +0.0062
+     - 1
+     - 28, and 3,252 at the notch
+     - 22,772
+     - 56,547
+     - 2dcf1f7

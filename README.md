@@ -19,8 +19,8 @@ tile_queues misses setup on its inject heads, IR drop at its header SRAMs,
 eight port buffers and eight routing spacings. The top misses setup on one
 inject bus bit, IR drop from its bumps, slew at a lane output, routing
 against the partitions' abstracts, DRC and a short at the west notch wall,
-and n-well taps in its unfilled rows, and flat timing shows hold misses at
-the lanes' ring inputs. Every miss stands in `signoff/pending` with its figure, and
+and n-well taps in its unfilled rows, and flat timing misses setup at the
+lanes' ring-valid inputs. Every miss stands in `signoff/pending` with its figure, and
 `runs/runs.rst` has the runs behind the figures below. Layout figures come
 from runs ring_lane-18 (scripts at commit a441ecd), tile_queues-08
 (b564227) and ring_stop-11 (c369066). The later commits change only
@@ -38,14 +38,14 @@ part of.
 
 Setup is read at the slow corner and hold at the fast one, by the sign-off
 command. The top's sign-off times the partitions by their views; flat timing
-of the whole die (`make flat-timing`) reads -0.022 ns of setup at the slow
-corner and -0.034 ns of hold at the fast corner, on the ring inputs of the
-lanes.
+of the whole die (`make flat-timing`) reads -0.020 ns of setup at the slow
+corner, on the lanes' ring-valid inputs, and meets hold at both corners
+(+0.006 ns at the fast one, run ring_stop-30).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, SS 0.63 V 100 C | 1.176 ns | lane +0.039 ns, tile_queues -0.045 ns, top -0.027 ns | ring_lane-18, tile_queues-08, ring_stop-11 |
-| Hold at FF | 0 ns | lane +0.006 ns, tile_queues +0.003 ns, top +0.010 ns by the partitions' views; flat -0.034 ns | ring_lane-18, tile_queues-08, ring_stop-11 |
+| Hold at FF | 0 ns | lane +0.006 ns, tile_queues +0.003 ns, top +0.010 ns by the partitions' views; flat +0.006 ns | ring_lane-18, tile_queues-08, ring_stop-11, ring_stop-30 |
 | Ring flits per cycle | at least 3.99 | 4.00 | bench `+test=workload` |
 | Inject flits per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
 | Eject flits per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
