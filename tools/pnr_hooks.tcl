@@ -48,12 +48,6 @@ proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules -for_timing
 }
 
-# Write an abstract whose blockages follow the layout's edges to the given
-# detail in microns
-proc write_edge_abstract {detail file} {
-  write_abstract_lef -edge_detail $detail $file
-}
-
 # Start a trial, and keep it or take it back
 proc trial_begin {} {
   begin_trial
