@@ -435,7 +435,8 @@ blockages that stood 9 to 23 nm past their outlines, while the top of run
 ring_stop-11 was routed against copies that ended at the outline, which
 gave thousands of spacing and short markers at every partition edge. The
 views now clip every shape to the outline, and the top routes against the
-hand-off LEFs themselves. Note that the partitions' rail ends and strap
+hand-off LEFs themselves. Checked against them, the layout of run
+ring_stop-11 keeps markers only at the west notch wall. Note that the partitions' rail ends and strap
 vias still stand up to 23 nm outside their outlines in the GDS, where the
 LEFs no longer show them. The rows that are left unfilled
 break the n-well tap rule, an M6 strap at the west notch wall shorts six

@@ -158,11 +158,26 @@ corner`` on the old rules). It now has 12,144 groups.
    * - timing groups of the top's typical view
      - 196
      - 12,144
+   * - sign-off routing markers on the ring_stop-11 layout
+     - 10,819 M5 and 2,160 M3 shorts, 671 M5 spacings and more, and 6
+       supply shorts
+     - 19 at the west notch wall, and the same 6 supply shorts
 
 Flat hold is now met at both corners, the worst at +6.2 ps inside the
 lanes, where the lane alone has +5.5 ps. Flat setup still misses by
 19.8 ps at SS on the lanes' ring-valid inputs, from the clock balance
-above. The top was not routed again against the clipped LEFs, which no
+above. The top was not routed again. Its layout of run ring_stop-11, routed
+against the copies, was checked against the clipped hand-off LEFs with
+``signoff run signoff/ring_stop.toml --only routing,macros``. The macros
+check passed, and of the routing markers only those at the west notch wall
+are left, where the M6 strap meets the tile_inject_flit ports::
+
+  fail rules/Short/M6: 12 ... VDD and tile_inject_flit[172] at 67.731 497.616 um, ...
+  fail shorts: 6 shorts: VDD to tile_inject_flit[466] on M6 at 67.734 465.360 um, ...
+
+In ring_stop-11 the same check read 10,819 M5 shorts, 2,160 M3 shorts and
+671 M5 spacings at the partitions' edges besides. The clipped LEFs no
 longer carry the partitions' rail ends and strap vias that stand up to
-23 nm outside the outlines, so the top's routing, DRC and LVS against them
-are still to be run.
+23 nm outside the outlines, so a top routed against them may come closer
+to those shapes than the copies allowed, which only the top's DRC of the
+merged GDS can show. DRC and LVS of the top were not run.

@@ -17,10 +17,10 @@ flops undecided, a fault of the command for which the project's own proof of
 the final netlist stands in. Its figures are recorded in `runs/signoff.csv`.
 tile_queues misses setup on its inject heads, IR drop at its header SRAMs,
 eight port buffers and eight routing spacings. The top misses setup on one
-inject bus bit, IR drop from its bumps, slew at a lane output, routing
-against the partitions' abstracts, DRC and a short at the west notch wall,
-and n-well taps in its unfilled rows, and flat timing misses setup at the
-lanes' ring-valid inputs. Every miss stands in `signoff/pending` with its figure, and
+inject bus bit, IR drop from its bumps, slew at a lane output, routing,
+DRC and a short at the west notch wall, and n-well taps in its unfilled
+rows, and flat timing misses setup at the lanes' ring-valid inputs. Every
+miss stands in `signoff/pending` with its figure, and
 `runs/runs.rst` has the runs behind the figures below. Layout figures come
 from runs ring_lane-18 (scripts at commit a441ecd), tile_queues-08
 (b564227) and ring_stop-11 (c369066). The later commits change only
