@@ -442,7 +442,8 @@ LEFs no longer show them. The rows that are left unfilled
 break the n-well tap rule, an M6 strap at the west notch wall shorts six
 tile_inject_flit ports, a lane output's wire to its repeater slews at
 0.349 ns against 0.32 ns, and one inject bus bit misses setup by 27 ps
-because tile_queues drives it about 300 ps later than the rest of the bus.
+on a clock-to-output arc of tile_queues' view that is about 300 ps longer
+than the netlist's paths. Flat timing meets that path with 308 ps to spare.
 With the whole parasitics, flat timing meets hold at both corners and
 misses setup by 20 ps at SS on the lanes' ring-valid inputs. The top's tree
 clocks the partitions' registers 9 to 23 ps after its own at SS and 25 to

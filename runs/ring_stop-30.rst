@@ -105,6 +105,28 @@ lanes 9 ps earlier at SS leaves them 22 ps late at FF, and costs 9 ps of
 setup on the paths from the top into the lanes, the top's worst path among
 them. ``flow/ring_stop/clock.tcl`` is unchanged.
 
+The output arcs do not agree. The top's worst path by the views, which
+sign-off reads at -0.027 ns, runs from tile_queues' ``inject_flit[21]``
+into lane 0, and flat timing reads +0.308 ns on it::
+
+  views: 1155.296 1465.453 v u_queues/inject_flit[21] (tile_queues)
+                            -32.430   slack (VIOLATED)
+  flat:    84.440 1070.182 v u_queues/remap10131/Y (AO22x1_ASAP7_75t_SL)
+                            308.497   slack (MET)
+
+tile_queues' slow view gives ``inject_flit[21]`` a late clock-to-output
+arc of 959 to 1,202 ps, while its own netlist reaches that port at most
+812 ps after the clock from a register and 889 ps on the port-to-port path
+from ``ctl_inject_pop``. OpenSTA's ``write_timing_model`` on the same
+netlist and parasitics gives 731 to 763 ps. Of the 1,204 clock-to-output
+arcs of tile_queues, the two writers agree within 3 ps at the median, but
+28 inject_flit bits are 217 to 323 ps longer in the hand-off view. Of the
+lane's 1,654, 579 are more than 50 ps longer, up to 276 ps on the
+flit_out_south bits. The input budgets do not move these arcs (a view
+written with the ``-max`` budget of the ports from the top at 0 was the
+same), and their cause was not found. The views are therefore pessimistic
+on those outputs, and the top's setup misses there rest on them.
+
 Views
 -----
 
