@@ -61,6 +61,7 @@
       "+test=reserve",
       "+test=lapse",
       "+test=eject",
+      "+test=inject",
       "+test=throttle",
       "+test=registers",
       "+test=core_reset",

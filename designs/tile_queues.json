@@ -16,6 +16,7 @@
     "top": "ring_stop_tb",
     "files": [
       "rtl/tie_low.sv",
+      "rtl/keep_buffer.sv",
       "rtl/sync_level.sv",
       "rtl/reset_sync.sv",
       "rtl/ring_lane.sv",
@@ -34,7 +35,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=swaps",
+      "+test=reserve",
+      "+test=lapse",
+      "+test=eject",
+      "+test=inject",
+      "+test=throttle",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=register_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
     "instance": "dut.u_queues"
   },
   "spec": "doc/specification.rst",

@@ -122,21 +122,6 @@ modes = ["func"]
 input_ns = [0.0, 0.59]
 output_ns = [0.0, 0.59]
 
-# Directed runs of the top: swap buffers, queues, thresholds and resets
-[[extra_bench]]
-top = "ring_stop_directed_tb"
-files = ["tb/ring_stop_directed_tb.sv"]
-plusargs = [
-  "+test=buffer_fill",
-  "+test=buffer_mix +seed=1",
-  "+test=buffer_mix +seed=2",
-  "+test=threshold",
-  "+test=inject_fill",
-  "+test=inject_banks",
-  "+test=eject_fill",
-  "+test=core_reset",
-]
-
 # No register field lies above bit 15, so the upper write data bits are read
 # by nothing; the port keeps its 32-bit width for the host.
 [[allow]]

@@ -72,33 +72,3 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
-
-# Directed runs of the top: swap buffers, queues, thresholds and resets
-[[extra_bench]]
-top = "ring_stop_directed_tb"
-files = [
-  "rtl/tie_low.sv",
-  "rtl/sync_level.sv",
-  "rtl/reset_sync.sv",
-  "rtl/ring_lane.sv",
-  "rtl/buffer_occupancy.sv",
-  "rtl/reservation_slot.sv",
-  "rtl/starvation_counter.sv",
-  "rtl/ring_allocator.sv",
-  "rtl/throttle_control.sv",
-  "rtl/register_bridge.sv",
-  "rtl/register_file.sv",
-  "rtl/eject_chain.sv",
-  "rtl/ring_stop.sv",
-  "tb/ring_stop_directed_tb.sv",
-]
-plusargs = [
-  "+test=buffer_fill",
-  "+test=buffer_mix +seed=1",
-  "+test=buffer_mix +seed=2",
-  "+test=threshold",
-  "+test=inject_fill",
-  "+test=inject_banks",
-  "+test=eject_fill",
-  "+test=core_reset",
-]

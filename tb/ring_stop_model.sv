@@ -40,6 +40,15 @@ package ring_stop_model;
   localparam int EJECT_DELIVERY = 16;
   localparam int LAPSE_MARGIN = 3;
 
+  // A class with BACKLOG flits queued has both heads presented, so a test
+  // that asks for it can require an inject into every free output.
+  localparam int BACKLOG = 8;
+
+  // swap outcomes by flit serial
+  localparam int OUTCOME_REFUSED = 1;
+  localparam int OUTCOME_BUFFERED = 2;
+  localparam int OUTCOME_STRAIGHT = 3;
+
   localparam int COUNT_INJECT = 0;
   localparam int COUNT_EJECT = 1;
   localparam int COUNT_SWAP = 2;
@@ -79,8 +88,17 @@ package ring_stop_model;
     return int'(f[27:12]);
   endfunction
 
+  // The serial number is spread over its 32 data bits, so that no data bit
+  // stays constant across a run.
+  localparam logic [31:0] SERIAL_SPREAD = 32'h9e37_79b1;
+  localparam logic [31:0] SERIAL_UNSPREAD = 32'h0e8b_2f51;
+
+  function automatic logic [31:0] serial_bits(int serial);
+    return 32'(serial) * SERIAL_SPREAD;
+  endfunction
+
   function automatic int flit_serial(flit_t f);
-    return int'(f[59:28]);
+    return int'(f[59:28] * SERIAL_UNSPREAD);
   endfunction
 
   function automatic int home_ring(int dest);
@@ -144,6 +162,17 @@ package ring_stop_model;
     int tokens_removed;
     int throttle_bypass_injects;
     int register_reads_checked;
+
+    // swap buffer counts and outcomes for the directed cases
+    int buffer_taken[RINGS];
+    int buffer_refused[RINGS];
+    int buffer_straight[RINGS];
+    int swap_outcome[int];
+    bit departure_slot[RINGS][int];
+
+    // limits that a directed case may tighten
+    int gap_limit[RINGS];
+    bit backlog_check = 1'b0;
 
     // configuration as the allocator sees it, by slot
     config_t config_value[$];
@@ -230,6 +259,12 @@ package ring_stop_model;
         register_has_alternative[i] = 1'b0;
       config_value.push_back(reset_config());
       config_from.push_back(-1000);
+      for (int r = 0; r < RINGS; r++) begin
+        gap_limit[r] = BUFFER_GAP;
+        buffer_taken[r] = 0;
+        buffer_refused[r] = 0;
+        buffer_straight[r] = 0;
+      end
       wipe_state();
       for (int k = 0; k < 4; k++) begin
         count_low[k] = 0;
@@ -741,6 +776,8 @@ package ring_stop_model;
           if (w < RINGS - 1 && wants[w + 1] == w && !exchanged[w + 1]) begin
             if (winner >= 0) begin
               contests_seen++;
+              buffer_refused[w]++;
+              swap_outcome[flit_serial(arrive_flit[w + 1])] = OUTCOME_REFUSED;
               swap_failed(s, w + 1, w, 1, arrive_flit[w + 1], c, stop);
             end else begin
               winner = w + 1;
@@ -776,6 +813,7 @@ package ring_stop_model;
             void'(buffer_written[r].pop_front());
             last_departure[r] = s;
             unused_free[r] = 0;
+            departure_slot[r][s] = 1'b1;
             continue;
           end
           begin
@@ -800,7 +838,7 @@ package ring_stop_model;
         end
         if (buffer[r].size() > 0 && buffer_written[r][0] < s) begin
           unused_free[r]++;
-          if (unused_free[r] > BUFFER_GAP)
+          if (unused_free[r] > gap_limit[r])
             fail($sformatf("slot %0d: buffer %0d holds %0d flits but leaves ring_out_%0d free %0d times",
                            s, r, buffer[r].size(), r, unused_free[r]));
         end
@@ -940,6 +978,9 @@ package ring_stop_model;
         fixed_flit[w] = moved;
         straight_seen++;
         swaps_seen++;
+        buffer_taken[w]++;
+        buffer_straight[w]++;
+        swap_outcome[flit_serial(a)] = OUTCOME_STRAIGHT;
         count(COUNT_SWAP, 1'b1);
         if (flit_dest(a) == stop)
           count(COUNT_DEFLECT, 1'b1);
@@ -981,6 +1022,8 @@ package ring_stop_model;
           fail($sformatf("slot %0d: %s on ring %0d not taken by buffer %0d with %0d free entries and %0d reservations",
                          s, describe(a), r, w, free_low, reserved_high));
         refusals_seen++;
+        buffer_refused[w]++;
+        swap_outcome[flit_serial(a)] = OUTCOME_REFUSED;
         if (owner && flit_loop(a) >= c.loop_threshold && lapse_unsure(reservation_slot[w][side], s))
           relax_buffer(w, s);
         swap_failed(s, r, w, side, a, c, stop);
@@ -994,6 +1037,8 @@ package ring_stop_model;
       buffer_written[w].push_back(s);
       buffered_seen++;
       swaps_seen++;
+      buffer_taken[w]++;
+      swap_outcome[flit_serial(a)] = OUTCOME_BUFFERED;
       count(COUNT_SWAP, 1'b1);
       if (flit_dest(a) == stop)
         count(COUNT_DEFLECT, 1'b1);
@@ -1031,6 +1076,15 @@ package ring_stop_model;
           fail($sformatf("slot %0d: nothing injected with %0d and %0d flits queued in classes 0 and 1, ring_out %b%b%b%b (3 to 0) free, class %0d injected last",
                          s, inject_pending[0].size(), inject_pending[1].size(), leave_valid[3] !== 1'b1,
                          leave_valid[2] !== 1'b1, leave_valid[1] !== 1'b1, leave_valid[0] !== 1'b1, last_class));
+        if (backlog_check && enabled && !throttled_maybe)
+          for (int k = 0; k < CLASSES; k++)
+            for (int r = 0; r < RINGS; r++)
+              if (inject_pending[k].size() >= BACKLOG && leave_valid[r] === 1'b0 &&
+                  (buffer[r].size() == 0 || buffer_written[r][0] == s)) begin
+                fail($sformatf("slot %0d: ring_out_%0d free and class %0d holds %0d flits, but none was injected",
+                               s, r, k, inject_pending[k].size()));
+                break;
+              end
         return;
       end
 
@@ -1052,7 +1106,8 @@ package ring_stop_model;
                            s, describe(f), ring, r));
         if (last_class == cls) begin
           int other = 1 - cls;
-          if (inject_accepted[other].size() > 0 && inject_accepted[other][0] <= s - INJECT_VISIBLE)
+          if ((inject_accepted[other].size() > 0 && inject_accepted[other][0] <= s - INJECT_VISIBLE) ||
+              (backlog_check && inject_pending[other].size() >= BACKLOG && inject_pending[cls].size() >= BACKLOG))
             fail($sformatf("slot %0d: class %0d injected twice in a row while class %0d waited",
                            s, cls, other));
         end

@@ -10,18 +10,20 @@ module ring_stop_tb;
   localparam int RETURN_DELAY = LAP - 3;
   localparam int TOKEN_RETURN = 126;
   localparam int HISTORY = 64;
-  localparam int WATCHDOG_CYCLES = 12000;
+  localparam int WATCHDOG_CYCLES = 24000;
 
   localparam int MODE_IDLE = 0;
   localparam int MODE_NEUTRAL = 1;
   localparam int MODE_RANDOM = 2;
   localparam int MODE_HERE = 3;
   localparam int MODE_WANT = 4;
+  localparam int MODE_MIX = 5;
 
   localparam int AGENT_IDLE = 0;
   localparam int AGENT_ALWAYS = 1;
   localparam int AGENT_RANDOM = 2;
   localparam int AGENT_COUNT = 3;
+  localparam int AGENT_EVERY = 4;
 
   localparam int TOKENS_NONE = 0;
   localparam int TOKENS_RANDOM = 1;
@@ -139,6 +141,22 @@ module ring_stop_tb;
     return random_below(100) < percent;
   endfunction
 
+  // Idle inputs carry random bits, so that a flit taken without its valid
+  // bit shows on the outputs. They have a generator of their own, which
+  // leaves the traffic of every test as it was.
+  longint unsigned junk_state = 64'h2545_f491_4f6c_dd1d;
+
+  function automatic flit_t junk_flit();
+    flit_t f;
+    for (int i = 0; i < FLIT_BITS; i += 32) begin
+      junk_state ^= junk_state >> 12;
+      junk_state ^= junk_state << 25;
+      junk_state ^= junk_state >> 27;
+      f[i +: 32] = 32'((junk_state * 64'h2545_f491_4f6c_dd1d) >> 32);
+    end
+    return f;
+  endfunction
+
   // run state
   int cycle = -1;
   int judge_from = 4;
@@ -161,8 +179,10 @@ module ring_stop_tb;
   int  fill_percent [RINGS];
   int  here_percent = 10;
   int  offhome_percent = 40;
+  int  near_percent = 0;
   int  loop_max = 2;
   int  exchange_percent = 0;
+  bit  lap_returns = 1'b1;
 
   typedef struct {
     int    due;
@@ -170,6 +190,7 @@ module ring_stop_tb;
   } lap_entry_t;
 
   lap_entry_t lap [RINGS][$];
+  int         last_arrival_cycle = -100;
   flit_t      directed_flit [RINGS][int];
   bit         directed_hole [RINGS][int];
   bit         held [int];
@@ -200,9 +221,12 @@ module ring_stop_tb;
   int    inject_waited [CLASSES];
   int    inject_accepted_total [CLASSES];
   logic  inject_ready_sampled [CLASSES];
+  bit    inject_ready_exact [CLASSES];
+  bit    inject_ready_seen [CLASSES];
   int    tile_tag = 0;
   int    eject_mode = AGENT_ALWAYS;
   int    eject_percent = 100;
+  int    eject_every = 1;
   int    eject_remaining = 0;
   int    eject_taken_total = 0;
   logic  eject_valid_before = 1'b0;
@@ -244,6 +268,8 @@ module ring_stop_tb;
       inject_waited[k] = 0;
       inject_accepted_total[k] = 0;
       inject_ready_sampled[k] = 1'b0;
+      inject_ready_exact[k] = 1'b0;
+      inject_ready_seen[k] = 1'b0;
     end
     for (int i = 0; i < STOPS; i++)
       next_tag[i] = 0;
@@ -290,7 +316,7 @@ module ring_stop_tb;
     f[11:8] = 4'(loop);
     f[17:12] = 6'(source);
     f[27:18] = 10'(tag);
-    f[59:28] = 32'(next_serial);
+    f[59:28] = serial_bits(next_serial);
     next_serial++;
     for (int i = 60; i < FLIT_BITS; i += 32)
       f[i +: 32] = random_word();
@@ -351,6 +377,29 @@ module ring_stop_tb;
       return ring_flit(dest_on_ring(home), random_loop());
     end
     return ring_flit(dest_on_ring(r), random_loop());
+  endfunction
+
+  // traffic of the mixed mode: off-home flits, some of them for this stop at
+  // any loop count, flits for this stop, and flits for stops whose number
+  // differs from this one in one bit above the home ring
+  function automatic flit_t mix_ring_flit(int r);
+    int pick = random_below(100);
+    int home = stop_id % RINGS;
+    int loop = random_below(4);
+    if (pick < offhome_percent && r != home && chance(10))
+      return ring_flit(stop_id, random_below(LOOP_LIMIT + 1));
+    if (pick < offhome_percent) begin
+      int other;
+      do
+        other = random_below(RINGS);
+      while (other == r);
+      return ring_flit(dest_on_ring(other), loop);
+    end
+    if (r == home && pick < offhome_percent + here_percent)
+      return ring_flit(stop_id, loop);
+    if (r == home && pick < offhome_percent + here_percent + near_percent)
+      return ring_flit(stop_id ^ (4 << random_below(4)), loop);
+    return ring_flit(dest_on_ring(r), loop);
   endfunction
 
   function automatic flit_t tile_flit(int cls);
@@ -500,7 +549,7 @@ module ring_stop_tb;
       held_cycle[serial] = c;
       return;
     end
-    if (flit_dest(f) == stop_id) begin
+    if (lap_returns && flit_dest(f) == stop_id) begin
       lap_entry_t e;
       e.due = c + RETURN_DELAY;
       e.flit = f;
@@ -563,11 +612,19 @@ module ring_stop_tb;
               f = ring_flit(dest_toward(r, want_ring[r]), random_loop());
             end
           end
+          MODE_MIX: begin
+            if (chance(fill_percent[r])) begin
+              valid = 1'b1;
+              f = mix_ring_flit(r);
+            end
+          end
           default: valid = 1'b0;
         endcase
       end
       ring_in_valid[r] = valid;
-      ring_in_flit[r] = valid ? f : flit_t'(0);
+      ring_in_flit[r] = valid ? f : junk_flit();
+      if (valid)
+        last_arrival_cycle = c;
       arrive_valid_history[c % HISTORY][r] = valid;
       arrive_flit_history[c % HISTORY][r] = f;
     end
@@ -640,6 +697,7 @@ module ring_stop_tb;
       AGENT_ALWAYS: ready = 1'b1;
       AGENT_RANDOM: ready = chance(eject_percent);
       AGENT_COUNT: ready = eject_remaining > 0;
+      AGENT_EVERY: ready = c % eject_every == 0;
       default: ready = 1'b0;
     endcase
     tile_eject_ready = ready;
@@ -676,6 +734,16 @@ module ring_stop_tb;
       if (c >= judge_from && mode == 2 && ready !== 1'b0)
         error($sformatf("tile_inject_ready[%0d] high during core reset", k));
 
+      // While the stop is disabled nothing leaves the queue, so ready must
+      // follow its occupancy exactly once it has been seen high.
+      if (inject_ready_exact[k] && c >= judge_from && mode == 0) begin
+        if (ready === 1'b1)
+          inject_ready_seen[k] = 1'b1;
+        if (inject_ready_seen[k] && ready !== (model.inject_occupancy(k) < INJECT_ENTRIES))
+          error($sformatf("tile_inject_ready[%0d] is %b with %0d flits queued", k, ready,
+                          model.inject_occupancy(k)));
+      end
+
       if (!inject_holding[k]) begin
         bit present;
         case (inject_mode[k])
@@ -693,7 +761,7 @@ module ring_stop_tb;
         end
       end
       tile_inject_valid[k] = inject_holding[k];
-      tile_inject_flit[k * FLIT_BITS +: FLIT_BITS] = inject_holding[k] ? inject_current[k] : flit_t'(0);
+      tile_inject_flit[k * FLIT_BITS +: FLIT_BITS] = inject_holding[k] ? inject_current[k] : junk_flit();
 
       if (inject_holding[k] && ready === 1'b1 && c >= judge_from) begin
         if (mode == 2)
@@ -920,7 +988,11 @@ module ring_stop_tb;
     eject_percent = percent;
   endfunction
 
+  // A flit sent in the last three cycles is still inside the stop, where
+  // neither the lap nor the model holds it yet.
   function automatic bit rings_empty();
+    if (cycle - last_arrival_cycle <= 3)
+      return 1'b0;
     for (int r = 0; r < RINGS; r++)
       if (lap[r].size() > 0 || directed_flit[r].size() > 0)
         return 1'b0;
@@ -973,8 +1045,10 @@ module ring_stop_tb;
     reset_release = cycle;
     core_in_reset = 1'b0;
     resets_done++;
-    for (int k = 0; k < CLASSES; k++)
+    for (int k = 0; k < CLASSES; k++) begin
       inject_waited[k] = 0;
+      inject_ready_seen[k] = 1'b0;
+    end
     $display("%0t cycle %0d: core reset released", $time, cycle);
     wait_cycles(9);
   endtask
@@ -1014,7 +1088,10 @@ module ring_stop_tb;
   endfunction
 
   // both resets from power on
+  bit powered = 1'b0;
+
   task automatic power_on();
+    powered = 1'b1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     reset_assert = -100;
@@ -1032,13 +1109,19 @@ module ring_stop_tb;
   endtask
 
   // common start: the stop programmed and enabled
-  task automatic start(int stop, int loop_threshold, int starvation_threshold);
-    power_on();
+  // A run may hold several tests, and only the first powers the stop on.
+  task automatic start(int stop, int loop_threshold, int starvation_threshold, bit enable = 1'b1);
+    if (!powered)
+      power_on();
     stop_id = stop;
     $display("%0t cycle %0d: test %s, seed %0d, stop %0d, clk period %0.3f ns", $time, cycle, test_name,
              seed, stop, period_ns);
+    configure(stop, loop_threshold, starvation_threshold, enable);
+  endtask
+
+  task automatic configure(int stop, int loop_threshold, int starvation_threshold, bit enable);
     set_thresholds(loop_threshold, starvation_threshold);
-    set_control(stop, 1'b1);
+    set_control(stop, enable);
   endtask
 
   // sustained workload: four full rings, one inject and one eject per cycle
@@ -1232,8 +1315,12 @@ module ring_stop_tb;
     flit_t second;
     flit_t other_side;
     flit_t loser;
+    int made_before;
+    int taken_before;
 
     start(45, 4, 1000);
+    made_before = model.swap_reservations_made;
+    taken_before = model.swap_reservations_taken;
     $display("%0t cycle %0d: filling swap buffer 2 from ring 3", $time, cycle);
     set_rings(MODE_IDLE, MODE_IDLE, MODE_NEUTRAL, MODE_IDLE);
     loop_max = 1;
@@ -1257,8 +1344,9 @@ module ring_stop_tb;
     send(3, a + 80, ring_flit(dest_on_ring(0), 9));
     send(1, a + 90, ring_flit(dest_on_ring(2), 1));
     wait_until(a + 10);
-    if (model.swap_reservations_made != 2)
-      error($sformatf("expected two swap reservations in buffer 2, model made %0d", model.swap_reservations_made));
+    if (model.swap_reservations_made - made_before != 2)
+      error($sformatf("expected two swap reservations in buffer 2, model made %0d",
+                      model.swap_reservations_made - made_before));
     read_register(ADDR_STATUS);
     wait_until(a + 100);
     read_register(ADDR_STATUS);
@@ -1270,7 +1358,7 @@ module ring_stop_tb;
     send(1, a + 300, ring_flit(dest_on_ring(2), 0));
     send(1, a + 340, ring_flit(dest_on_ring(3), 0));
     wait_until(a + 262);
-    if (model.swap_reservations_taken != 1)
+    if (model.swap_reservations_taken - taken_before != 1)
       error("the owner returning after 256 cycles did not take its reservation");
     $display("%0t cycle %0d: owner took its entry after 256 cycles", $time, cycle);
     read_register(ADDR_STATUS);
@@ -2009,6 +2097,508 @@ module ring_stop_tb;
     read_all_registers();
   endtask
 
+  // expected outcome of one flit's swap bid
+  localparam int EXPECT_REFUSE = 0;
+  localparam int EXPECT_TAKE = 1;
+
+  task automatic expect_register(logic [11:0] addr, logic [31:0] value, string label);
+    logic [31:0] data;
+    read_register_value(addr, data);
+    if (data !== value)
+      error($sformatf("%s: register 0x%03x reads 0x%08x, expected 0x%08x", label, addr, data, value));
+    else
+      $display("%0t cycle %0d: %s: register 0x%03x reads 0x%08x", $time, cycle, label, addr, data);
+  endtask
+
+  function automatic void expect_outcome(flit_t f, int expected, string label);
+    int serial = flit_serial(f);
+    if (!model.swap_outcome.exists(serial))
+      error($sformatf("%s: %s never bid for a swap buffer", label, describe(f)));
+    else if (expected == EXPECT_REFUSE && model.swap_outcome[serial] != OUTCOME_REFUSED)
+      error($sformatf("%s: %s taken by a swap buffer, which should refuse it", label, describe(f)));
+    else if (expected == EXPECT_TAKE && model.swap_outcome[serial] == OUTCOME_REFUSED)
+      error($sformatf("%s: %s refused by its swap buffer", label, describe(f)));
+  endfunction
+
+  function automatic bit directed_pending();
+    for (int r = 0; r < RINGS; r++)
+      if (directed_flit[r].size() > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Wait until the stop holds no flit, without waiting for flits that have
+  // gone on around the ring.
+  task automatic settle(string label, int limit);
+    int start = cycle;
+    bit busy;
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    do begin
+      wait_cycles(1);
+      busy = model.busy() || directed_pending() || inject_holding[0] || inject_holding[1];
+    end while (busy && cycle - start < limit);
+    wait_cycles(6);
+    if (busy) begin
+      error($sformatf("%s: flits still held after %0d cycles", label, cycle - start));
+      for (int r = 0; r < RINGS; r++)
+        foreach (directed_flit[r][x])
+          error($sformatf("%s never sent on ring %0d in slot %0d", describe(directed_flit[r][x]), r, x));
+      model.report_leftovers();
+    end
+    $display("%0t cycle %0d: %s settled", $time, cycle, label);
+  endtask
+
+  // a ring that feeds buffer b
+  function automatic int feeder(int b, int i);
+    if (b == 0)
+      return 1;
+    if (b == RINGS - 1)
+      return RINGS - 2;
+    return i % 2 == 0 ? b - 1 : b + 1;
+  endfunction
+
+  // Fill buffer b behind a full ring and drain it in order. In the first
+  // contests slots a flit bids from each side, and the lower ring must win.
+  task automatic fill_and_drain(int b, int contests);
+    int offers = BUFFER_ENTRIES + 5;
+    int first = cycle + 6;
+    int release_slot = first + offers + 9;
+    int taken = model.buffer_taken[b];
+    int refused = model.buffer_refused[b];
+    int contested = 0;
+    int drain_start;
+    flit_t losers [$];
+
+    $display("%0t cycle %0d: filling buffer %0d", $time, cycle, b);
+    for (int s = first - 2; s < release_slot; s++)
+      send(b, s, ring_flit(dest_on_ring(b), random_below(3)));
+    for (int i = 0; i < offers; i++) begin
+      send(feeder(b, i), first + i, ring_flit(dest_on_ring(b), random_below(3)));
+      if (i < contests && b > 0 && b < RINGS - 1) begin
+        flit_t loser = ring_flit(dest_on_ring(b), random_below(3));
+        send(b + 1, first + i, loser);
+        send(b - 1, first + i, ring_flit(dest_on_ring(b), random_below(3)));
+        losers.push_back(loser);
+        contested++;
+      end
+    end
+    wait_until(first + offers + 6);
+    taken = model.buffer_taken[b] - taken;
+    refused = model.buffer_refused[b] - refused;
+    if (taken != BUFFER_ENTRIES || refused != offers - BUFFER_ENTRIES + contested)
+      error($sformatf("buffer %0d took %0d of %0d flits and refused %0d, expected %0d and %0d", b, taken,
+                      offers + contested, refused, BUFFER_ENTRIES, offers - BUFFER_ENTRIES + contested));
+    else
+      $display("%0t cycle %0d: buffer %0d full with %0d flits, %0d refused", $time, cycle, b, taken, refused);
+    foreach (losers[i])
+      expect_outcome(losers[i], EXPECT_REFUSE, $sformatf("contest for buffer %0d", b));
+
+    // A buffer that drains with no write competing leaves its ring idle for
+    // at most one cycle, and its head register goes in the first two slots.
+    model.gap_limit[b] = 1;
+    wait_until(release_slot + 5);
+    if (!model.departure_slot[b].exists(release_slot) || !model.departure_slot[b].exists(release_slot + 1))
+      error($sformatf("buffer %0d did not send its head register in slots %0d and %0d", b, release_slot,
+                      release_slot + 1));
+    drain_start = cycle;
+    while (model.buffer_level(b) > 0 && cycle - drain_start < 3 * BUFFER_ENTRIES)
+      wait_cycles(1);
+    model.gap_limit[b] = BUFFER_GAP;
+    if (model.buffer_level(b) > 0)
+      error($sformatf("buffer %0d still holds %0d flits after the drain", b, model.buffer_level(b)));
+    else
+      $display("%0t cycle %0d: buffer %0d drained in order", $time, cycle, b);
+    model.departure_slot[b].delete();
+  endtask
+
+  // swap into buffer b while its ring is busy part of the time
+  task automatic churn(int b, int slots, int busy_percent, int offer_percent);
+    int first = cycle + 4;
+    int taken = model.buffer_taken[b];
+    int refused = model.buffer_refused[b];
+    int straight = model.buffer_straight[b];
+    $display("%0t cycle %0d: churning buffer %0d", $time, cycle, b);
+    for (int i = 0; i < slots; i++) begin
+      if (chance(busy_percent))
+        send(b, first + i, ring_flit(dest_on_ring(b), random_below(3)));
+      if (chance(offer_percent))
+        send(feeder(b, random_below(2)), first + i, ring_flit(dest_on_ring(b), random_below(3)));
+      if (b > 0 && b < RINGS - 1 && chance(10)) begin
+        send(b - 1, first + i, ring_flit(dest_on_ring(b), random_below(3)));
+        send(b + 1, first + i, ring_flit(dest_on_ring(b), random_below(3)));
+      end
+    end
+    wait_until(first + slots + 3);
+    settle($sformatf("churn of buffer %0d", b), 400);
+    taken = model.buffer_taken[b] - taken;
+    $display("%0t cycle %0d: buffer %0d took %0d, refused %0d, sent %0d straight through", $time, cycle, b,
+             taken, model.buffer_refused[b] - refused, model.buffer_straight[b] - straight);
+    if (taken < slots / 4)
+      error($sformatf("buffer %0d took only %0d flits", b, taken));
+  endtask
+
+  // fill and drain every buffer through its head register and memory
+  task automatic test_buffer_fill();
+    start(45, 15, 16'hffff);
+    lap_returns = 1'b0;
+    for (int b = 0; b < RINGS; b++)
+      fill_and_drain(b, b == 1 || b == 2 ? 4 : 0);
+    for (int b = RINGS - 1; b >= 0; b--)
+      fill_and_drain(b, 0);
+    for (int b = 0; b < RINGS; b++)
+      churn(b, 300, 55, 75);
+    settle("buffer fill", 400);
+  endtask
+
+  // random traffic on every ring with a slow tile
+  task automatic test_buffer_mix();
+    int stops [2] = '{22, 51};
+    start(stops[(seed - 1) % 2], 15, 16'hffff);
+    lap_returns = 1'b0;
+    set_eject(AGENT_RANDOM, 60);
+    set_inject(AGENT_RANDOM, 25);
+    here_percent = 15;
+    near_percent = 10;
+    for (int round = 0; round < 5; round++) begin
+      $display("%0t cycle %0d: mixed traffic, round %0d", $time, cycle, round);
+      for (int r = 0; r < RINGS; r++)
+        fill_percent[r] = 60 + random_below(35);
+      offhome_percent = 30 + 10 * round;
+      set_rings(MODE_MIX, MODE_MIX, MODE_MIX, MODE_MIX);
+      wait_cycles(500);
+      set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+      wait_cycles(60);
+    end
+    set_inject(AGENT_IDLE, 0);
+    set_eject(AGENT_ALWAYS, 100);
+    settle("mixed traffic", 600);
+  endtask
+
+  // make and claim one reservation in buffer b from ring side
+  task automatic reservation_case(int b, int side, int threshold, bit reset_after);
+    int first = cycle + 6;
+    int taken = model.buffer_taken[b];
+    int slot;
+    flit_t below;
+    flit_t owner;
+    flit_t other;
+
+    $display("%0t cycle %0d: loop threshold %0d, buffer %0d fed from ring %0d", $time, cycle, threshold, b, side);
+    ring_mode[b] = MODE_NEUTRAL;
+    for (int i = 0; i < BUFFER_ENTRIES; i++)
+      send(side, first + i, ring_flit(dest_on_ring(b), 0));
+    wait_until(first + BUFFER_ENTRIES + 4);
+    if (model.buffer_taken[b] - taken != BUFFER_ENTRIES)
+      error($sformatf("buffer %0d took %0d flits, expected %0d", b, model.buffer_taken[b] - taken, BUFFER_ENTRIES));
+
+    // refuse just below the threshold without a reservation
+    below = ring_flit(dest_on_ring(b), threshold - 1);
+    send(side, cycle + 3, below);
+    wait_cycles(8);
+    expect_outcome(below, EXPECT_REFUSE, "full buffer");
+    expect_register(ADDR_STATUS, 32'h0, $sformatf("status after a refusal at loop %0d", threshold - 1));
+
+    // refuse at the threshold and hold a reservation
+    owner = ring_flit(dest_on_ring(b), threshold);
+    send(side, cycle + 3, owner);
+    wait_cycles(8);
+    expect_outcome(owner, EXPECT_REFUSE, "full buffer");
+    expect_register(ADDR_STATUS, 32'(1 << (4 + b)), $sformatf("status after a refusal at loop %0d", threshold));
+
+    if (reset_after) begin
+      core_reset(12);
+      ring_mode[b] = MODE_IDLE;
+      expect_register(ADDR_STATUS, 32'h0, "status after core reset");
+      expect_register(ADDR_LOOP_THRESHOLD, 32'd8, "loop threshold after core reset");
+      expect_register(ADDR_CONTROL, 32'h0, "control after core reset");
+      configure(46, 15, 16'hffff, 1'b1);
+      wait_cycles(20);
+      return;
+    end
+
+    // keep one free entry, which only the owner may take
+    slot = cycle + 4;
+    hole(b, slot);
+    other = ring_flit(dest_on_ring(b), 0);
+    send(side, slot + 5, other);
+    model.swap_outcome.delete(flit_serial(owner));
+    send(side, slot + 7, owner);
+    wait_until(slot + 12);
+    expect_outcome(other, EXPECT_REFUSE, "reserved entry");
+    expect_outcome(owner, EXPECT_TAKE, "reserved entry");
+    expect_register(ADDR_STATUS, 32'h0, "status after the owner was written");
+
+    // drain with the owner last
+    ring_mode[b] = MODE_IDLE;
+    settle($sformatf("buffer %0d after the reservation", b), 3 * BUFFER_ENTRIES);
+  endtask
+
+  // compare loop counts just below and at each threshold
+  task automatic test_threshold();
+    int thresholds [7] = '{8, 1, 15, 6, 11, 3, 12};
+    int buffers [7] = '{1, 2, 2, 1, 0, 3, 1};
+    int sides [7] = '{0, 3, 1, 2, 1, 2, 2};
+    power_on();
+    lap_returns = 1'b0;
+    $display("%0t cycle %0d: test %s, seed %0d, loop thresholds", $time, cycle, test_name, seed);
+    expect_register(ADDR_LOOP_THRESHOLD, 32'd8, "loop threshold after power on");
+    set_control(46, 1'b1);
+    write_register(ADDR_STARVATION_THRESHOLD, 32'hffff);
+
+    // keep the reset value for the first case, and reset in the third
+    for (int i = 0; i < 7; i++) begin
+      if (i > 0)
+        write_register(ADDR_LOOP_THRESHOLD, 32'(thresholds[i]));
+      reservation_case(buffers[i], sides[i], thresholds[i], i == 2);
+    end
+    settle("threshold", 300);
+  endtask
+
+  // fill both inject queues while the stop is disabled
+  task automatic fill_inject(string label);
+    int start = cycle;
+    for (int k = 0; k < CLASSES; k++) begin
+      inject_mode[k] = AGENT_ALWAYS;
+      inject_ready_exact[k] = 1'b1;
+    end
+    while ((tile_inject_ready[0] !== 1'b0 || tile_inject_ready[1] !== 1'b0 || cycle - start < 20) &&
+           cycle - start < 600)
+      wait_cycles(1);
+    wait_cycles(30);
+    for (int k = 0; k < CLASSES; k++) begin
+      if (model.inject_occupancy(k) != INJECT_ENTRIES)
+        error($sformatf("%s: class %0d holds %0d flits when ready stays low, expected %0d", label, k,
+                        model.inject_occupancy(k), INJECT_ENTRIES));
+      inject_ready_exact[k] = 1'b0;
+    end
+    $display("%0t cycle %0d: %s: inject queues hold %0d and %0d flits", $time, cycle, label,
+             model.inject_occupancy(0), model.inject_occupancy(1));
+  endtask
+
+  // fill the inject queues to 128 and drain them, with a reset between
+  task automatic test_inject_fill();
+    int accepted_before [CLASSES];
+    int injects_at_reset;
+    start(9, 15, 16'hffff, 1'b0);
+    lap_returns = 1'b0;
+    for (int k = 0; k < CLASSES; k++)
+      accepted_before[k] = inject_accepted_total[k];
+    fill_inject("first fill");
+
+    // enable for round-robin injects on idle rings
+    set_control(9, 1'b1);
+    model.backlog_check = 1'b1;
+    inject_mode[1] = AGENT_RANDOM;
+    inject_percent[1] = 50;
+    wait_cycles(400);
+    for (int k = 0; k < CLASSES; k++)
+      if (inject_accepted_total[k] - accepted_before[k] < INJECT_ENTRIES + 60)
+        error($sformatf("class %0d took only %0d flits after the stop began to inject", k,
+                        inject_accepted_total[k] - accepted_before[k] - INJECT_ENTRIES));
+
+    // busy some rings to move injects to the lowest free one
+    here_percent = 0;
+    offhome_percent = 0;
+    near_percent = 0;
+    for (int r = 0; r < RINGS; r++)
+      fill_percent[r] = r == 1 || r == 3 ? 70 : 40;
+    set_rings(MODE_MIX, MODE_MIX, MODE_MIX, MODE_MIX);
+    wait_cycles(300);
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    model.backlog_check = 1'b0;
+    wait_cycles(10);
+
+    // disable and fill again
+    set_control(9, 1'b0);
+    wait_cycles(8);
+    fill_inject("second fill");
+
+    // reset with both queues full
+    core_reset(10);
+    injects_at_reset = model.injects_seen;
+    configure(9, 15, 16'hffff, 1'b0);
+    fill_inject("fill after reset");
+    set_control(9, 1'b1);
+    model.backlog_check = 1'b1;
+    set_inject(AGENT_IDLE, 0);
+    settle("inject fill", 800);
+    model.backlog_check = 1'b0;
+    expect_register(ADDR_INJECT_COUNT, 32'(model.injects_seen - injects_at_reset), "inject count");
+  endtask
+
+  // push and pop unevenly so that both bank orders occur
+  task automatic test_inject_banks();
+    start(34, 15, 16'hffff);
+    lap_returns = 1'b0;
+    here_percent = 0;
+    offhome_percent = 0;
+    near_percent = 0;
+    for (int round = 0; round < 6; round++) begin
+      $display("%0t cycle %0d: inject round %0d", $time, cycle, round);
+      inject_mode[0] = AGENT_RANDOM;
+      inject_percent[0] = 40 + 10 * round;
+      inject_mode[1] = round % 2 == 0 ? AGENT_RANDOM : AGENT_ALWAYS;
+      inject_percent[1] = 30 + 7 * round;
+      for (int r = 0; r < RINGS; r++)
+        fill_percent[r] = random_below(4) * 20;
+      set_rings(MODE_MIX, MODE_MIX, MODE_MIX, MODE_MIX);
+      wait_cycles(150);
+
+      // hold every ring so that the queues fill
+      set_rings(MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL);
+      wait_cycles(60 + 23 * round);
+      set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+      wait_cycles(4);
+      model.backlog_check = 1'b1;
+      wait_cycles(120);
+      model.backlog_check = 1'b0;
+    end
+    set_inject(AGENT_IDLE, 0);
+    settle("inject banks", 800);
+  endtask
+
+  // send flits for this stop on its home ring
+  function automatic void send_here(int first, int count, int percent);
+    int home = stop_id % RINGS;
+    for (int i = 0; i < count; i++)
+      if (chance(percent))
+        send(home, first + i, ring_flit(stop_id, random_below(14)));
+  endfunction
+
+  // fill the eject queue while the tile is stalled
+  task automatic eject_fill_case(string label, int count);
+    int first = cycle + 4;
+    int ejects = model.ejects_seen;
+    int deflects = model.deflects_seen;
+    set_eject(AGENT_IDLE, 0);
+    send_here(first, count, 100);
+    wait_until(first + count + 8);
+    ejects = model.ejects_seen - ejects;
+    deflects = model.deflects_seen - deflects;
+    if (ejects != (count < EJECT_ENTRIES ? count : EJECT_ENTRIES) ||
+        deflects != (count < EJECT_ENTRIES ? 0 : count - EJECT_ENTRIES))
+      error($sformatf("%s: %0d ejected and %0d deflected of %0d", label, ejects, deflects, count));
+    else
+      $display("%0t cycle %0d: %s: %0d ejected, %0d deflected", $time, cycle, label, ejects, deflects);
+    wait_cycles(20);
+  endtask
+
+  // fill and drain the eject queue at several take rates, with a reset between
+  task automatic test_eject_fill();
+    int first;
+    start(27, 15, 16'hffff);
+    lap_returns = 1'b0;
+    eject_fill_case("full queue", EJECT_ENTRIES + 12);
+
+    // drain while a flit arrives in every cycle
+    set_eject(AGENT_ALWAYS, 100);
+    first = cycle + 2;
+    send_here(first, 200, 100);
+    wait_until(first + 210);
+    settle("eject drain", 400);
+
+    // fill to an odd count, then take at random
+    eject_fill_case("odd fill", 77);
+    set_eject(AGENT_RANDOM, 50);
+    first = cycle + 2;
+    send_here(first, 400, 70);
+    wait_until(first + 410);
+    set_eject(AGENT_ALWAYS, 100);
+    settle("random takes", 400);
+
+    // take slowly while the queue fills up
+    set_eject(AGENT_EVERY, 0);
+    eject_every = 3;
+    first = cycle + 2;
+    send_here(first, 300, 100);
+    wait_until(first + 310);
+    set_eject(AGENT_ALWAYS, 100);
+    settle("slow takes", 400);
+
+    // reset with the queue part full
+    eject_fill_case("fill before reset", 93);
+    core_reset(9);
+    configure(27, 15, 16'hffff, 1'b1);
+    expect_register(ADDR_EJECT_COUNT, 32'd0, "eject count after reset");
+    eject_fill_case("full queue after reset", EJECT_ENTRIES + 3);
+    set_eject(AGENT_EVERY, 0);
+    eject_every = 2;
+    first = cycle + 2;
+    send_here(first, 150, 100);
+    wait_until(first + 160);
+    set_eject(AGENT_ALWAYS, 100);
+    settle("eject fill", 400);
+  endtask
+
+  // load the buffers and queues for a reset in mid-traffic
+  task automatic load_everything(int extra);
+    int first;
+    start(38, 15, 16'hffff, 1'b0);
+    inject_mode[0] = AGENT_ALWAYS;
+    inject_count(1, 211 - extra);
+    wait_cycles(140);
+    set_control(38, 1'b1);
+    wait_cycles(17 + extra);
+
+    // hold every ring so that injects wait, and fill the eject queue
+    set_rings(MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL, MODE_NEUTRAL);
+    set_eject(AGENT_IDLE, 0);
+    first = cycle + 4;
+    for (int i = 0; i < 45 + extra; i++)
+      send(2, first + i, ring_flit(stop_id, random_below(3)));
+
+    // fill buffers 1 and 2 behind full rings
+    for (int i = 0; i < 37 + extra; i++)
+      send(0, first + 50 + i, ring_flit(dest_on_ring(1 + random_below(3)), 0));
+    for (int i = 0; i < 23 + extra; i++)
+      send(3, first + 50 + i, ring_flit(dest_on_ring(random_below(3)), 0));
+    wait_until(first + 95 + extra);
+    $display("%0t cycle %0d: buffers hold %0d %0d %0d %0d, eject queue %0d, inject queues %0d and %0d", $time,
+             cycle, model.buffer_level(0), model.buffer_level(1), model.buffer_level(2), model.buffer_level(3),
+             model.eject_backlog(), model.inject_occupancy(0), model.inject_occupancy(1));
+
+    // drain part way, so that reads are in flight at the reset
+    ring_mode[1] = MODE_IDLE;
+    ring_mode[2] = MODE_IDLE;
+    set_eject(AGENT_RANDOM, 50);
+    wait_cycles(9 + extra);
+  endtask
+
+  task automatic check_empty_after_reset(string label);
+    expect_register(ADDR_CONTROL, 32'h0, $sformatf("%s: control", label));
+    expect_register(ADDR_STATUS, 32'h0, $sformatf("%s: status", label));
+    expect_register(ADDR_INJECT_COUNT, 32'h0, $sformatf("%s: inject count", label));
+    expect_register(ADDR_EJECT_COUNT, 32'h0, $sformatf("%s: eject count", label));
+    set_control(38, 1'b1);
+    wait_cycles(30);
+  endtask
+
+  // reset with every buffer and queue loaded, then use each from its reset state
+  task automatic test_loaded_resets();
+    lap_returns = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      load_everything(round);
+      core_reset(8 + round);
+      set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+      check_empty_after_reset($sformatf("reset %0d", round));
+      set_inject(AGENT_IDLE, 0);
+      set_eject(AGENT_ALWAYS, 100);
+      settle($sformatf("after reset %0d", round), 600);
+
+      for (int b = 0; b < RINGS; b++)
+        fill_and_drain(b, 0);
+      eject_fill_case($sformatf("eject queue after reset %0d", round), EJECT_ENTRIES + 2);
+      set_eject(AGENT_ALWAYS, 100);
+      settle($sformatf("eject drain after reset %0d", round), 400);
+      set_control(38, 1'b0);
+      wait_cycles(8);
+      fill_inject($sformatf("inject queues after reset %0d", round));
+      set_control(38, 1'b1);
+      set_inject(AGENT_IDLE, 0);
+      settle($sformatf("inject drain after reset %0d", round), 800);
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2017,15 +2607,43 @@ module ring_stop_tb;
     model = new();
     case (test_name)
       "workload": test_workload();
-      "swaps": test_swaps();
-      "reserve": test_reserve();
-      "eject": test_eject();
+      "swaps": begin
+        test_swaps();
+        test_buffer_fill();
+      end
+      "reserve": begin
+        test_threshold();
+        test_reserve();
+      end
+      "lapse": test_lapse();
+      "eject": begin
+        test_eject();
+        test_eject_fill();
+      end
+      "inject": begin
+        test_inject_fill();
+        test_inject_banks();
+      end
       "throttle": test_throttle();
       "registers": test_registers();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_loaded_resets();
+      end
       "register_reset": test_register_reset();
-      "lapse": test_lapse();
-      "random": test_random();
+      "random": begin
+        test_random();
+        test_buffer_mix();
+      end
+
+      // parts of the runs above, alone
+      "buffer_fill": test_buffer_fill();
+      "buffer_mix": test_buffer_mix();
+      "threshold": test_threshold();
+      "inject_fill": test_inject_fill();
+      "inject_banks": test_inject_banks();
+      "eject_fill": test_eject_fill();
+      "loaded_resets": test_loaded_resets();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
