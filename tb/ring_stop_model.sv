@@ -40,6 +40,12 @@ package ring_stop_model;
   localparam int EJECT_DELIVERY = 16;
   localparam int LAPSE_MARGIN = 3;
 
+  // After a departure the head register refills only in a slot that no
+  // write takes, so writes in every slot can fill the memory while the head
+  // holds one flit. A buffer one entry short of full may then refuse a flit
+  // until REFILL_SLOTS slots without a write have passed.
+  localparam int REFILL_SLOTS = 3;
+
   // A class with BACKLOG flits queued has both heads presented, so a test
   // that asks for it can require an inject into every free output.
   localparam int BACKLOG = 8;
@@ -201,6 +207,8 @@ package ring_stop_model;
     int    buffer_written[RINGS][$];
     int    last_departure[RINGS];
     int    unused_free[RINGS];
+    bit    head_short[RINGS];
+    int    refill_slots[RINGS];
 
     // swap reservations, side 0 from the lower ring and side 1 from the upper
     bit reservation_valid[RINGS][2];
@@ -287,6 +295,8 @@ package ring_stop_model;
         buffer_written[r].delete();
         last_departure[r] = -1000;
         unused_free[r] = 0;
+        head_short[r] = 1'b0;
+        refill_slots[r] = 0;
         buffer_wait_low[r] = 0;
         buffer_wait_high[r] = 0;
         reservation_valid[r][0] = 1'b0;
@@ -814,6 +824,8 @@ package ring_stop_model;
             last_departure[r] = s;
             unused_free[r] = 0;
             departure_slot[r][s] = 1'b1;
+            head_short[r] = 1'b1;
+            refill_slots[r] = 0;
             continue;
           end
           begin
@@ -843,6 +855,14 @@ package ring_stop_model;
                            s, r, buffer[r].size(), r, unused_free[r]));
         end
       end
+
+      // count the slots in which the head register could refill
+      for (int w = 0; w < RINGS; w++)
+        if (!departed[w] && !(buffer_written[w].size() > 0 && buffer_written[w][$] == s)) begin
+          refill_slots[w]++;
+          if (refill_slots[w] >= REFILL_SLOTS)
+            head_short[w] = 1'b0;
+        end
 
       check_inject(s, c, enabled, maybe_enabled, unsure || starvation_unsure, injected_ring, injected_class,
                    leave_valid, leave_flit, free_outputs, throttled_sure, throttled_maybe);
@@ -1012,7 +1032,7 @@ package ring_stop_model;
         room_sure = free_low > reserved_high;
         room_maybe = free_high > reserved_low;
       end
-      hazard = buffer[w].size() >= 1 && s - last_departure[w] <= 3;
+      hazard = (buffer[w].size() >= 1 && s - last_departure[w] <= 3) || (head_short[w] && free_low == 1);
       stayed = leave_valid[r] === 1'b1 && leave_flit[r] === moved;
 
       if (stayed) begin
