@@ -182,6 +182,9 @@ module ring_stop_tb;
   int  near_percent = 0;
   int  loop_max = 2;
   int  exchange_percent = 0;
+
+  // The directed cases count ejects and deflects exactly, so a flit that
+  // deflects there leaves the bench instead of coming back a lap later.
   bit  lap_returns = 1'b1;
 
   typedef struct {
@@ -271,8 +274,9 @@ module ring_stop_tb;
       inject_ready_exact[k] = 1'b0;
       inject_ready_seen[k] = 1'b0;
     end
+    // start the sources' tags apart, so that every tag bit changes in a run
     for (int i = 0; i < STOPS; i++)
-      next_tag[i] = 0;
+      next_tag[i] = (i * 397) % 1024;
     for (int i = 0; i < HISTORY; i++) begin
       token_valid_history[i] = 1'b0;
       token_stop_history[i] = 0;
@@ -417,7 +421,7 @@ module ring_stop_tb;
   function automatic int output_mode(int c);
     if (c >= reset_assert && c <= reset_assert + 3)
       return 1;
-    if (c > reset_assert + 3 && (core_in_reset || c <= reset_release + 3))
+    if (c > reset_assert + 3 && (core_in_reset || c <= reset_release + 4))
       return 2;
     return 0;
   endfunction
@@ -733,6 +737,8 @@ module ring_stop_tb;
       inject_ready_sampled[k] = ready;
       if (c >= judge_from && mode == 2 && ready !== 1'b0)
         error($sformatf("tile_inject_ready[%0d] high during core reset", k));
+      if (c >= judge_from && mode == 0 && ready !== 1'b0 && ready !== 1'b1)
+        error($sformatf("tile_inject_ready[%0d] is unknown", k));
 
       // While the stop is disabled nothing leaves the queue, so ready must
       // follow its occupancy exactly once it has been seen high.
