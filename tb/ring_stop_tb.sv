@@ -2357,6 +2357,15 @@ module ring_stop_tb;
         write_register(ADDR_LOOP_THRESHOLD, 32'(thresholds[i]));
       reservation_case(buffers[i], sides[i], thresholds[i], i == 2);
     end
+
+    // reset while each buffer and side holds a reservation
+    write_register(ADDR_LOOP_THRESHOLD, 32'd15);
+    for (int b = 0; b < RINGS; b++) begin
+      if (b > 0)
+        reservation_case(b, b - 1, 15, 1'b1);
+      if (b < RINGS - 1)
+        reservation_case(b, b + 1, 15, 1'b1);
+    end
     settle("threshold", 300);
   endtask
 
