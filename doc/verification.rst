@@ -14,9 +14,14 @@ Testbench
 reference model in ``tb/ring_stop_model.sv``. It closes the four rings on
 themselves through a delay line that stands for the other 63 stops, and
 drives the tile ports and the register port with their own agents. A
-scoreboard follows every flit by source and tag. Each run ends in
-``BENCH PASS`` or ``BENCH FAIL``, and the sign-off command runs it on the RTL,
-on the netlists and under mutation.
+scoreboard follows every flit by source and tag. Idle ring and inject inputs
+carry random bits, so that a flit taken without its valid bit shows on the
+outputs. Each run ends in ``BENCH PASS`` or ``BENCH FAIL``, and the sign-off
+command runs it on the RTL, on the netlists and under mutation.
+
+Every level's design description lists the same twelve runs, because the
+partitions are tested where they stand in the top. A run can hold several
+tests one after the other, and only the first powers the stop on.
 
 .. list-table::
    :header-rows: 1
@@ -28,14 +33,28 @@ on the netlists and under mutation.
        throughput figures and gives the activity for power
    * - ``swaps``
      - swaps up and down, straight through into an idle lane, exchange with
-       full buffers, contested write ports
+       full buffers, contested write ports; then every swap buffer filled
+       behind a full ring and drained in order, with contests at buffers 1
+       and 2, and every buffer churned while its ring is busy part of the
+       time
    * - ``reserve``
-     - swap reservations: made at the loop threshold, taken only by the
-       owner, lapsing after 320 cycles, held for an owner that returns after
-       256 cycles
+     - the loop threshold at seven values, each with a flit one below it
+       that is refused without a reservation and one at it that reserves,
+       and a core reset while a reservation is held; then swap reservations
+       taken only by the owner, lapsing after 320 cycles, held for an owner
+       that returns after 256 cycles
+   * - ``lapse``
+     - a reservation in every buffer and on both sides of buffers 1 and 2
+       that nobody claims, and a stranger written after the lapse
    * - ``eject``
      - eject credits with the queue one entry from full, eject reservation of
-       a looping flit, a one-flit inject queue
+       a looping flit, a one-flit inject queue; then the eject queue filled
+       past full with the tile stalled and drained at several take rates,
+       with a core reset while it is part full
+   * - ``inject``
+     - both inject queues filled to 128 while the stop is disabled and
+       drained in round-robin order, before and after a core reset; then
+       uneven pushes and pops, so that both bank orders occur
    * - ``throttle``
      - token forwarding, removal and the hop limit, insertion when starved,
        a starved stop under foreign tokens, a swap-buffer head behind a full
@@ -43,11 +62,36 @@ on the netlists and under mutation.
    * - ``registers``
      - reset values, reads and writes, counters and their clear, unmapped
        addresses
-   * - ``core_reset``, ``register_reset``
-     - each reset alone in mid-traffic, after odd and even numbers of
-       accesses, with an access in the first cycle after it
+   * - ``core_reset``
+     - the core reset alone in mid-traffic, after odd and even numbers of
+       accesses, with an access in the first cycle after it; then the core
+       reset with every swap buffer and queue loaded, after which each is
+       filled and drained from its reset state
+   * - ``register_reset``
+     - the register reset alone in mid-traffic, after odd and even numbers
+       of accesses, with a clear cut short, a reset while ``reg_ack`` is high
+       and a request raised during the reset
    * - ``random``
-     - random traffic with two seeds
+     - random traffic with two seeds, then mixed traffic with a slow tile at
+       stop 22 (seed 1) or 51 (seed 2)
+
+The tests that a run holds after its first can also be run alone, as
+``+test=buffer_fill``, ``threshold``, ``eject_fill``, ``inject_fill``,
+``inject_banks``, ``loaded_resets`` and ``buffer_mix``.
+
+Some tests tighten the model's bounds while they run. A swap buffer that
+drains with no write competing may leave its ring idle for one cycle at most,
+and its head register must leave in the first two free slots. While a class
+holds eight or more flits, both its heads are presented, so every free output
+whose buffer is empty must take an inject and the classes must alternate.
+While the stop is disabled, ``tile_inject_ready`` must follow the queue's
+occupancy exactly.
+
+Elsewhere the model allows what the interface leaves free. A swap buffer may
+leave its ring idle for three cycles while its head refills. A buffer one
+entry short of full may refuse a swap while its head register waits for a
+refill that writes in every slot hold off, until three slots without a write
+have passed since its last departure.
 
 Protocol models
 ---------------
@@ -113,7 +157,53 @@ ring_stop-11), and 3,198 drivers of the top have no parasitics at all. The
 check prints both counts but does not fail on them, so its slack near a
 partition's edge rests on part of the wire only.
 
-Coverage is measured by the sign-off command. The design's own testbench
-reaches 93.3% of the lane's lines and 91.3% of its branches, all of
-tile_queues' and 99.3% of the top's (runs ring_lane-18 and tile_queues-08,
-and the coverage runs of the RTL freeze).
+Coverage and mutants are measured by the sign-off command (``signoff run
+signoff/NAME.toml --only bench,mutants`` and ``--only coverage`` at commit
+7851577). The twelve runs take 0.85 s (lane), 0.92 s (tile_queues) and
+0.96 s (top) together in Verilator, against the command's bound of 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants caught, all
+     - Mutants caught, control
+     - Lines
+     - Branches
+   * - ``ring_lane``
+     - 28 of 30
+     - 19 of 20
+     - 100% (60 of 60)
+     - 100% (23 of 23)
+   * - ``tile_queues``
+     - 28 of 30
+     - 19 of 20
+     - 100% (65 of 65)
+     - 100% (20 of 20)
+   * - ``ring_stop``
+     - 28 of 30
+     - 20 of 20
+     - 99.3% (405 of 408)
+     - 99.3% (151 of 152)
+
+The sign-off command's bars are 85% of all mutants and 70% of the control
+mutants. Eight mutants survive, and none of them changes what the interface
+specifies at the top's ports:
+
+- In the lane, the reset values of the arrival header (bit 27) and of
+  ``arrival_here``, and the reset of the second head entry's fill flag. The
+  allocator reads the header and ``arrival_here`` only with
+  ``arrival_valid``, and the fill flag clears in the first reset cycle,
+  because the allocator's read select is low in reset.
+- In tile_queues, bit 5 of the next count in the inject queue's ready
+  compare, which differs only at counts above 128, and the write bypass of
+  an inject queue and of the eject queue. Without a bypass a flit goes
+  through the memory and arrives a few cycles later, and the interface
+  leaves inject and eject latency free.
+- At the top, a register bridge that loads the access kind in every cycle,
+  which differs only when ``reg_write`` changes while ``reg_req`` is high,
+  and an arrival clock gate that is always on, which changes power alone.
+
+The three lines that the top leaves uncovered are the default arm of the
+allocator's select on the pops in flight of one class, for two pops in
+flight (``rtl/ring_allocator.sv``, lines 384 to 386), which no run reaches.

@@ -49,8 +49,8 @@ lanes.
 | Ring flits per cycle | at least 3.99 | 4.00 | bench `+test=workload` |
 | Inject flits per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
 | Eject flits per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
-| Mutants caught (all, control) | 85%, 70% | lane 28/30, 19/20; queues 28/30, 19/20; top 28/30, 19/20 (with the directed bench) | CI |
-| Coverage of lines and branches | 90% | lane 93.3% and 91.3%, tile_queues 100%, top 99.3% | CI |
+| Mutants caught (all, control) | 85%, 70% | lane 28/30, 19/20; queues 28/30, 19/20; top 28/30, 20/20, by the design's own bench | `--only bench,mutants` at commit 7851577 |
+| Coverage of lines and branches | 90% | lane 100% and 100%, tile_queues 100% and 100%, top 99.3% and 99.3% | `--only coverage` at commit 7851577 |
 | SLVT share of cells | at most 28% | 3.7% of the design at placement | `make slvt-share` |
 | Lane utilization at start | 46% | 46.0% | `make check-floorplan` |
 | Queue utilization at start | 52% | 52.0% | `make check-floorplan` |
