@@ -1,80 +1,10 @@
 Revision A1 testbench and reference model
 
-diff --git a/tb/ring_stop_directed_tb.sv b/tb/ring_stop_directed_tb.sv
-index ae8e9dd..92c535e 100644
---- a/tb/ring_stop_directed_tb.sv
-+++ b/tb/ring_stop_directed_tb.sv
-@@ -170,6 +170,11 @@ module ring_stop_directed_tb;
-   // configuration as programmed
-   int cfg_stop = 0;
-   bit cfg_enable = 1'b0;
-+  int cfg_loop_threshold = 8;
-+
-+  // revision under test, A1 unless +revision=A0
-+  string revision_name = "A1";
-+  bit    revision_a1 = 1'b1;
- 
-   // reset bookkeeping
-   bit  reset_active = 1'b1;
-@@ -553,17 +558,25 @@ module ring_stop_directed_tb;
-       bit north_bid = north < RINGS && arrive[north] && kind[north] == KIND_BID && target[north] == b;
-       int winner;
-       int wins = 0;
-+      bit upper_first;
-       if (!south_bid && !north_bid)
-         continue;
--      winner = south_bid ? south : north;
-+
-+      // revision A1 lets the upper flit win when only it has reached the loop threshold
-+      upper_first = revision_a1 && south_bid && north_bid && flit_loop(arrival[north]) >= cfg_loop_threshold &&
-+                    flit_loop(arrival[south]) < cfg_loop_threshold;
-+      winner = south_bid && !upper_first ? south : north;
-       if (south_bid && !bid_refused[south])
-         wins++;
-       if (north_bid && !bid_refused[north])
-         wins++;
-       if (wins > 1)
-         error($sformatf("slot %0d: buffer %0d took two flits in one cycle", s, b));
--      if (south_bid && north_bid && !bid_refused[north])
-+      if (south_bid && north_bid && !upper_first && !bid_refused[north])
-         error($sformatf("slot %0d: the flit from ring %0d won buffer %0d over ring %0d", s, north, b, south));
-+      if (upper_first && !bid_refused[south])
-+        error($sformatf("slot %0d: the flit from ring %0d won buffer %0d over ring %0d at the loop threshold", s,
-+                        south, b, north));
-       for (int side = 0; side < 2; side++) begin
-         int r = side == 0 ? south : north;
-         int serial;
-@@ -879,6 +892,8 @@ module ring_stop_directed_tb;
-   task automatic write_register(logic [11:0] addr, logic [31:0] data);
-     logic [31:0] unused;
-     reg_access(1'b1, addr, data, unused);
-+    if (addr == ADDR_LOOP_THRESHOLD)
-+      cfg_loop_threshold = int'(data[3:0]);
-   endtask
- 
-   task automatic expect_register(logic [11:0] addr, logic [31:0] value, string label);
-@@ -926,6 +941,7 @@ module ring_stop_directed_tb;
-     last_inject_class = -1;
-     cfg_stop = 0;
-     cfg_enable = 1'b0;
-+    cfg_loop_threshold = 8;
-   endfunction
- 
-   // core reset in mid-traffic
-@@ -1483,6 +1499,8 @@ module ring_stop_directed_tb;
-   initial begin
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("seed=%d", seed));
-+    if ($value$plusargs("revision=%s", revision_name))
-+      revision_a1 = revision_name != "A0";
-     random_state ^= 64'(seed) * 64'h0000_0100_0000_01b3;
-     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-     case (test_name)
 diff --git a/tb/ring_stop_model.sv b/tb/ring_stop_model.sv
-index 097715a..48dfc11 100644
+index b52e20b..fb436d4 100644
 --- a/tb/ring_stop_model.sv
 +++ b/tb/ring_stop_model.sv
-@@ -123,6 +123,9 @@ package ring_stop_model;
+@@ -147,6 +147,9 @@ package ring_stop_model;
      int error_limit = 20;
      int last_slot = -1;
  
@@ -84,7 +14,7 @@ index 097715a..48dfc11 100644
      // counts for the progress lines
      int checked_outputs;
      int ejects_seen;
-@@ -133,6 +136,8 @@ package ring_stop_model;
+@@ -157,6 +160,8 @@ package ring_stop_model;
      int buffered_seen;
      int deflects_seen;
      int refusals_seen;
@@ -93,7 +23,7 @@ index 097715a..48dfc11 100644
      int hazard_refusals;
      int contests_seen;
      int swap_reservations_made;
-@@ -214,6 +219,17 @@ package ring_stop_model;
+@@ -251,6 +256,17 @@ package ring_stop_model;
  
      read_check_t read_checks[$];
  
@@ -111,7 +41,7 @@ index 097715a..48dfc11 100644
      // flits that arrived while a core reset took hold
      bit loose_arrivals[int];
  
-@@ -279,6 +295,9 @@ package ring_stop_model;
+@@ -324,6 +340,9 @@ package ring_stop_model;
      // core reset asserted in cycle assert_cycle and complete in wipe_cycle
      function void core_reset(int assert_cycle, int wipe_cycle);
        wipe_state();
@@ -121,7 +51,7 @@ index 097715a..48dfc11 100644
        register_value[0] = 32'd0;
        register_value[1] = LOOP_RESET;
        register_value[2] = STARVATION_RESET;
-@@ -363,6 +382,8 @@ package ring_stop_model;
+@@ -408,6 +427,8 @@ package ring_stop_model;
  
      // register port, called by the host agent
      function void register_request(bit write, logic [11:0] addr, logic [31:0] wdata, int cycle);
@@ -130,7 +60,7 @@ index 097715a..48dfc11 100644
        if (!write || addr > ADDR_STARVATION_THRESHOLD)
          return;
        open_from = cycle - 1;
-@@ -406,6 +427,8 @@ package ring_stop_model;
+@@ -451,6 +472,8 @@ package ring_stop_model;
          end else if (addr >= ADDR_INJECT_COUNT && addr <= ADDR_DEFLECT_COUNT) begin
            clear_first[addr - ADDR_INJECT_COUNT] = req_cycle - 4;
            clear_last[addr - ADDR_INJECT_COUNT] = ack_cycle + 1;
@@ -139,15 +69,15 @@ index 097715a..48dfc11 100644
          end
          return;
        end
-@@ -434,9 +457,65 @@ package ring_stop_model;
+@@ -479,7 +502,63 @@ package ring_stop_model;
          register_has_alternative[addr] = 1'b1;
        end else if (addr >= ADDR_INJECT_COUNT && addr <= ADDR_DEFLECT_COUNT) begin
          clear_last[addr - ADDR_INJECT_COUNT] = end_cycle + 1;
 +      end else if (addr == ADDR_STATUS && wdata[2]) begin
 +        flag_clear_close(end_cycle, 1'b0);
-       end
-     endfunction
- 
++      end
++    endfunction
++
 +    // A write of one to STATUS bit 2 clears the flag at one clock edge
 +    // between the request and the acknowledge. An aborted write may not
 +    // clear it at all.
@@ -193,19 +123,17 @@ index 097715a..48dfc11 100644
 +        flag_sets_seen++;
 +      end else if (out_valid !== 1'b0 && out_valid !== 1'b1) begin
 +        flag_one = 1'b1;
-+      end
+       end
 +      flag_zero_history.push_back(flag_zero);
 +      flag_one_history.push_back(flag_one);
 +    endfunction
 +
 +    function logic [31:0] status_fixed();
 +      return revision_a1 ? 32'hffff_ff00 : 32'hffff_ff04;
-+    endfunction
-+
+     endfunction
+ 
      // a read that overlapped a core reset, for configuration registers only
-     function void register_read_across_reset(logic [11:0] addr, logic [31:0] rdata,
-                                              logic [31:0] previous);
-@@ -739,7 +818,12 @@ package ring_stop_model;
+@@ -784,7 +863,14 @@ package ring_stop_model;
            if (w > 0 && wants[w - 1] == w && !exchanged[w - 1])
              winner = w - 1;
            if (w < RINGS - 1 && wants[w + 1] == w && !exchanged[w + 1]) begin
@@ -213,13 +141,15 @@ index 097715a..48dfc11 100644
 +            if (winner >= 0 && upper_first(arrive_flit[w - 1], arrive_flit[w + 1], c)) begin
 +              contests_seen++;
 +              upper_wins_seen++;
++              buffer_refused[w]++;
++              swap_outcome[flit_serial(arrive_flit[w - 1])] = OUTCOME_REFUSED;
 +              swap_failed(s, w - 1, w, 0, arrive_flit[w - 1], c, stop);
 +              winner = w + 1;
 +            end else if (winner >= 0) begin
                contests_seen++;
-               swap_failed(s, w + 1, w, 1, arrive_flit[w + 1], c, stop);
-             end else begin
-@@ -896,6 +980,13 @@ package ring_stop_model;
+               buffer_refused[w]++;
+               swap_outcome[flit_serial(arrive_flit[w + 1])] = OUTCOME_REFUSED;
+@@ -954,6 +1040,13 @@ package ring_stop_model;
        return 1'b0;
      endfunction
  
@@ -233,7 +163,7 @@ index 097715a..48dfc11 100644
      function void swap_failed(int s, int r, int w, int side, flit_t a, config_t c, int stop);
        fixed_valid[r] = 1'b1;
        fixed_flit[r] = leaving(a, stop);
-@@ -1119,7 +1210,7 @@ package ring_stop_model;
+@@ -1194,7 +1287,7 @@ package ring_stop_model;
  
      function void record_slot(int s, config_t c, bit enabled, bit unsure, bit throttled_sure,
                                bit throttled_maybe);
@@ -242,7 +172,7 @@ index 097715a..48dfc11 100644
        logic [31:0] value = 32'd0;
        bit starved_low;
        bit starved_high;
-@@ -1160,8 +1251,12 @@ package ring_stop_model;
+@@ -1235,8 +1328,12 @@ package ring_stop_model;
            value[4 + w] = any;
          end
        end
@@ -256,7 +186,7 @@ index 097715a..48dfc11 100644
          status_value_history.push_back(32'd0);
        end
        status_known_history.push_back(known);
-@@ -1211,6 +1306,8 @@ package ring_stop_model;
+@@ -1286,6 +1383,8 @@ package ring_stop_model;
        bit forward = in_valid && in_stop != c.stop && in_hops < HOP_LIMIT;
        bit allow = 1'b0;
        bit require = 1'b1;
@@ -266,10 +196,10 @@ index 097715a..48dfc11 100644
          return;
        for (int x = t - 10; x <= t - 1; x++)
 diff --git a/tb/ring_stop_tb.sv b/tb/ring_stop_tb.sv
-index 720abe1..d695422 100644
+index 5f3a77b..252a4e8 100644
 --- a/tb/ring_stop_tb.sv
 +++ b/tb/ring_stop_tb.sv
-@@ -29,6 +29,7 @@ module ring_stop_tb;
+@@ -31,6 +31,7 @@ module ring_stop_tb;
  
    // run options
    string test_name = "workload";
@@ -277,7 +207,7 @@ index 720abe1..d695422 100644
    int    seed = 1;
    int    trace_serial = -1;
    real   period_ns = 1.176;
-@@ -1004,6 +1005,9 @@ module ring_stop_tb;
+@@ -1084,6 +1085,9 @@ module ring_stop_tb;
               model.swap_reservations_taken, model.eject_reservations_made, model.eject_reservations_taken);
      $display("tokens: %0d forwarded, %0d removed, %0d inserted; %0d injects past the throttle while starved",
               model.tokens_forwarded, model.tokens_removed, model.tokens_inserted, model.throttle_bypass_injects);
@@ -287,7 +217,7 @@ index 720abe1..d695422 100644
      if (total_errors() == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1277,13 +1281,14 @@ module ring_stop_tb;
+@@ -1371,13 +1375,14 @@ module ring_stop_tb;
      wait_until(a + 350);
      read_register(ADDR_STATUS);
  
@@ -304,8 +234,32 @@ index 720abe1..d695422 100644
      send(2, b, loser);
      send(0, b + 1, ring_flit(dest_on_ring(2), 0));
      send(2, b + 1, ring_flit(dest_on_ring(1), 6));
-@@ -2009,12 +2014,270 @@ module ring_stop_tb;
-     read_all_registers();
+@@ -2164,7 +2169,8 @@ module ring_stop_tb;
+   endfunction
+ 
+   // Fill buffer b behind a full ring and drain it in order. In the first
+-  // contests slots a flit bids from each side, and the lower ring must win.
++  // contests slots a flit bids from each side, and the lower ring must win
++  // unless revision A1 gives the port to the upper flit at the loop threshold.
+   task automatic fill_and_drain(int b, int contests);
+     int offers = BUFFER_ENTRIES + 5;
+     int first = cycle + 6;
+@@ -2182,8 +2188,12 @@ module ring_stop_tb;
+       send(feeder(b, i), first + i, ring_flit(dest_on_ring(b), random_below(3)));
+       if (i < contests && b > 0 && b < RINGS - 1) begin
+         flit_t loser = ring_flit(dest_on_ring(b), random_below(3));
++        flit_t lower;
+         send(b + 1, first + i, loser);
+-        send(b - 1, first + i, ring_flit(dest_on_ring(b), random_below(3)));
++        lower = ring_flit(dest_on_ring(b), random_below(3));
++        send(b - 1, first + i, lower);
++        if (model.upper_first(lower, loser, model.config_at(first + i)))
++          loser = lower;
+         losers.push_back(loser);
+         contested++;
+       end
+@@ -2614,12 +2624,270 @@ module ring_stop_tb;
+     end
    endtask
  
 +  // Revision A1 cases
@@ -574,12 +528,12 @@ index 720abe1..d695422 100644
 +      model.revision_a1 = revision_name != "A0";
      case (test_name)
        "workload": test_workload();
-       "swaps": test_swaps();
-@@ -2026,6 +2289,7 @@ module ring_stop_tb;
-       "register_reset": test_register_reset();
-       "lapse": test_lapse();
-       "random": test_random();
+       "swaps": begin
+@@ -2650,6 +2918,7 @@ module ring_stop_tb;
+         test_random();
+         test_buffer_mix();
+       end
 +      "a1": test_a1();
-       default: error($sformatf("unknown test %s", test_name));
-     endcase
-     wait_cycles(4);
+ 
+       // parts of the runs above, alone
+       "buffer_fill": test_buffer_fill();
