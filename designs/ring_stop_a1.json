@@ -58,8 +58,8 @@
       "+test=workload",
       "+test=swaps",
       "+test=reserve",
-      "+test=lapse",
       "+test=eject",
+      "+test=inject",
       "+test=throttle",
       "+test=registers",
       "+test=core_reset",

@@ -551,8 +551,8 @@ last line, and each prints its time.
    * - ``make a1-src``
      - the patched copy in ``build/a1/src``
    * - ``make a1-bench``
-     - every run of the A1 description, the A0 configuration's extra
-       benches and each A1 case on its own, on the A1 RTL
+     - every run of the A1 description and each A1 case on its own, on the
+       A1 RTL
    * - ``make a1-bench A1_DESIGN=ring_stop A1_RUNS=cases``
      - the A1 cases on the A0 RTL, where those that the two revisions
        decide differently must fail

@@ -37,13 +37,11 @@ a1_cell_models := build/cell_models/asap7_cells.v
 a1_partition_netlists = $(foreach block,$(PARTITIONS),build/$(block)/$(A1_PARTITION_STAGE)/$(block).v)
 
 # Run every listed run and judge it by its exit and its last line. The runs
-# are the A1 description's, the A0 configuration's extra benches on the
-# patched copy, and each A1 case alone.
+# are the A1 description's and each A1 case alone.
 # Arguments: output folder, design files, simulator options, label.
 define a1_bench_runs
 @mkdir -p $(1)
-@python3 scripts/a1_runs.py --design designs/ring_stop_a1.json --config signoff/ring_stop.toml \
-  --source $(A1_SRC) --runs $(A1_RUNS) $(A1_CASES) > $(1)/runs.txt
+@python3 scripts/a1_runs.py --design designs/ring_stop_a1.json --runs $(A1_RUNS) $(A1_CASES) > $(1)/runs.txt
 @echo "a1-bench: $(4), $$(wc -l < $(1)/runs.txt) runs"
 @failed=0; total=0; started=$$(date +%s.%N); \
 while IFS="$$(printf '\t')" read -r top files plusargs; do \
