@@ -102,9 +102,15 @@ Revision A1). The model takes the revision from ``+revision=A0`` or
 ``+revision=A1``, and A1 is the default. Under A1 it applies the A1 rule to
 every contested write port and follows the throttle flag from the tokens on
 ``throttle_out``, so every ``STATUS`` read of every run checks bit 2. The
-directed testbench's contest check takes the same rule. One A0 run changes:
-in ``reserve`` the lower flit of the contest for buffer 1 is at the loop
-threshold under A1, so that the upper flit still loses and reserves.
+contests of the buffer fill in ``swaps`` expect the loser by the same rule.
+One A0 run changes: in ``reserve`` the lower flit of the contest for buffer 1
+is at the loop threshold under A1, so that the upper flit still loses and
+reserves.
+
+The A1 description lists the A0 runs and ``+test=a1``. It leaves out
+``lapse`` to stay within the sign-off command's twelve runs, because A1 does
+not change the reservation slots and ``reserve`` still lets a reservation
+lapse. ``make a1-bench`` runs the description's runs and each A1 case alone.
 
 ``+test=a1`` runs the cases below in turn after one start, and
 ``+test=a1 +case=NAME`` runs one of them. The loop threshold is 6 and the
@@ -144,7 +150,8 @@ against the model.
      - a register reset in mid-traffic leaves it set, with a starvation
        threshold high enough that no token is inserted around the reset
 
-These figures come from the commit that adds this section.
+These figures come from the commit that brings the A1 patch onto the merged
+testbench.
 
 .. list-table::
    :header-rows: 1
@@ -153,17 +160,17 @@ These figures come from the commit that adds this section.
      - Result
      - Time
    * - ``make a1-bench``, A1 RTL, with the simulator of the tools page
-     - 29 of 29 runs pass: the 12 of the A1 description, the 8 extra
-       directed runs and the 9 cases alone
-     - 12.3 s, each run compiled on its own
+     - 21 of 21 runs pass: the 12 of the A1 description and the 9 cases
+       alone
+     - 12.7 s, each run compiled on its own
    * - ``signoff run --only design,bench`` on a configuration with the
        top's limits and macros and the A1 description
      - design and bench pass, 12 runs
-     - 87 s, of which the 12 runs take 0.96 s and the rest is compilation
+     - 126 s, of which the 12 runs take 0.81 s and the rest is compilation
    * - ``make a1-bench A1_DESIGN=ring_stop A1_RUNS=cases``, A0 RTL
      - 7 of 9 fail: ``grant_upper`` and every flag case, each by the model
        and by its own assertion
-     - 2.6 s
+     - 2.7 s
 
 ``grant_both`` and ``grant_neither`` pass on A0 as well, because both
 revisions give the port to the lower ring there.
