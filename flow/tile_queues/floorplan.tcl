@@ -119,6 +119,134 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # Build the grid
 partition_grid $strap_pitch [list $sram_halo_x $sram_halo_y]
 
+# Move the header SRAMs' own M5 straps, with their vias, onto the nearest
+# M5 tracks. Off the tracks, a south pin on the first free track stood
+# 0.044 um from a strap, under the spacing that a strap that wide needs.
+set m5_grid [[block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_first m5_count m5_step
+set header_boxes {}
+foreach inst [find_instances *u_header] {
+  lappend header_boxes [$inst getBBox]
+}
+set moved 0
+foreach name {VDD VSS} {
+  set straps {}
+  set vias [dict create]
+  foreach swire [[[block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        dict lappend vias [lindex [$box getViaXY] 0] [list $swire $box]
+        continue
+      }
+      if {[[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      foreach header $header_boxes {
+        if {[$box xMin] >= [$header xMin] && [$box xMax] <= [$header xMax] && [$box yMax] <= [$header yMax]} {
+          lappend straps [list $swire $box]
+          break
+        }
+      }
+    }
+  }
+  foreach entry $straps {
+    lassign $entry swire box
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set track [expr {$m5_first + round(double($center - $m5_first) / $m5_step) * $m5_step}]
+    set shift [expr {$track - $center}]
+    if {$shift == 0} {
+      continue
+    }
+    if {![dict exists $vias $center]} {
+      set column {}
+    } else {
+      set column [dict get $vias $center]
+    }
+    set kept {}
+    foreach via_entry $column {
+      lassign $via_entry via_swire via
+      lassign [$via getViaXY] x y
+      if {$y < [$box yMin] || $y > [$box yMax]} {
+        lappend kept $via_entry
+      } else {
+        set master [$via getTechVia]
+        if {$master eq "NULL"} {
+          set master [$via getBlockVia]
+        }
+        odb::dbSBox_create $via_swire $master [expr {$x + $shift}] $y [$via getWireShapeType]
+        odb::dbSBox_destroy $via
+      }
+    }
+    dict set vias $center $kept
+    odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
+      [expr {[$box xMax] + $shift}] [$box yMax] [$box getWireShapeType]
+    odb::dbSBox_destroy $box
+    incr moved
+  }
+}
+puts "floorplan: $moved header straps moved onto the M5 tracks"
+
+# Add an M6 strap pair of supply pins from x low to x high, its VSS strap
+# centred at y, with a via to each M5 strap of its net that it crosses
+proc add_m6_pair {low high y} {
+  global m6_strap_width m6_strap_spacing
+  set layer [[ord::get_db_tech] findLayer M6]
+  set half [dbu [expr {$m6_strap_width / 2}]]
+  set center [dbu $y]
+  foreach name {VSS VDD} {
+    set net [[block] findNet $name]
+    set crossings {}
+    set via NULL
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          if {[$box getBlockVia] ne "NULL" && [string match via5_6* [[$box getBlockVia] getName]]} {
+            set via [$box getBlockVia]
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M5" && [$box xMin] >= [dbu $low]
+                  && [$box xMax] <= [dbu $high] && [$box yMin] <= $center - $half
+                  && [$box yMax] >= $center + $half} {
+          lappend crossings [list $swire [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+      }
+    }
+    if {$via eq "NULL" || [llength $crossings] == 0} {
+      error "add_m6_pair: no M5 strap or via of $name to join from $low to $high um"
+    }
+    set shape [list $layer [dbu $low] [expr {$center - $half}] [dbu $high] [expr {$center + $half}]]
+    odb::dbSBox_create [lindex $crossings 0 0] {*}$shape STRIPE
+    foreach crossing $crossings {
+      odb::dbSBox_create [lindex $crossing 0] $via [lindex $crossing 1] $center STRIPE
+    }
+    set pin [odb::dbBPin_create [$net getBTerms]]
+    odb::dbBox_create $pin {*}$shape
+    $pin setPlacementStatus FIRM
+    puts [format "floorplan: %s M6 strap from %.3f to %.3f um at y %.3f um, %d vias" \
+      $name $low $high [microns $center] [llength $crossings]]
+    set center [expr {$center + [dbu [expr {$m6_strap_width + $m6_strap_spacing}]]}]
+  }
+}
+
+# Cross the south band with an M6 pair of supply pins halfway between the
+# grid's first M6 pair and the top of the header SRAMs, and run another 1 um
+# below the north edge, over the band of rows there. Both stop short of the
+# west and east edges, so that the pins on M6 there have room to turn. The
+# top's M7 straps, every 10.8 um, cross each of them.
+set first_pair_top 0
+foreach swire [[[block] findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M6" && [$box yMin] < [dbu $header_height]} {
+      set first_pair_top [expr {max($first_pair_top, [microns [$box yMax]])}]
+    }
+  }
+}
+set m6_pair_height [expr {2 * $m6_strap_width + $m6_strap_spacing}]
+set south_pair_y [expr {($first_pair_top + $header_height - $m6_pair_height) / 2 + $m6_strap_width / 2}]
+set north_pair_y [expr {$core_height - $band_pair_inset - $m6_pair_height + $m6_strap_width / 2}]
+foreach y [list $south_pair_y $north_pair_y] {
+  add_m6_pair $band_pair_inset [expr {$core_width - $band_pair_inset}] [expr {round($y / 0.004) * 0.004}]
+}
+
 # Place the tile ports on the north edge: the eject port in the middle 30%,
 # which lies under the notch floor of the top, even inject classes west of it
 # and odd classes east of it, toward the notch walls that they come from

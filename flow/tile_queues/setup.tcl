@@ -39,6 +39,23 @@ set edge_layer M6
 set flit_pin_layer M5
 set strap_pitch 10.8
 
+# Grid
+# A header SRAM draws 4.2 mA on each rail, and one strap pair of the 10.8 um
+# pitch crossed it, so its current ran up to 9 um along its 0.096 um M4 pins
+# and it dropped 2.9% against 0.75% (run tile_queues-08). Each header SRAM
+# gets M5 pairs of its own 2.9 um apart, and the south band an M6 pair of
+# supply pins above the SRAMs' middle, so that no M5 strap carries their
+# current more than 2.2 um. The channels then dropped 1.36%, fed by two M5
+# pairs across 25 um of rows, and the north band 1.3%, 6 to 10 um above the
+# last M6 pair (run tile_queues-09), so the M5 straps stand 5.376 um apart
+# (112 M5 tracks, which keeps every strap on a track) and the north band
+# gets an M6 pair of its own.
+set rail_strap_pitch 5.376
+set sram_strap_pitch {fakeram7_64x28 2.9}
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set band_pair_inset 1.0
+
 # Placement
 # The density is held low because at 0.70 the placer packed the channels at
 # the class boundary to 75%, and the trial route overflowed there.
