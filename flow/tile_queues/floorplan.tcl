@@ -35,9 +35,11 @@ lappend queues $eject_queue
 # eject row stays upright, which keeps its read pins and prefetch registers
 # off the north end of the channels, where the tile ports' wires come in. A
 # flipped SRAM's pins lie half an M4 pitch off the tracks unless its row
-# starts 0.024 um off the grid of the upright rows. Rows either abut or
-# stand at least the wide-metal spacing of M4 apart, because a gap of
-# 0.024 um left the SRAMs' M4 obstructions closer than the rule allows.
+# starts 0.024 um off the grid of the upright rows. Rows stand at least the
+# wide-metal spacing of M4 apart, because a gap of 0.024 um left the SRAMs'
+# M4 obstructions closer than the rule allows. No two rows abut either: the
+# lowest read pin of an SRAM lies 0.048 um above its lower edge, and every
+# way into it broke that spacing to the obstruction of the row below.
 lassign [master_size fakeram7_64x256] sram_width sram_height
 lassign [master_size fakeram7_64x28] header_width header_height
 set track_pitch 0.048
@@ -50,7 +52,7 @@ foreach queue $queues {
   set flip [expr {$row % 2 == 0 && $queue ne $eject_queue}]
   set offset [expr {$flip ? $track_pitch / 2 : 0.0}]
   set y [expr {ceil(($top - $offset) / $track_pitch - 1e-6) * $track_pitch + $offset}]
-  if {$row > 0 && $y - $top > 1e-6 && $y - $top < $wide_spacing - 1e-6} {
+  if {$row > 0 && $y - $top < $wide_spacing - 1e-6} {
     set y [expr {ceil(($top + $wide_spacing - $offset) / $track_pitch - 1e-6) * $track_pitch + $offset}]
   }
   lappend row_y $y
