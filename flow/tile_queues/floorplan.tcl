@@ -278,14 +278,17 @@ foreach parity {0 1} from [list 0.5 $notch_east] to [list $notch_west [expr {$co
 
 # Place the inject bus to the lanes and the eject bus from the chain on the
 # south edge, bit by bit in the order of the lanes' pins. The allocator's
-# selects and heads sit in the middle of the edge.
+# selects and heads sit between the low and high words, so that every data
+# bit's pin lies on the side of the channel that holds the bit. The high
+# word is the last 256 bits.
 set allocator_pins [ports_matching {ctl_inject_* inject_head_* inject_popped* eject_write eject_freed}]
 set bus_pins {}
 foreach inject [ports_matching inject_flit*] eject [ports_matching eject_flit*] {
   lappend bus_pins $inject $eject
 }
-set half [expr {[llength $bus_pins] / 2}]
-set south_pins [concat [lrange $bus_pins 0 $half-1] $allocator_pins [lrange $bus_pins $half end]]
+set high_word_bits 256
+set split [expr {2 * ($flit_bits - $high_word_bits)}]
+set south_pins [concat [lrange $bus_pins 0 $split-1] $allocator_pins [lrange $bus_pins $split end]]
 spread_pins $south_pins south $flit_pin_layer 0.5 [expr {$core_width - 0.5}]
 
 # Place clock and scan at the south end of the west edge. The reset clears
