@@ -10,6 +10,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Swap in scan flops
 swap_scan_flops scan_en
 
+# Keep the prefetch counts and head pointers of the inject queues in the
+# south band beside the allocator's pins. The head select, from these
+# registers through the header mux to inject_head_header, has 331 ps, and
+# the placer had set the class 1 count 62 um north, amid the 540 bits that
+# its select also reaches, which put 110 um of wire on that path (run
+# tile_queues-08).
+set head_registers [concat \
+  [find_instances {g_class*.u_inject.prefetch_count*}] \
+  [find_instances {g_class*.u_inject.prefetch_head*}]]
+set allocator_x {}
+foreach port [ports_matching {ctl_inject_* inject_head_*}] {
+  set box [[lindex [[[block] findBTerm $port] getBPins] 0] getBBox]
+  lappend allocator_x [microns [$box xMin]]
+}
+set allocator_x [lsort -real $allocator_x]
+set head_reach 15.0
+confine_cells head_registers $head_registers [list [list \
+  [expr {[lindex $allocator_x 0] - $head_reach}] 0 \
+  [expr {[lindex $allocator_x end] + $head_reach}] $south_band]]
+
 # Place for timing
 global_placement -timing_driven -density $place_density
 
