@@ -46,6 +46,46 @@ foreach bterm [[block] getBTerms] {
 }
 puts "cells: $buffered port buffers"
 
+# Give each output whose buffer or inverter also feeds logic inside a copy
+# of that cell of its own. The inject heads' inverters also feed the inject
+# bus mux of the header bits, which then waited on the head port's wire, and
+# the block's timing view charged those bus bits for the port's load too.
+set copied 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set driver ""
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr others
+    }
+  }
+  if {$driver eq "" || $others == 0} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || ![regexp {^(BUF|INV)} [$master getName]]} {
+    continue
+  }
+  set copy [odb::dbInst_create [block] $master port_copy_$copied]
+  set port_net [odb::dbNet_create [block] port_copy_net_$copied]
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm Y] connect $port_net
+  $bterm connect $port_net
+  lassign [$inst getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  incr copied
+}
+puts "cells: $copied port drivers copied"
+
 # Repair with the scan enable switching, as at the tree, then setup and hold
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -56,6 +96,18 @@ detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file $dir/congestion_repaired.rpt
 check_placement
+
+# Hold every port net as it is, so that the repairs on the routed layout can
+# still size the port buffers but take none of them out
+set held 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
+    incr held
+  }
+}
+puts "cells: $held port nets held"
 
 # Check and save
 check_constrained
