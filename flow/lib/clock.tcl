@@ -31,8 +31,11 @@ proc detach_macro_clocks {} {
 }
 
 # Nets of the tree below a net that drive register clock pins, with the
-# tree's inverters counted, as {net upright} pairs
-proc tree_leaves {root existing} {
+# tree's inverters counted, as {net upright} pairs. With through_gates the
+# walk goes on through the clock pins of clock gates, and a clock gate is no
+# sink. Without it the walk stops at a clock gate and counts the net into
+# the gate as a leaf.
+proc tree_leaves {root existing {through_gates 0}} {
   set leaves {}
   set front [list [list $root 1]]
   set seen [dict create]
@@ -50,16 +53,25 @@ proc tree_leaves {root existing} {
           continue
         }
         set inst [$iterm getInst]
-        if {[dict exists $existing [$inst getName]]} {
-          if {[[$inst getMaster] isSequential]} {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        set gate [expr {$through_gates && [string match ICG* [$master getName]]}]
+        if {$gate && [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        if {[dict exists $existing [$inst getName]] && !$gate} {
+          if {[$master isSequential]} {
             incr sinks
           }
           continue
         }
-        # a cell of the new tree: follow its output
+
+        # follow a cell of the new tree or a clock gate
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            set flip [string match INV* [[$inst getMaster] getName]]
+            set flip [string match INV* [$master getName]]
             lappend next [list [$output getNet] [expr {$flip ? !$upright : $upright}]]
           }
         }
@@ -73,12 +85,23 @@ proc tree_leaves {root existing} {
   return $leaves
 }
 
+# Clock input net of a tree cell or clock gate
+proc clock_input_net {inst} {
+  set input [$inst findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm A]
+  }
+  return [$input getNet]
+}
+
 # Give each macro clock pin a buffer of its own beside it, fed from a net
 # some levels above the leaf of the register tree whose nearest register is
 # closest: one level puts the SRAM level with the registers of that leaf,
 # and each further level clocks it a tree stage earlier. Its large clock pin
-# then does not slow the leaf's registers.
-proc attach_macro_clocks {detached buffer_master levels} {
+# then does not slow the leaf's registers. With through_gates the leaves
+# below clock gates count too, and the feed then moves above every clock
+# gate between it and the root, since the SRAMs run on the free clock.
+proc attach_macro_clocks {detached buffer_master levels {through_gates 0}} {
   lassign $detached pins existing
   set master [[ord::get_db] findMaster $buffer_master]
   foreach entry $pins {
@@ -86,13 +109,17 @@ proc attach_macro_clocks {detached buffer_master levels} {
     lassign [$iterm getAvgXY] found x y
     set best ""
     set best_distance inf
-    foreach leaf [tree_leaves $root $existing] {
+    foreach leaf [tree_leaves $root $existing $through_gates] {
       lassign $leaf net upright
       if {!$upright} {
         continue
       }
       foreach sink [$net getITerms] {
-        if {![[[$sink getInst] getMaster] isSequential]} {
+        set sink_master [[$sink getInst] getMaster]
+        if {[$sink_master isBlock] || ![$sink_master isSequential]} {
+          continue
+        }
+        if {$through_gates && [string match ICG* [$sink_master getName]]} {
           continue
         }
         lassign [$sink getAvgXY] found sink_x sink_y
@@ -110,12 +137,17 @@ proc attach_macro_clocks {detached buffer_master levels} {
       set feed $root
     }
     for {set level 0} {$level < $levels && $feed ne $root} {incr level} {
-      set driver [[$feed getFirstOutput] getInst]
-      foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set feed [$input getNet]
-        }
+      set feed [clock_input_net [[$feed getFirstOutput] getInst]]
+    }
+
+    # step over the clock gates above the feed
+    set climb $feed
+    while {$climb ne $root} {
+      set driver [[$climb getFirstOutput] getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set feed [clock_input_net $driver]
       }
+      set climb [clock_input_net $driver]
     }
 
     set name [string map {/ _ . _} [plain_name $inst]]
