@@ -107,18 +107,6 @@ repair_routed 1 0 $hold_target $kit_dir/rcx_patterns.rules 600 \
 # Take up the wires of the nets at the violations that are left and route
 # them again, since the router alone stalls on them at the SRAMs' corners.
 # A round that leaves more violations is taken back.
-proc count_markers {report} {
-  file delete -force $report
-  check_routed_rules $report
-  if {![file exists $report]} {
-    return 0
-  }
-  set file [open $report]
-  set count [regexp -all {violation type} [read $file]]
-  close $file
-  return $count
-}
-
 set left [count_markers $dir/markers_0.rpt]
 for {set round 1} {$round <= 4 && $left > 0} {incr round} {
   set names {}

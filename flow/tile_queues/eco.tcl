@@ -26,19 +26,6 @@ repair_routed 3 0 $hold_target $kit_dir/rcx_patterns.rules $eco_route_time_limit
   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $dir/drc.rpt]
 
-# Count the violations that a route leaves, into a report
-proc count_markers {report} {
-  file delete -force $report
-  check_routed_rules $report
-  if {![file exists $report]} {
-    return 0
-  }
-  set file [open $report]
-  set count [regexp -all {violation type} [read $file]]
-  close $file
-  return $count
-}
-
 # Take up the wires of the nets at the violations that are left and route
 # them again, a bounded round at a time. A round that leaves more
 # violations is taken back.
