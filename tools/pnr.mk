@@ -11,8 +11,9 @@ $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
 # The stages up to placement call nothing from the libraries of the later
 # stages, so editing those does not place the levels again.
 pnr_late_library := flow/lib/clock.tcl flow/lib/route.tcl flow/lib/finish.tcl
+pnr_eco_library := flow/lib/markers.tcl
 pnr_final_library := flow/lib/names.tcl
-pnr_library := $(filter-out $(pnr_late_library) $(pnr_final_library),$(sort $(wildcard flow/lib/*.tcl)))
+pnr_library := $(filter-out $(pnr_late_library) $(pnr_eco_library) $(pnr_final_library),$(sort $(wildcard flow/lib/*.tcl)))
 pnr_corners := slow fast
 
 # Partition views that the top reads, from each partition's routed hand-off.
@@ -140,7 +141,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),cts,clock,place)))
 $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),global_route,global_route,cts)))
 $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),route,route,global_route)))
-$(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),eco,eco,route)))
+$(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),eco,eco,route,$(pnr_eco_library))))
 $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),final,final,eco,$(pnr_final_library))))
 
 # Hand-off views of a routed level: the merged GDS, the LEF, and one
