@@ -74,8 +74,12 @@ foreach bterm [[block] getBTerms] {
   if {$input eq "NULL" || ![regexp {^(BUF|INV)} [$master getName]]} {
     continue
   }
+  # The port's net keeps the port's name, because sign-off joins a port to
+  # the net of its name, and the inner loads take a new one.
   set copy [odb::dbInst_create [block] $master port_copy_$copied]
-  set port_net [odb::dbNet_create [block] port_copy_net_$copied]
+  set port_name [$net getName]
+  $net rename port_copy_net_$copied
+  set port_net [odb::dbNet_create [block] $port_name]
   [$copy findITerm A] connect [$input getNet]
   [$copy findITerm Y] connect $port_net
   $bterm connect $port_net
@@ -86,19 +90,18 @@ foreach bterm [[block] getBTerms] {
 }
 puts "cells: $copied port drivers copied"
 
-# Repair with the scan enable switching, as at the tree, then setup and hold
+# Repair with the scan enable switching, as at the tree, then setup and hold.
+# Slews keep a fifth of their limit in hand, because the port nets are held
+# behind this repair, and the detailed route took two tile inputs' wires to
+# their hold buffers past the limit (run tile_queues-09).
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement
-connect_supplies
-global_route -end_incremental -congestion_report_file $dir/congestion_repaired.rpt
-check_placement
 
-# Hold every port net as it is, so that the repairs on the routed layout can
-# still size the port buffers but take none of them out
+# Hold every port net as it is from here on, so that the repairs can still
+# size the port buffers but take none out. Held only after the global
+# route's setup repair, 18 ports lost their buffers to it (run
+# tile_queues-12).
 set held 0
 foreach bterm [[block] getBTerms] {
   set net [$bterm getNet]
@@ -108,6 +111,12 @@ foreach bterm [[block] getBTerms] {
   }
 }
 puts "cells: $held port nets held"
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+connect_supplies
+global_route -end_incremental -congestion_report_file $dir/congestion_repaired.rpt
+check_placement
 
 # Check and save
 check_constrained
