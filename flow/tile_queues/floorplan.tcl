@@ -180,6 +180,35 @@ foreach name {VDD VSS} {
       }
     }
     dict set vias $center $kept
+
+    # and the pin shape that the grid drew where the strap meets the die's
+    # edge, in a pin that may hold other shapes too
+    foreach port [[[block] findNet $name] getBTerms] {
+      foreach pin [$port getBPins] {
+        set shapes {}
+        set found 0
+        foreach shape [$pin getBoxes] {
+          set layer [$shape getTechLayer]
+          set corners [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          if {$layer eq [$box getTechLayer] && [$shape xMin] == [$box xMin] && [$shape xMax] == [$box xMax]} {
+            lset corners 0 [expr {[$shape xMin] + $shift}]
+            lset corners 2 [expr {[$shape xMax] + $shift}]
+            set found 1
+          }
+          lappend shapes [list $layer {*}$corners]
+        }
+        if {!$found} {
+          continue
+        }
+        set status [$pin getPlacementStatus]
+        odb::dbBPin_destroy $pin
+        set pin [odb::dbBPin_create $port]
+        foreach shape $shapes {
+          odb::dbBox_create $pin {*}$shape
+        }
+        $pin setPlacementStatus $status
+      }
+    }
     odb::dbSBox_create $swire [$box getTechLayer] [expr {[$box xMin] + $shift}] [$box yMin] \
       [expr {[$box xMax] + $shift}] [$box yMax] [$box getWireShapeType]
     odb::dbSBox_destroy $box
@@ -229,11 +258,13 @@ proc add_m6_pair {low high y} {
   }
 }
 
-# Cross the south band with an M6 pair of supply pins halfway between the
-# grid's first M6 pair and the top of the header SRAMs, and run another 1 um
-# below the north edge, over the band of rows there. Both stop short of the
-# west and east edges, so that the pins on M6 there have room to turn. The
-# top's M7 straps, every 10.8 um, cross each of them.
+# Cross each header pair with an M6 pair of supply pins halfway between the
+# grid's first M6 pair and the top of the SRAMs. Across the whole band the
+# pair left the south pins' wires too few tracks to turn (run
+# tile_queues-10). Another pair runs 1 um below the north edge, over the
+# band of rows there, and stops short of the west and east edges, so that
+# the pins on M6 there have room to turn. The top's M7 straps, every
+# 10.8 um, cross each of them.
 set first_pair_top 0
 foreach swire [[[block] findNet VDD] getSWires] {
   foreach box [$swire getWires] {
@@ -244,10 +275,13 @@ foreach swire [[[block] findNet VDD] getSWires] {
 }
 set m6_pair_height [expr {2 * $m6_strap_width + $m6_strap_spacing}]
 set south_pair_y [expr {($first_pair_top + $header_height - $m6_pair_height) / 2 + $m6_strap_width / 2}]
-set north_pair_y [expr {$core_height - $band_pair_inset - $m6_pair_height + $m6_strap_width / 2}]
-foreach y [list $south_pair_y $north_pair_y] {
-  add_m6_pair $band_pair_inset [expr {$core_width - $band_pair_inset}] [expr {round($y / 0.004) * 0.004}]
+foreach queue $queues {
+  set west [[lindex [find_instances "$queue.g_bank\[0\].u_memory.u_header"] 0] getBBox]
+  set east [[lindex [find_instances "$queue.g_bank\[1\].u_memory.u_header"] 0] getBBox]
+  add_m6_pair [microns [$west xMin]] [microns [$east xMax]] [expr {round($south_pair_y / 0.004) * 0.004}]
 }
+set north_pair_y [expr {$core_height - $band_pair_inset - $m6_pair_height + $m6_strap_width / 2}]
+add_m6_pair $band_pair_inset [expr {$core_width - $band_pair_inset}] [expr {round($north_pair_y / 0.004) * 0.004}]
 
 # Place the tile ports on the north edge: the eject port in the middle 30%,
 # which lies under the notch floor of the top, even inject classes west of it

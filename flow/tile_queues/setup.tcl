@@ -43,7 +43,7 @@ set strap_pitch 10.8
 # A header SRAM draws 4.2 mA on each rail, and one strap pair of the 10.8 um
 # pitch crossed it, so its current ran up to 9 um along its 0.096 um M4 pins
 # and it dropped 2.9% against 0.75% (run tile_queues-08). Each header SRAM
-# gets M5 pairs of its own 2.9 um apart, and the south band an M6 pair of
+# gets M5 pairs of its own 2.9 um apart, and each header pair an M6 pair of
 # supply pins above the SRAMs' middle, so that no M5 strap carries their
 # current more than 2.2 um. The channels then dropped 1.36%, fed by two M5
 # pairs across 25 um of rows, and the north band 1.3%, 6 to 10 um above the
