@@ -79,10 +79,15 @@ of class 1 across their boundary, where the inject bus mux joins the two
 classes. The eject row stays upright, which keeps its read pins and prefetch
 registers clear of the north end of the channels, where the tile ports'
 wires come in. A flipped SRAM's pins lie half an M4 pitch off the tracks
-unless its row starts 0.024 um off the grid of the upright rows. Rows that do
-not abut stand at least 0.072 um apart, the M4 wide-metal spacing, because
-the SRAMs' M4 obstructions 0.024 um apart broke it (run tile_queues-06). The
-rows stand at 6.504, 53.376 and 100.176 um.
+unless its row starts 0.024 um off the grid of the upright rows. Rows stand
+at least 0.072 um apart, the M4 wide-metal spacing, because the SRAMs' M4
+obstructions 0.024 um apart broke it (run tile_queues-06). No two rows abut
+either. The lowest read pin of an SRAM lies 0.048 um above its lower edge,
+so where the eject row abutted class 1 that pin stood 0.048 um from the
+class 1 obstruction, and every way into it broke the spacing (runs
+tile_queues-06 to -08). The eject row therefore stands 0.096 um above
+class 1, the next M4 grid position beyond 0.072 um. The rows stand at
+6.504, 53.376 and 100.272 um.
 
 The header SRAMs stand in a band along the south edge, one facing pair a
 queue with a 6.48 um gap between the two banks. The pairs are centred at one
@@ -100,7 +105,7 @@ eject queue's outputs reach its port.
      - From
    * - height
      - 151.47 um
-     - 6.48 (south band) + 3 x 46.80 + 0.096 (offsets and the row gap)
+     - 6.48 (south band) + 3 x 46.80 + 0.192 (offsets and the row gaps)
        + 4.32 (north band), rounded up to 561 rows
    * - SRAM area
      - 19,199.9 um2
@@ -136,7 +141,12 @@ lies over the other channel (class 0's high word and class 1's low word, 512
 wires), and these cross on M6 over the inner columns.
 
 Global placement is held to a density of 60%, which spreads the cells
-evenly over the channels. The scan chains keep the flops of each clock gate
+evenly over the channels. The prefetch counts and head pointers of the
+inject queues are held in the south band within 15 um of the allocator's
+pins, because the head select runs from them through the header mux to
+``inject_head_header`` within 331 ps. Left free, the placer set the class 1
+count 62 um north, amid the 540 bits that its select also reaches (run
+tile_queues-08). The scan chains keep the flops of each clock gate
 together, because chains in plain order of location hopped between gated
 branches and needed a hold buffer on 3,336 of their 8,208 links.
 
@@ -245,8 +255,8 @@ Pins
      - M5, the eject port in the middle 30%, even classes west of it and odd
        classes east of it
    * - tile_queues
-     - inject_flit and eject_flit by turns, with the allocator's group in the
-       middle
+     - inject_flit and eject_flit by turns, with the allocator's group
+       between the low and high words (after bit 283)
      - south
      - M5, in bit order
    * - tile_queues
@@ -311,6 +321,66 @@ where the drop is:
 
 The lane then drops 0.59% on each rail (run ring_lane-14), and the top's M7
 straps, 10.8 um apart, cross every new supply pin.
+
+tile_queues derives its grid from the current. Sign-off charges each SRAM
+the power that its model draws in the workload plus the specification's
+3.0 mW (64x256) or 0.5 mW (64x28), and each cell its own workload power, at
+0.7 V with every M6 supply pin as a source. The limit of 0.75% is 5.25 mV on
+each rail. The powers are those of run tile_queues-08's sign-off, an
+estimate, since the SRAMs have typical views only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current on each rail
+   * - 64x28 header SRAM
+     - 2.43 + 0.5 mW
+     - 4.19 mA, 0.52 mA on each of its 8 M4 pins
+   * - 64x256 data SRAM
+     - 2.45 + 3.0 mW
+     - 7.79 mA
+   * - cells in the channels and bands
+     - 17.3 mW
+     - 24.7 mA, about 2.7 uA per um2 of rows
+
+A header SRAM's M4 pins are 0.096 um wide (5.07 ohm/um) and 14.4 um long,
+and the M5 straps 0.12 um wide (3.86 ohm/um). On the partition grid one pair
+crossed each header, fed from the M6 pair at its foot, so a pin carried its
+current up to 9 um (7.4 mV) and the strap took all 4.19 mA up the SRAM
+(23 mV at its middle, against the 20.3 mV that sign-off read). Each header
+SRAM therefore gets five M5 pairs of its own, 2.9 um apart and moved onto
+the M5 tracks, and each header pair an M6 pair of supply pins at
+y = 3.33 um, halfway between the first M6 pair and the SRAMs' top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the drop at a header SRAM
+     - Partition grid
+     - Own straps
+   * - M4 pin, between straps or to the SRAM's end
+     - 7.4 mV
+     - 0.2 mV
+   * - M5 strap, 0.84 mA each, at most 2.2 um above an M6 pin
+     - 23 mV
+     - 1.6 mV
+   * - sign-off (runs tile_queues-08 and -09)
+     - 2.90%
+     - 0.47%
+
+With the headers cured, the cells dropped 1.36% (run tile_queues-09). In a
+channel, 25 um of rows had two M5 pairs, so a rail ran up to 9 um to the
+nearest pair, and each pair carried the current of 10.8 um of channel
+between M6 pins. The north band lay 6 to 10 um above the last M6 pair. The
+core M5 straps therefore stand 5.376 um apart (112 M5 tracks, which keeps
+them on the tracks), which halves both the rail runs and the current of
+each strap, and an M6 pair of supply pins runs 1 um below the north edge
+and 1 um short of the west and east edges. The denser straps also cross
+the data SRAMs, which drop 0.39%. The block then drops 0.715% at worst, in
+the south band between the class 0 and class 1 header pairs, which no M6
+pair of its own crosses (run tile_queues-13).
 
 The top repeats the rails and the M5 and M6 straps between the partitions,
 runs M7 straps (0.544 um, 10.8 um pitch) over everything to meet the
@@ -386,31 +456,31 @@ Cells leave out taps and fill.
      -
    * - routed cells
      - 13,781
-     - 28,668
+     - 29,660
      - 22,772
    * - SLVT share of the routed cells
      - 2.8%
-     - 13.9%
+     - 13.3%
      - 4.5%
    * - setup WNS (ns)
      - +0.0387
-     - -0.0446
+     - -0.0206
      - -0.0272
    * - hold WNS (ns)
      - +0.0055
-     - +0.0031
+     - +0.0047
      - see the open problems
    * - global route overflow (tracks)
      - 1,431, within the reserve
-     - 1,323, within the reserve
+     - 3,071, no edge short of tracks
      - 1
    * - static IR drop
      - 0.59%
-     - 2.90%
+     - 0.715%
      - 4.38% with ideal supplies on the M9 straps
    * - run
      - ring_lane-18
-     - tile_queues-08
+     - tile_queues-13
      - ring_stop-11
 
 The SRAMs have typical views only, so every figure that rests on their
@@ -419,15 +489,16 @@ timing or power is an estimate.
 Open problems
 -------------
 
-tile_queues drops 2.9% at its header SRAMs, which stand in the south band
-on one M5 strap pair each, as the lane's header SRAM did before its grid was
-reworked. The lane's cure, straps at most 3.6 um apart over the header and
-an M6 pair of supply pins across it, has still to be applied there. Its
-inject heads and inject bus miss setup by up to 45 ps on port-to-port paths
-of 301 ps, eight of its ports lose their buffers to the repairs on the
-routed layout, and where the eject row abuts class 1 the eject SRAMs'
-lowest read pin lies 0.048 um from the class 1 SRAMs' M4 obstruction, which
-leaves eight routing spacings (runs tile_queues-06 to -08).
+tile_queues misses setup by up to 21 ps at the slow corner on 197
+endpoints (run tile_queues-13). The inject bus misses by up to 12 ps on its
+301 ps from the select pins, which run 53 um up to the mux at the class
+boundary and back down to the south pins. The inject heads miss by up to
+21 ps where a port's own inverter, standing beside the head select, drives
+up to 21 um of held port net. The top delivered the selects 63 to 133 ps
+after the queues' mean clock in run ring_stop-11, against the 300 ps of
+their budget, so the budget split is a cure that the flat path allows, and
+it would change the top's share. Its drop of 0.715% leaves 5% of the limit
+in hand, at the south band between the class 0 and class 1 header pairs.
 
 At the top, the sign-off command checks the routes against the partitions'
 hand-off abstracts, whose blockages stand 9 to 23 nm past their outlines,

@@ -429,6 +429,61 @@ uncommitted.
      - 28,668
      - 24,917
      - b564227
+   * - tile_queues-09
+     - tile_queues
+     - GDS and views; sign-off slack, electrical and IR
+     - -0.067 (-0.0149 sign-off)
+     - -27.37 (-0.778 sign-off)
+     - +0.007 (+0.0065 sign-off)
+     - 2,250
+     - 11
+     - 30,106
+     - 25,022
+     - uncommitted
+   * - tile_queues-10
+     - tile_queues
+     - global route, stopped
+     - -0.148
+     - -64.22
+     - +0.007
+     - 2,645, 1,191 edges short
+     -
+     - 31,055
+     - 25,087
+     - uncommitted
+   * - tile_queues-11
+     - tile_queues
+     - detailed route, stopped
+     - -0.057
+     - -20.30
+     - +0.010
+     - 3,071
+     - 145
+     - 29,905
+     - 25,005
+     - uncommitted
+   * - tile_queues-12
+     - tile_queues
+     - GDS and views; sign-off slack and electrical
+     - -0.050 (+0.0011 sign-off)
+     - -17.88 (0 sign-off)
+     - +0.010 (+0.0084 sign-off)
+     - 3,071
+     - 0
+     - 29,938
+     - 25,013
+     - uncommitted
+   * - tile_queues-13
+     - tile_queues
+     - GDS and views; sign-off slack, electrical, IR, routing, DRC and LVS
+     - -0.065 (-0.0206 sign-off)
+     - -28.71 (-0.691 sign-off)
+     - +0.007 (+0.0047 sign-off)
+     - 3,071
+     - 0
+     - 29,660
+     - 24,984
+     - 61292d9
    * - ring_stop-11
      - ring_stop
      - GDS on the final hand-offs; whole sign-off run
