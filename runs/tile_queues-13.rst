@@ -58,6 +58,11 @@ at the class boundary and back down to its pin, and misses on bits across
 both words, by 11.9 ps at most. In run 08, with eight ports bare, it missed
 by 14.5 ps.
 
+Tried and dropped. Each port's copy was set beside its pin instead of
+beside the original driver, on this run's clock tree, and the global route
+then read -0.115 ns and -43.90 ns, against -0.082 ns and -37.20 ns, so the
+copies stay where they are.
+
 .. list-table::
    :header-rows: 1
 
