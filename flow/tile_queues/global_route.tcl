@@ -46,10 +46,71 @@ foreach bterm [[block] getBTerms] {
 }
 puts "cells: $buffered port buffers"
 
-# Repair with the scan enable switching, as at the tree, then setup and hold
+# Give each output whose buffer or inverter also feeds logic inside a copy
+# of that cell of its own. The inject heads' inverters also feed the inject
+# bus mux of the header bits, which then waited on the head port's wire, and
+# the block's timing view charged those bus bits for the port's load too.
+set copied 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set driver ""
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      incr others
+    }
+  }
+  if {$driver eq "" || $others == 0} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || ![regexp {^(BUF|INV)} [$master getName]]} {
+    continue
+  }
+  # The port's net keeps the port's name, because sign-off joins a port to
+  # the net of its name, and the inner loads take a new one.
+  set copy [odb::dbInst_create [block] $master port_copy_$copied]
+  set port_name [$net getName]
+  $net rename port_copy_net_$copied
+  set port_net [odb::dbNet_create [block] $port_name]
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm Y] connect $port_net
+  $bterm connect $port_net
+  lassign [$inst getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  incr copied
+}
+puts "cells: $copied port drivers copied"
+
+# Repair with the scan enable switching, as at the tree, then setup and hold.
+# Slews keep a fifth of their limit in hand, because the port nets are held
+# behind this repair, and the detailed route took two tile inputs' wires to
+# their hold buffers past the limit (run tile_queues-09).
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
+
+# Hold every port net as it is from here on, so that the repairs can still
+# size the port buffers but take none out. Held only after the global
+# route's setup repair, 18 ports lost their buffers to it (run
+# tile_queues-12).
+set held 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    set_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
+    incr held
+  }
+}
+puts "cells: $held port nets held"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
