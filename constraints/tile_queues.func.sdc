@@ -37,10 +37,15 @@ set_input_delay {*}$outside -min 0 $tile_inputs
 set_output_delay {*}$outside -max 570 $tile_outputs
 set_output_delay {*}$outside -min 0 $tile_outputs
 
-# Reset and allocator selects from top registers
-set from_top [get_ports {rst ctl_inject_pop ctl_inject_class eject_write}]
+# Reset and eject write from top registers
+set from_top [get_ports {rst eject_write}]
 set_input_delay {*}$outside -max 300 $from_top
 set_input_delay {*}$outside -min 0 $from_top
+
+# Inject selects from the allocator's registers at the notch floor
+set inject_selects [get_ports {ctl_inject_pop ctl_inject_class}]
+set_input_delay {*}$outside -max 240 $inject_selects
+set_input_delay {*}$outside -min 0 $inject_selects
 
 # Inject heads and queue events to the allocator
 set to_allocator [get_ports {inject_head_valid inject_head_header inject_popped eject_freed}]

@@ -413,11 +413,18 @@ queues.
      - in, out
      - 570
      - the top's 470 ps tile budget and 100 ps along the flanks
-   * - ``rst``, ``ctl_inject_pop``, ``ctl_inject_class``, ``eject_write``
+   * - ``rst``, ``eject_write``
      - in
      - 300
      - a top register (60 ps) and 240 ps of wire from the allocator to the
        queues under the notch floor
+   * - ``ctl_inject_pop``, ``ctl_inject_class``
+     - in
+     - 240
+     - a top register (60 ps) and 180 ps of wire, since the allocator's
+       select registers are placed at the notch floor over the queues' select
+       pins (run ring_stop-11 delivered them 63 to 133 ps after the mean
+       clock), which gives the class mux and its select tree 60 ps more
    * - ``inject_head_*``, ``inject_popped``, ``eject_freed``
      - out
      - 810
@@ -426,8 +433,8 @@ queues.
    * - ``inject_flit``
      - out
      - 540
-     - out within 601 ps: ``ctl_inject_class`` (300 ps) through the class mux
-       and its 540-bit select tree
+     - out within 601 ps: ``ctl_inject_class`` (240 ps) and 361 ps through
+       the class mux and its 540-bit select tree
    * - ``eject_flit``
      - in
      - 700

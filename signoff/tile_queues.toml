@@ -37,9 +37,14 @@ input_ns = [0.0, 0.57]
 output_ns = [0.0, 0.57]
 
 [[timing.port]]
-name = ["rst", "ctl_inject_*", "eject_write"]
+name = ["rst", "eject_write"]
 modes = ["func"]
 input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["ctl_inject_*"]
+modes = ["func"]
+input_ns = [0.0, 0.24]
 
 [[timing.port]]
 name = ["inject_head_*", "inject_popped*", "eject_freed"]
