@@ -488,15 +488,18 @@ The floorplan page derives each figure.
      - 46.80 um of SRAM and a 14.04 um band, rounded up to 226 rows, and
        (1,482.0 / 0.46 + 3,200.0) / 61.02 rounded up to 1,949 sites
    * - tile_queues
-     - 186.840 x 151.470
+     - 186.840 x 151.470 at the freeze, 186.246 x 151.470 since the inject
+       selects' budget moved to 240 ps
      - three SRAM rows and the 6.48 and 4.32 um bands, rounded up to 561
        rows, and (4,728.8 / 0.52 + 19,199.9) / 151.47 rounded up to 3,460
-       sites
+       sites; the netlist from the new budget has 4,681.9 um2 of scan cells,
+       which gives 3,449 sites
    * - ring_stop
      - 193.968 x 761.400, less a notch of 58.212 x 304.560 centred on the
        north edge
      - width: tile_queues and two spare margins of 3.456 um (193.752 um),
-       rounded up to 0.432 um; height: the south strip (10.752 um), four
+       rounded up to 0.432 um, and held at 193.968 um when tile_queues
+       narrowed; height: the south strip (10.752 um), four
        lanes at a 72.0 um pitch, tile_queues and the 6.48 um band under the
        floor (456.702 um) as 60% of the height, rounded up to 2,820 rows;
        notch: 30% of the width and 40% of the height

@@ -122,9 +122,15 @@ set queue_width [microns [[$queues getMaster] getWidth]]
 set queue_height [microns [[$queues getMaster] getHeight]]
 
 # Take the width of the lanes with the allocator's column and the east
-# margin, or of tile_queues with its margins, whichever is wider
-set die_width [round_up [expr {max($allocator_least + $lane_width + $east_margin,
+# margin, or of tile_queues with its margins, whichever is wider. The width
+# is held at the RTL freeze's 193.968 um once it covers that, since the
+# outline is locked and tile_queues narrowed after the freeze.
+set needed_width [round_up [expr {max($allocator_least + $lane_width + $east_margin,
   $queue_width + 2 * $queue_margin)}] 0.432]
+set die_width 193.968
+if {$needed_width > $die_width} {
+  error "the partitions need a die $needed_width um wide, over the frozen $die_width um"
+}
 
 # Line the lanes' inject pins up under the bus pins of tile_queues, so that
 # the inject bus and the eject chain jog as little as they can in the

@@ -61,15 +61,11 @@ foreach queue $queues {
   incr row
 }
 
-# Size the outline from the cell area, and hold it at the RTL freeze's
-# 186.840 um width, since the outline is locked from there on and a netlist
-# from new constraints moves the derived width by a few sites
+# Size the outline from the cell area
 set sram_area [macro_area]
 set cell_area [scan_cell_area]
 set core_height [round_up [expr {$top + $north_band}] 0.27]
-set derived_width [round_up [expr {($cell_area / $utilization + $sram_area) / $core_height}] $width_step]
-set core_width 186.840
-puts [format "floorplan: width %.3f um from the cell area, %.3f um held" $derived_width $core_width]
+set core_width [round_up [expr {($cell_area / $utilization + $sram_area) / $core_height}] $width_step]
 set outline [list 0 0 $core_width $core_height]
 initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $outline
 make_kit_tracks
