@@ -1,0 +1,102 @@
+# Revision A1 of the top, a metal-only change on the routed A0 top, with
+# laypnr and eqcheck
+
+A1_DIR := build/ring_stop_a1
+A0_FINAL ?= build/ring_stop/final
+a1_a0_database := $(A0_FINAL)/ring_stop.odb
+a1_env = PNR_HOOKS=tools/pnr_hooks.tcl BUILD_DIR=$(A1_DIR) A0_DATABASE=$(a1_a0_database) \
+  NETLIST=$(NETLIST_ring_stop) SDC=$(SDC_ring_stop) BLOCK_LEFS="$(block_lefs)" BLOCK_LIBS="$(block_libs)"
+
+.PHONY: a1 eco-ring_stop_a1 views-ring_stop_a1
+
+# The change on A0's final database, and the route of the touched nets with
+# every other wire held
+$(A1_DIR)/eco/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/ring_stop/setup.tcl \
+  flow/ring_stop_a1/setup.tcl flow/ring_stop_a1/eco.tcl $(a1_a0_database) $(SDC_ring_stop) /opt/signoff/sdc.tcl \
+  $(block_libs) FORCE
+	$(call pnr_stamp,$@,$(filter-out FORCE,$^),$(pnr_version) threads=$(PNR_THREADS))
+
+$(A1_DIR)/eco/ring_stop.def $(A1_DIR)/eco/touched.txt &: $(A1_DIR)/eco/inputs.sha256
+	@echo "A1 change of ring_stop on $(a1_a0_database)"
+	$(a1_env) $(PNR) flow/ring_stop_a1/eco.tcl > $(A1_DIR)/eco/ring_stop.log 2>&1 \
+	  || { grep -h '^eco:\|Error\|ERROR' $(A1_DIR)/eco/ring_stop.log | tail -30; exit 1; }
+	@grep -h '^eco:' $(A1_DIR)/eco/ring_stop.log
+
+$(A1_DIR)/final/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/ring_stop/setup.tcl \
+  flow/ring_stop_a1/setup.tcl flow/ring_stop_a1/route.tcl $(A1_DIR)/eco/ring_stop.def $(A1_DIR)/eco/touched.txt \
+  $(block_lefs) $(SDC_ring_stop) /opt/signoff/sdc.tcl $(block_libs) FORCE
+	$(call pnr_stamp,$@,$(filter-out FORCE,$^),$(pnr_version) threads=$(PNR_THREADS))
+
+$(A1_DIR)/final/ring_stop.odb $(A1_DIR)/final/ring_stop.def $(A1_DIR)/final/ring_stop.v &: $(A1_DIR)/final/inputs.sha256
+	@echo "A1 route of ring_stop"
+	$(a1_env) $(PNR) flow/ring_stop_a1/route.tcl > $(A1_DIR)/final/ring_stop.log 2>&1 \
+	  || { grep -h '^eco:\|Error\|ERROR' $(A1_DIR)/final/ring_stop.log | tail -30; exit 1; }
+	@grep -h '^\(eco:\|check_\|cells:\|corner \|wns\|tns\)' $(A1_DIR)/final/ring_stop.log
+
+eco-ring_stop_a1: $(A1_DIR)/final/ring_stop.odb
+
+# GDS, with the partitions' own GDS placed by their LEFs
+$(A1_DIR)/final/ring_stop.gds: $(A1_DIR)/final/ring_stop.def scripts/merge_gds.py $(block_lefs) $(block_gds)
+	@echo "GDS of ring_stop A1"
+	$(PYTHON_EXE) scripts/merge_gds.py ring_stop $< "$(kit_gds)" $@ "$(block_lefs)" "$(block_gds)" \
+	  > $(A1_DIR)/final/gds.log 2>&1 || { tail -20 $(A1_DIR)/final/gds.log; exit 1; }
+
+# LEF, and Liberty and parasitics a corner, each corner in a session of its
+# own and from constraints without the port drivers
+$(A1_DIR)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/ring_stop/setup.tcl flow/views.tcl \
+  $(A1_DIR)/final/ring_stop.odb $(SDC_ring_stop) /opt/signoff/sdc.tcl FORCE
+	$(call pnr_stamp,$@,$(filter-out FORCE,$^),$(pnr_version) threads=$(PNR_THREADS))
+
+$(A1_DIR)/final/ring_stop.lef $(foreach corner,$(final_corners),$(A1_DIR)/final/ring_stop_$(corner).lib $(A1_DIR)/final/ring_stop_$(corner).spef) &: $(A1_DIR)/views/inputs.sha256
+	@echo "views of ring_stop A1"
+	$(foreach corner,$(final_corners),$(a1_env) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=ring_stop \
+	  $(PNR) flow/views.tcl > $(A1_DIR)/views/ring_stop_$(corner).log 2>&1 \
+	  || { tail -20 $(A1_DIR)/views/ring_stop_$(corner).log; exit 1; };)
+
+# Constraints by mode, which the change leaves as they are
+$(A1_DIR)/final/ring_stop.%.sdc: constraints/ring_stop.%.sdc
+	cp $< $@
+
+views-ring_stop_a1: $(A1_DIR)/final/ring_stop.gds $(A1_DIR)/final/ring_stop.lef \
+  $(A1_DIR)/final/ring_stop.func.sdc $(A1_DIR)/final/ring_stop.shift.sdc
+
+a1: views-ring_stop_a1
+
+# Equivalence of A1's final netlist with the A1 RTL: A0's RTL with the
+# patches of eco/ applied to a copy, or a copy given in A1_RTL_DIR while
+# the patches are not in place. The job has no hints: A0's synthesis
+# stages lead from A0's RTL, and with them the search found no relation
+# between the registers (exit 2). Without them the proof takes seconds.
+A1_RTL_DIR ?= $(A1_DIR)/rtl
+a1_eqcheck_dir := $(A1_DIR)/eqcheck
+a1_rtl_files = $(foreach file,$(call rtl_files,ring_stop),$(A1_RTL_DIR)/$(notdir $(file)))
+
+$(a1_eqcheck_dir)/reference/inputs.sha256: FORCE
+	$(call content_stamp,$@,$(a1_rtl_files),$(shell gatesyn --version) $(instances_kept_ring_stop))
+
+$(a1_eqcheck_dir)/reference/reference.v: $(a1_eqcheck_dir)/reference/inputs.sha256
+	@echo "writing the reference of ring_stop A1 from $(A1_RTL_DIR)"
+	@gatesyn ref --top ring_stop $(foreach file,$(eqcheck_reference_libraries),--lib $(file)) \
+	  $(foreach module,$(instances_kept_ring_stop),--blackbox $(module)) --remove-port scan_out \
+	  --findings $@.findings -o $@ $(a1_rtl_files) > $(@D)/reference.log 2>&1 \
+	  || { tail -20 $(@D)/reference.log; exit 1; }
+
+$(a1_eqcheck_dir)/final/inputs.sha256: $(A1_DIR)/final/ring_stop.v $(a1_eqcheck_dir)/reference/reference.v FORCE
+	$(call content_stamp,$@,$(A1_DIR)/final/ring_stop.v $(a1_eqcheck_dir)/reference/reference.v tools/eqcheck.yaml,$(shell eqcheck --version) $(EQCHECK_WALL_S))
+
+$(a1_eqcheck_dir)/final/verdict.txt: $(a1_eqcheck_dir)/final/inputs.sha256
+	@echo "proving the final netlist of ring_stop A1 equal to the A1 RTL"
+	@rm -rf $(@D)/in $@
+	@mkdir -p $(@D)/in
+	@cp $(a1_eqcheck_dir)/reference/reference.v $(a1_eqcheck_dir)/reference/reference.v.boxes $(@D)/in/
+	@perl -0pe 's/(module\s+\S+\s*\()([^;]*)(\);)/$$1 . join(", ", grep { $$_ ne "scan_out" } split(m{\s*,\s*}, $$2)) . $$3/e; s/\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
+	  $(A1_DIR)/final/ring_stop.v > $(@D)/in/netlist.v
+	@sed -e "s|@TOP@|ring_stop|g" -e "s|@LIBERTY@|$(eqcheck_liberty_list)|" -e "s|@CLOCKS@|$(eqcheck_clocks_ring_stop)|" \
+	  -e "s|@CONTROL_RULE@|$(eqcheck_control_rule_ring_stop)|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
+	  -e '/^hints:/d' tools/eqcheck.yaml > $(@D)/job.yaml
+	@cd $$(realpath $(@D)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+	@grep -h 'Verdict' $(@D)/eqcheck.out | sed 's/.*Verdict: //' | tee $@
+
+.PHONY: eqcheck-ring_stop_a1-final equivalence-ring_stop_a1-final
+eqcheck-ring_stop_a1-final: $(a1_eqcheck_dir)/final/verdict.txt
+equivalence-ring_stop_a1-final: eqcheck-ring_stop_a1-final
