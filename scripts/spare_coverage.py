@@ -162,6 +162,8 @@ def main():
     parser.add_argument("--reach", type=float, default=25.0, help="greatest distance to a spare of each type (um)")
     parser.add_argument("--share", type=float, default=0.02, help="least share of the cell area in spare gates")
     parser.add_argument("--step", type=float, default=0.25, help="pitch of the sampled points (um)")
+    parser.add_argument("--after-change", action="store_true",
+                        help="take spares that a change has wired as used, and measure the others")
     args = parser.parse_args()
 
     print("spare_coverage: reading %s" % args.def_file)
@@ -181,6 +183,9 @@ def main():
     selects = set()
     spare_area = 0.0
     cell_area = 0.0
+    used = {}
+    used_selects = set()
+    select_area = {}
     macros = []
     for name, component in components.items():
         width, height, kind = sizes[component[0]]
@@ -205,15 +210,29 @@ def main():
             if spare_type != "mux2" or not component[0].startswith("INVx"):
                 faults.append("%s is a %s, not the select inverter of a MUX2" % (name, component[0]))
             selects.add(match.group("number"))
+            select_area[match.group("number")] = width * height
             spare_area += width * height
             continue
-        faults += check_spare(name, spare_type, component, pin_net, net_pins, components)
+        found = check_spare(name, spare_type, component, pin_net, net_pins, components)
+        wired = [fault for fault in found if fault.endswith("is not tied") or " drives net " in fault]
+        if args.after_change and found and len(wired) == len(found):
+            used.setdefault(spare_type, []).append(name)
+            if spare_type == "mux2":
+                used_selects.add(match.group("number"))
+            continue
+        faults += found
         x0, y0, x1, y1 = footprint(component, sizes)
         spares[spare_type].append(((x0 + x1) / 2, (y0 + y1) / 2, match.group("number")))
         spare_area += width * height
     for x, y, number in spares["mux2"]:
         if number not in selects:
             faults.append("MUX2 spare %s has no select inverter" % number)
+
+    # A used MUX2's select inverter is no spare either
+    spare_area -= sum(select_area.get(number, 0.0) for number in used_selects)
+    if args.after_change:
+        print("spare_coverage: used by the change: %s" % (
+            ", ".join("%d %s" % (len(names), kind) for kind, names in sorted(used.items())) or "none"))
     if faults:
         for fault in faults[:20]:
             print("FAIL  %s" % fault)
