@@ -100,3 +100,18 @@ $(a1_eqcheck_dir)/final/verdict.txt: $(a1_eqcheck_dir)/final/inputs.sha256
 .PHONY: eqcheck-ring_stop_a1-final equivalence-ring_stop_a1-final
 eqcheck-ring_stop_a1-final: $(a1_eqcheck_dir)/final/verdict.txt
 equivalence-ring_stop_a1-final: eqcheck-ring_stop_a1-final
+
+# Synthesis of the A1 RTL, the netlist that sign-off compares the final one
+# with after a functional change
+$(A1_DIR)/synth/inputs.sha256: FORCE
+	$(call content_stamp,$@,designs/ring_stop_a1.json $(call rtl_files,ring_stop_a1) constraints/ring_stop.func.sdc tools/synth.tcl /opt/signoff/sdc.tcl,$(shell gatesyn --version) $(instances_kept_ring_stop))
+
+$(A1_DIR)/synth/ring_stop.v: $(A1_DIR)/synth/inputs.sha256
+	@echo "synthesizing ring_stop A1"
+	@rm -rf $(@D)/stages
+	@gatesyn tools/synth.tcl top=ring_stop design=designs/ring_stop_a1.json sdc=constraints/ring_stop.func.sdc \
+	  out=$(@D) threads=$(SYNTH_THREADS) blackboxes=$(subst $(space),$(comma),$(instances_kept_ring_stop)) > $(@D)/ring_stop.log 2>&1 \
+	  || { tail -20 $(@D)/ring_stop.log; exit 1; }
+
+.PHONY: synth-ring_stop_a1
+synth-ring_stop_a1: $(A1_DIR)/synth/ring_stop.v
