@@ -573,3 +573,81 @@ The top once missed the reach beside tile_queues, whose margins of 2.16 um
 left rows narrower than a set. The margins are now 3.456 and 3.672 um, and
 every type lies within 22.2 um of every point of the routed top of run
 ring_stop-11.
+
+Revision A1
+-----------
+
+Revision A1 is a metal-only change on the routed A0 top. It rewires ten
+spares and changes no cell, its place or its master. The change script
+(``flow/ring_stop_a1/eco.tcl``) opens A0's final database and finds every
+object by query: the kept grant buffers and the status tie by their RTL
+names, the north grant's gate as the load of the south grant that the south
+grant alone decides (from the cells' Liberty functions), the at-threshold
+flags at the lanes' pins, and the kept nets ``token_inserted``,
+``u_register_file.status_write`` and ``u_register_file.status_write_data``. It
+takes the free spares nearest to the pins of the nets that each part
+touches, and a spare flop only on a clock leaf that reaches ``clk`` through
+buffers and inverter pairs. A signal is tapped from the copy of it (through
+buffers or inverter pairs) nearest to the spare that keeps 150 ps of setup
+slack, because every touched net is routed anew. Before it writes the
+changed layout, the script evaluates the wired gates over every input and
+stops if they differ from either rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Spares
+     - Wiring
+   * - allocator rule, buffer 1 and 2 each
+     - NOR2, NAND2, AO22
+     - NOR2 rebuilds ``north_bid`` from the north grant gate's other inputs,
+       NAND2 gives ``!(north_bid && north_at_threshold)``, and the AO22 ANDs
+       it with ``south_bid`` and ORs in ``south_bid && south_at_threshold``
+       into the grant buffer's input
+   * - sticky flag
+     - NAND2, AOI21, AO22, scan flop
+     - the flop holds the flag inverted (D = ``rst || !(token_inserted ||
+       (!(status_write && status_write_data) && flag))``), and its QN drives
+       the status net that the tie drove, and the chain as before
+
+Synthesis folds ``north_bid`` into the north grant's gate (an OR3 with the
+south grant), so it is no net of A0 and costs one spare at each buffer.
+
+The route (``flow/ring_stop_a1/route.tcl``) reads the changed DEF and holds
+every other net as special wires, so that the router cannot take up the
+neighbours' wires at A0's own violations, which it did when the whole
+database was routed. Where a touched net still breaks a rule against a held
+wire, the held nets within 0.3 um of the violation on its layer are freed
+and routed again with the change. The script then checks that no cell moved
+and that every held wire is A0's.
+
+``make a1-spares`` counts the spares of each part by walking back from the
+grant buffers' inputs and from the status net through spares alone, and
+fails above 30, when a used spare belongs to no part or to both, or when a
+part is missing. ``make a1-xor`` compares every layer of the two GDS files
+that is not metal or via. ``make spare-coverage-ring_stop_a1`` measures A1
+without the spares that the change used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run ring_stop_a1-01)
+     - A0
+     - A1
+   * - spares used, allocator rule and sticky flag
+     - 0
+     - 6 and 4 (limit 30 each)
+   * - worst distance to a NAND2, NOR2, MUX2 (um)
+     - 21.90
+     - 34.15
+   * - worst distance to an AOI21 or flop (um)
+     - 22.11
+     - 30.47
+   * - spare gates, share of the cell area
+     - 5.79%
+     - 5.72%
+
+The change takes whole sets near the allocator and the register file, so A1
+no longer has every type within 25 um there. A later change in that area
+would need spares from 30 to 35 um away.

@@ -30,6 +30,11 @@ Views
    * - constraints, by mode
      - ``constraints/ring_stop.func.sdc``, ``constraints/ring_stop.shift.sdc``
 
+Revision A1 has the same views under ``build/ring_stop_a1/final/``, built by
+``make a1`` from A0's final top, with the same file names and the two mode
+constraints copied beside them. Its ports, pins, outline and cell placement
+are A0's, so only the metal and via layers of its GDS differ.
+
 Timing views are written one corner at a time, from constraints without a
 driving cell on the ports. A view written with several corners loaded would
 show the slow clock-to-output at the fast corner and hide hold misses. Each

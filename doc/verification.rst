@@ -225,6 +225,15 @@ Own checks
    * - slack margin of the A1 grant paths
      - ``make a1-margin``, with ``A1_STAGE=final`` on the routed top
      - a margin above the measured slack, and a misspelled lane pin
+   * - spares that each part of revision A1 uses, at most 30
+     - ``make a1-spares``
+     - A0's final netlist given as A1's
+   * - XOR of every layer but metal and via between A0's and A1's GDS
+     - ``make a1-xor``
+     - a copy of A0's GDS with one NAND2x1 moved by one site
+   * - A1's final netlist against the A1 RTL
+     - ``make equivalence-ring_stop_a1-final``
+     - an A1 RTL copy without the south lane's threshold term
    * - flat timing of the top with every partition's routed netlist and
        parasitics, both modes at both corners
      - ``make flat-timing``

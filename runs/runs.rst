@@ -451,3 +451,14 @@ uncommitted.
      - 22,772
      - 56,547
      - 2dcf1f7
+   * - ring_stop_a1-01
+     - ring_stop, revision A1
+     - GDS and views of the metal-only change on A0 rebuilt from placement; sign-off lock, frozen, equiv, slack
+     - +0.0065 (sign-off), flow -0.0125
+     - flow -0.023
+     - +0.0018 (sign-off)
+     - not reported
+     - 29, and 3,252 at the notch, as in A0
+     - 22,630
+     - 56,555
+     - 0d5b381 and later

@@ -59,6 +59,14 @@ corner, on the lanes' ring-valid inputs, and meets hold at both corners
 | IR drop | 0.75% per partition, 2.25% top | lane 0.59%, tile_queues 2.90%, top 11.8% from the bumps (4.4% with the M9 straps as ideal sources) | ring_lane-18, tile_queues-08, ring_stop-11 |
 | Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.32%, tile_queues 2.28%, top 5.81%, all within 23.9 um | `make spare-coverage SPARE_STAGE=final` |
 
+Revision A1 (the allocator rule and the sticky throttle flag) is a
+metal-only change on the routed A0 top that rewires 10 spares and moves no
+cell. Its final netlist is proved equal to the A1 RTL, the XOR of every layer
+but metal and via against A0 is empty, and sign-off's lock, frozen, equiv and
+slack checks pass (run ring_stop_a1-01). It rests on A0 rebuilt from
+placement with the grant buffers kept, and on a copy of the A1 RTL until its
+patch lands. Its other sign-off checks have not been run.
+
 The die is 193.968 by 761.400 um less a notch of 58.212 by 304.560 um
 (129,958 um2 inside the outline, 147,687 um2 in its bounding box), as the
 specification's section on the RTL freeze derives.
@@ -82,6 +90,7 @@ scripts installed where `$PDK_ROOT` and `$FLOW_HOME` point.
 | `make flat-timing` | flat timing of the routed top with every partition's netlist and parasitics |
 | `make equivalence-NAME-final` | proof of a level's final netlist against its RTL |
 | `make a1-src`, `make a1-bench` | the revision A1 copy of the RTL and testbench, and its testbench runs |
+| `make a1`, `make equivalence-ring_stop_a1-final`, `make a1-checks` | revision A1 of the top from A0's final database, its proof against the A1 RTL, and its spare count, XOR against A0 and spare coverage |
 
 ## Documents
 
