@@ -4,8 +4,12 @@
 A1_DIR := build/ring_stop_a1
 A0_FINAL ?= build/ring_stop/final
 a1_a0_database := $(A0_FINAL)/ring_stop.odb
+
+# The partitions' abstracts that A0 was routed with, which the route and
+# the GDS merge of A1 read; the route stops if they differ from A0's
+A1_BLOCK_LEFS ?= $(block_lefs)
 a1_env = PNR_HOOKS=tools/pnr_hooks.tcl BUILD_DIR=$(A1_DIR) A0_DATABASE=$(a1_a0_database) \
-  NETLIST=$(NETLIST_ring_stop) SDC=$(SDC_ring_stop) BLOCK_LEFS="$(block_lefs)" BLOCK_LIBS="$(block_libs)"
+  NETLIST=$(NETLIST_ring_stop) SDC=$(SDC_ring_stop) BLOCK_LEFS="$(A1_BLOCK_LEFS)" BLOCK_LIBS="$(block_libs)"
 
 .PHONY: a1 eco-ring_stop_a1 views-ring_stop_a1
 
@@ -24,7 +28,7 @@ $(A1_DIR)/eco/ring_stop.def $(A1_DIR)/eco/touched.txt &: $(A1_DIR)/eco/inputs.sh
 
 $(A1_DIR)/final/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/ring_stop/setup.tcl \
   flow/ring_stop_a1/setup.tcl flow/ring_stop_a1/route.tcl $(A1_DIR)/eco/ring_stop.def $(A1_DIR)/eco/touched.txt \
-  $(block_lefs) $(SDC_ring_stop) /opt/signoff/sdc.tcl $(block_libs) FORCE
+  $(A1_BLOCK_LEFS) $(SDC_ring_stop) /opt/signoff/sdc.tcl $(block_libs) FORCE
 	$(call pnr_stamp,$@,$(filter-out FORCE,$^),$(pnr_version) threads=$(PNR_THREADS))
 
 $(A1_DIR)/final/ring_stop.odb $(A1_DIR)/final/ring_stop.def $(A1_DIR)/final/ring_stop.v &: $(A1_DIR)/final/inputs.sha256
@@ -36,22 +40,25 @@ $(A1_DIR)/final/ring_stop.odb $(A1_DIR)/final/ring_stop.def $(A1_DIR)/final/ring
 eco-ring_stop_a1: $(A1_DIR)/final/ring_stop.odb
 
 # GDS, with the partitions' own GDS placed by their LEFs
-$(A1_DIR)/final/ring_stop.gds: $(A1_DIR)/final/ring_stop.def scripts/merge_gds.py $(block_lefs) $(block_gds)
+$(A1_DIR)/final/ring_stop.gds: $(A1_DIR)/final/ring_stop.def scripts/merge_gds.py $(A1_BLOCK_LEFS) $(block_gds)
 	@echo "GDS of ring_stop A1"
-	$(PYTHON_EXE) scripts/merge_gds.py ring_stop $< "$(kit_gds)" $@ "$(block_lefs)" "$(block_gds)" \
+	$(PYTHON_EXE) scripts/merge_gds.py ring_stop $< "$(kit_gds)" $@ "$(A1_BLOCK_LEFS)" "$(block_gds)" \
 	  > $(A1_DIR)/final/gds.log 2>&1 || { tail -20 $(A1_DIR)/final/gds.log; exit 1; }
 
 # LEF, and Liberty and parasitics a corner, each corner in a session of its
-# own and from constraints without the port drivers
+# own, from constraints without the port drivers and with the partitions'
+# views of that corner
 $(A1_DIR)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/ring_stop/setup.tcl flow/views.tcl \
-  $(A1_DIR)/final/ring_stop.odb $(SDC_ring_stop) /opt/signoff/sdc.tcl FORCE
+  flow/partition_lef.tcl scripts/check_lef_outline.py $(A1_DIR)/final/ring_stop.odb $(SDC_ring_stop) \
+  /opt/signoff/sdc.tcl $(view_block_libs) FORCE
 	$(call pnr_stamp,$@,$(filter-out FORCE,$^),$(pnr_version) threads=$(PNR_THREADS))
 
 $(A1_DIR)/final/ring_stop.lef $(foreach corner,$(final_corners),$(A1_DIR)/final/ring_stop_$(corner).lib $(A1_DIR)/final/ring_stop_$(corner).spef) &: $(A1_DIR)/views/inputs.sha256
 	@echo "views of ring_stop A1"
 	$(foreach corner,$(final_corners),$(a1_env) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=ring_stop \
-	  $(PNR) flow/views.tcl > $(A1_DIR)/views/ring_stop_$(corner).log 2>&1 \
+	  BLOCK_LIBS="$(view_block_libs)" $(PNR) flow/views.tcl > $(A1_DIR)/views/ring_stop_$(corner).log 2>&1 \
 	  || { tail -20 $(A1_DIR)/views/ring_stop_$(corner).log; exit 1; };)
+	python3 scripts/check_lef_outline.py $(A1_DIR)/final/ring_stop.lef
 
 # Constraints by mode, which the change leaves as they are
 $(A1_DIR)/final/ring_stop.%.sdc: constraints/ring_stop.%.sdc
@@ -62,23 +69,21 @@ views-ring_stop_a1: $(A1_DIR)/final/ring_stop.gds $(A1_DIR)/final/ring_stop.lef 
 
 a1: views-ring_stop_a1
 
-# Equivalence of A1's final netlist with the A1 RTL: A0's RTL with the
-# patches of eco/ applied to a copy, or a copy given in A1_RTL_DIR while
-# the patches are not in place. The job has no hints: A0's synthesis
+# Equivalence of A1's final netlist with the A1 RTL, the copy that the
+# patches of eco/ make (A1_STAMP, read at the second expansion since the
+# patches' include comes later). The job has no hints: A0's synthesis
 # stages lead from A0's RTL, and with them the search found no relation
 # between the registers (exit 2). Without them the proof takes seconds.
-A1_RTL_DIR ?= $(A1_DIR)/rtl
 a1_eqcheck_dir := $(A1_DIR)/eqcheck
-a1_rtl_files = $(foreach file,$(call rtl_files,ring_stop),$(A1_RTL_DIR)/$(notdir $(file)))
 
-$(a1_eqcheck_dir)/reference/inputs.sha256: FORCE
-	$(call content_stamp,$@,$(a1_rtl_files),$(shell gatesyn --version) $(instances_kept_ring_stop))
+$(a1_eqcheck_dir)/reference/inputs.sha256: $$(A1_STAMP) FORCE
+	$(call content_stamp,$@,designs/ring_stop_a1.json $(call rtl_files,ring_stop_a1),$(shell gatesyn --version) $(instances_kept_ring_stop))
 
 $(a1_eqcheck_dir)/reference/reference.v: $(a1_eqcheck_dir)/reference/inputs.sha256
-	@echo "writing the reference of ring_stop A1 from $(A1_RTL_DIR)"
+	@echo "writing the reference of ring_stop A1"
 	@gatesyn ref --top ring_stop $(foreach file,$(eqcheck_reference_libraries),--lib $(file)) \
 	  $(foreach module,$(instances_kept_ring_stop),--blackbox $(module)) --remove-port scan_out \
-	  --findings $@.findings -o $@ $(a1_rtl_files) > $(@D)/reference.log 2>&1 \
+	  --findings $@.findings -o $@ $(call rtl_files,ring_stop_a1) > $(@D)/reference.log 2>&1 \
 	  || { tail -20 $(@D)/reference.log; exit 1; }
 
 $(a1_eqcheck_dir)/final/inputs.sha256: $(A1_DIR)/final/ring_stop.v $(a1_eqcheck_dir)/reference/reference.v FORCE
@@ -103,7 +108,7 @@ equivalence-ring_stop_a1-final: eqcheck-ring_stop_a1-final
 
 # Synthesis of the A1 RTL, the netlist that sign-off compares the final one
 # with after a functional change
-$(A1_DIR)/synth/inputs.sha256: FORCE
+$(A1_DIR)/synth/inputs.sha256: $$(A1_STAMP) FORCE
 	$(call content_stamp,$@,designs/ring_stop_a1.json $(call rtl_files,ring_stop_a1) constraints/ring_stop.func.sdc tools/synth.tcl /opt/signoff/sdc.tcl,$(shell gatesyn --version) $(instances_kept_ring_stop))
 
 $(A1_DIR)/synth/ring_stop.v: $(A1_DIR)/synth/inputs.sha256
