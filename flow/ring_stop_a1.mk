@@ -14,7 +14,7 @@ a1-xor: $(A0_FINAL)/ring_stop.gds $(A1_FINAL)/ring_stop.gds scripts/gds_xor.py
 	$(PYTHON_EXE) scripts/gds_xor.py $(A0_FINAL)/ring_stop.gds $(A1_FINAL)/ring_stop.gds --report $(A1_FINAL)/xor.tsv
 
 # Spare coverage of A1, without the spares that the change has used
-spare-coverage-ring_stop_a1: $(A1_FINAL)/ring_stop.def scripts/spare_coverage.py $(block_lefs)
-	python3 scripts/spare_coverage.py $< --after-change $(foreach lef,$(block_lefs),--lef $(lef))
+spare-coverage-ring_stop_a1: $(A1_FINAL)/ring_stop.def scripts/spare_coverage.py $(A1_BLOCK_LEFS)
+	python3 scripts/spare_coverage.py $< --after-change $(foreach lef,$(A1_BLOCK_LEFS),--lef $(lef))
 
 a1-checks: a1-spares a1-xor spare-coverage-ring_stop_a1

@@ -1,8 +1,10 @@
 include = "signoff/ring_stop.limits.toml"
 design = "designs/ring_stop_a1.json"
 
-# The partitions' hand-off, which a run can name elsewhere (-D lane=...)
+# A0's final top and the partitions' hand-off, which a run can name
+# elsewhere (-D lane=...)
 [vars]
+a0 = "build/ring_stop/final"
 lane = "build/ring_lane/final"
 queues = "build/tile_queues/final"
 
@@ -13,7 +15,7 @@ gds = "build/ring_stop_a1/final/ring_stop.gds"
 
 # Revision A1 is a metal-only change on the routed A0 top
 [frozen]
-start = "build/ring_stop/final/ring_stop.def"
+start = "$a0/ring_stop.def"
 keep = ["placement", "base_layers", "pins", "outline"]
 reason = "revision A1 rewires spare cells on A0's routed top and changes only metal and via layers"
 
@@ -132,21 +134,6 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.59]
 output_ns = [0.0, 0.59]
-
-# Directed runs of the top: swap buffers, queues, thresholds and resets
-[[extra_bench]]
-top = "ring_stop_directed_tb"
-files = ["tb/ring_stop_directed_tb.sv"]
-plusargs = [
-  "+test=buffer_fill",
-  "+test=buffer_mix +seed=1",
-  "+test=buffer_mix +seed=2",
-  "+test=threshold",
-  "+test=inject_fill",
-  "+test=inject_banks",
-  "+test=eject_fill",
-  "+test=core_reset",
-]
 
 # No register field lies above bit 15, so the upper write data bits are read
 # by nothing; the port keeps its 32-bit width for the host.

@@ -624,9 +624,13 @@ if {[llength $faults] > 0} {
 }
 puts "eco: [dict size $after] cells, none added, moved or remastered"
 
-# Write the changed layout for the route, which holds every other wire
+# Write the changed layout for the route, which holds every other wire,
+# and A0's abstracts of the partitions, which the route must read alike
 set file [open $dir/touched.txt w]
 puts $file [join $touched \n]
+close $file
+set file [open $dir/blocks.txt w]
+puts $file [join [block_abstracts] \n]
 close $file
 write_def $dir/$design.def
 puts "eco: $dir/$design.def"

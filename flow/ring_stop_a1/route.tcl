@@ -24,6 +24,18 @@ set file [open $eco_dir/a0_markers.txt]
 set a0_markers [string trim [read $file]]
 close $file
 
+# Stop unless the partitions' abstracts are those of A0's database, since
+# other blockages give other violations
+set file [open $eco_dir/blocks.txt]
+set a0_blocks [split [string trim [read $file]] \n]
+close $file
+foreach block [block_abstracts] a0_block $a0_blocks {
+  if {$block ne $a0_block} {
+    error "eco: the abstract of [lindex $block 0] differs from A0's, read from $block_lefs"
+  }
+}
+puts "eco: [llength $a0_blocks] partition abstracts as in A0"
+
 # Record every cell and the wires of every net
 proc wire_record {net} {
   set wire [$net getWire]

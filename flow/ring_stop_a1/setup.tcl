@@ -42,3 +42,31 @@ proc marker_text {report} {
   close $file
   return $text
 }
+
+# Size, pins and obstructions of every hardened block's abstract, to hold
+# the route to the abstracts that A0 was routed with
+proc block_abstracts {} {
+  set record {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![$master isBlock]} {
+        continue
+      }
+      set shapes 0
+      foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+          incr shapes [llength [$mpin getGeometry]]
+        }
+      }
+      set obstructions {}
+      foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        lappend obstructions [expr {$layer eq "NULL" ? "via" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+      lappend record [list [$master getName] [$master getWidth] [$master getHeight] \
+        [llength [$master getMTerms]] $shapes $obstructions]
+    }
+  }
+  return [lsort -index 0 $record]
+}
