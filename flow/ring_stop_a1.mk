@@ -18,3 +18,17 @@ spare-coverage-ring_stop_a1: $(A1_FINAL)/ring_stop.def scripts/spare_coverage.py
 	python3 scripts/spare_coverage.py $< --after-change $(foreach lef,$(A1_BLOCK_LEFS),--lef $(lef))
 
 a1-checks: a1-spares a1-xor spare-coverage-ring_stop_a1
+
+# A1's grant and flag paths on the parasitics of a sign-off run in
+# A1_SIGNOFF_OUT, setup at the slow corner and hold at the fast one
+A1_SIGNOFF_OUT ?= build/signoff/ring_stop_a1
+A1_BLOCK_VIEWS ?= $(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block))
+
+.PHONY: a1-grant-paths
+a1-grant-paths:
+	@for corner in slow fast; do \
+	  SIGNOFF_OUT=$(A1_SIGNOFF_OUT) CORNER=$$corner BLOCK_VIEWS="$(A1_BLOCK_VIEWS)" \
+	    openroad -exit -no_splash scripts/a1_grant_paths.tcl > $(A1_SIGNOFF_OUT)/a1_grant_paths_$$corner.log 2>&1 \
+	    || { tail -5 $(A1_SIGNOFF_OUT)/a1_grant_paths_$$corner.log; exit 1; }; \
+	  grep -h '^a1_grant_paths\|(MET)\|(VIOLATED)' $(A1_SIGNOFF_OUT)/a1_grant_paths_$$corner.log; \
+	done
