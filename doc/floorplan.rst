@@ -620,7 +620,11 @@ neighbours' wires at A0's own violations, which it did when the whole
 database was routed. Where a touched net still breaks a rule against a held
 wire, the held nets within 0.3 um of the violation on its layer are freed
 and routed again with the change. The script then checks that no cell moved
-and that every held wire is A0's.
+and that every held wire is A0's. The route also stops unless the
+partitions' LEFs that it reads (``A1_BLOCK_LEFS``, the hand-off LEFs by
+default) give the abstracts of A0's database, because other blockages give
+other violations. ``make a1-grant-paths`` reports the grant and flag paths on
+the parasitics of a sign-off run of A1.
 
 ``make a1-spares`` counts the spares of each part by walking back from the
 grant buffers' inputs and from the status net through spares alone, and

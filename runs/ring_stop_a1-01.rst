@@ -5,8 +5,9 @@ The first try ran on A0's final top as rebuilt from placement at commit
 1cc6be1, and stopped at once: that database had no grant buffers. The
 repair after the clock tree removed both kept BUFx2 cells as redundant
 (``RSZ-0059 Removed 2635 buffers`` in the clock tree stage), so the routed
-A0 top gave the change nothing to rewire. Placement now holds the two
-buffers and the status tie with dont_touch (commit a8c8be4), and the top
+A0 top gave the change nothing to rewire. Placement held the two
+buffers and the status tie with dont_touch (a change of this branch that
+main's commit cae14d2 replaced), and the top
 was rebuilt from placement with ``make views-ring_stop`` on the hand-off
 copies that A0 is built from. Both buffers and the tie reach the final
 database, whose own slack at the flow's extraction is -1.42 ps.
@@ -73,7 +74,7 @@ fails on a copy of A0's GDS with one NAND2x1 moved by one site.
 
 Not run: drc and lvs of the top, the bench, mutants, coverage, gatesim,
 crossings and the other layout checks of A1, and the scan and reset
-simulations on A1's netlist. The A1 RTL is a copy in the build folder, not
-yet the patch in ``eco/``. The hold figure is at the fast corner from
+simulations on A1's netlist. The A1 RTL is a copy in the build folder, made
+before the patch of ``eco/`` landed (run ring_stop_a1-02 uses the patch). The hold figure is at the fast corner from
 sign-off's slack check. After the change, NAND2, NOR2 and MUX2 spares lie up
 to 34.2 um from points near the allocator.

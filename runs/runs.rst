@@ -461,4 +461,15 @@ uncommitted.
      - 29, and 3,252 at the notch, as in A0
      - 22,630
      - 56,555
-     - 0d5b381 and later
+     - 8ed861b, with a placement change that cae14d2 replaced
+   * - ring_stop_a1-02
+     - ring_stop, revision A1
+     - GDS and views of the change on the main build's A0 and the A1 patch; sign-off lock, frozen, equiv, slack
+     - +0.0065 (sign-off), flow -0.0125
+     - flow -0.023
+     - +0.0018 (sign-off)
+     - not reported
+     - 29, and 3,252 at the notch, as in A0
+     - 22,630
+     - 56,555
+     - 878bd22

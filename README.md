@@ -63,9 +63,8 @@ Revision A1 (the allocator rule and the sticky throttle flag) is a
 metal-only change on the routed A0 top that rewires 10 spares and moves no
 cell. Its final netlist is proved equal to the A1 RTL, the XOR of every layer
 but metal and via against A0 is empty, and sign-off's lock, frozen, equiv and
-slack checks pass (run ring_stop_a1-01). It rests on A0 rebuilt from
-placement with the grant buffers kept, and on a copy of the A1 RTL until its
-patch lands. Its other sign-off checks have not been run.
+slack checks pass (run ring_stop_a1-02, on the A1 patch of `eco/`). The
+other sign-off checks of A1 have not been run.
 
 The die is 193.968 by 761.400 um less a notch of 58.212 by 304.560 um
 (129,958 um2 inside the outline, 147,687 um2 in its bounding box), as the
