@@ -414,8 +414,6 @@ set file [open $dir/a0_markers.txt w]
 puts $file $a0_markers
 close $file
 
-global_route -start_incremental
-
 # Change 1: the allocator rule at the contested write ports
 # The buffer's input becomes south_bid && !(north_bid && north_at_threshold
 # && !south_at_threshold). North_bid is not a net of its own, since

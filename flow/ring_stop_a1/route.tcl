@@ -86,9 +86,10 @@ foreach net [[block] getNets] {
 }
 puts "eco: [llength $held] nets held, [llength $touched] to route"
 
-# Route the touched nets. The router can stop on a pin without an access
-# point on a net that was not touched (DRT-1231); such a net is released
-# and routed again with the others.
+# Route the touched nets. With every other net special, the global route
+# is an incremental one of the touched nets alone. The router can stop on a
+# pin without an access point on a net that was not touched (DRT-1231);
+# such a net is released and routed again with the others.
 set dir [stage_dir final]
 proc release_net {net} {
   foreach swire [$net getSWires] {
