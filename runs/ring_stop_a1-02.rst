@@ -58,5 +58,10 @@ equivalence-ring_stop_a1-final synth-ring_stop_a1 a1-spares
 spare-coverage-ring_stop_a1 a1-xor``, ``signoff run signoff/ring_stop_a1.toml
 --only lock,frozen,equiv,slack --out build/signoff/a1_try -j 4 -D
 lane=build/handoff0/ring_lane -D queues=build/handoff0/tile_queues`` and
-``make a1-grant-paths A1_SIGNOFF_OUT=build/signoff/a1_try``. The A1
-testbench on A1's netlist, drc, lvs and the other checks of A1 were not run.
+``make a1-grant-paths A1_SIGNOFF_OUT=build/signoff/a1_try``.
+
+The nine A1 cases of the testbench pass on A1's routed netlist with the
+partitions' hand-off netlists (``make a1-bench-netlist A1_RUNS=cases
+A1_NETLIST=build/ring_stop_a1/final/ring_stop.v``, 9 of 9 in 320 s). The
+other runs of the testbench on that netlist, drc, lvs and the other
+sign-off checks of A1 were not run.
