@@ -11,8 +11,6 @@ read_constraints $sdc_file
 set_kit_rules
 set_propagated_clock [all_clocks]
 use_extraction_rules $kit_dir/rcx_patterns.rules
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
 extract_routed
 puts "eco: opened $a0_database"
 
