@@ -69,6 +69,50 @@ puts "place: $buffered ports buffered"
 # Place for timing
 global_placement -timing_driven -density $place_density
 
+# Set far input buffers at their pins
+# The timing-driven placement sets an input's buffer beside its logic, which
+# can leave the outside driver a wire across the lane (ring_in_flit[523],
+# 135 um to its buffer: 0.41 ns of slew at sign-off). A buffer more than
+# 40 um from a pin that has rows beside it goes to the pin, and the repair
+# buffers the wire behind it. Pins under the SRAMs keep theirs.
+set core [[block] getCoreArea]
+set macro_boxes {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set moved 0
+foreach port [[block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match port_buffer_* [$buffer getName]]} {
+    continue
+  }
+  set box [$port getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set under_macro 0
+  foreach macro $macro_boxes {
+    if {$pin_x >= [$macro xMin] && $pin_x <= [$macro xMax] && $pin_y >= [$macro yMin] && $pin_y <= [$macro yMax]} {
+      set under_macro 1
+    }
+  }
+  lassign [$buffer getLocation] x y
+  if {$under_macro || abs($x - $pin_x) + abs($y - $pin_y) <= [dbu 40]} {
+    continue
+  }
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  $buffer setLocation [expr {min(max($pin_x, [$core xMin]), [$core xMax] - $width)}] \
+    [expr {min(max($pin_y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+  incr moved
+}
+puts "place: $moved input buffers set at their pins"
+
 # Stitch the west and east halves into the two chains
 set chains [split_by_location [scan_flops] $chain_count]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
