@@ -15,16 +15,10 @@ set dir [stage_dir eco]
 # its pin, leaves the outside driver a wire of up to 190 um. Such ports get a
 # strong buffer beside the pin, added here so that only their nets are routed
 # again. The target lies well under the 0.32 ns limit, because sign-off has
-# read these slews up to 5% from this extraction, and more where the later
-# rounds reroute a wire. Times are in ps, as in the constraints.
+# read these slews up to 5% from this extraction, and up to 60% more where
+# the later rounds reroute a wire (ring_in_flit[407], 97 um: 218 ps here and
+# 345 ps at sign-off). Times are in ps, as in the constraints.
 set relay_slew 200
-
-# Relay also a port whose load stands across most of the lane from its pin,
-# in um, since the router's later rounds can move such a wire to thinner
-# layers (ring_in_flit[407], 97 um: 218 ps at the route stage and 345 ps
-# after the rounds). A reach of 60 um took up 255 ports and left 630
-# violations.
-set relay_reach 90
 set relay_master $port_strong_buffer_master
 set core [[block] getCoreArea]
 set relays {}
@@ -36,15 +30,11 @@ foreach port [[block] getBTerms] {
     continue
   }
   set slew 0
-  set reach 0
-  set port_box [$port getBBox]
   foreach pin [$net getITerms] {
     set load [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
     set slew [expr {max($slew, [get_property $load slew_max])}]
-    lassign [$pin getAvgXY] found x y
-    set reach [expr {max($reach, abs($x - [$port_box xMin]) + abs($y - [$port_box yMin]))}]
   }
-  if {$slew <= $relay_slew && $reach <= [dbu $relay_reach]} {
+  if {$slew <= $relay_slew} {
     continue
   }
   lappend relays [list $port $net $slew]
