@@ -275,10 +275,15 @@ foreach swire [[[block] findNet VDD] getSWires] {
 }
 set m6_pair_height [expr {2 * $m6_strap_width + $m6_strap_spacing}]
 set south_pair_y [expr {($first_pair_top + $header_height - $m6_pair_height) / 2 + $m6_strap_width / 2}]
+# Each pair reaches 6 um past its header pair, over the clock buffers and
+# port buffers that stand beside the SRAMs' pins, whose drop was the worst
+# (0.79% at the class 1 header's clock buffer, 3 um west of its pair).
+set pair_overhang 6.0
 foreach queue $queues {
   set west [[lindex [find_instances "$queue.g_bank\[0\].u_memory.u_header"] 0] getBBox]
   set east [[lindex [find_instances "$queue.g_bank\[1\].u_memory.u_header"] 0] getBBox]
-  add_m6_pair [microns [$west xMin]] [microns [$east xMax]] [expr {round($south_pair_y / 0.004) * 0.004}]
+  add_m6_pair [expr {[microns [$west xMin]] - $pair_overhang}] [expr {[microns [$east xMax]] + $pair_overhang}] \
+    [expr {round($south_pair_y / 0.004) * 0.004}]
 }
 set north_pair_y [expr {$core_height - $band_pair_inset - $m6_pair_height + $m6_strap_width / 2}]
 add_m6_pair $band_pair_inset [expr {$core_width - $band_pair_inset}] [expr {round($north_pair_y / 0.004) * 0.004}]
