@@ -484,6 +484,17 @@ uncommitted.
      - 29,660
      - 24,984
      - 61292d9
+   * - tile_queues-14
+     - tile_queues
+     - GDS and views with the inject selects at 240 ps; whole sign-off (IR fails)
+     - -0.034 (+0.0060 sign-off)
+     - -10.36 (0 sign-off)
+     - +0.007 (+0.0045 sign-off)
+     - 2,178
+     - 0
+     - 30,267
+     - 25,033
+     - 3e92dac
    * - ring_stop-11
      - ring_stop
      - GDS on the final hand-offs; whole sign-off run
