@@ -26,8 +26,13 @@ block_libs := $(foreach block,$(PARTITIONS),$(foreach corner,$(pnr_corners),$(VI
 block_gds := $(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block).gds)
 
 # The top routes to the partitions through copies of their LEFs whose
-# blockages end at the outline (flow/ring_stop/block_lef.tcl)
-block_lefs := $(foreach block,$(PARTITIONS),build/ring_stop/blocks/$(block).lef)
+# blockages end at the outline (flow/ring_stop/block_lef.tcl). Once a
+# partition's hand-off LEF ends its blockages at the outline itself, give
+# make BLOCK_LEF_SOURCE_<partition>=handoff, and the top routes against the
+# hand-off LEF, as sign-off's routing check reads it. The default is clipped.
+$(foreach block,$(PARTITIONS),$(eval BLOCK_LEF_SOURCE_$(block) ?= clipped))
+block_lef_of = $(if $(filter handoff,$(BLOCK_LEF_SOURCE_$(1))),$(VIEWS_$(1))/$(1).lef,build/ring_stop/blocks/$(1).lef)
+block_lefs := $(foreach block,$(PARTITIONS),$(call block_lef_of,$(block)))
 
 define pnr_block_lef
 build/ring_stop/blocks/$(1).lef: $(VIEWS_$(1))/$(1).lef $(DB_$(1)) flow/ring_stop/block_lef.tcl flow/lib/kit.tcl
