@@ -313,12 +313,95 @@ The lane then drops 0.59% on each rail (run ring_lane-14), and the top's M7
 straps, 10.8 um apart, cross every new supply pin.
 
 The top repeats the rails and the M5 and M6 straps between the partitions,
-runs M7 straps (0.544 um, 10.8 um pitch) over everything to meet the
-partitions' M6 pins, and carries the supply on M8 and M9 straps 1.6 um wide
-at a 25 um pitch, so that each rail has a strap under every bump of its
-50 um grid. The M9 straps are the top's supply pins. V6 cuts stand
-0.078 um apart and V8 cuts 0.114 um apart, because the default arrays put
-them closer than the layout rules allow.
+and carries the supply from the bumps to the partitions' M6 pins on M7, M8
+and M9. The M9 straps are the top's supply pins. V6 cuts stand 0.078 um
+apart and V8 cuts 0.114 um apart, because the default arrays put them
+closer than the layout rules allow.
+
+The top's share of the drop is 2.25% of 0.7 V, 15.75 mV from a bump to
+the partitions' pins. The grid is sized from the current of run
+ring_stop-11 at the typical corner, an estimate because the SRAMs have
+typical views only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current a rail (mA)
+   * - tile_queues
+     - 100.2
+     - 143
+   * - each lane
+     - 20.4
+     - 29.1
+   * - the top's cells
+     - 15.8
+     - 22.6
+   * - total
+     - 197.5
+     - 282
+
+The bumps stand 50 um apart on each rail, 54 a rail, so a bump carries
+5.2 mA on average. The twelve of each rail over tile_queues carry about
+12 mA each, since half the current is drawn under the notch. Sign-off's
+resistances are 0.401 ohm a square on M7, M8 and M9, 0.38 on M6, 8.2 ohm a
+cut on V6 and V7 and 6.3 on V8.
+
+The drop analysis draws a hardened partition's current at the middle of
+each of its supply pin shapes, and a 0.288 um M6 pin has 1.32 ohm/um. In
+run ring_stop-11 the middles of tile_queues' pins lay 3 um from the nearest
+M7 strap and the end pieces of its pin rows 10 um from it, which cost 14 mV
+at 3.5 mA and 35 mV at 2.7 mA. The M7 straps (0.544 um, pairs every
+10.8 um) therefore get an extra pair over the middle of every partition pin,
+at x = 96.85 um for the lanes and tile_queues, 54.07 um for the lanes'
+header pin, and at the two edges of tile_queues. Each pin middle then lies
+within 0.1 um of a via array, under 1 mV.
+
+M8 runs in pairs 3.6 um apart, 0.96 um wide with 0.5 um between them, the
+widest strap below the 1.0 um spacing class. Every partition's pin rows
+are 10.8 um apart, and the partitions stand a multiple of 3.6 um apart, so
+each pin row pair has an M8 pair over it, with the VDD strap 0.54 um above
+the VDD pin and the VSS strap as far below the VSS pin. The M7 segment from
+the crossing to the pin is then 0.4 ohm. M8 covers 27% of the die on each
+rail, 1.5 ohm a square.
+
+M9 runs in pairs 6.25 um apart, 2.0 um wide, eight to a bump pitch. Every
+VDD bump stands on a VDD strap and every VSS bump within 0.53 um of a VSS
+strap, and a 16 um pad covers two or three straps of its rail. M9 covers 32%
+of the die on each rail, 1.25 ohm a square. Sign-off takes each pad as
+points 2 um apart along those straps (scripts/bump_sources.py writes them
+from the layout).
+
+For a mesh of sheet resistance R fed by pads of radius a on a grid of
+pitch P, each carrying I, the drop across a cell is about
+I R / 2 pi (ln(P / (1.77 a)) - 0.5). With the old straps (1.6 um at a
+25 um pitch, 6.27 ohm a square, one 0.8 um point a bump) that is 37 mV at
+12 mA. With these M8 and M9 straps (1.37 ohm a square together) and a
+9 um pad radius it is 1.7 mV.
+
+OpenROAD's grid analysis on the floorplan, with the partitions' power of
+run ring_stop-11 and without the top's own cells, gave these drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - run ring_stop-11: M8 and M9 1.6 um at 25 um, one point a bump
+     - 11.6%
+     - 10.4%
+   * - new M8 and M9, pad points, M7 without the pairs over pin middles
+     - 2.98%
+     - 3.11%
+   * - new grid, one point a bump
+     - 1.59%
+     - 1.49%
+   * - new grid, pad points
+     - 0.91%
+     - 1.00%
+
 
 Scan
 ----

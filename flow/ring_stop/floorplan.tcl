@@ -192,6 +192,77 @@ remove_rows_between [expr {$floor_y - 0.27}] $floor_y
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $block_halo -halo_width_y $block_halo
 
+# Centres of the partitions' supply pin shapes, as {net x y} in um. The
+# drop analysis draws a hardened partition's current at the middle of each
+# of its supply pin shapes, so the top's straps land there.
+proc partition_supply_centres {} {
+  set centres {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      set type [$mterm getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "M6"} {
+            continue
+          }
+          set rect [$box getBox]
+          $transform apply $rect
+          set outline [$inst getBBox]
+          lappend centres [list [$mterm getName] [microns [expr {([$rect xMin] + [$rect xMax]) / 2}]] \
+            [microns [expr {([$rect yMin] + [$rect yMax]) / 2}]] [microns [$outline xMin]] [microns [$outline xMax]]]
+        }
+      }
+    }
+  }
+  return $centres
+}
+
+# Centres of the west straps of the M7 pairs: a pair over the middle of
+# every partition supply pin, VDD to the west and VSS to the east, and a pair every strap pitch
+# elsewhere. A pair whose partition ends within a strap of the middle is
+# moved inward, so that both straps land on the partition.
+proc m7_straps {} {
+  global m7_width m7_spacing strap_pitch m7_offset die_width
+  set pair [expr {$m7_width + $m7_spacing}]
+  set middles {}
+  foreach centre [partition_supply_centres] {
+    lassign $centre net x y low high
+    set x [expr {min(max($x, $low + $pair / 2), $high - $pair / 2)}]
+    set merged 0
+    foreach taken $middles {
+      if {abs($taken - $x) < 0.1} {
+        set merged 1
+      }
+    }
+    if {!$merged} {
+      lappend middles $x
+    }
+  }
+  set pairs {}
+  foreach x [lsort -real $middles] {
+    lappend pairs [expr {$x - $pair / 2}]
+  }
+  for {set x [expr {$m7_offset + $m7_width / 2}]} {$x + $pair + $m7_width / 2 < $die_width} {set x [expr {$x + $strap_pitch}]} {
+    set clear 1
+    foreach middle $middles {
+      if {abs($middle - ($x + $pair / 2)) < 2 * $pair + 0.001} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend pairs $x
+    }
+  }
+  return [lsort -real $pairs]
+}
+
 # Build the grid. Between the partitions, rails on M1 and M2 climb by M5 and
 # M6 straps. M7 straps run over everything and meet the partitions' M6
 # pins, and M8 and M9 carry the supply from the bumps.
@@ -202,9 +273,63 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {$bump_pitch / 2}] -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch [expr {$bump_pitch / 2}] -offset 4.0
+set m7_pairs [m7_straps]
+foreach x $m7_pairs {
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -offset $x \
+    -pitch $die_width -number_of_straps 1 -starts_with POWER
+}
+
+# Run M8 pairs at a pitch that every partition's pin rows fall on, each pair
+# centred between a VSS and a VDD pin row, so that a VDD strap lies just
+# above each VDD pin and a VSS strap just below each VSS pin. The lanes'
+# and tile_queues' rows are 10.8 um apart and the partitions stand a
+# multiple of 3.6 um apart, which the pitch follows.
+set rows {}
+foreach centre [partition_supply_centres] {
+  lassign $centre net x y
+  if {$net eq "VDD"} {
+    lappend rows $y
+  }
+}
+set residues [dict create]
+foreach centre [partition_supply_centres] {
+  lassign $centre net x y
+  if {$net ne "VSS"} {
+    continue
+  }
+  foreach above $rows {
+    if {$above > $y && $above - $y < 0.5} {
+      dict incr residues [format %.3f [expr {fmod(($above + $y) / 2, $m8_pitch)}]]
+    }
+  }
+}
+set m8_pair_offset ""
+set most 0
+dict for {residue count} $residues {
+  if {$count > $most} {
+    set most $count
+    set m8_pair_offset $residue
+  }
+}
+puts "grid: M8 pairs centred at $m8_pair_offset um plus multiples of $m8_pitch um, over $most pin row pairs;\
+  offsets of all pin row pairs: [lsort -stride 2 -index 0 [dict get $residues]]"
+set m8_first [expr {fmod($m8_pair_offset - ($m8_width + $m8_spacing) / 2 + $m8_pitch, $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset $m8_first -starts_with GROUND
+
+# Run M9 pairs at a pitch that divides the bump pitch, so that every bump
+# stands over a VDD strap and the VSS bumps, offset by 22.4 um, lie within
+# 0.6 um of a VSS strap. A pad of 16 um then covers two or three straps of
+# its rail.
+set per_bump [expr {$bump_pitch / $m9_pitch}]
+set vss_miss [expr {abs(fmod($vss_bump_x - $vdd_bump_x - $m9_pitch / 2, $m9_pitch))}]
+if {abs($per_bump - round($per_bump)) > 1e-6 || min($vss_miss, $m9_pitch - $vss_miss) > 0.6} {
+  error "M9 pitch $m9_pitch um does not fit the bumps"
+}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
+  -pitch $m9_pitch -offset $vdd_bump_x -starts_with POWER
+puts "grid: [llength $m7_pairs] M7 pairs, M8 pairs from $m8_first um and M9 pairs from $vdd_bump_x um"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -57,9 +57,19 @@ set register_pin_pitch 0.5
 
 # Grid: straps on M5 and M6 between the partitions, M7 over everything to
 # reach the partitions' M6 pins, and M8 and M9 for the bumps, which stand
-# 50 um apart on each rail
+# 50 um apart on each rail. The floorplan page derives the widths.
 set strap_pitch 10.8
+set m7_width 0.544
+set m7_spacing 0.128
+set m7_offset 2.0
+set m8_width 0.96
+set m8_spacing 0.5
+set m8_pitch 3.6
+set m9_width 2.0
+set m9_pitch 6.25
 set bump_pitch 50.0
+set vdd_bump_x 6.6
+set vss_bump_x 29.0
 
 # Placement, the buses in the channels, and scan with one chain for each
 # clock domain
