@@ -266,7 +266,9 @@ Pins
      - tile_inject of each class
      - notch wall on the side of its pins on tile_queues
      - M4 and M6 over the lowest 60 um of the wall, ordered by how far the
-       pin on tile_queues lies from the wall, nearest at the floor
+       pin on tile_queues lies from the wall, nearest at the floor, on
+       tracks at least one track clear of every strap that ends within
+       4 um of the wall
    * - ring_stop
      - tile_eject
      - notch floor
@@ -277,6 +279,11 @@ Pins
      - M5 and M7. Each scan port takes the free track nearest the partition
        pin that it meets, the other ports stand near the lanes' west edge,
        and the register port just east of them
+
+The flanks' M6 straps end short of the notch walls, 0.5 um from the west
+wall, and the router shorted the inject pins that stood in line with them
+(run ring_stop-11), so the wall pins keep clear of every strap that ends
+near the wall, not only of those that reach it.
 
 A lane's flit output and the neighbour's swap input of the same bit share an
 x position, so every swap wire crosses one channel straight, and the eject

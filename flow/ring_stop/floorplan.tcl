@@ -48,11 +48,62 @@ proc partition_pin {port} {
   return [lindex $found 0]
 }
 
+# Free tracks of a layer on one edge, less those within a track of a supply
+# strap that ends within the reach of the edge, in database units
+proc tracks_clear_of_ends {layer edge from to coordinate reach} {
+  set free [free_tracks $layer $edge $from $to $coordinate]
+  if {$reach == 0} {
+    return $free
+  }
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+  set grid [[block] findTrackGrid $tech_layer]
+  if {$vertical} {
+    set step [lindex [$grid getGridPatternX 0] 2]
+  } else {
+    set step [lindex [$grid getGridPatternY 0] 2]
+  }
+  set line [edge_line $edge $coordinate]
+  set reach [dbu $reach]
+  set blocked {}
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || ![shape_on_layer $box $tech_layer]} {
+          continue
+        }
+        if {$vertical && [$box yMin] <= $line + $reach && [$box yMax] >= $line - $reach} {
+          lappend blocked [list [expr {[$box xMin] - $step}] [expr {[$box xMax] + $step}]]
+        } elseif {!$vertical && [$box xMin] <= $line + $reach && [$box xMax] >= $line - $reach} {
+          lappend blocked [list [expr {[$box yMin] - $step}] [expr {[$box yMax] + $step}]]
+        }
+      }
+    }
+  }
+  set tracks {}
+  foreach track $free {
+    set clear 1
+    foreach span $blocked {
+      if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend tracks $track
+    }
+  }
+  return $tracks
+}
+
 # Move the ports of a pattern on one edge that stand within two tracks of a
 # supply strap to the nearest clear track. The router shorted ports one
 # track from an M6 strap, since a wide strap needs more than the least
 # spacing.
-proc clear_of_straps {pattern edge from to {coordinate ""}} {
+proc clear_of_straps {pattern edge from to {coordinate ""} {reach 0}} {
   global edge_layers
   set moved 0
   foreach layer $edge_layers {
@@ -63,7 +114,7 @@ proc clear_of_straps {pattern edge from to {coordinate ""}} {
     } else {
       set step [lindex [$grid getGridPatternY 0] 2]
     }
-    set free [free_tracks $layer $edge $from $to $coordinate]
+    set free [tracks_clear_of_ends $layer $edge $from $to $coordinate $reach]
     set clear {}
     foreach track $free {
       if {[expr {$track - $step}] in $free && [expr {$track + $step}] in $free} {
@@ -379,11 +430,31 @@ set wall_from [expr {$floor_y + 0.5}]
 set wall_to [expr {$floor_y + $wall_stretch}]
 
 # A wall is named by the side of the die that it bounds, so the notch's west
-# wall is an east edge
+# wall is an east edge. The flanks' M6 straps stop short of the walls, where
+# the M7 pairs end them, so the pins keep clear of every strap that ends
+# within the reach of the wall too. A pin 0.4 um from a strap's end was
+# shorted to it by the router.
 foreach edge {east west} wall_x [list $notch_west $notch_east] {
   set ordered [lmap entry [lsort -integer -index 0 [dict get $wall_ports $edge]] {lindex $entry 1}]
-  spread_pins $ordered $edge $edge_layers $wall_from $wall_to $wall_x
-  clear_of_straps {tile_inject_*} $edge $wall_from $wall_to $wall_x
+  set layer_count [llength $edge_layers]
+  for {set offset 0} {$offset < $layer_count} {incr offset} {
+    set mine {}
+    for {set index $offset} {$index < [llength $ordered]} {incr index $layer_count} {
+      lappend mine [lindex $ordered $index]
+    }
+    set layer [lindex $edge_layers $offset]
+    set free [tracks_clear_of_ends $layer $edge $wall_from $wall_to $wall_x $wall_reach]
+    set grid [[block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set step [lindex [$grid getGridPatternY 0] 2]
+    set tracks {}
+    foreach track $free {
+      if {[expr {$track - $step}] in $free && [expr {$track + $step}] in $free} {
+        lappend tracks $track
+      }
+    }
+    puts "wall: [llength $mine] $layer pins on the $edge edge at x $wall_x, [llength $tracks] of [llength $free] free tracks clear of straps"
+    place_pins_at $mine $edge $layer [pick_evenly $tracks [llength $mine]] $wall_x
+  }
 }
 face_block_pins $queues north tile_eject* $floor_y
 

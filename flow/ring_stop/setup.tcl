@@ -43,6 +43,7 @@ set notch_gap 6.48
 set notch_width_share 0.30
 set notch_depth_share 0.40
 set wall_stretch 60.0
+set wall_reach 4.0
 set block_step_x 0.144
 set block_step_y 0.192
 set block_halo 1.08
