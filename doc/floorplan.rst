@@ -193,6 +193,9 @@ eject chain come down over the lanes as straight as the two pin rows allow.
 The flanks beside the notch take 41,346 um2 of the die. They hold the inject buses, which leave each wall at the floor
 and turn down to tile_queues. The row under the notch floor is removed,
 because its upper rail would lie on the floor, where the grid leaves it off.
+Every row is filled, however long its empty stretches, because a gap cuts
+the n-well, and a well that reaches no tap breaks the tap rule (2,291 of
+them in run ring_stop-11, where stretches over 2.16 um were left empty).
 
 The buses of the stack are built in the channels. Synthesis merges the four
 links of each eject bit into two gates fed from lanes far apart, so the

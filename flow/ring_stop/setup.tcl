@@ -121,4 +121,3 @@ set eco_marker_rounds 3
 
 # Finishing
 set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-set fill_gap_limit 2.16
