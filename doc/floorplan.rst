@@ -203,10 +203,19 @@ placement script rebuilds the chain with one gate a lane (an AND2 above
 lane 0, an AO21 above each other lane) under the bit's flit pins, and
 removes the merged gates. Each lane's eject select reaches its 540 links
 through one buffer for every 45 of them. Every inject bit gets a buffer
-beside the inject pin of each lane, fed from the one in the channel above.
+beside the inject pin of each lane but lane 0, fed from the one in the
+channel above. Lane 0's pin hangs on the wire of the buffer above lane 1,
+because a buffer beside it drives only its own pin and added a stage of
+about 21 ps to the bus's longest path (run ring_stop-13).
 The links, select buffers and repeaters stand still while the other cells
-are placed and are then freed for repair. Each bus then crosses every lane
-on M7 once, about 940 signals on the 1,644 M7 tracks over a lane.
+are placed and are then freed for repair. The repairs of placement and the
+clock tree took out up to three of a bit's four repeaters and left the far
+lanes on one driver, whose wire then crossed the lanes on another bit's
+M7 track (run ring_stop-12). The repeaters are therefore kept as they are
+until the global route, and from then on the repairs size them but take
+out no buffer. Held fixed after the global route as well, some were left
+at BUFx2 and missed setup on extracted wires (run ring_stop-13). Each bus then crosses every lane on M7 once,
+about 940 signals on the 1,644 M7 tracks over a lane.
 
 Global placement keeps none of its own repairs, which buffered the buses
 before the repeaters counted and left up to 19,900 buffers. Signal wires are
@@ -480,31 +489,31 @@ Cells leave out taps and fill.
    * - routed cells
      - 13,781
      - 28,668
-     - 22,772
+     - 19,521
    * - SLVT share of the routed cells
      - 2.8%
      - 13.9%
-     - 4.5%
+     - 3.5%
    * - setup WNS (ns)
      - +0.0387
      - -0.0446
-     - -0.0272
+     - -0.0579
    * - hold WNS (ns)
      - +0.0055
      - +0.0031
-     - see the open problems
+     - +0.0014 by the partitions' views, see the open problems
    * - global route overflow (tracks)
      - 1,431, within the reserve
      - 1,323, within the reserve
-     - 1
+     - 2
    * - static IR drop
      - 0.59%
      - 2.90%
-     - 4.38% with ideal supplies on the M9 straps
+     - 1.97% on VDD with every load, by OpenROAD (ring_stop-13)
    * - run
      - ring_lane-18
      - tile_queues-08
-     - ring_stop-11
+     - ring_stop-14
 
 The SRAMs have typical views only, so every figure that rests on their
 timing or power is an estimate.
@@ -525,15 +534,21 @@ leaves eight routing spacings (runs tile_queues-06 to -08).
 At the top, the sign-off command checks the routes against the partitions'
 hand-off abstracts, whose blockages stand 9 to 23 nm past their outlines,
 while the top was routed against copies that end at the outline. This gives
-thousands of spacing and short markers at every partition edge. The views
-must end their blockages at the outline. The rows that are left unfilled
-break the n-well tap rule, an M6 strap at the west notch wall shorts six
-tile_inject_flit ports, a lane output's wire to its repeater slews at
-0.349 ns against 0.32 ns, and one inject bus bit misses setup by 27 ps
-because tile_queues drives it about 300 ps later than the rest of the bus.
-Flat timing shows hold misses of up to 34 ps on the lanes' ring inputs,
-where the lanes' registers are clocked about 64 ps after the top's mean
-arrival (run ring_stop-11).
+14,952 spacing and short markers at the partitions' edges (run
+ring_stop-13). The views must end their blockages at the outline, and the
+top then routes against them with ``BLOCK_LEF_SOURCE_<partition>=handoff``
+(see the tools page). The lanes' ``flit_out_north[429]`` slews at 0.351 ns
+against 0.32 ns whatever the top hangs on it, because the lane's view gives
+the pin 22.46 fF of its own and 314 ps at no outside load: an INVx1 inside
+the lane drives it over 35 um, and the lane's own flow has to size or relay
+that driver. The inject bus bits that tile_queues drives about 300 ps late
+miss setup at lane 0 (run ring_stop-14). The drop of the new grid, 1.97% on
+VDD by OpenROAD with every load, has still to be read by sign-off with the
+lanes' power, which its run in run ring_stop-13 left out, and drc and lvs
+have not yet checked the notch walls and the filled rows. Flat timing shows
+hold misses of up to 34 ps on the lanes' ring inputs, where the lanes'
+registers are clocked about 64 ps after the top's mean arrival (run
+ring_stop-11).
 
 Spare cells
 -----------

@@ -440,3 +440,36 @@ uncommitted.
      - 22,772
      - 56,547
      - c369066
+   * - ring_stop-12
+     - ring_stop
+     - grid from the current, wall pins, fill; stopped in detailed route
+     - -0.069
+     - -0.155
+     - +0.010
+     - 2
+     - 141, stopped
+     - 23,475
+     - 
+     - uncommitted
+   * - ring_stop-13
+     - ring_stop
+     - GDS with the repeaters kept; sign-off routing, IR, slack, electrical
+     - -0.0699 (sign-off)
+     - -0.155 (sign-off)
+     - +0.014, met at sign-off
+     - 2
+     - 14, and 3,252 at the notch
+     - 19,417
+     - 56,414
+     - uncommitted
+   * - ring_stop-14
+     - ring_stop
+     - GDS, no repeater at lane 0, repeaters sized on routed wires; sign-off slack, electrical
+     - -0.0579 (sign-off)
+     - -0.1185 (sign-off)
+     - +0.0014 (sign-off)
+     - 2
+     - 14, and 3,252 at the notch
+     - 19,521
+     - 56,400
+     - this commit

@@ -19,13 +19,15 @@ puts "eco: $left router violations left"
 # bounded route. Hold is aimed 4 ps past the margin, as on the lane, where
 # sign-off read the fast corner's hold that much worse than this extraction.
 # Setup is aimed past zero too, since sign-off read the inputs of
-# tile_queues 4.4 ps worse than this extraction.
+# tile_queues 4.4 ps worse than this extraction. No buffer is taken out, so
+# that every inject bit keeps its repeater in each channel, which the repair
+# may size.
 unset_dont_use $hold_cells
 set hold_target [expr {$eco_hold_margin + 4}]
 set setup_target 10
 repair_routed 1 $setup_target $hold_target $kit_dir/rcx_patterns.rules $eco_route_time_limit \
   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $dir/drc.rpt]
+    -output_drc $dir/drc.rpt] [list -skip_buffer_removal]
 
 # Find the inner edges of the die, those of the notch, in um
 set notch_edges {}

@@ -21,7 +21,12 @@ global_route -congestion_report_file $dir/congestion.rpt -verbose -allow_congest
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+
+# Free the inject repeaters, which placement and the tree kept as they were,
+# and size them with every buffer kept, so that each bit keeps one repeater
+# a channel
+unset_dont_touch [get_cells inject_repeater_*]
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 connect_supplies

@@ -156,10 +156,13 @@ while {[llength $dead] > 0} {
 puts "eject chain: $removed merged gates replaced by [llength [concat {*}[dict values $select_pins]]] links"
 
 # Repeat the inject bus in every channel. Each bit gets a buffer beside the
-# inject pin of every lane, fed from the buffer in the channel above, so
-# that the bus drops straight down over the lanes on M7. Repair would
-# otherwise space its buffers for the estimated wire and push those that
-# fall over a lane out to the lanes' ends.
+# inject pin of every lane but the lowest, fed from the buffer in the
+# channel above, so that the bus drops straight down over the lanes on M7.
+# Repair would otherwise space its buffers for the estimated wire and push
+# those that fall over a lane out to the lanes' ends. The lowest lane's pin
+# hangs on the wire of the repeater above, since a repeater beside it would
+# drive only its own pin and add a stage to the longest path of the bus.
+set lowest [lindex $lanes 0]
 foreach iterm [$queues getITerms] {
   if {![regexp {^inject_flit\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
     continue
@@ -168,6 +171,11 @@ foreach iterm [$queues getITerms] {
   foreach inst [lreverse $lanes] {
     regexp {u_lane([0-9]+)} [plain_name $inst] -> lane
     set pin [$inst findITerm inject_flit\[$bit\]]
+    if {$inst eq $lowest} {
+      $pin disconnect
+      $pin connect $previous
+      continue
+    }
     set name inject_repeater_${lane}_$bit
     set repeater [odb::dbInst_create [block] [$db findMaster $inject_repeater_master] $name]
     set output [odb::dbNet_create [block] $name]
@@ -180,6 +188,12 @@ foreach iterm [$queues getITerms] {
     set previous $output
   }
 }
+
+# Keep the inject repeaters through the repairs of placement and the clock
+# tree, which took out up to three of the four repeaters of a bit and left
+# its far lanes on one driver (run ring_stop-12). The global route stage
+# sizes them.
+set_dont_touch [get_cells inject_repeater_*]
 
 # Hold the links, select buffers and repeaters at their bits while the rest
 # is placed
