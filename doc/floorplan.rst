@@ -203,6 +203,9 @@ eject chain come down over the lanes as straight as the two pin rows allow.
 The flanks beside the notch take 41,346 um2 of the die. They hold the inject buses, which leave each wall at the floor
 and turn down to tile_queues. The row under the notch floor is removed,
 because its upper rail would lie on the floor, where the grid leaves it off.
+Every row is filled, however long its empty stretches, because a gap cuts
+the n-well, and a well that reaches no tap breaks the tap rule (2,291 of
+them in run ring_stop-11, where stretches over 2.16 um were left empty).
 
 The buses of the stack are built in the channels. Synthesis merges the four
 links of each eject bit into two gates fed from lanes far apart, so the
@@ -210,10 +213,19 @@ placement script rebuilds the chain with one gate a lane (an AND2 above
 lane 0, an AO21 above each other lane) under the bit's flit pins, and
 removes the merged gates. Each lane's eject select reaches its 540 links
 through one buffer for every 45 of them. Every inject bit gets a buffer
-beside the inject pin of each lane, fed from the one in the channel above.
+beside the inject pin of each lane but lane 0, fed from the one in the
+channel above. Lane 0's pin hangs on the wire of the buffer above lane 1,
+because a buffer beside it drives only its own pin and added a stage of
+about 21 ps to the bus's longest path (run ring_stop-13).
 The links, select buffers and repeaters stand still while the other cells
-are placed and are then freed for repair. Each bus then crosses every lane
-on M7 once, about 940 signals on the 1,644 M7 tracks over a lane.
+are placed and are then freed for repair. The repairs of placement and the
+clock tree took out up to three of a bit's four repeaters and left the far
+lanes on one driver, whose wire then crossed the lanes on another bit's
+M7 track (run ring_stop-12). The repeaters are therefore kept as they are
+until the global route, and from then on the repairs size them but take
+out no buffer. Held fixed after the global route as well, some were left
+at BUFx2 and missed setup on extracted wires (run ring_stop-13). Each bus then crosses every lane on M7 once,
+about 940 signals on the 1,644 M7 tracks over a lane.
 
 Global placement keeps none of its own repairs, which buffered the buses
 before the repeaters counted and left up to 19,900 buffers. Signal wires are
@@ -276,7 +288,9 @@ Pins
      - tile_inject of each class
      - notch wall on the side of its pins on tile_queues
      - M4 and M6 over the lowest 60 um of the wall, ordered by how far the
-       pin on tile_queues lies from the wall, nearest at the floor
+       pin on tile_queues lies from the wall, nearest at the floor, on
+       tracks at least one track clear of every strap that ends within
+       4 um of the wall
    * - ring_stop
      - tile_eject
      - notch floor
@@ -287,6 +301,11 @@ Pins
      - M5 and M7. Each scan port takes the free track nearest the partition
        pin that it meets, the other ports stand near the lanes' west edge,
        and the register port just east of them
+
+The flanks' M6 straps end short of the notch walls, 0.5 um from the west
+wall, and the router shorted the inject pins that stood in line with them
+(run ring_stop-11), so the wall pins keep clear of every strap that ends
+near the wall, not only of those that reach it.
 
 A lane's flit output and the neighbour's swap input of the same bit share an
 x position, so every swap wire crosses one channel straight, and the eject
@@ -383,12 +402,95 @@ the south band between the class 0 and class 1 header pairs, which no M6
 pair of its own crosses (run tile_queues-13).
 
 The top repeats the rails and the M5 and M6 straps between the partitions,
-runs M7 straps (0.544 um, 10.8 um pitch) over everything to meet the
-partitions' M6 pins, and carries the supply on M8 and M9 straps 1.6 um wide
-at a 25 um pitch, so that each rail has a strap under every bump of its
-50 um grid. The M9 straps are the top's supply pins. V6 cuts stand
-0.078 um apart and V8 cuts 0.114 um apart, because the default arrays put
-them closer than the layout rules allow.
+and carries the supply from the bumps to the partitions' M6 pins on M7, M8
+and M9. The M9 straps are the top's supply pins. V6 cuts stand 0.078 um
+apart and V8 cuts 0.114 um apart, because the default arrays put them
+closer than the layout rules allow.
+
+The top's share of the drop is 2.25% of 0.7 V, 15.75 mV from a bump to
+the partitions' pins. The grid is sized from the current of run
+ring_stop-11 at the typical corner, an estimate because the SRAMs have
+typical views only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current a rail (mA)
+   * - tile_queues
+     - 100.2
+     - 143
+   * - each lane
+     - 20.4
+     - 29.1
+   * - the top's cells
+     - 15.8
+     - 22.6
+   * - total
+     - 197.5
+     - 282
+
+The bumps stand 50 um apart on each rail, 54 a rail, so a bump carries
+5.2 mA on average. The twelve of each rail over tile_queues carry about
+12 mA each, since half the current is drawn under the notch. Sign-off's
+resistances are 0.401 ohm a square on M7, M8 and M9, 0.38 on M6, 8.2 ohm a
+cut on V6 and V7 and 6.3 on V8.
+
+The drop analysis draws a hardened partition's current at the middle of
+each of its supply pin shapes, and a 0.288 um M6 pin has 1.32 ohm/um. In
+run ring_stop-11 the middles of tile_queues' pins lay 3 um from the nearest
+M7 strap and the end pieces of its pin rows 10 um from it, which cost 14 mV
+at 3.5 mA and 35 mV at 2.7 mA. The M7 straps (0.544 um, pairs every
+10.8 um) therefore get an extra pair over the middle of every partition pin,
+at x = 96.85 um for the lanes and tile_queues, 54.07 um for the lanes'
+header pin, and at the two edges of tile_queues. Each pin middle then lies
+within 0.1 um of a via array, under 1 mV.
+
+M8 runs in pairs 3.6 um apart, 0.96 um wide with 0.5 um between them, the
+widest strap below the 1.0 um spacing class. Every partition's pin rows
+are 10.8 um apart, and the partitions stand a multiple of 3.6 um apart, so
+each pin row pair has an M8 pair over it, with the VDD strap 0.54 um above
+the VDD pin and the VSS strap as far below the VSS pin. The M7 segment from
+the crossing to the pin is then 0.4 ohm. M8 covers 27% of the die on each
+rail, 1.5 ohm a square.
+
+M9 runs in pairs 6.25 um apart, 2.0 um wide, eight to a bump pitch. Every
+VDD bump stands on a VDD strap and every VSS bump within 0.53 um of a VSS
+strap, and a 16 um pad covers two or three straps of its rail. M9 covers 32%
+of the die on each rail, 1.25 ohm a square. Sign-off takes each pad as
+points 2 um apart along those straps (scripts/bump_sources.py writes them
+from the layout).
+
+For a mesh of sheet resistance R fed by pads of radius a on a grid of
+pitch P, each carrying I, the drop across a cell is about
+I R / 2 pi (ln(P / (1.77 a)) - 0.5). With the old straps (1.6 um at a
+25 um pitch, 6.27 ohm a square, one 0.8 um point a bump) that is 37 mV at
+12 mA. With these M8 and M9 straps (1.37 ohm a square together) and a
+9 um pad radius it is 1.7 mV.
+
+OpenROAD's grid analysis on the floorplan, with the partitions' power of
+run ring_stop-11 and without the top's own cells, gave these drops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - run ring_stop-11: M8 and M9 1.6 um at 25 um, one point a bump
+     - 11.6%
+     - 10.4%
+   * - new M8 and M9, pad points, M7 without the pairs over pin middles
+     - 2.98%
+     - 3.11%
+   * - new grid, one point a bump
+     - 1.59%
+     - 1.49%
+   * - new grid, pad points
+     - 0.91%
+     - 1.00%
+
 
 Scan
 ----
