@@ -17,6 +17,7 @@ swap_scan_flops scan_en
 # port with more than two loads gets a strong one. Outputs whose net feeds
 # nothing inside are left to the repair, which buffers them.
 set buffered 0
+set upsized 0
 foreach port [[block] getBTerms] {
   set net [$port getNet]
   set name [$port getName]
@@ -38,7 +39,18 @@ foreach port [[block] getBTerms] {
     # keep the netlist's own port buffers, which the repair would otherwise
     # merge into the logic behind them
     foreach pin $pins {
-      [$pin getInst] setDoNotTouch 1
+      set inst [$pin getInst]
+      $inst setDoNotTouch 1
+
+      # Give an output at least an INVx4 or a BUFx4, since the top hangs its
+      # wire on the pin (flit_out_north[429] from an INVx1 35 um away slewed
+      # at 0.352 ns at the top, run ring_stop-14)
+      set master_name [[$inst getMaster] getName]
+      if {!$input && [$pin isOutputSignal]
+          && [regexp {^(INV|BUF)x(p33|p67|1|2|3)(f?)_(.*)$} $master_name -> kind size strong suffix]} {
+        $inst swapMaster [[ord::get_db] findMaster ${kind}x4_$suffix]
+        incr upsized
+      }
     }
     continue
   }
@@ -64,7 +76,7 @@ foreach port [[block] getBTerms] {
   incr buffered
 }
 connect_supplies
-puts "place: $buffered ports buffered"
+puts "place: $buffered ports buffered, $upsized output drivers upsized"
 
 # Place for timing
 global_placement -timing_driven -density $place_density
