@@ -40,7 +40,6 @@ foreach port [[block] getBTerms] {
     # merge into the logic behind them
     foreach pin $pins {
       set inst [$pin getInst]
-      $inst setDoNotTouch 1
 
       # Give an output at least an INVx4 or a BUFx4, since the top hangs its
       # wire on the pin (flit_out_north[429] from an INVx1 35 um away slewed
@@ -51,6 +50,7 @@ foreach port [[block] getBTerms] {
         $inst swapMaster [[ord::get_db] findMaster ${kind}x4_$suffix]
         incr upsized
       }
+      $inst setDoNotTouch 1
     }
     continue
   }
