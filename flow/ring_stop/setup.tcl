@@ -120,4 +120,8 @@ set eco_round_time_limit 300
 set eco_marker_rounds 3
 
 # Finishing
-set filler_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# The top fills every stretch of every row, so decaps take the long ones:
+# with the two fillers alone the fill came to 2.4 million cells and a DEF of
+# 246 MB (run ring_stop-14).
+set filler_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
