@@ -76,14 +76,15 @@ ci-function-%: FORCE
 	@signoff run signoff/$*.toml --only $(CI_CHECKS) --out build/signoff/ci/$* -j $(CI_CORES) \
 	  > build/signoff/ci-$*.log 2>&1; status=$$?; cat build/signoff/ci-$*.log; exit $$status
 
-# Full sign-off: every level to GDS and views, the sign-off command on each,
-# partitions first, then the project's own checks. It runs outside CI.
+# Full sign-off: every level to GDS and views, revision A1 of the top from
+# A0's, the sign-off command on each, partitions first, then the project's
+# own checks. It runs outside CI.
 SIGNOFF_FULL_CORES ?= 4
 
 .PHONY: signoff signoff-own
-signoff: views-ring_lane views-tile_queues views-ring_stop
+signoff: handoff
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(LEVELS) ring_stop_a1; do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_FULL_CORES) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
@@ -92,7 +93,7 @@ signoff: views-ring_lane views-tile_queues views-ring_stop
 signoff-own:
 	@status=0; \
 	for check in reset-check flat-timing a1-margin spare-coverage check-floorplan slvt-share \
-	  $(foreach level,$(LEVELS),equivalence-$(level)-final); do \
+	  $(foreach level,$(LEVELS) ring_stop_a1,equivalence-$(level)-final) a1-spares a1-xor spare-coverage-ring_stop_a1; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check A1_STAGE=final SPARE_STAGE=final || status=1; \
 	done; \
 	for level in $(LEVELS); do \

@@ -42,3 +42,19 @@ $(foreach level,$(LEVELS),$(eval $(call routed_image,$(level))))
 
 .PHONY: images-routed
 images-routed: $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/route.tcl),doc/images/$(level)_routed.png))
+
+# Hand-off of each level and of revision A1: the views, the netlist, and
+# the constraints of each mode beside them
+define handoff_constraints
+build/$(1)/final/$(1).%.sdc: constraints/$(1).%.sdc build/$(1)/final/$(1).lef
+	cp $$< $$@
+
+.PHONY: handoff-$(1)
+handoff-$(1): views-$(1) build/$(1)/final/$(1).func.sdc build/$(1)/final/$(1).shift.sdc
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_constraints,$(level))))
+
+.PHONY: handoff handoff-ring_stop_a1
+handoff-ring_stop_a1: views-ring_stop_a1
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-ring_stop_a1
