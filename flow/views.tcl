@@ -18,9 +18,11 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Write the timing view and the parasitics of this corner
+# Write the parasitics of this corner. The timing view is written from
+# them by the static timer (scripts/timing_view.tcl), since the router's
+# own view gave clock-to-output arcs up to 590 ps longer than any path of
+# the netlist (flit_out_south[197] of the lane: 953 ps against 478 ps).
 set dir [stage_dir final]
-write_timing_model -library_name ${design}_$corner $dir/${design}_$corner.lib
 write_spef $dir/${design}_$corner.spef
 
 # Write the abstract, inside the outline
