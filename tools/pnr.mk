@@ -148,7 +148,7 @@ build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def scripts/merge_gds.py $(if $
 	  "$(if $(filter ring_stop,$(1)),$(block_lefs))" "$(if $(filter ring_stop,$(1)),$(block_gds))" \
 	  > build/$(1)/final/gds.log 2>&1 || { tail -20 build/$(1)/final/gds.log; exit 1; }
 
-build/$(1)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/$(1)/setup.tcl flow/views.tcl \
+build/$(1)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/$(1)/setup.tcl flow/views.tcl scripts/timing_view.tcl \
   flow/partition_lef.tcl scripts/check_lef_outline.py build/$(1)/final/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl \
   $(if $(filter ring_stop,$(1)),$(view_block_libs)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
@@ -158,7 +158,12 @@ build/$(1)/final/$(1).lef $(foreach corner,$(final_corners),build/$(1)/final/$(1
 	$(foreach corner,$(final_corners),$$(call pnr_env,$(1)) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=$(1) \
 	  BLOCK_LIBS="$(if $(filter ring_stop,$(1)),$(view_block_libs))" \
 	  $(PNR) flow/views.tcl > build/$(1)/views/$(1)_$(corner).log 2>&1 \
-	  || { tail -20 build/$(1)/views/$(1)_$(corner).log; exit 1; };)
+	  || { tail -20 build/$(1)/views/$(1)_$(corner).log; exit 1; }; \
+	  NO_PORT_DRIVERS=1 DESIGN=$(1) CORNER=$(corner) NETLIST=build/$(1)/final/$(1).v \
+	  SPEF=build/$(1)/final/$(1)_$(corner).spef SDC=$(SDC_$(1)) OUTPUT=build/$(1)/final/$(1)_$(corner).lib \
+	  BLOCK_LIBS="$(if $(filter ring_stop,$(1)),$(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block)_$(corner).lib))" \
+	  sta -no_init -exit -threads $(PNR_THREADS) scripts/timing_view.tcl > build/$(1)/views/$(1)_$(corner)_timing.log 2>&1 \
+	  || { tail -20 build/$(1)/views/$(1)_$(corner)_timing.log; exit 1; };)
 	python3 scripts/check_lef_outline.py build/$(1)/final/$(1).lef
 
 .PHONY: views-$(1)

@@ -48,7 +48,7 @@ $(A1_DIR)/final/ring_stop.gds: $(A1_DIR)/final/ring_stop.def scripts/merge_gds.p
 # LEF, and Liberty and parasitics a corner, each corner in a session of its
 # own, from constraints without the port drivers and with the partitions'
 # views of that corner
-$(A1_DIR)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/ring_stop/setup.tcl flow/views.tcl \
+$(A1_DIR)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/ring_stop/setup.tcl flow/views.tcl scripts/timing_view.tcl \
   flow/partition_lef.tcl scripts/check_lef_outline.py $(A1_DIR)/final/ring_stop.odb $(SDC_ring_stop) \
   /opt/signoff/sdc.tcl $(view_block_libs) FORCE
 	$(call pnr_stamp,$@,$(filter-out FORCE,$^),$(pnr_version) threads=$(PNR_THREADS))
@@ -57,7 +57,12 @@ $(A1_DIR)/final/ring_stop.lef $(foreach corner,$(final_corners),$(A1_DIR)/final/
 	@echo "views of ring_stop A1"
 	$(foreach corner,$(final_corners),$(a1_env) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=ring_stop \
 	  BLOCK_LIBS="$(view_block_libs)" $(PNR) flow/views.tcl > $(A1_DIR)/views/ring_stop_$(corner).log 2>&1 \
-	  || { tail -20 $(A1_DIR)/views/ring_stop_$(corner).log; exit 1; };)
+	  || { tail -20 $(A1_DIR)/views/ring_stop_$(corner).log; exit 1; }; \
+	  NO_PORT_DRIVERS=1 DESIGN=ring_stop CORNER=$(corner) NETLIST=$(A1_DIR)/final/ring_stop.v \
+	  SPEF=$(A1_DIR)/final/ring_stop_$(corner).spef SDC=$(SDC_ring_stop) OUTPUT=$(A1_DIR)/final/ring_stop_$(corner).lib \
+	  BLOCK_LIBS="$(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block)_$(corner).lib)" \
+	  sta -no_init -exit -threads $(PNR_THREADS) scripts/timing_view.tcl > $(A1_DIR)/views/ring_stop_$(corner)_timing.log 2>&1 \
+	  || { tail -20 $(A1_DIR)/views/ring_stop_$(corner)_timing.log; exit 1; };)
 	python3 scripts/check_lef_outline.py $(A1_DIR)/final/ring_stop.lef
 
 # Constraints by mode, which the change leaves as they are
