@@ -10,7 +10,7 @@ ring_lane,excepted_endpoints,0
 ring_lane,exceptions,2
 ring_lane,hold_slack_ns,0.005502
 ring_lane,period_ns,1.176
-ring_lane,power_mw,20.3786
+ring_lane,power_mw,21.1118
 ring_lane,setup_slack_ns,0.038668
 ring_lane,synth_cells,8295
 ring_lane,timed_endpoints,15440
