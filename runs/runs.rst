@@ -495,6 +495,83 @@ uncommitted.
      - 30,267
      - 25,033
      - 3e92dac
+   * - ring_lane-19
+     - ring_lane
+     - GDS, spare flops on the clock port's net; whole sign-off (electrical fails)
+     - +0.0315 (sign-off)
+     - 0 (sign-off)
+     - +0.0049 (sign-off)
+     - -
+     - 0
+     - 14,142
+     - 5,139
+     - 13b223c
+   * - ring_lane-20
+     - ring_lane
+     - relays by a 60 um reach, stopped in the change stage
+     - -
+     - -
+     - -
+     - -
+     - 630
+     - -
+     - -
+     - 9164c7d
+   * - ring_lane-21
+     - ring_lane
+     - relays at 200 ps or 90 um; sign-off electrical (0.4112 ns slew)
+     - +0.0403 (sign-off)
+     - 0
+     - -
+     - -
+     - 0
+     - 13,825
+     - -
+     - 1818f72
+   * - ring_lane-22
+     - ring_lane
+     - input buffers set at their pins, stopped in detailed route
+     - -
+     - -
+     - -
+     - -
+     - 915
+     - -
+     - -
+     - 3217a45
+   * - ring_lane-23
+     - ring_lane
+     - input buffers pulled to 30 um from their pins, stopped in detailed route
+     - -
+     - -
+     - -
+     - -
+     - 2,163
+     - -
+     - -
+     - eac6bca
+   * - ring_lane-24
+     - ring_lane
+     - GDS and views; whole sign-off (record fails on power, renewed)
+     - +0.0403 (sign-off)
+     - 0 (sign-off)
+     - +0.0047 (sign-off)
+     - -
+     - 0
+     - 14,142
+     - 5,190
+     - a817d01
+   * - tile_queues-15
+     - tile_queues
+     - GDS and views, header pairs 6 um past the SRAMs; whole sign-off (IR passes)
+     - -0.0297 (-0.0049 sign-off)
+     - (-0.0086 sign-off)
+     - +0.0067 (sign-off)
+     - -
+     - 0
+     - 32,741
+     - -
+     - 11ed8d4
    * - ring_stop-11
      - ring_stop
      - GDS on the final hand-offs; whole sign-off run
