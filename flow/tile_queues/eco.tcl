@@ -15,6 +15,93 @@ set dir [stage_dir eco]
 set left [finish_routing]
 puts "eco: $left router violations left"
 
+# Repeat clock branches that slew too far on the extracted wires
+# The tree is built to its sink slew on estimated wires, and the routed net
+# of one gated tree level ran 490 um to eight buffers, one of which slewed
+# at 367 ps. Each clock load over the limit gets a buffer of its own halfway
+# from the net's driver, placed and routed before the repair, so that hold
+# is repaired against the clock that the mended branch gives.
+set clock_slew_limit 150
+set far_loads {}
+foreach net [[block] getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew_limit} {
+      lappend far_loads [list $driver $iterm $pin $slew]
+    }
+  }
+}
+
+global_route -start_incremental
+foreach entry $far_loads {
+  lassign $entry driver iterm pin slew
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$iterm getAvgXY] found load_x load_y
+  set location [list [microns [expr {($driver_x + $load_x) / 2}]] [microns [expr {($driver_y + $load_y) / 2}]]]
+  insert_buffer -buffer_cell $buffer_master -load_pins $pin -location $location \
+    -buffer_name clkrep -net_name clknet_rep
+  puts [format "eco: %s slews at %.0f ps, repeated at %s" [get_full_name $pin] $slew $location]
+}
+detailed_placement
+global_route -end_incremental
+route_detailed $eco_round_time_limit -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer
+extract_routed
+report_check_types -max_slew -violators
+
+# Shorten the hold chains of input paths that miss setup
+# The tile input bits under the mended branch carry chains of a dozen hold
+# buffers, put in against the branch's late clock, and keep 170 ps of hold
+# at the fast corner once it is mended. Each input path under the setup
+# target gives up buffers from the end of its chain, and keeps a fast-corner
+# cost of 25 ps a buffer and 20 ps more of hold.
+set setup_target 10
+set buffer_setup_gain 30
+set buffer_hold_cost 25
+set removed {}
+foreach path [find_timing_paths -from [all_inputs] -to [all_registers -data_pins] -path_delay max -corner slow \
+    -slack_max $setup_target -group_path_count 500 -endpoint_path_count 1] {
+  set end [get_property $path endpoint]
+  set setup_slack [get_property $path slack]
+  set hold_slack [get_property [lindex [find_timing_paths -to $end -path_delay min -corner fast] 0] slack]
+  set wanted [expr {int(ceil(($setup_target - $setup_slack) / $buffer_setup_gain))}]
+  set allowed [expr {int(floor(($hold_slack - $eco_hold_margin - 20) / $buffer_hold_cost))}]
+  set pin $end
+  set taken 0
+  while {$taken < min($wanted, $allowed)} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match hold* [get_name $cell]] || ![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    lappend removed $cell
+    incr taken
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  puts [format "eco: %s at %.1f ps setup and %.1f ps hold gives up %d hold buffers" \
+    [get_full_name $end] $setup_slack $hold_slack $taken]
+}
+
+if {[llength $removed] > 0} {
+  global_route -start_incremental
+  remove_buffers $removed
+  global_route -end_incremental
+  route_detailed $eco_round_time_limit -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer
+  extract_routed
+}
+
 # Mend what the extracted wires still miss, in a few rounds of repair and
 # routing with a bounded route. Hold is aimed 4 ps past the margin, as on
 # the lane, where sign-off read the fast corner's hold that much worse than
