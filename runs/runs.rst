@@ -495,6 +495,17 @@ uncommitted.
      - 30,267
      - 25,033
      - 3e92dac
+   * - tile_queues-16
+     - tile_queues
+     - GDS and views with a repeated clock branch and shorter input hold chains; sign-off slack and electrical
+     - -0.029 (+0.0045 sign-off)
+     - -8.08 (0 sign-off)
+     - +0.006 (+0.0062 sign-off)
+     - 2,876
+     - 0
+     - 32,710
+     - 25,272
+     - 330c5bc
    * - ring_stop-11
      - ring_stop
      - GDS on the final hand-offs; whole sign-off run
