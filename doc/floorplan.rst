@@ -550,40 +550,36 @@ Cells leave out taps and fill.
      - ring_stop
    * - die (um)
      - 105.246 x 61.020
-     - 186.840 x 151.470
+     - 186.246 x 151.470
      - 193.968 x 761.400, notched
    * - utilization at the start
      - 46.0%
      - 52.0%
      -
    * - routed cells
-     - 13,781
-     - 29,660
-     - 22,772
+     - 13,825
+     - 32,710
+     - 19,442
    * - SLVT share of the routed cells
-     - 2.8%
-     - 13.3%
-     - 4.5%
+     - 2.6%
+     - 13.8%
+     - 4.0%
    * - setup WNS (ns)
-     - +0.0387
-     - -0.0206
-     - -0.0272
+     - +0.0403
+     - +0.0045
+     - met
    * - hold WNS (ns)
-     - +0.0055
      - +0.0047
-     - see the open problems
-   * - global route overflow (tracks)
-     - 1,431, within the reserve
-     - 3,071, no edge short of tracks
-     - 1
+     - +0.0062
+     - met
    * - static IR drop
      - 0.59%
-     - 0.715%
-     - 4.38% with ideal supplies on the M9 straps
+     - 0.73%
+     - 2.98% from the bumps
    * - run
-     - ring_lane-18
-     - tile_queues-13
-     - ring_stop-11
+     - ring_lane-24
+     - tile_queues-16
+     - ring_stop-16
 
 The SRAMs have typical views only, so every figure that rests on their
 timing or power is an estimate.
@@ -591,37 +587,22 @@ timing or power is an estimate.
 Open problems
 -------------
 
-tile_queues misses setup by up to 21 ps at the slow corner on 197
-endpoints (run tile_queues-13). The inject bus misses by up to 12 ps on its
-301 ps from the select pins, which run 53 um up to the mux at the class
-boundary and back down to the south pins. The inject heads miss by up to
-21 ps where a port's own inverter, standing beside the head select, drives
-up to 21 um of held port net. The top delivered the selects 63 to 133 ps
-after the queues' mean clock in run ring_stop-11, against the 300 ps of
-their budget, so the budget split is a cure that the flat path allows, and
-it would change the top's share. Its drop of 0.715% leaves 5% of the limit
-in hand, at the south band between the class 0 and class 1 header pairs.
+tile_queues clocks 33 of its class 0 hold registers 73 ps after the mean
+arrival, against the port skew limit of 59 ps. They hang on the branch of
+clock net ``_13087_`` whose routed wire slewed at 0.354 ns before the change
+stage repeated it (run tile_queues-16). At its final layout the nearest
+spares of every type lie 26 to 29 um from the middle of its south edge.
 
-At the top, the sign-off command checks the routes against the partitions'
-hand-off abstracts. Those of runs ring_lane-18 and tile_queues-08 had
-blockages that stood 9 to 23 nm past their outlines, while the top of run
-ring_stop-11 was routed against copies that ended at the outline, which
-gave thousands of spacing and short markers at every partition edge. The
-views now clip every shape to the outline, and the top routes against the
-hand-off LEFs themselves. Checked against them, the layout of run
-ring_stop-11 keeps markers only at the west notch wall. Note that the partitions' rail ends and strap
-vias still stand up to 23 nm outside their outlines in the GDS, where the
-LEFs no longer show them. The rows that are left unfilled
-break the n-well tap rule, an M6 strap at the west notch wall shorts six
-tile_inject_flit ports, a lane output's wire to its repeater slews at
-0.349 ns against 0.32 ns, and one inject bus bit misses setup by 27 ps
-on a clock-to-output arc of tile_queues' view that is about 300 ps longer
-than the netlist's paths. Flat timing meets that path with 308 ps to spare.
-With the whole parasitics, flat timing meets hold at both corners and
-misses setup by 20 ps at SS on the lanes' ring-valid inputs. The top's tree
-clocks the partitions' registers 9 to 23 ps after its own at SS and 25 to
-31 ps after at FF, which moves the port budgets' origin in flat timing
-(run ring_stop-30).
+The top drops 2.98% on VDD from the bumps, against 2.25%, at the inject
+repeaters and a clock leaf buffer in the channel between lanes 1 and 2,
+which M5 straps 10.8 um apart feed. The channels need straps of their own
+at a finer pitch. Five cells of the placed top stand inside the 1.08 um
+keep-out of the partitions. Flat timing misses setup by 32 ps on five of the
+lanes' ring inputs, where it counts the port budgets from the mean arrival
+over every register of the die, later than the lanes' own registers. The
+bids into buffer 1's grant keep 180 ps in A0 against the 220 ps that the A1
+spares need, and revision A1 misses setup there by 67 ps (run
+ring_stop_a1-03).
 
 Spare cells
 -----------

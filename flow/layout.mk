@@ -56,5 +56,5 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_constraints,$(level))))
 
 .PHONY: handoff handoff-ring_stop_a1
-handoff-ring_stop_a1: views-ring_stop_a1
+handoff-ring_stop_a1: views-ring_stop_a1 $(A1_DIR)/synth/ring_stop.v
 handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-ring_stop_a1

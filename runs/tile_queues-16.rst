@@ -70,9 +70,21 @@ and missed setup by 15.1 ps at 17 endpoints of the same registers, since
 their clock then came 100 ps earlier through the mended branch. That
 showed the surplus in the hold chains, which the second step takes.
 
-Routing, IR drop, DRC, LVS and equivalence were started on this layout
-(``--only routing,ir,drc,lvs,equiv``) and had not finished when this
-record was written. Gate-level simulation, mutants and the rest of the
-sign-off were not run again. The top has not been timed on these views,
-and its paths into ``tile_inject_flit`` are shorter by the buffers taken,
-so hold at the top's side of those ports must be checked there.
+The layout was then signed off whole, with ``signoff run
+signoff/tile_queues.toml --record --out build/signoff/tile_queues -j 3``,
+which also wrote its figures to ``runs/signoff.csv``. The main build's
+change stage gave the same DEF and netlist (compared by checksum)::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  FAIL  clocks       9 of 10 items passed
+          fail port_skew/func/SS/clk: 0.072603 ns (at most 0.0588), g_class[0].u_inject.g_hold[1].stored[293]$_DFF_P_/CLK at 0.3989, mean 0.3263; 33 of 9837 port registers over
+  SIGNOFF FAIL tile_queues (not signed off): 27 passed; failed: clocks, record
+
+The record item failed only on the pending row of the figures, which are
+now recorded. The repeated branch still clocks 33 of the class 0 hold
+registers 73 ps after the mean arrival, against the port skew limit of
+59 ps, where it was 120 ps before. The top has been built on these views
+(run ring_stop-16).

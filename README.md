@@ -10,65 +10,53 @@ partition (`tile_queues`) with 18 SRAMs and a top level (`ring_stop`).
 
 ## Status
 
-The RTL is frozen (commit 49e9fa8). Every level has been routed to GDS and
-put through a whole `signoff run` once, and the design is **not signed off**.
-The lane is open only on one item: the equivalence check leaves its spare
-flops undecided, a fault of the command for which the project's own proof of
-the final netlist stands in. Its figures are recorded in `runs/signoff.csv`.
-tile_queues misses setup on its inject heads, IR drop at its header SRAMs,
-eight port buffers and eight routing spacings. The top misses setup on one
-inject bus bit, IR drop from its bumps, slew at a lane output, routing,
-DRC and a short at the west notch wall, and n-well taps in its unfilled
-rows, and flat timing misses setup at the lanes' ring-valid inputs. Every
-miss stands in `signoff/pending` with its figure, and
-`runs/runs.rst` has the runs behind the figures below. Layout figures come
-from runs ring_lane-18 (scripts at commit a441ecd), tile_queues-08
-(b564227) and ring_stop-11 (c369066). The later commits change only
-documents, records, the top's sign-off bumps and the way the layout scripts
-call the router's own commands. Rebuilt at commit c2b2e5b, the lane gave
-the same layout. Function figures come from the commit that this README is
-part of.
+The RTL is frozen (commit 49e9fa8). One later change, commit 6c75e72,
+drives the contested south grants of swap buffers 1 and 2 through kept
+buffer cells so that the revision A1 change can be wired by metal alone; it
+leaves the function as it was. The design is **not signed off**, and no
+release has been named. ring_lane is signed off (`SIGNOFF PASS ring_lane:
+29 passed`). tile_queues and the top pass their timing, electrical, routing
+and LVS checks, and the misses that stand are listed in `signoff/pending`
+with their figures and below. Revision A1 is built from A0's routed top by
+its metal-only change: 10 spare gates, an empty XOR of every layer but metal
+and via, and an equivalence proof against the A1 RTL.
 
-| Level | Stage | Setup WNS, TNS (ns) | Hold WNS (ns) | Overflow | Router violations | Cells | Area (um2) | SLVT | IR drop | Sign-off |
-|---|---|---|---|---|---|---|---|---|---|---|
-| ring_lane | GDS | +0.0387, 0 | +0.0055 | 1,431 tracks within the reserve | 0 | 13,781 | 6,422 die, 1,923 cells | 2.8% | 0.59% | open: equiv (command) |
-| tile_queues | GDS | -0.0446, -1.475 | +0.0031 | 1,323 tracks within the reserve | 8 | 28,668 | 28,301 die, 5,644 cells | 13.9% | 2.90% | fail: ir, equiv (command); open: slack, electrical, routing, record |
-| ring_stop | GDS | -0.0272, -0.044 | +0.010 by the partitions' views | 1 track | 28, and 3,252 counted against the notch | 22,772 | 129,958 die, 2,127 cells | 4.5% | 11.8% from the bumps | fail: slack, electrical, routing, DRC, LVS, IR, levels; open: record |
-| design | | | | | | 106,564 | | 3.7% at placement | | |
+The figures come from these runs, whose layout scripts stand at the commits
+named. The hand-off views of every level are written by the static timer
+from commit dd44f47 on.
+
+| Level | Run | Scripts | Sign-off | Setup WNS at SS (ns) | Hold WNS at FF (ns) | Cells | IR drop | Open |
+|---|---|---|---|---|---|---|---|---|
+| ring_lane | ring_lane-24 | a817d01 | PASS, 29 checks | +0.0403 | +0.0047 | 13,825 | 0.59% | |
+| tile_queues | tile_queues-16 | 330c5bc | FAIL: clocks (27 passed) | +0.0045 | +0.0062 | 32,710 | 0.73% | port skew 0.073 ns against 0.059 ns on 33 hold registers |
+| ring_stop (A0) | ring_stop-16 | 6febbcd | FAIL: ir, levels, record (TOP_MORE) | met | met | 19,442 | 2.98% | IR drop in the channel between lanes 1 and 2 |
+| ring_stop (A1) | ring_stop_a1-03 | 6febbcd | FAIL: slack, ir (A1_MORE) | -0.067 | met | 19,442 | 2.98% | the A1 grant path, 190 ps of spares where A0 keeps 180 ps |
+| design | | | | | | 107,452 routed, SLVT 6.6% | | |
 
 Setup is read at the slow corner and hold at the fast one, by the sign-off
-command. The top's sign-off times the partitions by their views; flat timing
-of the whole die (`make flat-timing`) reads -0.020 ns of setup at the slow
-corner, on the lanes' ring-valid inputs, and meets hold at both corners
-(+0.006 ns at the fast one, run ring_stop-30).
+command. The top's sign-off times the partitions by their views. Flat
+timing of the whole die (`make flat-timing`) meets hold at both corners and misses setup by 0.032 ns at the slow corner on five of the lanes' ring inputs, where the flat session counts the port budgets from the mean arrival over every register of the die (run ring_stop-16).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | lane +0.039 ns, tile_queues -0.045 ns, top -0.027 ns | ring_lane-18, tile_queues-08, ring_stop-11 |
-| Hold at FF | 0 ns | lane +0.006 ns, tile_queues +0.003 ns, top +0.010 ns by the partitions' views; flat +0.006 ns | ring_lane-18, tile_queues-08, ring_stop-11, ring_stop-30 |
-| Ring flits per cycle | at least 3.99 | 4.00 | bench `+test=workload` |
-| Inject flits per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
-| Eject flits per cycle | at least 0.99 | 1.00 | bench `+test=workload` |
-| Mutants caught (all, control) | 85%, 70% | lane 28/30, 19/20; queues 28/30, 19/20; top 28/30, 20/20, by the design's own bench | `--only bench,mutants` at commit 7851577 |
-| Coverage of lines and branches | 90% | lane 100% and 100%, tile_queues 100% and 100%, top 99.3% and 99.3% | `--only coverage` at commit 7851577 |
-| SLVT share of cells | at most 28% | 3.7% of the design at placement | `make slvt-share` |
-| Lane utilization at start | 46% | 46.0% | `make check-floorplan` |
-| Queue utilization at start | 52% | 52.0% | `make check-floorplan` |
-| Placed cells | about 110,000 | 106,564 routed | ring_lane-18, tile_queues-08, ring_stop-11 |
-| Channels between partitions | at most 12 um | 10.98 um | ring_stop-11 |
-| IR drop | 0.75% per partition, 2.25% top | lane 0.59%, tile_queues 2.90%, top 11.8% from the bumps (4.4% with the M9 straps as ideal sources) | ring_lane-18, tile_queues-08, ring_stop-11 |
-| Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.32%, tile_queues 2.28%, top 5.81%, all within 23.9 um | `make spare-coverage SPARE_STAGE=final` |
-
-Revision A1 (the allocator rule and the sticky throttle flag) is a
-metal-only change on the routed A0 top that rewires 10 spares and moves no
-cell. Its final netlist is proved equal to the A1 RTL, the XOR of every layer
-but metal and via against A0 is empty, and sign-off's lock, frozen, equiv and
-slack checks pass (run ring_stop_a1-02, on the A1 patch of `eco/`). The
-other sign-off checks of A1 have not been run.
+| Target | Limit | A0 | A1 | Run |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.176 ns | lane +0.040 ns, tile_queues +0.005 ns, top met ns | top -0.067 ns | ring_lane-24, tile_queues-16, ring_stop-16, ring_stop_a1-03 |
+| Hold at FF | 0 ns | lane +0.005 ns, tile_queues +0.006 ns, top met ns | top met ns | as above |
+| Ring, inject and eject flits per cycle | at least 3.99, 0.99, 0.99 | 4.00, 1.00, 1.00 | the same (A1 bench) | bench `+test=workload` |
+| Mutants caught (all, control) | 85%, 70% | lane 28/30, 19/20; queues 28/30, 19/20; top 28/30, 20/20, by the design's own bench | not run | whole sign-off runs |
+| Coverage of lines and branches | 90% | lane 100% and 100%, tile_queues 100% and 100%, top 99.3% and 99.3% | not run | whole sign-off runs |
+| SLVT share of cells | at most 28% | 6.6% of the routed cells | the same | final cell reports |
+| Lane, queue utilization at start | 46%, 52% | 46.0%, 52.0% | the same | `make check-floorplan` |
+| Placed cells | about 110,000 | 107,452 routed | the same | final cell reports |
+| Channels between partitions | at most 12 um | 10.98 um | the same | ring_stop-16 |
+| IR drop | 0.75% per partition, 2.25% top | lane 0.59%, tile_queues 0.73%, top 2.98% | 2.98% | as above |
+| Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.33% within 14.0 um, tile_queues 2.15% within 28.9 um (fails), top 6.16% within 22.1 um | 6.16% less the 10 used, fails, up to 33.1 um beside the allocator | `make spare-coverage`, `make spare-coverage-ring_stop_a1` |
+| Spare gates per A1 change | at most 30 | | allocator rule 6, sticky flag 4 | `make a1-spares` |
+| XOR of non-metal layers, A0 against A1 | empty | | 17 layers, every XOR empty | `make a1-xor` |
 
 The die is 193.968 by 761.400 um less a notch of 58.212 by 304.560 um
 (129,958 um2 inside the outline, 147,687 um2 in its bounding box), as the
-specification's section on the RTL freeze derives.
+specification's section on the RTL freeze derives. tile_queues is 186.246 by
+151.470 um since its inject selects' budget moved to 240 ps.
 
 <img src="doc/images/ring_lane_routed.png" width="240" alt="routed lane"> <img src="doc/images/tile_queues_routed.png" width="240" alt="routed tile_queues"> <img src="doc/images/ring_stop_routed.png" width="80" alt="routed top">
 
@@ -82,7 +70,8 @@ scripts installed where `$PDK_ROOT` and `$FLOW_HOME` point.
 |---|---|
 | `make -j 3 ci` | the test command: function checks of every level (lock, design, bench, mutants, coverage), the lane through placement, equivalence of the placed lane, early sign-off of every level and the floorplan check |
 | `make` | synthesis, equivalence and placement of every level |
-| `make signoff` | every level to GDS and views, the sign-off command on each, and the project's own checks (`make signoff-own`), outside CI |
+| `make signoff` | every level's hand-off and revision A1's, the sign-off command on each, and the project's own checks (`make signoff-own`), outside CI |
+| `make handoff`, `make handoff-NAME` | the hand-off of every level and of A1 (`ring_stop_a1`): GDS, LEF, Liberty and parasitics at the slow, typical and fast corners, netlist, and constraints of each mode |
 | `make model` | the protocol models, outside CI |
 | `make views-NAME` | one level to GDS and its hand-off views, each stage redone only when its inputs change |
 | `make reset-check`, `make scan-check LEVEL=NAME` | the four-state reset simulation and the scan shift simulation, on the final netlists |
