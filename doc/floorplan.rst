@@ -567,11 +567,11 @@ Cells leave out taps and fill.
    * - setup WNS (ns)
      - +0.0403
      - +0.0045
-     - met
+     - +0.0104
    * - hold WNS (ns)
      - +0.0047
      - +0.0062
-     - met
+     - +0.0136
    * - static IR drop
      - 0.59%
      - 0.73%

@@ -24,7 +24,11 @@ signoff/ring_stop_a1.toml --out build/signoff/ring_stop_a1 -j 2``)::
           fail setup/func/SS: -0.066664 ns (at least 0), u_lane2/arrival_valid to u_allocator.event_swaps[1]$_SDFF_PP0_/D; 10 of 10877 endpoints miss, by 0.487 ns in all
   FAIL  ir           0 of 2 items passed
           fail drop/VDD: 2.98 % (at most 2.25), 20.9 mV at inject_repeater_1_357 (113.967, 146.07)
-A1_TAIL
+
+Equivalence and size, which first found no synthesized A1 netlist, pass
+on their own (``--only size,equiv``), as do frozen, LVS, routing, clocks,
+electrical, the bench and coverage. The A1 DRC had not finished when this
+record was written.
 
 The setup miss is the A1 grant path. The spares that rebuild buffer 1's
 grant add about 190 ps to the bids from lane 2, and A0's layout of run

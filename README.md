@@ -29,8 +29,8 @@ from commit dd44f47 on.
 |---|---|---|---|---|---|---|---|---|
 | ring_lane | ring_lane-24 | a817d01 | PASS, 29 checks | +0.0403 | +0.0047 | 13,825 | 0.59% | |
 | tile_queues | tile_queues-16 | 330c5bc | FAIL: clocks (27 passed) | +0.0045 | +0.0062 | 32,710 | 0.73% | port skew 0.073 ns against 0.059 ns on 33 hold registers |
-| ring_stop (A0) | ring_stop-16 | 6febbcd | FAIL: ir, levels, record (TOP_MORE) | met | met | 19,442 | 2.98% | IR drop in the channel between lanes 1 and 2 |
-| ring_stop (A1) | ring_stop_a1-03 | 6febbcd | FAIL: slack, ir (A1_MORE) | -0.067 | met | 19,442 | 2.98% | the A1 grant path, 190 ps of spares where A0 keeps 180 ps |
+| ring_stop (A0) | ring_stop-16 | 6febbcd | FAIL, 22 passed: ir; open: drc (3 corner spacings), levels, record | +0.0104 | +0.0136 | 19,442 | 2.98% | IR drop in the channel between lanes 1 and 2 |
+| ring_stop (A1) | ring_stop_a1-03 | 6febbcd | FAIL: slack, ir; DRC unfinished | -0.067 | +0.0135 | 19,442 | 2.98% | the A1 grant path, 190 ps of spares where A0 keeps 180 ps |
 | design | | | | | | 107,452 routed, SLVT 6.6% | | |
 
 Setup is read at the slow corner and hold at the fast one, by the sign-off
@@ -39,11 +39,11 @@ timing of the whole die (`make flat-timing`) meets hold at both corners and miss
 
 | Target | Limit | A0 | A1 | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | lane +0.040 ns, tile_queues +0.005 ns, top met ns | top -0.067 ns | ring_lane-24, tile_queues-16, ring_stop-16, ring_stop_a1-03 |
-| Hold at FF | 0 ns | lane +0.005 ns, tile_queues +0.006 ns, top met ns | top met ns | as above |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | lane +0.040 ns, tile_queues +0.005 ns, top +0.010 ns | top -0.067 ns | ring_lane-24, tile_queues-16, ring_stop-16, ring_stop_a1-03 |
+| Hold at FF | 0 ns | lane +0.005 ns, tile_queues +0.006 ns, top +0.014 ns | top +0.014 ns | as above |
 | Ring, inject and eject flits per cycle | at least 3.99, 0.99, 0.99 | 4.00, 1.00, 1.00 | the same (A1 bench) | bench `+test=workload` |
-| Mutants caught (all, control) | 85%, 70% | lane 28/30, 19/20; queues 28/30, 19/20; top 28/30, 20/20, by the design's own bench | not run | whole sign-off runs |
-| Coverage of lines and branches | 90% | lane 100% and 100%, tile_queues 100% and 100%, top 99.3% and 99.3% | not run | whole sign-off runs |
+| Mutants caught (all, control) | 85%, 70% | lane 28/30, 19/20; queues 28/30, 19/20; top 28/30, 20/20, by the design's own bench | not finished at this stop | whole sign-off runs |
+| Coverage of lines and branches | 90% | lane 100% and 100%, tile_queues 100% and 100%, top 99.3% and 99.3% | passes (ring_stop_a1-03) | whole sign-off runs |
 | SLVT share of cells | at most 28% | 6.6% of the routed cells | the same | final cell reports |
 | Lane, queue utilization at start | 46%, 52% | 46.0%, 52.0% | the same | `make check-floorplan` |
 | Placed cells | about 110,000 | 107,452 routed | the same | final cell reports |
