@@ -23,7 +23,9 @@ and via, and an equivalence proof against the A1 RTL.
 
 The figures come from these runs, whose layout scripts stand at the commits
 named. The hand-off views of every level are written by the static timer
-from commit dd44f47 on.
+from commit dd44f47 on. The runs were made stage by stage in one build
+folder, whose stages are redone when their inputs' content changes; one
+whole `make signoff` from an empty build/ has not been run at this commit.
 
 | Level | Run | Scripts | Sign-off | Setup WNS at SS (ns) | Hold WNS at FF (ns) | Cells | IR drop | Open |
 |---|---|---|---|---|---|---|---|---|
@@ -49,7 +51,7 @@ timing of the whole die (`make flat-timing`) meets hold at both corners and miss
 | Placed cells | about 110,000 | 107,452 routed | the same | final cell reports |
 | Channels between partitions | at most 12 um | 10.98 um | the same | ring_stop-16 |
 | IR drop | 0.75% per partition, 2.25% top | lane 0.59%, tile_queues 0.73%, top 2.98% | 2.98% | as above |
-| Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.33% within 14.0 um, tile_queues 2.15% within 28.9 um (fails), top 6.16% within 22.1 um | 6.16% less the 10 used, fails, up to 33.1 um beside the allocator | `make spare-coverage`, `make spare-coverage-ring_stop_a1` |
+| Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.33% within 14.0 um, tile_queues 2.15% within 28.9 um (fails), top 6.24% within 22.1 um | 6.16% with the 10 used left out, fails, up to 33.1 um beside the allocator | `make spare-coverage SPARE_STAGE=final`, `make spare-coverage-ring_stop_a1` |
 | Spare gates per A1 change | at most 30 | | allocator rule 6, sticky flag 4 | `make a1-spares` |
 | XOR of non-metal layers, A0 against A1 | empty | | 17 layers, every XOR empty | `make a1-xor` |
 
