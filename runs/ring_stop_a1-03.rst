@@ -27,8 +27,8 @@ signoff/ring_stop_a1.toml --out build/signoff/ring_stop_a1 -j 2``)::
 
 Equivalence and size, which first found no synthesized A1 netlist, pass
 on their own (``--only size,equiv``), as do frozen, LVS, routing, clocks,
-electrical, the bench and coverage. The A1 DRC had not finished when this
-record was written.
+electrical, the bench, coverage and mutants. The A1 DRC had not finished
+when this record was written.
 
 The setup miss is the A1 grant path. The spares that rebuild buffer 1's
 grant add about 190 ps to the bids from lane 2, and A0's layout of run

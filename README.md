@@ -44,7 +44,7 @@ timing of the whole die (`make flat-timing`) meets hold at both corners and miss
 | Core clock, SS 0.63 V 100 C | 1.176 ns | lane +0.040 ns, tile_queues +0.005 ns, top +0.010 ns | top -0.067 ns | ring_lane-24, tile_queues-16, ring_stop-16, ring_stop_a1-03 |
 | Hold at FF | 0 ns | lane +0.005 ns, tile_queues +0.006 ns, top +0.014 ns | top +0.014 ns | as above |
 | Ring, inject and eject flits per cycle | at least 3.99, 0.99, 0.99 | 4.00, 1.00, 1.00 | the same (A1 bench) | bench `+test=workload` |
-| Mutants caught (all, control) | 85%, 70% | lane 28/30, 19/20; queues 28/30, 19/20; top 28/30, 20/20, by the design's own bench | not finished at this stop | whole sign-off runs |
+| Mutants caught (all, control) | 85%, 70% | lane 28/30, 19/20; queues 28/30, 19/20; top 28/30, 20/20, by the design's own bench | passes (ring_stop_a1-03) | whole sign-off runs |
 | Coverage of lines and branches | 90% | lane 100% and 100%, tile_queues 100% and 100%, top 99.3% and 99.3% | passes (ring_stop_a1-03) | whole sign-off runs |
 | SLVT share of cells | at most 28% | 6.6% of the routed cells | the same | final cell reports |
 | Lane, queue utilization at start | 46%, 52% | 46.0%, 52.0% | the same | `make check-floorplan` |
