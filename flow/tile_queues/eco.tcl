@@ -21,7 +21,15 @@ puts "eco: $left router violations left"
 # at 367 ps. Each clock load over the limit gets a buffer of its own halfway
 # from the net's driver, placed and routed before the repair, so that hold
 # is repaired against the clock that the mended branch gives.
+# With a BUFx4 repeater ahead of the small branch buffers (BUFx2, BUFx3)
+# that the tree put there, the four mended branches still clocked their
+# 33 port registers 73 ps after the mean at the slow corner, over the port
+# skew limit (run tile_queues-16). Each repeater and the branch buffer that
+# it feeds are therefore of the tree's strongest size, which took the
+# latest branch from 429 to 377 ps on that run's extracted wires, against
+# a mean of 354 ps.
 set clock_slew_limit 150
+set clock_repeater_master BUFx12f_ASAP7_75t_L
 set far_loads {}
 foreach net [[block] getNets] {
   set driver [$net getFirstOutput]
@@ -46,9 +54,20 @@ foreach entry $far_loads {
   lassign [$driver getAvgXY] found driver_x driver_y
   lassign [$iterm getAvgXY] found load_x load_y
   set location [list [microns [expr {($driver_x + $load_x) / 2}]] [microns [expr {($driver_y + $load_y) / 2}]]]
-  insert_buffer -buffer_cell $buffer_master -load_pins $pin -location $location \
+  insert_buffer -buffer_cell $clock_repeater_master -load_pins $pin -location $location \
     -buffer_name clkrep -net_name clknet_rep
-  puts [format "eco: %s slews at %.0f ps, repeated at %s" [get_full_name $pin] $slew $location]
+  set load [$iterm getInst]
+  if {[string match BUF* [[$load getMaster] getName]]} {
+    $load swapMaster [[ord::get_db] findMaster $clock_repeater_master]
+    foreach load_pin [$load getITerms] {
+      set net [$load_pin getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts [format "eco: %s slews at %.0f ps, repeated at %s, its buffer sized to %s" [get_full_name $pin] \
+    $slew $location $clock_repeater_master]
 }
 detailed_placement
 global_route -end_incremental
