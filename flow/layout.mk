@@ -9,8 +9,8 @@ check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 define floorplan_check
 .PHONY: check-floorplan-$(1)
-check-floorplan-$(1): build/$(1)/place/$(1).def build/$(1)/floorplan/$(1).def
-	python3 scripts/check_floorplan.py $(1)
+check-floorplan-$(1): build/$(1)/place/$(1).def build/$(1)/floorplan/$(1).def $(if $(filter ring_stop,$(1)),$(block_lefs))
+	python3 scripts/check_floorplan.py $(1) $(if $(filter ring_stop,$(1)),$(foreach lef,$(block_lefs),--lef $(lef)))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call floorplan_check,$(level))))

@@ -412,7 +412,7 @@ def main():
     parser.add_argument("--placed", help="placed DEF, default build/LEVEL/place/LEVEL.def")
     parser.add_argument("--floorplan", help="floorplan DEF, default build/LEVEL/floorplan/LEVEL.def")
     parser.add_argument("--setup", help="the level's settings, default flow/LEVEL/setup.tcl")
-    parser.add_argument("--lef", action="append", default=[], help="abstract of a partition")
+    parser.add_argument("--lef", action="append", default=[], help="hand-off LEF of a partition")
     args = parser.parse_args()
 
     level = args.level
@@ -421,8 +421,10 @@ def main():
     settings = read_settings(args.setup or os.path.join("flow", level, "setup.tcl"))
     lefs = sorted(glob.glob(os.path.join(KIT_LEF_DIR, "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(KIT_LEF_DIR, name + ".lef") for name in ("fakeram7_64x256", "fakeram7_64x28")]
+    # The top is placed against the partitions' hand-off LEFs, not against
+    # the placed abstracts of an early trial, whose outline can differ.
     if level == "ring_stop" and not args.lef:
-        args.lef = [os.path.join(args.build, block, "abstract", block + ".lef")
+        args.lef = [os.path.join(args.build, block, "final", block + ".lef")
                     for block in ("ring_lane", "tile_queues")]
     sizes = read_sizes(lefs + args.lef)
 
