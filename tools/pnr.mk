@@ -4,6 +4,10 @@ PNR_THREADS := 4
 PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
 pnr_version := $(shell laypnr --version 2>/dev/null)
 
+# Settings of each level: its setup script and the files that it sources
+$(foreach level,$(LEVELS),$(eval SETUP_$(level) := flow/$(level)/setup.tcl))
+SETUP_ring_stop += flow/ring_stop/grant.tcl
+
 # Netlist and constraints of each level, which a trial run may replace
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= build/$(level)/synth/$(level).v))
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
@@ -55,10 +59,10 @@ build/$(1)/$(2)/$(1).odb build/$(1)/$(2)/$(1).def &: build/$(1)/$(2)/inputs.sha2
 $(2)-$(1): build/$(1)/$(2)/$(1).odb
 endef
 
-floorplan_inputs = $(pnr_library) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+floorplan_inputs = $(pnr_library) $(SETUP_$(1)) flow/$(1)/floorplan.tcl \
   $(NETLIST_$(1)) $(SDC_$(1)) /opt/signoff/sdc.tcl \
   $(if $(filter ring_stop,$(1)),$(block_lefs) $(block_libs))
-place_inputs = $(pnr_library) flow/$(1)/setup.tcl flow/$(1)/place.tcl \
+place_inputs = $(pnr_library) $(SETUP_$(1)) flow/$(1)/place.tcl \
   build/$(1)/floorplan/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl \
   $(if $(filter ring_stop,$(1)),$(block_libs))
 
@@ -68,7 +72,7 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_stage,$(level),place,$(call place_in
 # Abstract and timing views of a placed partition, one session a corner,
 # from constraints without the port drivers
 define pnr_abstract
-build/$(1)/abstract/inputs.sha256: $(pnr_library) flow/$(1)/setup.tcl flow/abstract.tcl flow/partition_lef.tcl \
+build/$(1)/abstract/inputs.sha256: $(pnr_library) $(SETUP_$(1)) flow/abstract.tcl flow/partition_lef.tcl \
   build/$(1)/place/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
 
@@ -86,7 +90,7 @@ $(foreach block,$(PARTITIONS),$(eval $(call pnr_abstract,$(block))))
 
 # Trial global route of a placed level, for its overflow
 define pnr_congestion
-build/$(1)/congestion/inputs.sha256: $(pnr_library) flow/$(1)/setup.tcl flow/congestion.tcl build/$(1)/place/$(1).odb \
+build/$(1)/congestion/inputs.sha256: $(pnr_library) $(SETUP_$(1)) flow/congestion.tcl build/$(1)/place/$(1).odb \
   $(SDC_$(1)) /opt/signoff/sdc.tcl $(if $(filter ring_stop,$(1)),$(block_libs)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
 
@@ -110,7 +114,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 # level, stage, script, previous stage, and library files that only this
 # stage calls. The top's stages also read the partitions' timing views.
 define pnr_late_stage
-build/$(1)/$(2)/inputs.sha256: $(pnr_library) $(pnr_late_library) $(5) flow/$(1)/setup.tcl flow/$(1)/$(3).tcl \
+build/$(1)/$(2)/inputs.sha256: $(pnr_library) $(pnr_late_library) $(5) $(SETUP_$(1)) flow/$(1)/$(3).tcl \
   build/$(1)/$(4)/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl $(if $(filter ring_stop,$(1)),$(block_libs)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
 
@@ -148,7 +152,7 @@ build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def scripts/merge_gds.py $(if $
 	  "$(if $(filter ring_stop,$(1)),$(block_lefs))" "$(if $(filter ring_stop,$(1)),$(block_gds))" \
 	  > build/$(1)/final/gds.log 2>&1 || { tail -20 build/$(1)/final/gds.log; exit 1; }
 
-build/$(1)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/$(1)/setup.tcl flow/views.tcl scripts/timing_view.tcl \
+build/$(1)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) $(SETUP_$(1)) flow/views.tcl scripts/timing_view.tcl \
   flow/partition_lef.tcl scripts/check_lef_outline.py build/$(1)/final/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl \
   $(if $(filter ring_stop,$(1)),$(view_block_libs)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))

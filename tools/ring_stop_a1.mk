@@ -15,7 +15,7 @@ a1_env = PNR_HOOKS=tools/pnr_hooks.tcl BUILD_DIR=$(A1_DIR) A0_DATABASE=$(a1_a0_d
 
 # The change on A0's final database, and the route of the touched nets with
 # every other wire held
-$(A1_DIR)/eco/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/ring_stop/setup.tcl \
+$(A1_DIR)/eco/inputs.sha256: $(pnr_library) $(pnr_late_library) $(SETUP_ring_stop) \
   flow/ring_stop_a1/setup.tcl flow/ring_stop_a1/eco.tcl $(a1_a0_database) $(SDC_ring_stop) /opt/signoff/sdc.tcl \
   $(block_libs) FORCE
 	$(call pnr_stamp,$@,$(filter-out FORCE,$^),$(pnr_version) threads=$(PNR_THREADS))
@@ -26,7 +26,7 @@ $(A1_DIR)/eco/ring_stop.def $(A1_DIR)/eco/touched.txt &: $(A1_DIR)/eco/inputs.sh
 	  || { grep -h '^eco:\|Error\|ERROR' $(A1_DIR)/eco/ring_stop.log | tail -30; exit 1; }
 	@grep -h '^eco:' $(A1_DIR)/eco/ring_stop.log
 
-$(A1_DIR)/final/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/ring_stop/setup.tcl \
+$(A1_DIR)/final/inputs.sha256: $(pnr_library) $(pnr_late_library) $(SETUP_ring_stop) \
   flow/ring_stop_a1/setup.tcl flow/ring_stop_a1/route.tcl $(A1_DIR)/eco/ring_stop.def $(A1_DIR)/eco/touched.txt \
   $(A1_BLOCK_LEFS) $(SDC_ring_stop) /opt/signoff/sdc.tcl $(block_libs) FORCE
 	$(call pnr_stamp,$@,$(filter-out FORCE,$^),$(pnr_version) threads=$(PNR_THREADS))
@@ -48,7 +48,7 @@ $(A1_DIR)/final/ring_stop.gds: $(A1_DIR)/final/ring_stop.def scripts/merge_gds.p
 # LEF, and Liberty and parasitics a corner, each corner in a session of its
 # own, from constraints without the port drivers and with the partitions'
 # views of that corner
-$(A1_DIR)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) flow/ring_stop/setup.tcl flow/views.tcl scripts/timing_view.tcl \
+$(A1_DIR)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) $(SETUP_ring_stop) flow/views.tcl scripts/timing_view.tcl \
   flow/partition_lef.tcl scripts/check_lef_outline.py $(A1_DIR)/final/ring_stop.odb $(SDC_ring_stop) \
   /opt/signoff/sdc.tcl $(view_block_libs) FORCE
 	$(call pnr_stamp,$@,$(filter-out FORCE,$^),$(pnr_version) threads=$(PNR_THREADS))
