@@ -27,42 +27,11 @@ if {![string is double -strict $margin]} {
   fail "the margin '$margin' is not a number"
 }
 
-# List the names of timing objects
-proc names {objects} {
-  set result {}
-  foreach object $objects {
-    lappend result [get_full_name $object]
-  }
-  return [lsort -unique $result]
+# The grant logic of the swap buffers, as the flow finds it
+proc grant_fail {message} {
+  fail $message
 }
-
-# Find named pins of the lane instances
-proc lane_pins {lanes names} {
-  set pins {}
-  foreach lane $lanes {
-    foreach name $names {
-      set pin [get_pins -quiet "u_lane$lane/$name"]
-      if {[llength $pin] != 1} {
-        fail "no pin u_lane$lane/$name"
-      }
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# Find the data pins of one buffer's write-port registers
-proc write_port_pins {buffer} {
-  set pins {}
-  foreach register {ctl_buffer_write_head ctl_buffer_write_memory ctl_buffer_write_from_north} {
-    set found [get_pins -quiet "u_allocator.$register\\\[$buffer\\\]*/D"]
-    if {[llength $found] != 1} {
-      fail "no single register u_allocator.$register\[$buffer\]"
-    }
-    lappend pins $found
-  }
-  return $pins
-}
+source flow/ring_stop/grant.tcl
 
 # Open the placed or the routed top at the slow corner
 set stage place
@@ -83,11 +52,6 @@ if {$stage eq "place"} {
   extract_routed
 }
 
-# Trace the fan-in of every buffer's write port
-foreach buffer {0 1 2 3} {
-  set write_fanin($buffer) [names [get_fanin -to [write_port_pins $buffer] -flat]]
-}
-
 set results {}
 set report [stage_dir a1_margin]/$design.rpt
 file delete $report
@@ -95,39 +59,8 @@ file delete $report
 foreach buffer {1 2} {
   set below [expr {$buffer - 1}]
   set above [expr {$buffer + 1}]
-
-  # A bid is formed from the valid bit and the home-ring bits (the
-  # destination's low two bits) of a contender, the lane below or the lane
-  # above, and through the exchange rule from those of the buffer's own
-  # lane. These are outputs of the lanes' timing views, so the part of each
-  # path inside a lane is one arc from clk, as the lane was placed.
-  set home_bits {arrival_valid arrival_header[0] arrival_header[1]}
-  set contenders [lane_pins [list $below $above] $home_bits]
-  set bids [concat $contenders [lane_pins $buffer $home_bits]]
-
-  # Find the grant logic as the cells reached from a contender's bid that
-  # feed this buffer's write port and no other buffer's
-  set reached [names [get_fanout -from $contenders -flat]]
-  set elsewhere {}
-  foreach other {0 1 2 3} {
-    if {$other != $buffer} {
-      lappend elsewhere {*}$write_fanin($other)
-    }
-  }
-  set elsewhere [lsort -unique $elsewhere]
-  set grant {}
-  foreach name $write_fanin($buffer) {
-    if {[lsearch -sorted $reached $name] < 0 || [lsearch -sorted $elsewhere $name] >= 0} {
-      continue
-    }
-    set pin [get_pins $name]
-    if {[get_property $pin direction] eq "output"} {
-      lappend grant $pin
-    }
-  }
-  if {[llength $grant] == 0} {
-    fail "buffer $buffer: no grant logic between the contenders and the write port"
-  }
+  set bids [grant_bids $buffer]
+  set grant [grant_logic $buffer]
   puts "a1_margin: buffer $buffer grant logic has [llength $grant] cells"
 
   # Time the worst path from a bid through the grant
@@ -169,7 +102,7 @@ foreach buffer {1 2} {
   # the flag into the grant, so this slack is what A1 starts from.
   foreach lane [list $below $above] {
     set arrival ""
-    set pins [lane_pins $lane arrival_at_threshold]
+    set pins [grant_lane_pins $lane arrival_at_threshold]
     while {[llength $pins] > 0} {
       set next {}
       foreach pin $pins {
