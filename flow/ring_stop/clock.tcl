@@ -73,6 +73,7 @@ estimate_parasitics -placement
 
 # Time the ports from the tree
 constrain_built_tree $sdc_file
+hold_grant_margin
 estimate_parasitics -placement
 report_clock_skew
 report_macro_clocks clk

@@ -7,7 +7,9 @@ set_thread_count $threads
 load_routed_stage route $corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 skip_noise_repair
+hold_grant_margin
 extract_routed
+
 report_corners eco routed
 
 # Mend the router's last violations on the standing wires

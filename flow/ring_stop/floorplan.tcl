@@ -322,14 +322,19 @@ proc m7_straps {} {
 
 # Build the grid. Between the partitions, rails on M1 and M2 climb by M5 and
 # M6 straps. M7 straps run over everything and meet the partitions' M6
-# pins, and M8 and M9 carry the supply from the bumps.
+# pins, and M8 and M9 carry the supply from the bumps. The M5 and M6 straps
+# stand 5.376 um apart (112 M5 and 84 M6 tracks), half the M7 pitch: at
+# 10.8 um the rails of the inject repeaters' row in the channel between
+# lanes 1 and 2 ran up to 5.4 um to a via stack up to M5, which
+# carried 0.22 mA, and that M5 strap carried 0.35 mA 6 um up to the
+# channel's one M6 pair, for 2.98% of drop (run ring_stop-16).
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $core_strap_pitch -offset $core_strap_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $core_strap_pitch -offset 0.513
 set m7_pairs [m7_straps]
 foreach x $m7_pairs {
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -offset $x \
@@ -515,6 +520,81 @@ set register_ports [ports_matching {reg_clk reg_rst_n reg_*}]
 set register_from [expr {[microns [lindex [lsort -integer $taken] end]] + 1.0}]
 set register_to [expr {$register_from + $register_pin_pitch * [llength $register_ports]}]
 spread_pins $register_ports south $floor_layers $register_from $register_to
+
+# Keep the top's M2 and M3 wires off the partitions' edges. The partitions'
+# rails and via pads stand up to 23 nm past their outlines, which their
+# hand-off LEFs, clipped to the outlines, do not show, and three top wires
+# that the router ran along the edges came within 20 nm of them corner to
+# corner (deck rules M2.S.6 and M3.S.6, run ring_stop-16). A guard strip
+# along each edge, open in front of the partitions' own pins on that layer,
+# keeps those wires a strip and a spacing away.
+proc guard_partition_edges {layers width} {
+  set guard [dbu $width]
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach layer_name $layers {
+      set layer [[ord::get_db] getTech]
+      set layer [$layer findLayer $layer_name]
+      # the spans of this layer's pins that meet each edge, widened by the guard
+      set openings [dict create south {} north {} west {} east {}]
+      foreach iterm [$inst getITerms] {
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            if {[$geometry getTechLayer] ne $layer} {
+              continue
+            }
+            set px0 [expr {$x0 + [$geometry xMin]}]
+            set py0 [expr {$y0 + [$geometry yMin]}]
+            set px1 [expr {$x0 + [$geometry xMax]}]
+            set py1 [expr {$y0 + [$geometry yMax]}]
+            if {$py0 <= $y0} { dict lappend openings south [list [expr {$px0 - $guard}] [expr {$px1 + $guard}]] }
+            if {$py1 >= $y1} { dict lappend openings north [list [expr {$px0 - $guard}] [expr {$px1 + $guard}]] }
+            if {$px0 <= $x0} { dict lappend openings west [list [expr {$py0 - $guard}] [expr {$py1 + $guard}]] }
+            if {$px1 >= $x1} { dict lappend openings east [list [expr {$py0 - $guard}] [expr {$py1 + $guard}]] }
+          }
+        }
+      }
+      foreach {edge from to across0 across1} [list \
+          south [expr {$x0 - $guard}] [expr {$x1 + $guard}] [expr {$y0 - $guard}] $y0 \
+          north [expr {$x0 - $guard}] [expr {$x1 + $guard}] $y1 [expr {$y1 + $guard}] \
+          west $y0 $y1 [expr {$x0 - $guard}] $x0 \
+          east $y0 $y1 $x1 [expr {$x1 + $guard}]] {
+        # the strip between the openings
+        set start $from
+        foreach opening [lsort -integer -index 0 [dict get $openings $edge]] {
+          lassign $opening low high
+          if {$low > $start} {
+            if {$edge in {south north}} {
+              odb::dbObstruction_create [block] $layer $start $across0 $low $across1
+            } else {
+              odb::dbObstruction_create [block] $layer $across0 $start $across1 $low
+            }
+            incr count
+          }
+          set start [expr {max($start, $high)}]
+        }
+        if {$start < $to} {
+          if {$edge in {south north}} {
+            odb::dbObstruction_create [block] $layer $start $across0 $to $across1
+          } else {
+            odb::dbObstruction_create [block] $layer $across0 $start $across1 $to
+          }
+          incr count
+        }
+      }
+    }
+  }
+  puts "guard_partition_edges: $count strips on $layers, $width um wide"
+}
+guard_partition_edges $edge_guard_layers $edge_guard
 
 # Check and save
 check_macros $planned

@@ -12,6 +12,7 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # repair buffered some 20,000 nets into or over the partitions, which no
 # limit asks for.
 skip_noise_repair
+hold_grant_margin
 
 # Route globally
 set dir [stage_dir global_route]

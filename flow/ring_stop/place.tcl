@@ -9,6 +9,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Repair for limits and timing only, not against switching neighbours
 skip_noise_repair
+# Keep the margin that the A1 change needs in the swap buffers' grants
+hold_grant_margin
 
 # Estimate signal wires on M4 and M5. The platform's figure fits blocks whose
 # nets stay on M2 and M3, and spaces the repeaters of the top's buses, which

@@ -47,6 +47,8 @@ set wall_reach 4.0
 set block_step_x 0.144
 set block_step_y 0.192
 set block_halo 1.08
+set edge_guard 0.036
+set edge_guard_layers {M2 M3}
 
 # Layers
 set signal_layers M2-M7
@@ -60,6 +62,11 @@ set register_pin_pitch 0.5
 # reach the partitions' M6 pins, and M8 and M9 for the bumps, which stand
 # 50 um apart on each rail. The floorplan page derives the widths.
 set strap_pitch 10.8
+set core_strap_pitch 5.376
+# The M5 pairs start 1.98 um in (an M5 track), so that the last one ends
+# 3.5 um inside the east edge: at 0.3 um one stood 0.1 um from it, and the
+# M4 pads of its via stacks met the ring output ports there (400 markers).
+set core_strap_offset 1.98
 set m7_width 0.544
 set m7_spacing 0.128
 set m7_offset 2.0
@@ -125,3 +132,29 @@ set eco_marker_rounds 3
 # 246 MB (run ring_stop-14).
 set filler_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
   DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# Grant margin for revision A1
+# The A1 spares in swap buffers 1 and 2's grant logic add up to 220 ps
+# (scripts/a1_margin.tcl derives it), and A0 kept only 180 ps there (run
+# ring_stop-16), so A1 missed setup by 67 ps (run ring_stop_a1-03). The A0
+# stages that repair timing therefore time each path from a bid through
+# that logic against the period less that margin and 10 ps, the clock
+# uncertainty taken off as in any check. The constraint is the flow's own: sign-off and the views read
+# the constraints alone, and make a1-margin measures what the paths keep.
+set a1_grant_margin 220.0
+proc grant_fail {message} {
+  error "grant: $message"
+}
+source flow/ring_stop/grant.tcl
+proc hold_grant_margin {} {
+  global a1_grant_margin
+  set clock [get_clocks clk]
+  set budget [expr {[get_property $clock period] - $a1_grant_margin - 10.0}]
+  foreach buffer {1 2} {
+    set grant [grant_logic $buffer]
+    set_max_delay $budget -through [grant_bids $buffer] -through $grant
+    puts [format "hold_grant_margin: buffer %d, %d grant pins, paths from its bids within %.1f ps" \
+      $buffer [llength $grant] $budget]
+  }
+}
+
