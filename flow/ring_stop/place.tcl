@@ -235,8 +235,11 @@ foreach {clock chain} $top_chains {
 # ports meet a partition pin directly
 buffer_ports
 
-# Add the spare cells
-place_spares
+# Add the spare cells, aimed at 15 um of every point rather than 22, so
+# that a point keeps each type within 25 um once revision A1 has used the
+# sets nearest to its change: with 22 um the points beside the allocator
+# were left 33.9 um from a NOR2 after A1 (run ring_stop_a1-04)
+place_spares 0.025 25.0 $spare_margin
 
 # Repair and legalize
 estimate_parasitics -placement

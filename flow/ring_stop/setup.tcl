@@ -50,6 +50,9 @@ set block_halo 1.08
 set edge_guard 0.036
 set edge_guard_layers {M2 M3}
 
+# Spare sets aim within the 25 um reach less this margin of every point
+set spare_margin 10.0
+
 # Layers
 set signal_layers M2-M7
 set clock_layers M4-M7
