@@ -19,15 +19,15 @@ tile_queues,bench_cycles,2400
 tile_queues,bench_eject_flits_per_cycle,1
 tile_queues,bench_inject_flits_per_cycle,1
 tile_queues,bench_ring_flits_per_cycle,4
-tile_queues,cell_area_um2,5999.41
+tile_queues,cell_area_um2,5996.49
 tile_queues,core_area_um2,28210.7
 tile_queues,die_area_um2,28210.7
 tile_queues,excepted_endpoints,0
 tile_queues,exceptions,2
-tile_queues,hold_slack_ns,0.006175
+tile_queues,hold_slack_ns,0.004524
 tile_queues,period_ns,1.176
-tile_queues,power_mw,102.453
-tile_queues,setup_slack_ns,0.004535
+tile_queues,power_mw,102.45
+tile_queues,setup_slack_ns,0.004653
 tile_queues,synth_cells,19374
 tile_queues,timed_endpoints,48832
-tile_queues,wire_length_um,648429
+tile_queues,wire_length_um,648254
