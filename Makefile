@@ -78,14 +78,16 @@ ci-function-%: FORCE
 
 # Full sign-off: every level to GDS and views, revision A1 of the top from
 # A0's, the sign-off command on each, partitions first, then the project's
-# own checks. It runs outside CI.
+# own checks. It runs outside CI. SIGNOFF_FLAGS passes options to every
+# run of the command, such as --release for the release bars.
 SIGNOFF_FULL_CORES ?= 4
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-own
 signoff: handoff
 	@status=0; \
 	for level in $(LEVELS) ring_stop_a1; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_FULL_CORES) || status=1; \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status

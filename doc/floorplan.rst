@@ -311,6 +311,16 @@ A lane's flit output and the neighbour's swap input of the same bit share an
 x position, so every swap wire crosses one channel straight, and the eject
 chain's gates sit in the channels below them.
 
+The partitions' rails and via pads stand up to 23 nm past their outlines,
+which their hand-off LEFs, clipped to the outlines, do not show. The router
+ran three top wires along the edges of lanes 0 and 2 that came within 20 nm
+of them corner to corner, on M2 at the south edge of lane 0 and on M3
+beside an inject pin of lane 2 (deck rules M2.S.6 and M3.S.6, run
+ring_stop-16). The floorplan therefore lays a routing guard 0.036 um wide
+on M2 and M3 along every partition edge, open in front of the partitions'
+own pins on those layers (the lanes' inject pins on M3), 2,272 strips in
+all, and the router keeps its spacing from the guards.
+
 Power grid
 ----------
 
@@ -490,6 +500,21 @@ run ring_stop-11 and without the top's own cells, gave these drops:
    * - new grid, pad points
      - 0.91%
      - 1.00%
+
+That analysis left out the top's own cells, and sign-off, which draws
+their current too, read 2.98% on VDD and 2.51% on VSS (run ring_stop-16),
+worst at the inject repeaters of the channel between lanes 1 and 2. Its
+segment currents show why. Those cells' rails ran up to 5.4 um to the
+nearest M5 strap, whose via stack from M2 carried 0.22 mA at 17.2 ohm a
+cut on V2 and V3 and 11.8 on V4, and that M5 strap (0.12 um, 3.86 ohm/um)
+carried 0.35 mA 6 um up to the channel's one M6 pair. The M5 and M6 straps
+between the partitions therefore stand 5.376 um apart (112 M5 and 84 M6
+tracks), so that each channel has two M6 pairs and each rail half the run
+to an M5 strap, which carries half the current. The M5 pairs start 1.98 um
+in, because at 0.3 um the last one stood 0.1 um from the east edge, and the
+M4 pads of its via stacks met the ring output ports there (400 router
+markers in the first build). Sign-off then read 0.96% on VDD at an eject
+link above lane 3 and 1.04% on VSS at lane 0 (run ring_stop-17).
 
 
 Scan
@@ -779,6 +804,19 @@ partitions' LEFs that it reads (``A1_BLOCK_LEFS``, the hand-off LEFs by
 default) give the abstracts of A0's database, because other blockages give
 other violations. ``make a1-grant-paths`` reports the grant and flag paths on
 the parasitics of a sign-off run of A1.
+
+A0 keeps the slack that the A1 spares need. ``scripts/a1_margin.tcl``
+derives 220 ps for two spare gates and their wires, and in run ring_stop-16
+the bids into buffer 1's grant kept 180 ps, so A1 missed setup by 67 ps
+there (run ring_stop_a1-03). The A0 stages that repair timing (placement,
+clock tree, global route and the change stage) therefore constrain every
+path from a contender's bid through the grant logic of buffers 1 and 2 to
+the period less 220 ps and 10 ps (``hold_grant_margin`` in
+``flow/ring_stop/setup.tcl``, with the grant logic found as
+``make a1-margin`` finds it, in ``flow/ring_stop/grant.tcl``). The
+constraint is the flow's own: sign-off, the hand-off views and flat timing
+read the constraints alone. ``make a1-margin A1_STAGE=final`` then reads
+291.3 ps (run ring_stop-17), and A1 meets setup with +0.0071 ns.
 
 ``make a1-spares`` counts the spares of each part by walking back from the
 grant buffers' inputs and from the status net through spares alone, and
