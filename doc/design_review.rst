@@ -118,8 +118,11 @@ First review
      - Coverage governs where it needs more than 2%, and the share is
        reported.
      - spare-coverage script on the placed top, and on every routed level
-       (``make spare-coverage SPARE_STAGE=final``): lane 2.32%, tile_queues
-       2.28%, top 5.81%, each type within 23.9 um everywhere
+       (``make spare-coverage SPARE_STAGE=final``): lane 2.33% within
+       14.0 um, top 11.2% within 16.5 um (sets planned to reach 15 um, so
+       that A1 keeps every type within 23.9 um, run ring_stop_a1-05);
+       tile_queues 2.15%, whose nearest spares lie up to 28.9 um from the
+       middle of its south edge, a listed miss (run tile_queues-17)
 
 Second review
 -------------
@@ -170,9 +173,10 @@ Second review
        for two spare gates and their wires.
      - ``make a1-margin`` (grant paths of buffers 1 and 2 against a
        220 ps margin derived from two spare gates and 50 um of wire at SS;
-       304 ps on the placed top, run ring_stop-04, and 235.8 ps on the
-       routed top with extracted wires, run ring_stop-11, with
-       ``A1_STAGE=final``); the A1 ECO on the routed A0 is not built yet
+       304 ps on the placed top, run ring_stop-04; on the routed top
+       180.0 ps in run ring_stop-16, where A1 then missed setup by 67 ps, and
+       291.3 ps once the A0 flow held the margin, run ring_stop-17, with
+       ``A1_STAGE=final``); A1's sign-off slack, run ring_stop_a1-05
    * - S-6
      - The asynchronously asserted reset reaches synchronously reset
        registers untimed, so some reset a cycle later than others.

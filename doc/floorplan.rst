@@ -583,28 +583,28 @@ Cells leave out taps and fill.
      -
    * - routed cells
      - 13,825
-     - 32,710
-     - 19,442
+     - 32,653
+     - 20,081
    * - SLVT share of the routed cells
      - 2.6%
      - 13.8%
-     - 4.0%
+     - 3.1%
    * - setup WNS (ns)
      - +0.0403
-     - +0.0045
-     - +0.0104
+     - +0.0047
+     - +0.0333
    * - hold WNS (ns)
      - +0.0047
-     - +0.0062
-     - +0.0136
+     - +0.0045
+     - +0.0059
    * - static IR drop
      - 0.59%
      - 0.73%
-     - 2.98% from the bumps
+     - 1.11% from the bumps (1.02% on VDD)
    * - run
      - ring_lane-24
-     - tile_queues-16
-     - ring_stop-16
+     - tile_queues-17
+     - ring_stop-18
 
 The SRAMs have typical views only, so every figure that rests on their
 timing or power is an estimate.
@@ -612,22 +612,21 @@ timing or power is an estimate.
 Open problems
 -------------
 
-tile_queues clocks 33 of its class 0 hold registers 73 ps after the mean
-arrival, against the port skew limit of 59 ps. They hang on the branch of
-clock net ``_13087_`` whose routed wire slewed at 0.354 ns before the change
-stage repeated it (run tile_queues-16). At its final layout the nearest
-spares of every type lie 26 to 29 um from the middle of its south edge.
+At its final layout tile_queues has the nearest spares of every type 26 to
+29 um from the middle of its south edge, against 25 um; its placement has
+every point within 24.6 um, and legalizing the clock tree and the repairs
+moved that set. Holding the spares on their spots from the clock stage on
+built another tree and left the flow's setup at -49 ps (run
+tile_queues-17), so that was taken back.
 
-The top drops 2.98% on VDD from the bumps, against 2.25%, at the inject
-repeaters and a clock leaf buffer in the channel between lanes 1 and 2,
-which M5 straps 10.8 um apart feed. The channels need straps of their own
-at a finer pitch. Five cells of the placed top stand inside the 1.08 um
-keep-out of the partitions. Flat timing misses setup by 32 ps on five of the
-lanes' ring inputs, where it counts the port budgets from the mean arrival
-over every register of the die, later than the lanes' own registers. The
-bids into buffer 1's grant keep 180 ps in A0 against the 220 ps that the A1
-spares need, and revision A1 misses setup there by 67 ps (run
-ring_stop_a1-03).
+Flat timing misses setup by 55 ps on tile input paths into tile_queues'
+class 0 hold registers (run ring_stop-18), which both tile_queues' sign-off
+and the top's meet. In one session the budget of each port counts from the
+late arrival of a register near the mean of every register of the die
+(690 ps) and the capture register from its early arrival (606 ps), and the
+timer gives no common-path credit between the two, so the 5% derates act
+on the whole latency from the clock port, where a partition's sign-off
+sees only its own.
 
 Spare cells
 -----------
@@ -753,6 +752,15 @@ left rows narrower than a set. The margins are now 3.456 and 3.672 um, and
 every type lies within 22.2 um of every point of the routed top of run
 ring_stop-11.
 
+Revision A1 takes the sets nearest to its change, beside the allocator and
+the register file, and with sets planned to reach 22 um that left points
+beside the allocator 33.9 um from a NOR2 (run ring_stop_a1-04). The top's
+sets are therefore planned to reach 15 um (``spare_margin`` of 10 um in
+``flow/ring_stop/setup.tcl``): 241 sets on a 19.40 x 21.15 um grid, 11.2% of
+the top's cell area, every type within 16.5 um of every point of the routed
+A0 top and within 23.9 um of A1 with its used spares left out (runs
+ring_stop-18 and ring_stop_a1-05).
+
 Revision A1
 -----------
 
@@ -828,22 +836,23 @@ without the spares that the change used.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run ring_stop_a1-01)
+   * - Figure (runs ring_stop-18 and ring_stop_a1-05)
      - A0
      - A1
    * - spares used, allocator rule and sticky flag
      - 0
      - 6 and 4 (limit 30 each)
    * - worst distance to a NAND2, NOR2, MUX2 (um)
-     - 21.90
-     - 34.15
+     - 16.38
+     - 23.92
    * - worst distance to an AOI21 or flop (um)
-     - 22.11
-     - 30.47
+     - 15.73
+     - 16.10
    * - spare gates, share of the cell area
-     - 5.79%
-     - 5.72%
+     - 11.17%
+     - 11.10%
 
-The change takes whole sets near the allocator and the register file, so A1
-no longer has every type within 25 um there. A later change in that area
-would need spares from 30 to 35 um away.
+The change takes its spares from sets 2 to 17 um from the nets that it
+changes. With the top's sets planned to reach 22 um (run ring_stop_a1-04)
+it took those beside the allocator and left points there up to 34.2 um
+from a NAND2, NOR2 or MUX2; with 15 um every type stays within 25 um.

@@ -15,6 +15,23 @@ ring_lane,setup_slack_ns,0.038668
 ring_lane,synth_cells,8295
 ring_lane,timed_endpoints,15440
 ring_lane,wire_length_um,248880
+ring_stop,bench_cycles,2400
+ring_stop,bench_eject_flits_per_cycle,1
+ring_stop,bench_inject_flits_per_cycle,1
+ring_stop,bench_ring_flits_per_cycle,4
+ring_stop,cell_area_um2,2048.07
+ring_stop,core_area_um2,147687
+ring_stop,die_area_um2,147687
+ring_stop,excepted_endpoints,272
+ring_stop,exceptions,14
+ring_stop,hold_slack_ns,0.005889
+ring_stop,max_delays_ns,1.176
+ring_stop,period_ns,1.176
+ring_stop,power_mw,204.158
+ring_stop,setup_slack_ns,0.033272
+ring_stop,synth_cells,4553
+ring_stop,timed_endpoints,27512
+ring_stop,wire_length_um,695173
 tile_queues,bench_cycles,2400
 tile_queues,bench_eject_flits_per_cycle,1
 tile_queues,bench_inject_flits_per_cycle,1
