@@ -660,3 +660,80 @@ uncommitted.
      - 19,521
      - 56,400
      - this commit
+   * - ring_stop-15
+     - ring_stop
+     - GDS on the static timer's views, every row filled; sign-off stopped when the partitions changed
+     - -0.0268 (sign-off, partial)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7b68764
+   * - ring_stop-16
+     - ring_stop
+     - GDS on the hand-off of tile_queues-16; whole sign-off run
+     - +0.0104 (sign-off)
+     - 0 (sign-off)
+     - +0.0136 (sign-off)
+     - 
+     - 0, and 3,252 at the notch
+     - 19,442
+     - 
+     - 6febbcd
+   * - ring_stop_a1-03
+     - ring_stop, revision A1
+     - the change on ring_stop-16; sign-off without DRC
+     - -0.0667 (sign-off)
+     - -0.487 (sign-off)
+     - +0.0135 (sign-off)
+     - 
+     - 3,252 at the notch, as in A0
+     - 19,442
+     - 
+     - 6febbcd
+   * - tile_queues-17
+     - tile_queues
+     - change stage with BUFx12f clock repeaters and branch buffers; whole sign-off run, PASS
+     - -0.028 (+0.0047 sign-off)
+     - -7.91 (0 sign-off)
+     - +0.015 (+0.0045 sign-off)
+     - 2,876
+     - 0
+     - 32,653
+     - 25,269
+     - 63319fc
+   * - ring_stop-17
+     - ring_stop
+     - M5 and M6 straps at 5.376 um, edge guards, grant margin; sign-off power, IR, slack, electrical, routing, clocks
+     - +0.0094 (sign-off)
+     - 0 (sign-off)
+     - +0.0110 (sign-off)
+     - 
+     - 0, and 3,252 at the notch
+     - 19,961
+     - 56,317
+     - 3af20de
+   * - ring_stop_a1-04
+     - ring_stop, revision A1
+     - the change on ring_stop-17; sign-off slack, electrical, frozen
+     - +0.0071 (sign-off)
+     - 0 (sign-off)
+     - +0.0127 (sign-off)
+     - 
+     - 3,252 at the notch, as in A0
+     - 19,961
+     - 56,317
+     - 3af20de
+   * - ring_stop-18
+     - ring_stop
+     - spare sets aimed at 15 um; whole sign-off run, PASS
+     - +0.0333 (sign-off)
+     - 0 (sign-off)
+     - +0.0059 (sign-off)
+     - 14
+     - 0, and 3,252 at the notch
+     - 20,081
+     - 56,378
+     - c9ee003

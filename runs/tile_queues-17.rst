@@ -97,3 +97,13 @@ branch over the repeat limit, and the flow's final setup fell to -49.2 ps
 (TNS -18.2 ns). It was taken back, so tile_queues' final spare coverage
 still misses 25 um by 3.9 um at that point (``make spare-coverage
 SPARE_STAGE=final``).
+
+A second trial, in a separate work tree, planned tile_queues' spare sets
+to reach 20 um in place of 22 um (``place_spares 0.025 25.0 5.0``). The
+sets are governed by the share there (136 sets on a 9.31 x 9.47 um grid),
+and the set nearest (96.0, 0.0) came out 24.8 um from it after the
+placement stage and 29.5 um at the final layout, as before, with the
+flow's final setup at -28.8 ps. The planned spot is within reach; the
+placement's own repairs and legalization move the set 4.8 um in the
+crowded band between the class 0 SRAMs, and the clock stage and global
+route move it further. The trial was not kept.
