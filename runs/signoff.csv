@@ -32,6 +32,23 @@ ring_stop,setup_slack_ns,0.033272
 ring_stop,synth_cells,4553
 ring_stop,timed_endpoints,27512
 ring_stop,wire_length_um,695173
+ring_stop_a1,bench_cycles,2400
+ring_stop_a1,bench_eject_flits_per_cycle,1
+ring_stop_a1,bench_inject_flits_per_cycle,1
+ring_stop_a1,bench_ring_flits_per_cycle,4
+ring_stop_a1,cell_area_um2,2048.07
+ring_stop_a1,core_area_um2,147687
+ring_stop_a1,die_area_um2,147687
+ring_stop_a1,excepted_endpoints,272
+ring_stop_a1,exceptions,14
+ring_stop_a1,hold_slack_ns,0.005681
+ring_stop_a1,max_delays_ns,1.176
+ring_stop_a1,period_ns,1.176
+ring_stop_a1,power_mw,204.159
+ring_stop_a1,setup_slack_ns,0.033343
+ring_stop_a1,synth_cells,4527
+ring_stop_a1,timed_endpoints,27514
+ring_stop_a1,wire_length_um,695419
 tile_queues,bench_cycles,2400
 tile_queues,bench_eject_flits_per_cycle,1
 tile_queues,bench_inject_flits_per_cycle,1

@@ -107,3 +107,10 @@ flow's final setup at -28.8 ps. The planned spot is within reach; the
 placement's own repairs and legalization move the set 4.8 um in the
 crowded band between the class 0 SRAMs, and the clock stage and global
 route move it further. The trial was not kept.
+
+A third trial, in the same work tree, legalized the spares right after
+``place_spares`` and then held them on their spots for the rest of the
+flow. The nearest set then stays 24.2 um from (96.0, 0.0) from placement to
+the final layout, within the 25 um reach, but the flow's final setup fell
+to -42.4 ps (TNS larger, hold +9.7 ps), 14 ps worse than run 17, so it was
+not taken into the signed-off hand-off either.
