@@ -38,6 +38,14 @@ the edge guards. The power of 204.2 mW counts tile_queues with the
 run of ring_stop-17 did not have (102.3 mW), so the drop rose from 0.96%
 and 1.04% to 1.02% and 1.11%.
 
+.. image:: ../doc/images/ring_stop-18_drop.png
+   :width: 97
+
+The picture is this sign-off's VDD drop, the worst on each 2 um square,
+from blue for none to red at 2.25%, drawn by ``scripts/drop_map.py`` from
+``ir/VDD.voltage.csv``; the partitions are white, since each counts as one
+load at its pins.
+
 .. list-table::
    :header-rows: 1
 
