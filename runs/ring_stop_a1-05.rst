@@ -40,3 +40,8 @@ The grant paths, which missed setup by 67 ps in run ring_stop_a1-03, are no
 longer the worst paths: A0 kept 303.5 ps in them (``make a1-margin
 A1_STAGE=final`` on run ring_stop-18), and A1's worst setup path is the
 tile input of run ring_stop-18.
+
+``make a1-grant-paths`` on this sign-off's parasitics reads, at SS, 227.4 ps
+of setup slack through buffer 1's new grant (``a1_grant_south_1``),
+169.3 ps through buffer 2's and 174.4 ps through the flag's next state, and
+at FF 109.6 ps and 141.3 ps of hold through the two grants.
