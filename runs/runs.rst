@@ -737,3 +737,14 @@ uncommitted.
      - 20,081
      - 56,378
      - c9ee003
+   * - ring_stop_a1-05
+     - ring_stop, revision A1
+     - the change on ring_stop-18; whole sign-off run, PASS
+     - +0.0333 (sign-off)
+     - 0 (sign-off)
+     - +0.0057 (sign-off)
+     - 
+     - 3,252 at the notch, as in A0
+     - 20,081
+     - 56,378
+     - c9ee003
