@@ -626,7 +626,16 @@ late arrival of a register near the mean of every register of the die
 (690 ps) and the capture register from its early arrival (606 ps), and the
 timer gives no common-path credit between the two, so the 5% derates act
 on the whole latency from the clock port, where a partition's sign-off
-sees only its own.
+sees only its own. Counting the budgets from the top's own registers, as
+the top's sign-off does, still leaves -37 ps on the same paths in a trial
+session, so tile_queues' view of these inputs reads about 70 ps more slack
+than the flat session. The view's setup constraints are single numbers,
+written with the pin driven ideally, while inside tile_queues the worst of
+these inputs, ``tile_inject_flit[333]``, runs a long wire (20.5 fF at the
+pin) straight into its hold chain, with no port buffer at the pin, and the
+top drives it from a BUFx2 (79 ps in the flat session). A port buffer at
+each of tile_queues' input pins, ahead of the hold chain, is the next
+step.
 
 Spare cells
 -----------
