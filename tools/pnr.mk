@@ -138,6 +138,11 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_late_stage,$(level),final,final,eco,
 # Liberty file and one parasitics file a corner, each corner in a session of
 # its own and from constraints without the port drivers
 final_corners := slow fast typical
+
+# Input slews at which each partition's timing view is written and tabled,
+# in ps: the top's wires reach partition pins at 20 to 320 ps at the slow
+# corner (run ring_stop-18)
+view_slews := 5 20 40 80 160 320
 kit_gds := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 # The top's views read the partitions' views of the same corner, typical
@@ -153,6 +158,7 @@ build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def scripts/merge_gds.py $(if $
 	  > build/$(1)/final/gds.log 2>&1 || { tail -20 build/$(1)/final/gds.log; exit 1; }
 
 build/$(1)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) $(SETUP_$(1)) flow/views.tcl scripts/timing_view.tcl \
+  scripts/slew_views.py \
   flow/partition_lef.tcl scripts/check_lef_outline.py build/$(1)/final/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl \
   $(if $(filter ring_stop,$(1)),$(view_block_libs)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
@@ -164,10 +170,15 @@ build/$(1)/final/$(1).lef $(foreach corner,$(final_corners),build/$(1)/final/$(1
 	  $(PNR) flow/views.tcl > build/$(1)/views/$(1)_$(corner).log 2>&1 \
 	  || { tail -20 build/$(1)/views/$(1)_$(corner).log; exit 1; }; \
 	  NO_PORT_DRIVERS=1 DESIGN=$(1) CORNER=$(corner) NETLIST=build/$(1)/final/$(1).v \
-	  SPEF=build/$(1)/final/$(1)_$(corner).spef SDC=$(SDC_$(1)) OUTPUT=build/$(1)/final/$(1)_$(corner).lib \
+	  SPEF=build/$(1)/final/$(1)_$(corner).spef SDC=$(SDC_$(1)) \
+	  OUTPUT=$(if $(filter ring_stop,$(1)),build/$(1)/final/$(1)_$(corner).lib,build/$(1)/views/$(1)_$(corner).lib) \
+	  VIEW_SLEWS="$(if $(filter ring_stop,$(1)),,$(view_slews))" \
 	  BLOCK_LIBS="$(if $(filter ring_stop,$(1)),$(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block)_$(corner).lib))" \
 	  sta -no_init -exit -threads $(PNR_THREADS) scripts/timing_view.tcl > build/$(1)/views/$(1)_$(corner)_timing.log 2>&1 \
-	  || { tail -20 build/$(1)/views/$(1)_$(corner)_timing.log; exit 1; };)
+	  || { tail -20 build/$(1)/views/$(1)_$(corner)_timing.log; exit 1; }; \
+	  $(if $(filter ring_stop,$(1)),,python3 scripts/slew_views.py build/$(1)/final/$(1)_$(corner).lib \
+	    $(foreach slew,$(view_slews),$(slew) build/$(1)/views/$(1)_$(corner).lib.slew$(slew) \
+	      build/$(1)/views/$(1)_$(corner).lib.slew$(slew).checks) || exit 1;))
 	python3 scripts/check_lef_outline.py build/$(1)/final/$(1).lef
 
 .PHONY: views-$(1)
