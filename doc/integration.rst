@@ -42,6 +42,15 @@ corner's view of the stop is made from the partitions' views of the same
 corner, and every shape of the abstract lies inside the outline's bounding
 box.
 
+The partitions' views carry each input's setup and hold checks, and each
+feedthrough arc, as tables over the input slew (5 to 320 ps), joined by
+``scripts/slew_views.py`` from one copy of the view a slew. The timer writes
+a view's checks from a single slew and without the derates, so that a view
+written at an ideal edge read the tile inputs of tile_queues about 70 ps
+lighter than flat timing. The checks in the tables are those of the
+partition's own session with the derates, at each slew; the top applies the
+derates to the views' arcs itself.
+
 Clocks and resets
 -----------------
 

@@ -244,6 +244,14 @@ Own checks
      - ``scripts/check_lef_outline.py``, in ``make views-NAME``
      - the lane's and tile_queues' hand-off LEFs of runs ring_lane-18 and
        tile_queues-08
+   * - a partition's timing view joined from its copies at six input slews:
+       copies alike but for the joined checks and arcs, every check of the
+       view found derated and no lighter than the timer's own
+     - ``scripts/slew_views.py``, in ``make views-NAME``
+     - the lane's slow copies with one input's line taken out of the 80 ps
+       checks, with its 80 ps setup check made 20 ps lighter, with
+       tile_queues' 80 ps copy in place of the lane's, and with one
+       clock-to-output value of the 80 ps copy raised by 5 ps
 
 The reset and scan checks run on the final netlists of every level, as
 ``make signoff`` calls them, and on the synthesized or placed netlists with
