@@ -76,13 +76,18 @@ route_detailed $eco_round_time_limit -output_drc $dir/drc.rpt -bottom_routing_la
 extract_routed
 report_check_types -max_slew -violators
 
-# Shorten the hold chains of input paths that miss setup
+# Shorten the hold chains of input paths short of the setup target
 # The tile input bits under the mended branch carry chains of a dozen hold
 # buffers, put in against the branch's late clock, and keep 170 ps of hold
 # at the fast corner once it is mended. Each input path under the setup
 # target gives up buffers from the end of its chain, and keeps a fast-corner
-# cost of 25 ps a buffer and 20 ps more of hold.
-set setup_target 10
+# cost of 25 ps a buffer and 20 ps more of hold. The target is 60 ps, not
+# the 10 ps of the block's own budget: flat timing counts these inputs from
+# the die's mean register and through the top's wire, and read
+# tile_inject_flit[333] 55 ps short where this block met it by 6 ps
+# (run ring_stop-18), while its chain kept 157 ps of hold. A trial of this
+# stage took that input to 56 ps of setup on the flow's extraction.
+set setup_target 60
 set buffer_setup_gain 30
 set buffer_hold_cost 25
 set removed {}
