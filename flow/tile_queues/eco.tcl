@@ -81,13 +81,16 @@ report_check_types -max_slew -violators
 # buffers, put in against the branch's late clock, and keep 170 ps of hold
 # at the fast corner once it is mended. Each input path under the setup
 # target gives up buffers from the end of its chain, and keeps a fast-corner
-# cost of 25 ps a buffer and 20 ps more of hold. The target is 60 ps, not
+# cost of 25 ps a buffer and 20 ps more of hold. The target is 40 ps, not
 # the 10 ps of the block's own budget: flat timing counts these inputs from
 # the die's mean register and through the top's wire, and read
 # tile_inject_flit[333] 55 ps short where this block met it by 6 ps
-# (run ring_stop-18), while its chain kept 157 ps of hold. A trial of this
-# stage took that input to 56 ps of setup on the flow's extraction.
-set setup_target 60
+# (run ring_stop-18), while its chain kept 157 ps of hold. At 60 ps the
+# tile inputs kept 56 ps, but the change stage's repairs then left the
+# supply drop at the south band's clock buffers at 0.753% against 0.75%
+# (run tile_queues-18); at 40 ps they keep 36 ps and the drop is 0.70%
+# (run tile_queues-19).
+set setup_target 40
 set buffer_setup_gain 30
 set buffer_hold_cost 25
 set removed {}
