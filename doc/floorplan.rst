@@ -583,28 +583,28 @@ Cells leave out taps and fill.
      -
    * - routed cells
      - 13,825
-     - 32,653
-     - 20,081
+     - 32,604
+     - 19,482
    * - SLVT share of the routed cells
      - 2.6%
      - 13.8%
-     - 3.1%
+     - 5.8%
    * - setup WNS (ns)
      - +0.0403
-     - +0.0047
-     - +0.0333
+     - +0.0060
+     - +0.0139
    * - hold WNS (ns)
      - +0.0047
      - +0.0045
-     - +0.0059
+     - +0.0053
    * - static IR drop
      - 0.59%
      - 0.73%
-     - 1.11% from the bumps (1.02% on VDD)
+     - 1.13% from the bumps (1.03% on VDD)
    * - run
      - ring_lane-24
-     - tile_queues-17
-     - ring_stop-18
+     - tile_queues-19
+     - ring_stop-21
 
 The SRAMs have typical views only, so every figure that rests on their
 timing or power is an estimate.
@@ -613,29 +613,54 @@ Open problems
 -------------
 
 At its final layout tile_queues has the nearest spares of every type 26 to
-29 um from the middle of its south edge, against 25 um; its placement has
-every point within 24.6 um, and legalizing the clock tree and the repairs
-moved that set. Holding the spares on their spots from the clock stage on
-built another tree and left the flow's setup at -49 ps (run
-tile_queues-17), so that was taken back.
+29 um from the middle of its south edge, against 25 um (runs
+tile_queues-17 and tile_queues-19); its placement has every point within
+24.6 um, and legalizing the clock tree and the repairs moved that set.
+Three trials did not close it (run tile_queues-17): holding the spares on
+their spots from the clock stage on built another tree and left the flow's
+setup at -49 ps; sets planned to reach 20 um came out 29.5 um away; sets
+held from their first legalization stayed within 24.2 um, at 42 ps of flow
+setup. None was taken into the hand-off.
 
-Flat timing misses setup by 55 ps on tile input paths into tile_queues'
-class 0 hold registers (run ring_stop-18), which both tile_queues' sign-off
-and the top's meet. In one session the budget of each port counts from the
-late arrival of a register near the mean of every register of the die
-(690 ps) and the capture register from its early arrival (606 ps), and the
-timer gives no common-path credit between the two, so the 5% derates act
-on the whole latency from the clock port, where a partition's sign-off
-sees only its own. Counting the budgets from the top's own registers, as
-the top's sign-off does, still leaves -37 ps on the same paths in a trial
-session, so tile_queues' view of these inputs reads about 70 ps more slack
-than the flat session. The view's setup constraints are single numbers,
-written with the pin driven ideally, while inside tile_queues the worst of
-these inputs, ``tile_inject_flit[333]``, runs a long wire (20.5 fF at the
-pin) straight into its hold chain, with no port buffer at the pin, and the
-top drives it from a BUFx2 (79 ps in the flat session). A port buffer at
-each of tile_queues' input pins, ahead of the hold chain, is the next
-step.
+Flat timing
+-----------
+
+Flat timing of run ring_stop-18 missed setup by 55 ps on tile input paths
+into tile_queues' class 0 hold registers, which tile_queues' sign-off and
+the top's, through tile_queues' timing view, both met. The view was about
+70 ps lighter than the flat session on ``tile_inject_flit[333]``, for two
+reasons, each measured on that pin: a view holds one value for each check,
+written with the pin at the session's input slew, while the top drove the
+pin at 145 ps and the HB3 behind its 20 fF wire took 60 ps more than with
+an ideal edge; and the timer writes the checks without the derates, 41 ps
+lighter at a 140 ps slew than the partition's own session reads them,
+while the top applies the derates to a view's arcs only.
+
+Each partition's view is now written at six input slews and joined into
+tables over the input slew, with the checks read from the partition's
+session with the derates (integration notes, section Views). The top then
+sees the slew that its own wire gives at each partition pin, and repairs
+it. On these views tile_queues' input hold chains, built at the global
+route against a clock branch that the change stage then mends, are
+trimmed until each input keeps 40 ps of setup in tile_queues' flow
+(run tile_queues-19; 60 ps moved the south band's cells enough to raise
+the supply drop to 0.753%, run tile_queues-18). Flat timing of the top of
+run ring_stop-21 on these partitions passes in both modes at both corners,
+with 0.1 ps of setup to spare at the slow corner on ``tile_inject_valid[0]``
+into tile_queues' class 0 ready flag.
+
+That margin is thin because the top's own registers come about 30 ps
+before the partitions' in the flat session (mean late arrivals at SS of
+679 ps for the top, 704 to 716 ps for the lanes, 695 ps for tile_queues,
+run ring_stop-21): the top's sign-off counts the port budgets from its own
+registers and the flat session from all of the die's, so the top sees its
+inputs into the partitions with 30 ps more setup and 30 ps less hold than
+flat timing, and its hold repair puts delay cells on some of them that the
+flat session does not need. The tree builder places each partition's
+clock pin by the insertion delay of its view, which gives the span of its
+registers' latencies and not their mean. Clocking tile_queues one buffer
+later made flat timing worse (-13.6 ps, run ring_stop-20), because it moves
+the die's mean with it.
 
 Spare cells
 -----------

@@ -748,3 +748,58 @@ uncommitted.
      - 20,081
      - 56,378
      - c9ee003
+   * - tile_queues-18
+     - tile_queues
+     - input hold chains trimmed to 60 ps of setup; whole sign-off run, FAIL on the drop (0.753%), not kept
+     - -0.028 (+0.0071 sign-off)
+     - -7.62 (0 sign-off)
+     - +0.006 (+0.0052 sign-off)
+     - 2,876
+     - 0
+     - 32,554
+     -
+     - 2eff013
+   * - ring_stop-19
+     - ring_stop
+     - partition views tabled over the input slew with the derates, on tile_queues-18; flat timing -0.0106
+     - -0.0166
+     - -0.017
+     - +0.0143
+     -
+     - 0, and 3,252 at the notch
+     - 18,432
+     -
+     - 2eff013
+   * - tile_queues-19
+     - tile_queues
+     - input hold chains trimmed to 40 ps of setup; whole sign-off run, PASS
+     - -0.028 (+0.0060 sign-off)
+     - -7.65 (0 sign-off)
+     - +0.006 (+0.0045 sign-off)
+     - 2,876
+     - 0
+     - 32,604
+     - 25,265
+     - 792506b
+   * - ring_stop-20
+     - ring_stop
+     - tile_queues clocked one BUFx6f later, on tile_queues-19; flat timing -0.0136, not kept
+     - 0.000
+     - 0
+     - +0.0107
+     -
+     - 0, and 3,252 at the notch
+     - 19,210
+     -
+     - uncommitted
+   * - ring_stop-21
+     - ring_stop
+     - on tile_queues-19 with the tabled views; flat timing +0.0001; whole sign-off run, PASS
+     - +0.0139 (sign-off)
+     - 0 (sign-off)
+     - +0.0053 (sign-off)
+     - 2
+     - 0, and 3,252 at the notch
+     - 19,482
+     - 56,327
+     - 792506b
