@@ -803,3 +803,14 @@ uncommitted.
      - 19,482
      - 56,327
      - 792506b
+   * - ring_stop_a1-06
+     - ring_stop, revision A1
+     - the change on ring_stop-21; whole sign-off run, PASS
+     - +0.0126 (sign-off)
+     - 0 (sign-off)
+     - +0.0058 (sign-off)
+     -
+     - 3,252 at the notch, as in A0
+     - 19,482
+     - 56,327
+     - 792506b

@@ -15,73 +15,67 @@ drives the contested south grants of swap buffers 1 and 2 through kept
 buffer cells so that the revision A1 change can be wired by metal alone; it
 leaves the function as it was.
 
-**Release 1.0 is commit 327273b.** Every level of revision A0 and revision A1 is signed off
-(`SIGNOFF PASS` for ring_lane, tile_queues, ring_stop and ring_stop_a1).
-Two of the project's own checks miss and stand in `signoff/pending`, with
-the trials made on each: flat timing of the whole die misses setup by
-0.055 ns, and tile_queues' final layout has one point 28.9 um from its
-nearest spares against 25 um. Both are open; neither is a check of the
-sign-off command.
+**Release 1.0 is commit 327273b** (its record is `runs/release-1.0.rst`).
+Since then the partitions' timing views carry every input check and
+feedthrough arc as a table over the input slew, with the derates that the
+timer leaves out of a view, and tile_queues trims its input hold chains to
+40 ps of setup. tile_queues, the top and revision A1 were built again on
+these scripts (commit 792506b) and signed off whole. Every level of
+revision A0 and revision A1 is signed off (`SIGNOFF PASS` for ring_lane,
+tile_queues, ring_stop and ring_stop_a1), and flat timing of the whole die
+now passes, by 0.1 ps at the slow corner. One of the project's own checks
+misses and stands in `signoff/pending`, with the three trials made on it:
+tile_queues' final layout has one point 28.9 um from its nearest spares
+against 25 um. It is not a check of the sign-off command.
 
-The figures in the tables come from these runs, made stage by stage in one
-build folder whose stages are redone when their inputs' content changes,
-and each signed off whole with `--record`. A clean clone of commit
-327273b, whose scripts are those of the runs below (later commits change
-records and documents only), was then built from an empty build folder
-with `make handoff` and `make signoff SIGNOFF_FLAGS=--release`, the
-recorded figures pulled in before each level's run. It
-gave the same DEF for every level and for A1 as the runs below (compared by
-checksum) and, with the release bars and the figures compared against
-`runs/signoff.csv`:
-
-    SIGNOFF PASS ring_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS tile_queues: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS ring_stop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-    SIGNOFF PASS ring_stop_a1: 31 passed; not applicable: antenna, rebuilt, faults
-
-Its own checks (`make signoff-own`) gave the same results as in the build
-folder: reset-check, a1-margin (303.5 ps), check-floorplan, slvt-share
-(4.7%), the scan shift of every chain, the equivalence proofs of the four
-final netlists, a1-spares (6 and 4), a1-xor (17 layers, every XOR empty)
-and A1's spare coverage pass; flat-timing and tile_queues' final spare
-coverage fail as listed, so `make signoff` exits 1 after the four
-`SIGNOFF PASS` lines.
+The figures in the tables come from the runs named in them, made stage by
+stage in one build folder whose stages are redone when their inputs'
+content changes, each signed off whole with `--record`. ring_lane's
+layout and sign-off are those of release 1.0 (run ring_lane-24); its views
+were written again. The release's clean-clone check (an empty build
+folder, `make handoff`, then `make signoff SIGNOFF_FLAGS=--release`) has not
+been repeated on these scripts. The project's own checks
+(`make signoff-own`) on this build: reset-check, flat-timing, a1-margin
+(257.6 ps), check-floorplan, slvt-share (4.7%), the scan shift of every
+chain, the equivalence proofs of the four final netlists, a1-spares (6 and
+4), a1-xor (17 layers, every XOR empty) and A1's spare coverage pass;
+tile_queues' final spare coverage fails as listed, so `make signoff` exits
+with an error after the four `SIGNOFF PASS` lines.
 
 | Level | Run | Scripts | Sign-off | Setup WNS at SS (ns) | Hold WNS at FF (ns) | Cells | IR drop | Open |
 |---|---|---|---|---|---|---|---|---|
 | ring_lane | ring_lane-24 | a817d01 | PASS, 29 checks | +0.0403 | +0.0047 | 13,825 | 0.59% | |
-| tile_queues | tile_queues-17 | 63319fc | PASS, 28 checks | +0.0047 | +0.0045 | 32,653 | 0.73% | spare coverage at the final layout, 28.9 um at one point (own check) |
-| ring_stop (A0) | ring_stop-18 | c9ee003 | PASS, 29 checks | +0.0333 | +0.0059 | 20,081 | 1.11% | flat timing (own check) |
-| ring_stop (A1) | ring_stop_a1-05 | c9ee003 | PASS, 30 checks | +0.0333 | +0.0057 | 20,081 | 1.11% | |
-| design | | | | | | 108,034 routed, SLVT 6.1% | | |
+| tile_queues | tile_queues-19 | 792506b | PASS, 28 checks | +0.0060 | +0.0045 | 32,604 | 0.73% | spare coverage at the final layout, 28.9 um at one point (own check) |
+| ring_stop (A0) | ring_stop-21 | 792506b | PASS, 29 checks | +0.0139 | +0.0053 | 19,482 | 1.13% | |
+| ring_stop (A1) | ring_stop_a1-06 | 792506b | PASS, 30 checks | +0.0126 | +0.0058 | 19,482 | 1.13% | |
+| design | | | | | | 107,386 routed, SLVT 6.6% | | |
 
 Setup is read at the slow corner and hold at the fast one, by the sign-off
 command. The top's sign-off times the partitions by their views. Flat
-timing of the whole die (`make flat-timing`) meets hold in both modes at
-both corners and misses setup by 0.055 ns at the slow corner on the
-tile input paths into tile_queues' class 0 hold registers (run
-ring_stop-18). In one session the budget of a port counts from the late
-arrival of a reference register near the mean of all 21,956 registers of
-the die (690 ps) and the capture register from its early arrival (606 ps),
-with no common-path credit between them, so the 5% derates act on the
-whole latency from the clock port rather than on a partition's own.
+timing of the whole die (`make flat-timing`, run ring_stop-21) meets setup
+and hold in both modes at both corners: setup +0.0001 ns at the slow
+corner, on `tile_inject_valid[0]` into tile_queues' class 0 ready flag,
+and hold +0.0047 ns at the fast corner. The top's sign-off reads the same
+path 14 ps better, because it counts the port budgets from the mean of the
+top's own registers, which come about 30 ps before the partitions' in the
+flat session (floorplan page, section Flat timing).
 
 | Target | Limit | A0 | A1 | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | lane +0.040 ns, tile_queues +0.005 ns, top +0.0333 ns | top +0.0333 ns | ring_lane-24, tile_queues-17, ring_stop-18, ring_stop_a1-05 |
-| Hold at FF | 0 ns | lane +0.005 ns, tile_queues +0.005 ns, top +0.0059 ns | top +0.0057 ns | as above |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | lane +0.040 ns, tile_queues +0.006 ns, top +0.0139 ns, flat +0.0001 ns | top +0.0126 ns | ring_lane-24, tile_queues-19, ring_stop-21, ring_stop_a1-06 |
+| Hold at FF | 0 ns | lane +0.005 ns, tile_queues +0.005 ns, top +0.0053 ns, flat +0.0047 ns | top +0.0058 ns | as above |
 | Ring, inject and eject flits per cycle | at least 3.99, 0.99, 0.99 | 4.00, 1.00, 1.00 | the same (A1 bench) | bench `+test=workload` |
 | Mutants caught (all, control) | 85%, 70% | lane 28/30, 19/20; queues 28/30, 19/20; top 28/30, 20/20, by the design's own bench | 28/30, 20/20 | whole sign-off runs |
 | Coverage of lines and branches | 90% | lane 100% and 100%, tile_queues 100% and 100%, top 99.3% and 99.3% | 99.3% and 99.4% | whole sign-off runs |
-| SLVT share of cells | at most 28% | 6.1% of the routed cells (4.7% of the placed) | the same | final cell reports, `make slvt-share` |
+| SLVT share of cells | at most 28% | 6.6% of the routed cells (4.7% of the placed) | the same | final cell reports, `make slvt-share` |
 | Lane, queue utilization at start | 46%, 52% | 46.0%, 52.0% | the same | `make check-floorplan` |
-| Placed cells | about 110,000 | 108,034 routed | the same | final cell reports |
-| Channels between partitions | at most 12 um | 10.98 um | the same | ring_stop-18 |
-| IR drop | 0.75% per partition, 2.25% top | lane 0.59%, tile_queues 0.73%, top 1.11% | 1.11% | as above |
-| Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.33% within 14.0 um, tile_queues 2.15% within 28.9 um (fails), top 11.2% within 16.5 um | 11.1% with the 10 used left out, within 23.9 um | `make spare-coverage SPARE_STAGE=final`, `make spare-coverage-ring_stop_a1` |
+| Placed cells | about 110,000 | 107,386 routed | the same | final cell reports |
+| Channels between partitions | at most 12 um | 10.98 um | the same | ring_stop-21 |
+| IR drop | 0.75% per partition, 2.25% top | lane 0.59%, tile_queues 0.73%, top 1.13% | 1.13% | as above |
+| Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.33% within 14.0 um, tile_queues 2.15% within 28.9 um (fails), top 11.5% within 16.5 um | 11.4% with the 10 used left out, within 23.9 um | `make spare-coverage SPARE_STAGE=final`, `make spare-coverage-ring_stop_a1` |
 | Spare gates per A1 change | at most 30 | | allocator rule 6, sticky flag 4 | `make a1-spares` |
 | XOR of non-metal layers, A0 against A1 | empty | | 17 layers, every XOR empty | `make a1-xor` |
-| A1 grant margin on A0 | 220 ps | 303.5 ps | | `make a1-margin A1_STAGE=final`, ring_stop-18 |
+| A1 grant margin on A0 | 220 ps | 257.6 ps | | `make a1-margin A1_STAGE=final`, ring_stop-21 |
 
 The die is 193.968 by 761.400 um less a notch of 58.212 by 304.560 um
 (129,958 um2 inside the outline, 147,687 um2 in its bounding box), as the
