@@ -119,10 +119,11 @@ First review
        reported.
      - spare-coverage script on the placed top, and on every routed level
        (``make spare-coverage SPARE_STAGE=final``): lane 2.33% within
-       14.0 um, top 11.2% within 16.5 um (sets planned to reach 15 um, so
-       that A1 keeps every type within 23.9 um, run ring_stop_a1-05);
-       tile_queues 2.15%, whose nearest spares lie up to 28.9 um from the
-       middle of its south edge, a listed miss (run tile_queues-17)
+       14.0 um, top 11.5% within 16.5 um (sets planned to reach 15 um, so
+       that A1 keeps every type within 23.9 um, runs ring_stop_a1-05 and
+       ring_stop_a1-06); tile_queues 2.15%, whose nearest spares lie up
+       to 28.9 um from the middle of its south edge, a listed miss (runs
+       tile_queues-17 and tile_queues-19)
 
 Second review
 -------------
