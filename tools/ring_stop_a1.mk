@@ -67,6 +67,7 @@ $(A1_DIR)/final/ring_stop.lef $(foreach corner,$(final_corners),$(A1_DIR)/final/
 
 # Constraints by mode, which the change leaves as they are
 $(A1_DIR)/final/ring_stop.%.sdc: constraints/ring_stop.%.sdc
+	@mkdir -p $(@D)
 	cp $< $@
 
 views-ring_stop_a1: $(A1_DIR)/final/ring_stop.gds $(A1_DIR)/final/ring_stop.lef \
