@@ -47,6 +47,7 @@ images-routed: $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/route.tcl
 # the constraints of each mode beside them
 define handoff_constraints
 build/$(1)/final/$(1).%.sdc: constraints/$(1).%.sdc build/$(1)/final/$(1).lef
+	@mkdir -p $$(@D)
 	cp $$< $$@
 
 .PHONY: handoff-$(1)
