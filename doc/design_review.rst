@@ -123,7 +123,8 @@ First review
        that A1 keeps every type within 23.9 um, runs ring_stop_a1-05 and
        ring_stop_a1-06); tile_queues 2.15%, whose nearest spares lie up
        to 28.9 um from the middle of its south edge, a listed miss (runs
-       tile_queues-17 and tile_queues-19)
+       tile_queues-17 and tile_queues-19; four trials, the last in run
+       tile_queues-20)
 
 Second review
 -------------

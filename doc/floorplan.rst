@@ -620,7 +620,12 @@ Three trials did not close it (run tile_queues-17): holding the spares on
 their spots from the clock stage on built another tree and left the flow's
 setup at -49 ps; sets planned to reach 20 um came out 29.5 um away; sets
 held from their first legalization stayed within 24.2 um, at 42 ps of flow
-setup. None was taken into the hand-off.
+setup. A fourth trial held only the three sets that serve the least covered
+points (run tile_queues-20), which kept every type within 24.8 um. Its
+first layout missed flat timing by 13.1 ps on a scan input, and its second,
+with that input mended, by 0.1 ps on ``tile_inject_valid[0]`` into class
+0's ready flag, the path that the hand-off meets by 0.1 ps. The reach
+therefore waits on margin for that path. None was taken into the hand-off.
 
 Flat timing
 -----------

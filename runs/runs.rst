@@ -814,3 +814,14 @@ uncommitted.
      - 19,482
      - 56,327
      - 792506b
+   * - tile_queues-20
+     - tile_queues
+     - spare sets held where the reach is tightest, 24.6 and 24.8 um at the final layout; flat timing -0.0131 and -0.0001; trial, not kept
+     - -0.030 and -0.035
+     - -9.48 (second)
+     - +0.006
+     -
+     -
+     - 30,423 (second)
+     - 25,046 (second)
+     - 504e092, not on main
