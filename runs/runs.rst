@@ -825,3 +825,14 @@ uncommitted.
      - 30,423 (second)
      - 25,046 (second)
      - 504e092, not on main
+   * - clean-build-01
+     - every level and revision A1
+     - from an empty build folder, whole sign-off of each with the release bars, PASS, figures as in runs ring_lane-24, tile_queues-19, ring_stop-21 and ring_stop_a1-06; flat timing +0.0001
+     - +0.0060 to +0.0403 (sign-off)
+     - 0 (sign-off)
+     - +0.0045 to +0.0058 (sign-off)
+     -
+     -
+     -
+     -
+     - 60d459c

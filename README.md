@@ -15,32 +15,39 @@ drives the contested south grants of swap buffers 1 and 2 through kept
 buffer cells so that the revision A1 change can be wired by metal alone; it
 leaves the function as it was.
 
-**Release 1.0 is commit 327273b** (its record is `runs/release-1.0.rst`).
+**The design is not signed off as a whole**, because one of the project's
+own checks misses. Every level of revision A0 and revision A1 passes the
+sign-off command (`SIGNOFF PASS` for ring_lane, tile_queues, ring_stop and
+ring_stop_a1), and flat timing of the whole die passes, by 0.1 ps at the
+slow corner. tile_queues' final layout, however, has one point 28.9 um from
+its nearest spares against 25 um. That miss stands in `signoff/pending`
+with the four trials made on it (runs tile_queues-17 and tile_queues-20).
+The last of them held the three spare sets that serve the least covered
+points and reached every point within 24.8 um, but its layouts missed flat
+timing, by 0.1 ps on a tile input at best, so it was not kept.
+
+Release 1.0 is commit 327273b (its record is `runs/release-1.0.rst`).
 Since then the partitions' timing views carry every input check and
 feedthrough arc as a table over the input slew, with the derates that the
 timer leaves out of a view, and tile_queues trims its input hold chains to
 40 ps of setup. tile_queues, the top and revision A1 were built again on
-these scripts (commit 792506b) and signed off whole. Every level of
-revision A0 and revision A1 is signed off (`SIGNOFF PASS` for ring_lane,
-tile_queues, ring_stop and ring_stop_a1), and flat timing of the whole die
-now passes, by 0.1 ps at the slow corner. One of the project's own checks
-misses and stands in `signoff/pending`, with the three trials made on it:
-tile_queues' final layout has one point 28.9 um from its nearest spares
-against 25 um. It is not a check of the sign-off command.
+these scripts (commit 792506b) and signed off whole.
 
 The figures in the tables come from the runs named in them, made stage by
 stage in one build folder whose stages are redone when their inputs'
 content changes, each signed off whole with `--record`. ring_lane's
-layout and sign-off are those of release 1.0 (run ring_lane-24); its views
-were written again. The release's clean-clone check (an empty build
-folder, `make handoff`, then `make signoff SIGNOFF_FLAGS=--release`) has not
-been repeated on these scripts. The project's own checks
-(`make signoff-own`) on this build: reset-check, flat-timing, a1-margin
-(257.6 ps), check-floorplan, slvt-share (4.7%), the scan shift of every
-chain, the equivalence proofs of the four final netlists, a1-spares (6 and
-4), a1-xor (17 layers, every XOR empty) and A1's spare coverage pass;
-tile_queues' final spare coverage fails as listed, so `make signoff` exits
-with an error after the four `SIGNOFF PASS` lines.
+layout and sign-off are those of release 1.0 (run ring_lane-24).
+
+The release's clean check was repeated at commit 60d459c (run
+clean-build-01). `make signoff` built every level and revision A1 from an
+empty build folder, and `make signoff SIGNOFF_FLAGS=--release` then gave
+the four `SIGNOFF PASS` lines (29, 29, 30 and 31 checks, the record
+check among them) with the same figures as the runs in the table. Of the project's own checks (`make signoff-own`), reset-check,
+flat-timing, a1-margin (257.6 ps), check-floorplan, slvt-share (4.7%), the
+scan shift of every chain, the equivalence proofs of the four final
+netlists, a1-spares (6 and 4), a1-xor (17 layers, every XOR empty) and
+A1's spare coverage pass. tile_queues' final spare coverage fails as
+listed, so `make signoff` exits with an error after the four passes.
 
 | Level | Run | Scripts | Sign-off | Setup WNS at SS (ns) | Hold WNS at FF (ns) | Cells | IR drop | Open |
 |---|---|---|---|---|---|---|---|---|
