@@ -15,7 +15,7 @@ $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
 # The stages up to placement call nothing from the libraries of the later
 # stages, so editing those does not place the levels again.
 pnr_late_library := flow/lib/clock.tcl flow/lib/route.tcl flow/lib/finish.tcl
-pnr_eco_library := flow/lib/markers.tcl
+pnr_eco_library := flow/lib/markers.tcl flow/lib/spare_reach.tcl
 pnr_final_library := flow/lib/names.tcl
 pnr_library := $(filter-out $(pnr_late_library) $(pnr_eco_library) $(pnr_final_library),$(sort $(wildcard flow/lib/*.tcl)))
 pnr_corners := slow fast
