@@ -140,6 +140,28 @@ repair_routed 3 0 $hold_target $kit_dir/rcx_patterns.rules $eco_route_time_limit
   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $dir/drc.rpt]
 
+# Bring every core point back within reach of a spare set of each type
+# (flow/lib/spare_reach.tcl): move sets into free rows of the routed layout
+# and route their nets again. This comes after the repairs, so that only
+# the spare sets' own nets are routed anew.
+global_route -start_incremental
+set moved [mend_spare_reach 25.0 3.0]
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+if {[llength $moved] > 0} {
+  check_placement
+  route_detailed $eco_round_time_limit -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer
+  extract_routed
+}
+
 # Take up the wires of the nets at the violations that are left and route
 # them again, a bounded round at a time. A round that leaves more
 # violations is taken back.
