@@ -121,10 +121,11 @@ First review
        (``make spare-coverage SPARE_STAGE=final``): lane 2.33% within
        14.0 um, top 11.5% within 16.5 um (sets planned to reach 15 um, so
        that A1 keeps every type within 23.9 um, runs ring_stop_a1-05 and
-       ring_stop_a1-06); tile_queues 2.15%, whose nearest spares lie up
-       to 28.9 um from the middle of its south edge, a listed miss (runs
-       tile_queues-17 and tile_queues-19; four trials, the last in run
-       tile_queues-20)
+       ring_stop_a1-06); tile_queues 2.15% within 21.2 um, after its
+       change stage moved one set into free rows at the middle of its
+       south edge, which had been 28.9 um from the nearest spares (runs
+       tile_queues-19 and tile_queues-21; four earlier trials in runs
+       tile_queues-17 and tile_queues-20)
 
 Second review
 -------------

@@ -612,20 +612,9 @@ timing or power is an estimate.
 Open problems
 -------------
 
-At its final layout tile_queues has the nearest spares of every type 26 to
-29 um from the middle of its south edge, against 25 um (runs
-tile_queues-17 and tile_queues-19); its placement has every point within
-24.6 um, and legalizing the clock tree and the repairs moved that set.
-Three trials did not close it (run tile_queues-17): holding the spares on
-their spots from the clock stage on built another tree and left the flow's
-setup at -49 ps; sets planned to reach 20 um came out 29.5 um away; sets
-held from their first legalization stayed within 24.2 um, at 42 ps of flow
-setup. A fourth trial held only the three sets that serve the least covered
-points (run tile_queues-20), which kept every type within 24.8 um. Its
-first layout missed flat timing by 13.1 ps on a scan input, and its second,
-with that input mended, by 0.1 ps on ``tile_inject_valid[0]`` into class
-0's ready flag, the path that the hand-off meets by 0.1 ps. The reach
-therefore waits on margin for that path. None was taken into the hand-off.
+None of the floorplan's targets is open. tile_queues' spare reach, open
+until run tile_queues-20, is closed at the change stage (section Spare
+cells).
 
 Flat timing
 -----------
@@ -785,6 +774,23 @@ At the top the spare flops load the output nets of the chain flops ahead of
 them, which cost 21 ps of slack until repair, after which the top's worst
 slack was -5.8 ps. Clock tree, routing and sign-off with the spares have not
 been run.
+
+Placement's repairs, the clock tree and the global route move sets from
+their planned spots. On tile_queues this left the middle of its south edge,
+in the 6.5 um gap between two of class 1's header SRAMs, 26.0 to 28.9 um
+from the nearest spares at the final layout (runs tile_queues-17 and
+tile_queues-19). Four trials held sets on their spots from placement or
+the clock stage on. Each moved the placement of the logic and, with it,
+flat timing, which missed by 13.1 ps and 0.1 ps on the best of them (run
+tile_queues-20). The change stage of tile_queues therefore moves sets on
+the routed layout (``mend_spare_reach`` in ``flow/lib/spare_reach.tcl``).
+It finds the core point farthest from every set's middle and the free
+pair of rows nearest to it. It then moves there the nearest set whose move
+brings every point within 22 um, and routes that set's nets again. On run
+tile_queues-21 it moved set 67 from (69.0, 4.8) into the gap at (94.2,
+0.3). That set's flop already shared its clock leaf, scan enable and
+chain neighbours with the prefetch registers in the gap. Every type then
+lies within 21.2 um of every point, and the flow's setup moved by 0.01 ps.
 
 The top once missed the reach beside tile_queues, whose margins of 2.16 um
 left rows narrower than a set. The margins are now 3.456 and 3.672 um, and

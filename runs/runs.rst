@@ -836,3 +836,14 @@ uncommitted.
      -
      -
      - 60d459c
+   * - tile_queues-21
+     - tile_queues
+     - change stage moves spare set 67 into free rows, reach 21.2 um at the final layout; flat timing +0.0033; whole sign-off run, PASS
+     - -0.028 (+0.0076 sign-off)
+     - -7.57 (0 sign-off)
+     - +0.006 (+0.0045 sign-off)
+     - 2,876
+     - 0
+     - 32,604
+     - 25,265
+     - c1b3104
