@@ -584,27 +584,27 @@ Cells leave out taps and fill.
    * - routed cells
      - 13,825
      - 32,604
-     - 19,482
+     - 19,043
    * - SLVT share of the routed cells
      - 2.6%
      - 13.8%
-     - 5.8%
+     - 9.8%
    * - setup WNS (ns)
      - +0.0403
+     - +0.0076
      - +0.0060
-     - +0.0139
    * - hold WNS (ns)
      - +0.0047
      - +0.0045
-     - +0.0053
+     - +0.0083
    * - static IR drop
      - 0.59%
      - 0.73%
-     - 1.13% from the bumps (1.03% on VDD)
+     - 1.14% from the bumps (1.07% on VDD)
    * - run
      - ring_lane-24
-     - tile_queues-19
-     - ring_stop-21
+     - tile_queues-21
+     - ring_stop-31
 
 The SRAMs have typical views only, so every figure that rests on their
 timing or power is an estimate.
@@ -641,7 +641,8 @@ trimmed until each input keeps 40 ps of setup in tile_queues' flow
 the supply drop to 0.753%, run tile_queues-18). Flat timing of the top of
 run ring_stop-21 on these partitions passes in both modes at both corners,
 with 0.1 ps of setup to spare at the slow corner on ``tile_inject_valid[0]``
-into tile_queues' class 0 ready flag.
+into tile_queues' class 0 ready flag. On the layouts of run clean-build-02
+(tile_queues-21 and ring_stop-31) the same path keeps 3.3 ps.
 
 That margin is thin because the top's own registers come about 30 ps
 before the partitions' in the flat session (mean late arrivals at SS of

@@ -847,3 +847,36 @@ uncommitted.
      - 32,604
      - 25,265
      - c1b3104
+   * - ring_stop-31
+     - ring_stop
+     - on tile_queues-21, built and signed off in run clean-build-02; flat timing +0.0033; whole sign-off run, PASS
+     - +0.0060 (sign-off)
+     - 0 (sign-off)
+     - +0.0083 (sign-off)
+     - 3
+     - 0, and 3,252 at the notch
+     - 19,043
+     - 56,304
+     - 103c95d
+   * - ring_stop_a1-07
+     - ring_stop, revision A1
+     - the change on ring_stop-31; whole sign-off run, PASS
+     - +0.0018 (sign-off)
+     - 0 (sign-off)
+     - +0.0085 (sign-off)
+     -
+     - 3,252 at the notch, as in A0
+     - 19,043
+     - 56,304
+     - 103c95d
+   * - clean-build-02
+     - every level and revision A1
+     - from an empty build folder, whole sign-off of each with --record, PASS; every own check passes
+     - +0.0018 to +0.0403 (sign-off)
+     - 0 (sign-off)
+     - +0.0045 to +0.0085 (sign-off)
+     -
+     -
+     - 106,947 routed
+     -
+     - 103c95d

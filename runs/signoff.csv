@@ -19,36 +19,36 @@ ring_stop,bench_cycles,2400
 ring_stop,bench_eject_flits_per_cycle,1
 ring_stop,bench_inject_flits_per_cycle,1
 ring_stop,bench_ring_flits_per_cycle,4
-ring_stop,cell_area_um2,1996.89
+ring_stop,cell_area_um2,1973.52
 ring_stop,core_area_um2,147687
 ring_stop,die_area_um2,147687
 ring_stop,excepted_endpoints,272
 ring_stop,exceptions,14
-ring_stop,hold_slack_ns,0.005343
+ring_stop,hold_slack_ns,0.008304
 ring_stop,max_delays_ns,1.176
 ring_stop,period_ns,1.176
-ring_stop,power_mw,204.21
-ring_stop,setup_slack_ns,0.01391
+ring_stop,power_mw,204.381
+ring_stop,setup_slack_ns,0.006009
 ring_stop,synth_cells,4553
 ring_stop,timed_endpoints,27512
-ring_stop,wire_length_um,691652
+ring_stop,wire_length_um,683501
 ring_stop_a1,bench_cycles,2400
 ring_stop_a1,bench_eject_flits_per_cycle,1
 ring_stop_a1,bench_inject_flits_per_cycle,1
 ring_stop_a1,bench_ring_flits_per_cycle,4
-ring_stop_a1,cell_area_um2,1996.89
+ring_stop_a1,cell_area_um2,1973.52
 ring_stop_a1,core_area_um2,147687
 ring_stop_a1,die_area_um2,147687
 ring_stop_a1,excepted_endpoints,272
 ring_stop_a1,exceptions,14
-ring_stop_a1,hold_slack_ns,0.005774
+ring_stop_a1,hold_slack_ns,0.008451
 ring_stop_a1,max_delays_ns,1.176
 ring_stop_a1,period_ns,1.176
-ring_stop_a1,power_mw,204.213
-ring_stop_a1,setup_slack_ns,0.012632
+ring_stop_a1,power_mw,204.383
+ring_stop_a1,setup_slack_ns,0.001807
 ring_stop_a1,synth_cells,4527
 ring_stop_a1,timed_endpoints,27514
-ring_stop_a1,wire_length_um,691866
+ring_stop_a1,wire_length_um,683723
 tile_queues,bench_cycles,2400
 tile_queues,bench_eject_flits_per_cycle,1
 tile_queues,bench_inject_flits_per_cycle,1
@@ -60,8 +60,8 @@ tile_queues,excepted_endpoints,0
 tile_queues,exceptions,2
 tile_queues,hold_slack_ns,0.004525
 tile_queues,period_ns,1.176
-tile_queues,power_mw,102.436
-tile_queues,setup_slack_ns,0.006004
+tile_queues,power_mw,102.435
+tile_queues,setup_slack_ns,0.007637
 tile_queues,synth_cells,19374
 tile_queues,timed_endpoints,48832
-tile_queues,wire_length_um,648135
+tile_queues,wire_length_um,648097

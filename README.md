@@ -15,74 +15,74 @@ drives the contested south grants of swap buffers 1 and 2 through kept
 buffer cells so that the revision A1 change can be wired by metal alone; it
 leaves the function as it was.
 
-**The design is not signed off as a whole**, because one of the project's
-own checks misses. Every level of revision A0 and revision A1 passes the
-sign-off command (`SIGNOFF PASS` for ring_lane, tile_queues, ring_stop and
-ring_stop_a1), and flat timing of the whole die passes, by 0.1 ps at the
-slow corner. tile_queues' final layout, however, has one point 28.9 um from
-its nearest spares against 25 um. That miss stands in `signoff/pending`
-with the four trials made on it (runs tile_queues-17 and tile_queues-20).
-The last of them held the three spare sets that serve the least covered
-points and reached every point within 24.8 um, but its layouts missed flat
-timing, by 0.1 ps on a tile input at best, so it was not kept.
+**The design is signed off as a whole** (run clean-build-02, commit
+103c95d). From an empty build folder, one `make signoff` built every level
+and revision A1 and gave `SIGNOFF PASS` for ring_lane, tile_queues,
+ring_stop and ring_stop_a1. Every one of the project's own checks then
+passed: reset-check, flat-timing (+3.3 ps of setup at the slow corner),
+a1-margin (331.3 ps), spare coverage of every final layout, check-floorplan,
+slvt-share (4.8%), the scan shift of every chain, the equivalence proofs of
+the four final netlists, a1-spares (6 and 4), a1-xor (17 layers, every XOR
+empty) and A1's spare coverage. `signoff/pending` is empty. That run wrote
+the sign-off figures to `runs/signoff.csv` (`--record`). The release bars
+(`--release`) were not applied to this build; they were last applied in
+run clean-build-01, to the layouts before the spare move below.
+
+tile_queues' spare reach, the last open item, is closed in its change
+stage. After the routed repairs, it moves a nearby spare set into the
+free rows nearest to the least covered point and routes the set's nets
+again (run tile_queues-21). One set moved, into the gap between two header
+SRAMs at the middle of the south edge. Every type then lies within
+21.2 um of every point, against 28.9 um before. No other cell moved.
+Four earlier trials held sets in place from placement or the clock tree
+on. They cost flow setup or flat timing, and none was kept (runs
+tile_queues-17 and tile_queues-20).
 
 Release 1.0 is commit 327273b (its record is `runs/release-1.0.rst`).
 Since then the partitions' timing views carry every input check and
 feedthrough arc as a table over the input slew, with the derates that the
-timer leaves out of a view, and tile_queues trims its input hold chains to
-40 ps of setup. tile_queues, the top and revision A1 were built again on
-these scripts (commit 792506b) and signed off whole.
+timer leaves out of a view. tile_queues trims its input hold chains to
+40 ps of setup (commit 792506b) and moves spare sets on its routed layout
+(commit c1b3104).
 
-The figures in the tables come from the runs named in them, made stage by
-stage in one build folder whose stages are redone when their inputs'
-content changes, each signed off whole with `--record`. ring_lane's
-layout and sign-off are those of release 1.0 (run ring_lane-24).
-
-The release's clean check was repeated at commit 60d459c (run
-clean-build-01). `make signoff` built every level and revision A1 from an
-empty build folder, and `make signoff SIGNOFF_FLAGS=--release` then gave
-the four `SIGNOFF PASS` lines (29, 29, 30 and 31 checks, the record
-check among them) with the same figures as the runs in the table. Of the project's own checks (`make signoff-own`), reset-check,
-flat-timing, a1-margin (257.6 ps), check-floorplan, slvt-share (4.7%), the
-scan shift of every chain, the equivalence proofs of the four final
-netlists, a1-spares (6 and 4), a1-xor (17 layers, every XOR empty) and
-A1's spare coverage pass. tile_queues' final spare coverage fails as
-listed, so `make signoff` exits with an error after the four passes.
+The figures in the tables come from run clean-build-02 at commit 103c95d,
+whose level runs are named in them. ring_lane's layout and figures are
+those of release 1.0 (run ring_lane-24).
 
 | Level | Run | Scripts | Sign-off | Setup WNS at SS (ns) | Hold WNS at FF (ns) | Cells | IR drop | Open |
 |---|---|---|---|---|---|---|---|---|
-| ring_lane | ring_lane-24 | a817d01 | PASS, 29 checks | +0.0403 | +0.0047 | 13,825 | 0.59% | |
-| tile_queues | tile_queues-19 | 792506b | PASS, 28 checks | +0.0060 | +0.0045 | 32,604 | 0.73% | spare coverage at the final layout, 28.9 um at one point (own check) |
-| ring_stop (A0) | ring_stop-21 | 792506b | PASS, 29 checks | +0.0139 | +0.0053 | 19,482 | 1.13% | |
-| ring_stop (A1) | ring_stop_a1-06 | 792506b | PASS, 30 checks | +0.0126 | +0.0058 | 19,482 | 1.13% | |
-| design | | | | | | 107,386 routed, SLVT 6.6% | | |
+| ring_lane | ring_lane-24 | 103c95d | PASS, 28 checks | +0.0403 | +0.0047 | 13,825 | 0.59% | |
+| tile_queues | tile_queues-21 | 103c95d | PASS, 28 checks | +0.0076 | +0.0045 | 32,604 | 0.73% | |
+| ring_stop (A0) | ring_stop-31 | 103c95d | PASS, 29 checks | +0.0060 | +0.0083 | 19,043 | 1.14% | |
+| ring_stop (A1) | ring_stop_a1-07 | 103c95d | PASS, 30 checks | +0.0018 | +0.0085 | 19,043 | 1.14% | |
+| design | | | | | | 106,947 routed, SLVT 7.3% | | |
 
 Setup is read at the slow corner and hold at the fast one, by the sign-off
 command. The top's sign-off times the partitions by their views. Flat
-timing of the whole die (`make flat-timing`, run ring_stop-21) meets setup
-and hold in both modes at both corners: setup +0.0001 ns at the slow
-corner, on `tile_inject_valid[0]` into tile_queues' class 0 ready flag,
-and hold +0.0047 ns at the fast corner. The top's sign-off reads the same
-path 14 ps better, because it counts the port budgets from the mean of the
-top's own registers, which come about 30 ps before the partitions' in the
-flat session (floorplan page, section Flat timing).
+timing of the whole die (`make flat-timing`, run clean-build-02) meets
+setup and hold in both modes at both corners: setup +0.0033 ns at the slow
+corner, on `tile_inject_valid[0]` into tile_queues' class 0 ready flag, and hold
++0.0062 ns at the fast corner. The top's sign-off counts the port budgets
+from the mean of the top's own registers, which come about 30 ps before
+the partitions' in the flat session, so it reads that tile input with
+more setup than flat timing does (floorplan page, section Flat timing).
 
 | Target | Limit | A0 | A1 | Run |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.176 ns | lane +0.040 ns, tile_queues +0.006 ns, top +0.0139 ns, flat +0.0001 ns | top +0.0126 ns | ring_lane-24, tile_queues-19, ring_stop-21, ring_stop_a1-06 |
-| Hold at FF | 0 ns | lane +0.005 ns, tile_queues +0.005 ns, top +0.0053 ns, flat +0.0047 ns | top +0.0058 ns | as above |
+| Core clock, SS 0.63 V 100 C | 1.176 ns | lane +0.040 ns, tile_queues +0.0076 ns, top +0.0060 ns, flat +0.0033 ns | top +0.0018 ns | ring_lane-24, tile_queues-21, ring_stop-31, ring_stop_a1-07 (clean-build-02) |
+| Hold at FF | 0 ns | lane +0.005 ns, tile_queues +0.005 ns, top +0.0083 ns, flat +0.0062 ns | top +0.0085 ns | as above |
 | Ring, inject and eject flits per cycle | at least 3.99, 0.99, 0.99 | 4.00, 1.00, 1.00 | the same (A1 bench) | bench `+test=workload` |
 | Mutants caught (all, control) | 85%, 70% | lane 28/30, 19/20; queues 28/30, 19/20; top 28/30, 20/20, by the design's own bench | 28/30, 20/20 | whole sign-off runs |
 | Coverage of lines and branches | 90% | lane 100% and 100%, tile_queues 100% and 100%, top 99.3% and 99.3% | 99.3% and 99.4% | whole sign-off runs |
-| SLVT share of cells | at most 28% | 6.6% of the routed cells (4.7% of the placed) | the same | final cell reports, `make slvt-share` |
+| SLVT share of cells | at most 28% | 7.3% of the routed cells (4.8% of the placed) | the same | final cell reports, `make slvt-share` |
 | Lane, queue utilization at start | 46%, 52% | 46.0%, 52.0% | the same | `make check-floorplan` |
-| Placed cells | about 110,000 | 107,386 routed | the same | final cell reports |
-| Channels between partitions | at most 12 um | 10.98 um | the same | ring_stop-21 |
-| IR drop | 0.75% per partition, 2.25% top | lane 0.59%, tile_queues 0.73%, top 1.13% | 1.13% | as above |
-| Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.33% within 14.0 um, tile_queues 2.15% within 28.9 um (fails), top 11.5% within 16.5 um | 11.4% with the 10 used left out, within 23.9 um | `make spare-coverage SPARE_STAGE=final`, `make spare-coverage-ring_stop_a1` |
+| Placed cells | about 110,000 | 106,947 routed | the same | final cell reports |
+| Channels between partitions | at most 12 um | 10.98 um | the same | ring_stop-31 |
+| IR drop | 0.75% per partition, 2.25% top | lane 0.59%, tile_queues 0.73%, top 1.14% | 1.14% | clean-build-02 |
+| Spare cells | 2% of cell area, every point within 25 um of each type | lane 2.33% within 14.0 um, tile_queues 2.15% within 21.2 um, top 11.6% within 16.5 um | 11.5% with the 10 used left out, within 23.9 um | `make spare-coverage SPARE_STAGE=final`, `make spare-coverage-ring_stop_a1` |
 | Spare gates per A1 change | at most 30 | | allocator rule 6, sticky flag 4 | `make a1-spares` |
 | XOR of non-metal layers, A0 against A1 | empty | | 17 layers, every XOR empty | `make a1-xor` |
-| A1 grant margin on A0 | 220 ps | 257.6 ps | | `make a1-margin A1_STAGE=final`, ring_stop-21 |
+| A1 grant margin on A0 | 220 ps | 331.3 ps | | `make a1-margin A1_STAGE=final`, clean-build-02 |
 
 The die is 193.968 by 761.400 um less a notch of 58.212 by 304.560 um
 (129,958 um2 inside the outline, 147,687 um2 in its bounding box), as the
