@@ -792,6 +792,13 @@ tile_queues-21 it moved set 67 from (69.0, 4.8) into the gap at (94.2,
 0.3). That set's flop already shared its clock leaf, scan enable and
 chain neighbours with the prefetch registers in the gap. Every type then
 lies within 21.2 um of every point, and the flow's setup moved by 0.01 ps.
+The moved flop keeps its clock leaf, scan enable net and place in its
+chain. The stage does not limit how far those nets grow when a set moves
+away from them. Here those nets already reached the gap. Summed from the
+final DEFs of runs tile_queues-19 and tile_queues-21, the clock leaf's
+routed wire went from about 42 to 34 um, the chain net into the flop from
+49 to 34 um and the one out of it from 25 to 7 um. The scan enable net
+grew from about 45 to 52 um.
 
 The top once missed the reach beside tile_queues, whose margins of 2.16 um
 left rows narrower than a set. The margins are now 3.456 and 3.672 um, and

@@ -21,8 +21,12 @@ tree and the global route had moved it. The set's flop is on clock leaf
 ``clknet_leaf_29_clk``, and its scan input and output are the prefetch
 registers of class 0 (``prefetch_count[0]`` and ``prefetch_head[0]``).
 Those registers, their scan enable net and five more sinks of that leaf
-stand in the gap itself, at x = 91.1 um. A set in the gap is nearer to
-its own nets than at its old spot.
+stand in the gap itself, at x = 91.1 um. In the gap, the set's flop is
+nearer to its clock leaf's other sinks and to its chain neighbours than at
+its old spot. Summed from the two final DEFs, the leaf's routed wire went
+from about 42 to 34 um and the two chain nets from 49 and 25 um to 34 and
+7 um. The scan enable net, whose other sinks lie on both sides, grew from
+about 45 to 52 um.
 
 Change
 ------
