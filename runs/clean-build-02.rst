@@ -19,9 +19,19 @@ has no failure and ends with the last scan check's pass::
   SIGNOFF PASS ring_stop: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
   SIGNOFF PASS ring_stop_a1: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The record check is not applicable in a run that writes the record. The
-release bars (``--release``) were not applied on this build. They were
-last applied in run clean-build-01, to the layouts before the spare move.
+The record check is not applicable in a run that writes the record. With
+that record committed (commit de50f5a), the sign-off command was run again
+on the same build folder with the release bars, one level at a time::
+
+  signoff run signoff/LEVEL.toml --release --out build/signoff/LEVEL -j 6
+
+Each run exited 0, its ``report.json`` has ``release`` set, and the record
+check of each level passed against ``runs/signoff.csv``::
+
+  SIGNOFF PASS ring_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS tile_queues: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS ring_stop: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS ring_stop_a1: 31 passed; not applicable: antenna, rebuilt, faults
 
 The final DEFs of tile_queues, the top and revision A1 are the same, byte
 for byte, as those of the work tree build of run tile_queues-21, and

@@ -24,9 +24,10 @@ a1-margin (331.3 ps), spare coverage of every final layout, check-floorplan,
 slvt-share (4.8%), the scan shift of every chain, the equivalence proofs of
 the four final netlists, a1-spares (6 and 4), a1-xor (17 layers, every XOR
 empty) and A1's spare coverage. `signoff/pending` is empty. That run wrote
-the sign-off figures to `runs/signoff.csv` (`--record`). The release bars
-(`--release`) were not applied to this build; they were last applied in
-run clean-build-01, to the layouts before the spare move below.
+the sign-off figures to `runs/signoff.csv` (`--record`). The sign-off
+command was then run on the same build with the release bars
+(`--release`), and gave the four `SIGNOFF PASS` lines again (29, 29, 30 and
+31 checks), the record check among them.
 
 tile_queues' spare reach, the last open item, is closed in its change
 stage. After the routed repairs, it moves a nearby spare set into the
