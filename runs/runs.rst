@@ -871,7 +871,7 @@ uncommitted.
      - 103c95d
    * - clean-build-02
      - every level and revision A1
-     - from an empty build folder, whole sign-off of each with --record, PASS; every own check passes
+     - from an empty build folder, whole sign-off of each with --record, PASS; every own check passes; the release bars on the same build, PASS
      - +0.0018 to +0.0403 (sign-off)
      - 0 (sign-off)
      - +0.0045 to +0.0085 (sign-off)
