@@ -1,7 +1,10 @@
 # Hartland-RS top level, functional mode
 
-# Core clock
-create_clock -name clk -period 1176 [get_ports clk]
+# Core clock, 850 MHz unless the 900 MHz grade's file has set the period
+if {![info exists core_period]} {
+  set core_period 1176
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -75,7 +78,7 @@ set_output_delay {*}$register -min 0 [get_ports {scan_out[11]}]
 # Both resets assert asynchronously into their synchronizers' clear pins.
 # Bound each to one core period, so that the reset net is buffered like a
 # timed net, and leave hold out because the synchronizer releases it.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Crossings between clk and reg_clk
@@ -83,13 +86,13 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # The held address, data and access kind are read in clk only after the
 # request level has passed a two-flop synchronizer. Bound them to one core
 # period so that they settle before that request can be seen.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The crossing has no hold relation because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # The acknowledge and core-ready levels pass two-flop synchronizers, and the
 # read data is held in clk while the acknowledge is high. Bound them to one
 # core period so that the data settles before the acknowledge can be seen.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The crossing has no hold relation because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

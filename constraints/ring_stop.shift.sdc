@@ -1,5 +1,11 @@
 # Hartland-RS top level, scan shift
 
+# The core period of the part's grade bounds the resets and crossings below:
+# 850 MHz unless the 900 MHz grade's file has set it
+if {![info exists core_period]} {
+  set core_period 1176
+}
+
 # Shift clocks
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
@@ -52,7 +58,7 @@ set_input_delay -clock reg_clk -min 0 $unread_inputs
 # Both resets assert asynchronously into their synchronizers' clear pins.
 # Bound each to one core period, so that the reset net is buffered like a
 # timed net, and leave hold out because the synchronizer releases it.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Crossings between clk and reg_clk
@@ -60,10 +66,10 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # The two shift clocks come from separate ports and stay asynchronous. The
 # crossings keep the functional bound of one core period, because the held
 # data must settle before the synchronized level that qualifies it.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The crossing has no hold relation because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # Likewise for the acknowledge, core-ready and read data into reg_clk.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The crossing has no hold relation because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,7 +1,10 @@
 # Tile queues, functional mode
 
-# Core clock
-create_clock -name clk -period 1176 [get_ports clk]
+# Core clock, 850 MHz unless the 900 MHz grade's file has set the period
+if {![info exists core_period]} {
+  set core_period 1176
+}
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
