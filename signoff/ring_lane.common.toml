@@ -1,0 +1,72 @@
+# Sign-off settings of ring_lane that both speed grades share
+
+design = "designs/ring_lane.json"
+
+[files]
+synth = "build/ring_lane/synth/ring_lane.v"
+def = "build/ring_lane/final/ring_lane.def"
+gds = "build/ring_lane/final/ring_lane.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# Port budgets, as derived in the specification's section 'Timing budgets'
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["rst", "stop_id*", "loop_threshold*", "ctl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.22]
+
+[[timing.port]]
+name = ["arrival_*"]
+modes = ["func"]
+output_ns = [0.0, 0.99]
+
+[[timing.port]]
+name = ["flit_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.77]
+
+[[timing.port]]
+name = ["swap_in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = ["inject_flit*"]
+modes = ["func"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

@@ -1,0 +1,10 @@
+# tile_queues, 900 MHz speed grade
+include = ["signoff/tile_queues_900.limits.toml", "signoff/tile_queues.common.toml"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tile_queues_900.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tile_queues_900.shift.sdc"]
