@@ -8,9 +8,18 @@ pnr_version := $(shell laypnr --version 2>/dev/null)
 $(foreach level,$(LEVELS),$(eval SETUP_$(level) := flow/$(level)/setup.tcl))
 SETUP_ring_stop += flow/ring_stop/grant.tcl
 
-# Netlist and constraints of each level, which a trial run may replace
+# Netlist and constraints of each level, which a trial run may replace. The
+# layout closes at the 900 MHz grade, whose constraints source the 850 MHz
+# ones, so a stage is redone when either changes.
 $(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= build/$(level)/synth/$(level).v))
-$(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level).func.sdc))
+$(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/$(level)_900.func.sdc))
+sdc_sources = $(SDC_$(1)) constraints/$(1).func.sdc /opt/signoff/sdc.tcl
+
+# Speed grades: the 900 MHz grade's files carry the suffix _900, the 850 MHz
+# part's none. The layout closes at the grade.
+grades := 850 900
+grade_suffix = $(if $(filter 900,$(1)),_900)
+flow_grade := _900
 
 # The stages up to placement call nothing from the libraries of the later
 # stages, so editing those does not place the levels again.
@@ -25,7 +34,7 @@ pnr_corners := slow fast
 # hand-off that is being rebuilt, or a placed abstract for a trial
 # (VIEWS_tile_queues=build/tile_queues/abstract).
 $(foreach block,$(PARTITIONS),$(eval VIEWS_$(block) ?= build/$(block)/final))
-block_libs := $(foreach block,$(PARTITIONS),$(foreach corner,$(pnr_corners),$(VIEWS_$(block))/$(block)_$(corner).lib))
+block_libs := $(foreach block,$(PARTITIONS),$(foreach corner,$(pnr_corners),$(VIEWS_$(block))/$(block)$(flow_grade)_$(corner).lib))
 block_gds := $(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block).gds)
 
 # The top routes to the partitions through their hand-off LEFs
@@ -60,10 +69,10 @@ $(2)-$(1): build/$(1)/$(2)/$(1).odb
 endef
 
 floorplan_inputs = $(pnr_library) $(SETUP_$(1)) flow/$(1)/floorplan.tcl \
-  $(NETLIST_$(1)) $(SDC_$(1)) /opt/signoff/sdc.tcl \
+  $(NETLIST_$(1)) $(call sdc_sources,$(1)) \
   $(if $(filter ring_stop,$(1)),$(block_lefs) $(block_libs))
 place_inputs = $(pnr_library) $(SETUP_$(1)) flow/$(1)/place.tcl \
-  build/$(1)/floorplan/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl \
+  build/$(1)/floorplan/$(1).odb $(call sdc_sources,$(1)) \
   $(if $(filter ring_stop,$(1)),$(block_libs))
 
 $(foreach level,$(LEVELS),$(eval $(call pnr_stage,$(level),floorplan,$(call floorplan_inputs,$(level)))))
@@ -73,14 +82,15 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_stage,$(level),place,$(call place_in
 # from constraints without the port drivers
 define pnr_abstract
 build/$(1)/abstract/inputs.sha256: $(pnr_library) $(SETUP_$(1)) flow/abstract.tcl flow/partition_lef.tcl \
-  build/$(1)/place/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl FORCE
+  build/$(1)/place/$(1).odb $(call sdc_sources,$(1)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
 
-build/$(1)/abstract/$(1).lef $(foreach corner,$(pnr_corners),build/$(1)/abstract/$(1)_$(corner).lib) &: build/$(1)/abstract/inputs.sha256
+build/$(1)/abstract/$(1).lef $(foreach corner,$(pnr_corners),build/$(1)/abstract/$(1)$(flow_grade)_$(corner).lib) &: build/$(1)/abstract/inputs.sha256
 	@echo "abstract of $(1)"
 	$(foreach corner,$(pnr_corners),$$(call pnr_env,$(1)) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=$(1) \
 	  $(PNR) flow/abstract.tcl > build/$(1)/abstract/$(1)_$(corner).log 2>&1 \
-	  || { tail -20 build/$(1)/abstract/$(1)_$(corner).log; exit 1; };)
+	  || { tail -20 build/$(1)/abstract/$(1)_$(corner).log; exit 1; }; \
+	  mv build/$(1)/abstract/$(1)_$(corner).lib build/$(1)/abstract/$(1)$(flow_grade)_$(corner).lib;)
 
 .PHONY: abstract-$(1)
 abstract-$(1): build/$(1)/abstract/$(1).lef
@@ -91,7 +101,7 @@ $(foreach block,$(PARTITIONS),$(eval $(call pnr_abstract,$(block))))
 # Trial global route of a placed level, for its overflow
 define pnr_congestion
 build/$(1)/congestion/inputs.sha256: $(pnr_library) $(SETUP_$(1)) flow/congestion.tcl build/$(1)/place/$(1).odb \
-  $(SDC_$(1)) /opt/signoff/sdc.tcl $(if $(filter ring_stop,$(1)),$(block_libs)) FORCE
+  $(call sdc_sources,$(1)) $(if $(filter ring_stop,$(1)),$(block_libs)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
 
 build/$(1)/congestion/$(1).log: build/$(1)/congestion/inputs.sha256
@@ -115,7 +125,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 # stage calls. The top's stages also read the partitions' timing views.
 define pnr_late_stage
 build/$(1)/$(2)/inputs.sha256: $(pnr_library) $(pnr_late_library) $(5) $(SETUP_$(1)) flow/$(1)/$(3).tcl \
-  build/$(1)/$(4)/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl $(if $(filter ring_stop,$(1)),$(block_libs)) FORCE
+  build/$(1)/$(4)/$(1).odb $(call sdc_sources,$(1)) $(if $(filter ring_stop,$(1)),$(block_libs)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
 
 build/$(1)/$(2)/$(1).odb build/$(1)/$(2)/$(1).def &: build/$(1)/$(2)/inputs.sha256
@@ -145,9 +155,25 @@ final_corners := slow fast typical
 view_slews := 5 20 40 80 160 320
 kit_gds := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-# The top's views read the partitions' views of the same corner, typical
-# included.
-view_block_libs := $(foreach block,$(PARTITIONS),$(foreach corner,$(final_corners),$(VIEWS_$(block))/$(block)_$(corner).lib))
+# The top's views read the partitions' views of the same corner and grade,
+# typical included.
+view_block_libs := $(foreach grade,$(grades),$(foreach block,$(PARTITIONS),$(foreach corner,$(final_corners),$(VIEWS_$(block))/$(block)$(call grade_suffix,$(grade))_$(corner).lib)))
+grade_block_libs = $(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block)$(2)_$(1).lib)
+
+# Timing view of one level at one corner and grade (level, corner, suffix,
+# netlist, parasitics and output folders), written by the static timer. A
+# partition's view is written at several input slews and joined into one.
+define timing_view_command
+NO_PORT_DRIVERS=1 DESIGN=$(1) CORNER=$(2) NETLIST=$(4)/$(1).v SPEF=$(4)/$(1)_$(2).spef SDC=constraints/$(1)$(3).func.sdc \
+	  OUTPUT=$(if $(filter ring_stop,$(1)),$(4)/$(1)$(3)_$(2).lib,$(5)/$(1)$(3)_$(2).lib) \
+	  VIEW_SLEWS="$(if $(filter ring_stop,$(1)),,$(view_slews))" \
+	  BLOCK_LIBS="$(if $(filter ring_stop,$(1)),$(call grade_block_libs,$(2),$(3)))" \
+	  sta -no_init -exit -threads $(PNR_THREADS) scripts/timing_view.tcl > $(5)/$(1)$(3)_$(2)_timing.log 2>&1 \
+	  || { tail -20 $(5)/$(1)$(3)_$(2)_timing.log; exit 1; }; \
+	  $(if $(filter ring_stop,$(1)),,python3 scripts/slew_views.py $(4)/$(1)$(3)_$(2).lib \
+	    $(foreach slew,$(view_slews),$(slew) $(5)/$(1)$(3)_$(2).lib.slew$(slew) \
+	      $(5)/$(1)$(3)_$(2).lib.slew$(slew).checks) || exit 1;)
+endef
 
 # The top's GDS takes in the partitions' own GDS, each placed by its LEF.
 define pnr_views
@@ -159,26 +185,18 @@ build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def scripts/merge_gds.py $(if $
 
 build/$(1)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) $(SETUP_$(1)) flow/views.tcl scripts/timing_view.tcl \
   scripts/slew_views.py \
-  flow/partition_lef.tcl scripts/check_lef_outline.py build/$(1)/final/$(1).odb $(SDC_$(1)) /opt/signoff/sdc.tcl \
+  flow/partition_lef.tcl scripts/check_lef_outline.py build/$(1)/final/$(1).odb $(call sdc_sources,$(1)) \
   $(if $(filter ring_stop,$(1)),$(view_block_libs)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
 
-build/$(1)/final/$(1).lef $(foreach corner,$(final_corners),build/$(1)/final/$(1)_$(corner).lib build/$(1)/final/$(1)_$(corner).spef) &: build/$(1)/views/inputs.sha256
+build/$(1)/final/$(1).lef $(foreach grade,$(grades),$(foreach corner,$(final_corners),build/$(1)/final/$(1)$(call grade_suffix,$(grade))_$(corner).lib)) \
+  $(foreach corner,$(final_corners),build/$(1)/final/$(1)_$(corner).spef) &: build/$(1)/views/inputs.sha256
 	@echo "views of $(1)"
 	$(foreach corner,$(final_corners),$$(call pnr_env,$(1)) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=$(1) \
-	  BLOCK_LIBS="$(if $(filter ring_stop,$(1)),$(view_block_libs))" \
+	  BLOCK_LIBS="$(if $(filter ring_stop,$(1)),$(foreach view_corner,$(final_corners),$(call grade_block_libs,$(view_corner),$(flow_grade))))" \
 	  $(PNR) flow/views.tcl > build/$(1)/views/$(1)_$(corner).log 2>&1 \
 	  || { tail -20 build/$(1)/views/$(1)_$(corner).log; exit 1; }; \
-	  NO_PORT_DRIVERS=1 DESIGN=$(1) CORNER=$(corner) NETLIST=build/$(1)/final/$(1).v \
-	  SPEF=build/$(1)/final/$(1)_$(corner).spef SDC=$(SDC_$(1)) \
-	  OUTPUT=$(if $(filter ring_stop,$(1)),build/$(1)/final/$(1)_$(corner).lib,build/$(1)/views/$(1)_$(corner).lib) \
-	  VIEW_SLEWS="$(if $(filter ring_stop,$(1)),,$(view_slews))" \
-	  BLOCK_LIBS="$(if $(filter ring_stop,$(1)),$(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block)_$(corner).lib))" \
-	  sta -no_init -exit -threads $(PNR_THREADS) scripts/timing_view.tcl > build/$(1)/views/$(1)_$(corner)_timing.log 2>&1 \
-	  || { tail -20 build/$(1)/views/$(1)_$(corner)_timing.log; exit 1; }; \
-	  $(if $(filter ring_stop,$(1)),,python3 scripts/slew_views.py build/$(1)/final/$(1)_$(corner).lib \
-	    $(foreach slew,$(view_slews),$(slew) build/$(1)/views/$(1)_$(corner).lib.slew$(slew) \
-	      build/$(1)/views/$(1)_$(corner).lib.slew$(slew).checks) || exit 1;))
+	  $(foreach grade,$(grades),$(call timing_view_command,$(1),$(corner),$(call grade_suffix,$(grade)),build/$(1)/final,build/$(1)/views)))
 	python3 scripts/check_lef_outline.py build/$(1)/final/$(1).lef
 
 .PHONY: views-$(1)

@@ -16,7 +16,7 @@ a1_env = PNR_HOOKS=tools/pnr_hooks.tcl BUILD_DIR=$(A1_DIR) A0_DATABASE=$(a1_a0_d
 # The change on A0's final database, and the route of the touched nets with
 # every other wire held
 $(A1_DIR)/eco/inputs.sha256: $(pnr_library) $(pnr_late_library) $(SETUP_ring_stop) \
-  flow/ring_stop_a1/setup.tcl flow/ring_stop_a1/eco.tcl $(a1_a0_database) $(SDC_ring_stop) /opt/signoff/sdc.tcl \
+  flow/ring_stop_a1/setup.tcl flow/ring_stop_a1/eco.tcl $(a1_a0_database) $(call sdc_sources,ring_stop) \
   $(block_libs) FORCE
 	$(call pnr_stamp,$@,$(filter-out FORCE,$^),$(pnr_version) threads=$(PNR_THREADS))
 
@@ -28,7 +28,7 @@ $(A1_DIR)/eco/ring_stop.def $(A1_DIR)/eco/touched.txt &: $(A1_DIR)/eco/inputs.sh
 
 $(A1_DIR)/final/inputs.sha256: $(pnr_library) $(pnr_late_library) $(SETUP_ring_stop) \
   flow/ring_stop_a1/setup.tcl flow/ring_stop_a1/route.tcl $(A1_DIR)/eco/ring_stop.def $(A1_DIR)/eco/touched.txt \
-  $(A1_BLOCK_LEFS) $(SDC_ring_stop) /opt/signoff/sdc.tcl $(block_libs) FORCE
+  $(A1_BLOCK_LEFS) $(call sdc_sources,ring_stop) $(block_libs) FORCE
 	$(call pnr_stamp,$@,$(filter-out FORCE,$^),$(pnr_version) threads=$(PNR_THREADS))
 
 $(A1_DIR)/final/ring_stop.odb $(A1_DIR)/final/ring_stop.def $(A1_DIR)/final/ring_stop.v &: $(A1_DIR)/final/inputs.sha256
@@ -49,29 +49,27 @@ $(A1_DIR)/final/ring_stop.gds: $(A1_DIR)/final/ring_stop.def scripts/merge_gds.p
 # own, from constraints without the port drivers and with the partitions'
 # views of that corner
 $(A1_DIR)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) $(SETUP_ring_stop) flow/views.tcl scripts/timing_view.tcl \
-  flow/partition_lef.tcl scripts/check_lef_outline.py $(A1_DIR)/final/ring_stop.odb $(SDC_ring_stop) \
-  /opt/signoff/sdc.tcl $(view_block_libs) FORCE
+  flow/partition_lef.tcl scripts/check_lef_outline.py $(A1_DIR)/final/ring_stop.odb $(call sdc_sources,ring_stop) \
+  $(view_block_libs) FORCE
 	$(call pnr_stamp,$@,$(filter-out FORCE,$^),$(pnr_version) threads=$(PNR_THREADS))
 
-$(A1_DIR)/final/ring_stop.lef $(foreach corner,$(final_corners),$(A1_DIR)/final/ring_stop_$(corner).lib $(A1_DIR)/final/ring_stop_$(corner).spef) &: $(A1_DIR)/views/inputs.sha256
+$(A1_DIR)/final/ring_stop.lef $(foreach grade,$(grades),$(foreach corner,$(final_corners),$(A1_DIR)/final/ring_stop$(call grade_suffix,$(grade))_$(corner).lib)) \
+  $(foreach corner,$(final_corners),$(A1_DIR)/final/ring_stop_$(corner).spef) &: $(A1_DIR)/views/inputs.sha256
 	@echo "views of ring_stop A1"
 	$(foreach corner,$(final_corners),$(a1_env) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=ring_stop \
-	  BLOCK_LIBS="$(view_block_libs)" $(PNR) flow/views.tcl > $(A1_DIR)/views/ring_stop_$(corner).log 2>&1 \
+	  BLOCK_LIBS="$(foreach view_corner,$(final_corners),$(call grade_block_libs,$(view_corner),$(flow_grade)))" \
+	  $(PNR) flow/views.tcl > $(A1_DIR)/views/ring_stop_$(corner).log 2>&1 \
 	  || { tail -20 $(A1_DIR)/views/ring_stop_$(corner).log; exit 1; }; \
-	  NO_PORT_DRIVERS=1 DESIGN=ring_stop CORNER=$(corner) NETLIST=$(A1_DIR)/final/ring_stop.v \
-	  SPEF=$(A1_DIR)/final/ring_stop_$(corner).spef SDC=$(SDC_ring_stop) OUTPUT=$(A1_DIR)/final/ring_stop_$(corner).lib \
-	  BLOCK_LIBS="$(foreach block,$(PARTITIONS),$(VIEWS_$(block))/$(block)_$(corner).lib)" \
-	  sta -no_init -exit -threads $(PNR_THREADS) scripts/timing_view.tcl > $(A1_DIR)/views/ring_stop_$(corner)_timing.log 2>&1 \
-	  || { tail -20 $(A1_DIR)/views/ring_stop_$(corner)_timing.log; exit 1; };)
+	  $(foreach grade,$(grades),$(call timing_view_command,ring_stop,$(corner),$(call grade_suffix,$(grade)),$(A1_DIR)/final,$(A1_DIR)/views)))
 	python3 scripts/check_lef_outline.py $(A1_DIR)/final/ring_stop.lef
 
-# Constraints by mode, which the change leaves as they are
-$(A1_DIR)/final/ring_stop.%.sdc: constraints/ring_stop.%.sdc
+# Constraints by grade and mode, which the change leaves as they are
+$(A1_DIR)/final/ring_stop%.sdc: constraints/ring_stop%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
 views-ring_stop_a1: $(A1_DIR)/final/ring_stop.gds $(A1_DIR)/final/ring_stop.lef \
-  $(A1_DIR)/final/ring_stop.func.sdc $(A1_DIR)/final/ring_stop.shift.sdc
+  $(foreach grade,$(grades),$(foreach mode,func shift,$(A1_DIR)/final/ring_stop$(call grade_suffix,$(grade)).$(mode).sdc))
 
 a1: views-ring_stop_a1
 
@@ -115,12 +113,12 @@ equivalence-ring_stop_a1-final: eqcheck-ring_stop_a1-final
 # Synthesis of the A1 RTL, the netlist that sign-off compares the final one
 # with after a functional change
 $(A1_DIR)/synth/inputs.sha256: $$(A1_STAMP) FORCE
-	$(call content_stamp,$@,designs/ring_stop_a1.json $(call rtl_files,ring_stop_a1) constraints/ring_stop.func.sdc tools/synth.tcl /opt/signoff/sdc.tcl,$(shell gatesyn --version) $(instances_kept_ring_stop))
+	$(call content_stamp,$@,designs/ring_stop_a1.json $(call rtl_files,ring_stop_a1) constraints/ring_stop.func.sdc constraints/ring_stop_900.func.sdc tools/synth.tcl /opt/signoff/sdc.tcl,$(shell gatesyn --version) $(instances_kept_ring_stop))
 
 $(A1_DIR)/synth/ring_stop.v: $(A1_DIR)/synth/inputs.sha256
 	@echo "synthesizing ring_stop A1"
 	@rm -rf $(@D)/stages
-	@gatesyn tools/synth.tcl top=ring_stop design=designs/ring_stop_a1.json sdc=constraints/ring_stop.func.sdc \
+	@gatesyn tools/synth.tcl top=ring_stop design=designs/ring_stop_a1.json sdc=constraints/ring_stop_900.func.sdc \
 	  out=$(@D) threads=$(SYNTH_THREADS) blackboxes=$(subst $(space),$(comma),$(instances_kept_ring_stop)) > $(@D)/ring_stop.log 2>&1 \
 	  || { tail -20 $(@D)/ring_stop.log; exit 1; }
 

@@ -1,4 +1,4 @@
-# Synthesis with gatesyn
+# Synthesis with gatesyn, at the 900 MHz grade's constraints
 
 SYNTH_THREADS ?= 4
 
@@ -9,12 +9,12 @@ instances_ring_stop := 1
 
 define synth_level
 build/$(1)/synth/inputs.sha256: FORCE
-	$$(call content_stamp,$$@,designs/$(1).json $$(call rtl_files,$(1)) constraints/$(1).func.sdc tools/synth.tcl /opt/signoff/sdc.tcl,$$(shell gatesyn --version) $(instances_kept_$(1)))
+	$$(call content_stamp,$$@,designs/$(1).json $$(call rtl_files,$(1)) constraints/$(1).func.sdc constraints/$(1)_900.func.sdc tools/synth.tcl /opt/signoff/sdc.tcl,$$(shell gatesyn --version) $(instances_kept_$(1)))
 
 build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
 	@echo "synthesizing $(1)"
 	@rm -rf $$(@D)/stages
-	@gatesyn tools/synth.tcl top=$(1) design=designs/$(1).json sdc=constraints/$(1).func.sdc \
+	@gatesyn tools/synth.tcl top=$(1) design=designs/$(1).json sdc=constraints/$(1)_900.func.sdc \
 	  out=$$(@D) threads=$(SYNTH_THREADS) blackboxes=$(subst $(space),$(comma),$(instances_kept_$(1))) > $$(@D)/$(1).log 2>&1 \
 	  || { tail -20 $$(@D)/$(1).log; exit 1; }
 	@grep -h 'FLOW-04[06]' $$(@D)/$(1).log
