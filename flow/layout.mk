@@ -44,14 +44,14 @@ $(foreach level,$(LEVELS),$(eval $(call routed_image,$(level))))
 images-routed: $(foreach level,$(LEVELS),$(if $(wildcard flow/$(level)/route.tcl),doc/images/$(level)_routed.png))
 
 # Hand-off of each level and of revision A1: the views, the netlist, and
-# the constraints of each mode beside them
+# the constraints of each grade and mode beside them
 define handoff_constraints
-build/$(1)/final/$(1).%.sdc: constraints/$(1).%.sdc build/$(1)/final/$(1).lef
+build/$(1)/final/$(1)%.sdc: constraints/$(1)%.sdc build/$(1)/final/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 .PHONY: handoff-$(1)
-handoff-$(1): views-$(1) build/$(1)/final/$(1).func.sdc build/$(1)/final/$(1).shift.sdc
+handoff-$(1): views-$(1) $(foreach grade,$(grades),$(foreach mode,func shift,build/$(1)/final/$(1)$(call grade_suffix,$(grade)).$(mode).sdc))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_constraints,$(level))))
