@@ -15,8 +15,10 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call floorplan_check,$(level))))
 
-slvt-share: $(foreach level,$(LEVELS),build/$(level)/place/$(level).def)
-	python3 scripts/slvt_share.py $(LEVELS)
+# The SLVT share of the final layouts, each of which serves both grades
+SLVT_STAGE ?= final
+slvt-share: $(foreach level,$(LEVELS),build/$(level)/$(SLVT_STAGE)/$(level).def)
+	python3 scripts/slvt_share.py --stage $(SLVT_STAGE) $(LEVELS)
 
 # The pictures are committed, so they are drawn only when asked for.
 images: $(foreach level,$(LEVELS),build/$(level)/place/$(level).def)
