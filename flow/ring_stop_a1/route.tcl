@@ -86,6 +86,41 @@ foreach net [[block] getNets] {
 }
 puts "eco: [llength $held] nets held, [llength $touched] to route"
 
+# Keep the change's wires one track away from every clock wire on the clock
+# layers. In the first A1, a changed net ran 53 um on the M7 track beside the
+# lanes' clock root net, whose load grew by 3.3 fF, and every lane's clock
+# came 4.3 ps later at the slow corner. The blockages go once routed.
+proc clock_keepouts {layers} {
+  set boxes {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getName] ni $layers} {
+        continue
+      }
+      set pitch [$layer getPitch]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set box [list [$shape xMin] [expr {[$shape yMin] - $pitch}] [$shape xMax] [expr {[$shape yMax] + $pitch}]]
+      } else {
+        set box [list [expr {[$shape xMin] - $pitch}] [$shape yMin] [expr {[$shape xMax] + $pitch}] [$shape yMax]]
+      }
+      lappend boxes [odb::dbObstruction_create [block] $layer {*}$box]
+    }
+  }
+  return $boxes
+}
+set keepouts [clock_keepouts {M4 M5 M6 M7}]
+puts "eco: [llength $keepouts] clock wires kept clear by one track"
+
 # Route the touched nets. With every other net special, the global route
 # is an incremental one of the touched nets alone. The router can stop on a
 # pin without an access point on a net that was not touched (DRT-1231);
@@ -181,6 +216,10 @@ set boxes [change_markers $dir/markers_0.rpt]
 for {set round 1} {$round <= $eco_release_rounds && [llength $boxes] > 0} {incr round} {
   set names {}
   foreach net $held {
+    # skip clock nets, whose timing stays A0's
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
     foreach box $boxes {
       if {[wire_near $net $box [dbu $eco_release_window]]} {
         lappend names [$net getName]
@@ -210,6 +249,11 @@ for {set round 1} {$round <= $eco_release_rounds && [llength $boxes] > 0} {incr 
   set boxes $left
 }
 set touched [concat $touched $released]
+
+# Take the clock keep-outs away again
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # Release the held nets and check that their wires are A0's
 set moved {}
