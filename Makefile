@@ -94,7 +94,7 @@ signoff: handoff
 
 signoff-own:
 	@status=0; \
-	for check in reset-check flat-timing a1-margin spare-coverage check-floorplan slvt-share \
+	for check in reset-check flat-timing a1-margin spare-coverage check-floorplan slvt-share pin-check \
 	  $(foreach level,$(LEVELS) ring_stop_a1,equivalence-$(level)-final) a1-spares a1-xor spare-coverage-ring_stop_a1; do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check A1_STAGE=final SPARE_STAGE=final || status=1; \
 	done; \

@@ -61,3 +61,17 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_constraints,$(level))))
 .PHONY: handoff handoff-ring_stop_a1
 handoff-ring_stop_a1: views-ring_stop_a1 $(A1_DIR)/synth/ring_stop.v
 handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-ring_stop_a1
+
+# Pins of each level against release 1.0's, since the tile's and the
+# neighbouring stops' drivers are placed against them. The partitions' scan
+# ports changed with the chains of release 1.1 and are left out.
+pins_changed_ring_lane := scan_in* scan_out*
+pins_changed_tile_queues := scan_in* scan_out*
+pins_changed_ring_stop :=
+
+.PHONY: pin-check
+pin-check: $(foreach level,$(LEVELS),build/$(level)/final/$(level).lef)
+	@status=0; \
+	$(foreach level,$(LEVELS),python3 scripts/lef_pins.py compare tests/cases/release-1.0-pins/$(level).pins \
+	  build/$(level)/final/$(level).lef $(foreach pattern,$(pins_changed_$(level)),--changed '$(pattern)') || status=1;) \
+	exit $$status
