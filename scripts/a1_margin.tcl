@@ -54,6 +54,9 @@ if {$stage eq "place"} {
 
 set results {}
 set report [stage_dir a1_margin]/$design.rpt
+if {[info exists ::env(A1_REPORT)]} {
+  set report $::env(A1_REPORT)
+}
 file delete $report
 
 foreach buffer {1 2} {
