@@ -77,9 +77,9 @@ ci-function-%: FORCE
 	  > build/signoff/ci-$*.log 2>&1; status=$$?; cat build/signoff/ci-$*.log; exit $$status
 
 # Full sign-off: every level to GDS and views, revision A1 of the top from
-# A0's, the sign-off command on each, partitions first, then the project's
-# own checks. It runs outside CI. SIGNOFF_FLAGS passes options to every
-# run of the command, such as --release for the release bars.
+# A0's, the sign-off command on each at both grades, partitions first, then
+# the project's own checks. It runs outside CI. SIGNOFF_FLAGS passes options
+# to every run of the command, such as --release for the release bars.
 SIGNOFF_FULL_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
@@ -87,7 +87,9 @@ SIGNOFF_FLAGS ?=
 signoff: handoff
 	@status=0; \
 	for level in $(LEVELS) ring_stop_a1; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	  for config in $$level $${level}_900; do \
+	    signoff run signoff/$$config.toml --out build/signoff/$$config -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	  done; \
 	done; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
