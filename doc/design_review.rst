@@ -188,3 +188,59 @@ Second review
        domain, so assertion and release are both timed.
      - ``core_reset`` (outputs low during the reset, nothing sent with a
        mixed header), sign-off timing of the reset paths
+
+Speed grade review
+------------------
+
+The plan's section on the 900 MHz grade was read once more for what breaks
+at 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - With only the period changed, every setup slack falls by about 65 ps
+       (lane -25, tile_queues -57, top -59, A1 -63, flat -62 ps), and A1 can
+       add, move or remaster no cell, so the released A0 and its A1 cannot
+       carry the grade.
+     - high
+     - Release 1.1 is a new layout of every level, signed off at both
+       grades; A1 is derived again on it as a metal-only change with its own
+       frozen table, proof and XOR.
+     - run grade-baseline (the released layouts at 1.111 ns); whole sign-off
+       runs of both revisions at both grades on one build, and ``make
+       a1-xor`` against the new A0
+   * - SG-2
+     - Moving the top's clock to the partitions' mean takes about 28 ps from
+       ``tile_inject_valid[0]`` into tile_queues and the hold cushion of the
+       partition-to-top crossings.
+     - high
+     - No general rebalance of the top's clock counts as margin. A register
+       group is skewed only where both its sides' slacks are known, and every
+       partition-to-top crossing is timed for hold at the fast corner in both
+       modes.
+     - the top's worst port paths in its sign-off and ``make flat-timing``
+       at both grades, whose table of hold by class covers every
+       partition-to-top crossing in func and shift at the fast corner
+   * - SG-3
+     - Moving ``tile_inject_valid[0]`` down the notch wall shortens the
+       stop's wire by as much as it lengthens the tile's, inside the tile's
+       unchanged 470 ps.
+     - high
+     - Every pin stays where release 1.0 has it; the time comes from the
+       logic behind the pins.
+     - ``make pin-check`` (``scripts/lef_pins.py``), every level's LEF pins
+       against release 1.0's tables in ``tests/cases/release-1.0-pins``
+   * - SG-4
+     - At 1.111 ns the macros draw 1.059 times their 850 MHz power, so
+       tile_queues' 0.73% becomes about 0.77% against 0.75%.
+     - medium
+     - The grade's limits count 3.18 and 0.53 mW per macro and share the 3%
+       as 2.0% at the top and 1.0% in each partition.
+     - the drop figures of the whole sign-off runs at both grades
