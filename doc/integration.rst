@@ -10,30 +10,71 @@ Views
 -----
 
 ``make`` builds every view from the checkout. They are written under
-``build/ring_stop/final/``.
+``build/ring_stop/final/``. One layout serves both speed grades: the part is
+sold at 850 MHz and, from release 1.1, at 900 MHz. The grades differ only in
+the core clock's period and in the constraints and timing views that follow
+from it, so the layout, abstract, netlist and parasitics are shared.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - File
+     - 850 MHz
+     - 900 MHz
    * - layout
      - ``ring_stop.gds``
+     - the same
    * - abstract
      - ``ring_stop.lef``
-   * - timing, slow, typical and fast corners
-     - ``ring_stop_slow.lib``, ``ring_stop_typical.lib``, ``ring_stop_fast.lib``
+     - the same
    * - netlist
      - ``ring_stop.v``
-   * - parasitics
-     - ``ring_stop.spef``
+     - the same
+   * - parasitics, one file a corner
+     - ``ring_stop_slow.spef``, ``ring_stop_typical.spef``,
+       ``ring_stop_fast.spef``
+     - the same
+   * - timing, slow, typical and fast corners
+     - ``ring_stop_slow.lib``, ``ring_stop_typical.lib``,
+       ``ring_stop_fast.lib``
+     - ``ring_stop_900_slow.lib``, ``ring_stop_900_typical.lib``,
+       ``ring_stop_900_fast.lib``
    * - constraints, by mode
-     - ``constraints/ring_stop.func.sdc``, ``constraints/ring_stop.shift.sdc``
+     - ``ring_stop.func.sdc``, ``ring_stop.shift.sdc``
+     - ``ring_stop_900.func.sdc``, ``ring_stop_900.shift.sdc``, which set
+       the grade's period and read the 850 MHz files beside them
 
 Revision A1 has the same views under ``build/ring_stop_a1/final/``, built by
-``make a1`` from A0's final top, with the same file names and the two mode
+``make a1`` from A0's final top, with the same file names and both grades'
 constraints copied beside them. Its ports, pins, outline and cell placement
 are A0's, so only the metal and via layers of its GDS differ.
+
+Parts of release 1.0's A0 are 850 MHz parts only. Release 1.1 is a new
+layout of every level, with every mask new, signed off at both grades.
+
+Revisions A0 and A1
+-------------------
+
+The two revisions have the same ports, pins, clocks and budgets. For the
+chip, they differ in two places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A0
+     - Revision A1
+   * - ``STATUS`` (address 0x003) bit 2
+     - reserved, reads zero, writes ignored
+     - throttle flag: set when this stop inserts its own token, cleared by
+       writing one to the bit (section Throttle flag of the interface page)
+   * - contested swap-buffer write port (buffers 1 and 2)
+     - the flit from the lower-numbered ring
+     - first a flit whose loop count has reached ``LOOP_THRESHOLD``, then
+       the lower-numbered ring
+
+Software that reads ``STATUS`` should mask bit 2 on A0 parts. No other
+register, address or reset value differs.
 
 Timing views are written one corner at a time, from constraints without a
 driving cell on the ports. A view written with several corners loaded would
@@ -60,7 +101,7 @@ Clocks and resets
    * - Port
      - Requirement
    * - ``clk``
-     - 850 MHz in functional mode, 100 MHz in scan shift
+     - 850 MHz, or 900 MHz for the faster grade, in functional mode; 100 MHz in scan shift
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``clk``
    * - ``rst_n``, ``reg_rst_n``
