@@ -10,9 +10,10 @@ flat_partition_views = $(foreach entry,$(FLAT_INSTANCES),$(word 1,$(subst :, ,$(
 flat_partition = build/$(1)/final/$(1)_$(2).spef:build/$(1)/final/$(1).v
 
 # Stitch the partitions' parasitics into the top's, one file a corner, then
-# time each mode at each corner. Pass when every session reads all its
-# files, every driven net is fully annotated, every parasitic name matches
-# the netlists, and setup and hold are met in every mode at every corner.
+# time each mode at each corner and grade. Pass when every session reads all
+# its files, every driven net is fully annotated, every parasitic name
+# matches the netlists, and setup and hold are met in every mode at every
+# corner of both grades.
 .PHONY: flat-timing
 flat-timing: scripts/flat_timing.tcl scripts/stitch_spef.py
 	@mkdir -p $(flat_dir)
@@ -22,24 +23,27 @@ flat-timing: scripts/flat_timing.tcl scripts/stitch_spef.py
 	    $(flat_dir)/ring_stop_$(corner).spef $(call flat_partition_views,$(corner)) > $(flat_dir)/stitch_$(corner).log 2>&1 \
 	    || { tail -5 $(flat_dir)/stitch_$(corner).log; echo "flat-timing: FAIL"; exit 1; }; \
 	  tail -1 $(flat_dir)/stitch_$(corner).log;) \
-	for mode in $(FLAT_MODES); do \
+	for grade in $(foreach grade,$(grades),$(grade):$(call grade_suffix,$(grade))); do \
+	 suffix=$${grade#*:}; \
+	 for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    log=$(flat_dir)/$$mode-$$corner.log; \
-	    echo "flat-timing: $$mode mode at the $$corner corner"; \
-	    env CORNER=$$corner MODE=$$mode SDC=constraints/ring_stop.$$mode.sdc TOP=ring_stop \
+	    log=$(flat_dir)/$$mode-$$corner$$suffix.log; \
+	    echo "flat-timing: $$mode mode at the $$corner corner, $${grade%%:*} MHz"; \
+	    env CORNER=$$corner MODE=$$mode SDC=constraints/ring_stop$$suffix.$$mode.sdc TOP=ring_stop \
 	      TOP_NETLIST=build/ring_stop/final/ring_stop.v TOP_SPEF=$(flat_dir)/ring_stop_$$corner.spef \
-	      BLOCKS="$(flat_blocks)" REPORT=$(flat_dir)/$$mode-$$corner.rpt \
+	      BLOCKS="$(flat_blocks)" REPORT=$(flat_dir)/$$mode-$$corner$$suffix.rpt \
 	      sta -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    summary=$$(grep '^flat-timing: ' $$log | tail -1); echo "$$summary"; \
 	    mismatches=$$(grep -c 'spef line [0-9]*, .* not\( found\| connected\)\|not a subnode or pin' $$log); \
 	    if [ $$status -ne 0 ] || ! echo "$$summary" | grep -q ' setup '; then \
-	      echo "flat-timing: $$mode $$corner failed, see $$log"; failed=1; \
+	      echo "flat-timing: $$mode $$corner$$suffix failed, see $$log"; failed=1; \
 	    elif [ $$mismatches -ne 0 ]; then \
 	      echo "flat-timing: $$mismatches parasitic names match nothing, see $$log"; failed=1; \
 	    elif ! echo "$$summary" | awk '{ if ($$5 < 0 || $$10 < 0) exit 1 }'; then \
-	      echo "flat-timing: $$mode $$corner misses timing, see $(flat_dir)/$$mode-$$corner.rpt"; failed=1; \
+	      echo "flat-timing: $$mode $$corner$$suffix misses timing, see $(flat_dir)/$$mode-$$corner$$suffix.rpt"; failed=1; \
 	    fi; \
 	  done; \
+	 done; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; exit 1; fi
