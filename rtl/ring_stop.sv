@@ -139,8 +139,8 @@ module ring_stop
     .clk(clk),
     .rst(core_reset),
     .scan_en(scan_en),
-    .scan_in(scan_in[1:0]),
-    .scan_out(scan_out[1:0]),
+    .scan_in(scan_in[0]),
+    .scan_out(scan_out[0]),
     .ring_in_valid(ring_in_valid_0),
     .ring_in_flit(ring_in_flit_0),
     .ring_out_valid(ring_out_valid_0),
@@ -172,8 +172,8 @@ module ring_stop
     .clk(clk),
     .rst(core_reset),
     .scan_en(scan_en),
-    .scan_in(scan_in[3:2]),
-    .scan_out(scan_out[3:2]),
+    .scan_in(scan_in[1]),
+    .scan_out(scan_out[1]),
     .ring_in_valid(ring_in_valid_1),
     .ring_in_flit(ring_in_flit_1),
     .ring_out_valid(ring_out_valid_1),
@@ -205,8 +205,8 @@ module ring_stop
     .clk(clk),
     .rst(core_reset),
     .scan_en(scan_en),
-    .scan_in(scan_in[5:4]),
-    .scan_out(scan_out[5:4]),
+    .scan_in(scan_in[2]),
+    .scan_out(scan_out[2]),
     .ring_in_valid(ring_in_valid_2),
     .ring_in_flit(ring_in_flit_2),
     .ring_out_valid(ring_out_valid_2),
@@ -238,8 +238,8 @@ module ring_stop
     .clk(clk),
     .rst(core_reset),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:6]),
-    .scan_out(scan_out[7:6]),
+    .scan_in(scan_in[3]),
+    .scan_out(scan_out[3]),
     .ring_in_valid(ring_in_valid_3),
     .ring_in_flit(ring_in_flit_3),
     .ring_out_valid(ring_out_valid_3),
@@ -271,8 +271,8 @@ module ring_stop
     .clk(clk),
     .rst(core_reset),
     .scan_en(scan_en),
-    .scan_in(scan_in[9:8]),
-    .scan_out(scan_out[9:8]),
+    .scan_in(scan_in[10:4]),
+    .scan_out(scan_out[10:4]),
     .tile_inject_valid(tile_inject_valid),
     .tile_inject_ready(tile_inject_ready),
     .tile_inject_flit(tile_inject_flit),
@@ -404,8 +404,8 @@ module ring_stop
     .config_starvation_threshold(config_starvation_threshold)
   );
 
-  // The top's own chains are stitched after synthesis.
-  assign scan_out[10] = 1'b0;
+  // The top's own chains are stitched after synthesis. Its clk flops go
+  // ahead of tile_queues' chains, and its reg_clk flops form chain 11.
   assign scan_out[11] = 1'b0;
 
 endmodule

@@ -36,10 +36,9 @@ package ring_stop_pkg;
   localparam int STARVATION_BITS = 16;
 
   // scan chains
-  localparam int LANE_CHAINS = 2;
-  localparam int QUEUE_CHAINS = 2;
-  localparam int CORE_CHAINS = 1;
+  localparam int LANE_CHAINS = 1;
+  localparam int QUEUE_CHAINS = 7;
   localparam int REG_CHAINS = 1;
-  localparam int SCAN_CHAINS = LANES * LANE_CHAINS + QUEUE_CHAINS + CORE_CHAINS + REG_CHAINS;
+  localparam int SCAN_CHAINS = LANES * LANE_CHAINS + QUEUE_CHAINS + REG_CHAINS;
 
 endpackage
