@@ -162,13 +162,13 @@ proc drive_port_from {port_name source_net buffer_master near} {
   return $buffer
 }
 
-# Stitch one chain from a scan input port to a scan output port
-proc stitch_chain {in_port out_port flops buffer_master} {
+# Buffer a scan input port beside its pin, and return the buffered net
+proc scan_input {in_port buffer_master} {
   set master [[ord::get_db] findMaster $buffer_master]
   set buffer [odb::dbInst_create [block] $master "${in_port}_buffer"]
-  set previous [odb::dbNet_create [block] "${in_port}_buffered"]
+  set buffered [odb::dbNet_create [block] "${in_port}_buffered"]
   [$buffer findITerm A] connect [port_net $in_port]
-  [$buffer findITerm Y] connect $previous
+  [$buffer findITerm Y] connect $buffered
   set pin [[[block] findBTerm $in_port] getBBox]
   set core [[block] getCoreArea]
   set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
@@ -179,6 +179,12 @@ proc stitch_chain {in_port out_port flops buffer_master} {
   # Hold the input buffer, since the port-buffer rule wants one and the
   # timing repair removes buffers
   $buffer setDoNotTouch 1
+  return $buffered
+}
+
+# Chain flops from a net, each scan input on the output before it, and
+# return the last output
+proc link_flops {previous flops} {
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -187,6 +193,34 @@ proc stitch_chain {in_port out_port flops buffer_master} {
       [$inst findITerm QN] connect $previous
     }
   }
-  drive_port_from $out_port $previous $buffer_master [lindex $flops end]
+  return $previous
+}
+
+# Stitch one chain from a scan input port to a scan output port
+proc stitch_chain {in_port out_port flops buffer_master} {
+  set last [link_flops [scan_input $in_port $buffer_master] $flops]
+  drive_port_from $out_port $last $buffer_master [lindex $flops end]
   puts "stitch_chain: $in_port to $out_port through [llength $flops] flops"
+}
+
+# Stitch flops from a scan input port into a partition's scan input pin,
+# which then leaves the port's net
+proc stitch_segment {in_port pin flops buffer_master} {
+  set last [link_flops [scan_input $in_port $buffer_master] $flops]
+  $pin disconnect
+  $pin connect $last
+  puts "stitch_segment: $in_port to [[$pin getInst] getName]/[[$pin getMTerm] getName] through [llength $flops] flops"
+}
+
+# Turn a chain's flops end to end if its first flop lies nearer a point
+# than its last
+proc end_near {flops x y} {
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set to_first [expr {abs([instance_x $first] - $x) + abs([instance_y $first] - $y)}]
+  set to_last [expr {abs([instance_x $last] - $x) + abs([instance_y $last] - $y)}]
+  if {$to_first < $to_last} {
+    return [lreverse $flops]
+  }
+  return $flops
 }

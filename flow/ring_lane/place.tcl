@@ -81,7 +81,7 @@ puts "place: $buffered ports buffered, $upsized output drivers upsized"
 # Place for timing
 global_placement -timing_driven -density $place_density
 
-# Stitch the west and east halves into the two chains
+# Stitch the scan flops into chains by location, from west to east
 set chains [split_by_location [scan_flops] $chain_count]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [serpentine [lindex $chains $chain] $scan_column]

@@ -74,7 +74,7 @@ set band_pair_inset 1.0
 set place_density 0.62
 set port_buffer_master BUFx2_ASAP7_75t_R
 set port_strong_buffer_master BUFx6f_ASAP7_75t_SL
-set chain_count 2
+set chain_count 1
 set scan_column 4.32
 
 # Clock tree and hold

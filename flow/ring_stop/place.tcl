@@ -224,12 +224,21 @@ foreach anchor $anchors {
   [lindex $anchor 0] setPlacementStatus PLACED
 }
 
-# Stitch one chain for each clock domain, none of them ending on a
-# synchronizer's first stage
-foreach {clock chain} $top_chains {
-  set flops [keep_off_chain_end [serpentine [scan_flops $clock] $scan_column] $chain_end_guard]
-  stitch_chain scan_in\[$chain\] scan_out\[$chain\] $flops $buffer_master
+# Stitch the clk flops from west to east into segments ahead of
+# tile_queues' chains, each ending near the queues' scan input, and the
+# reg_clk flops into a chain of their own. No chain or segment ends on a
+# synchronizer's first stage.
+set segments [split_by_location [scan_flops clk] [llength $queue_chains]]
+foreach chain $queue_chains flops $segments {
+  set index [lsearch $queue_chains $chain]
+  set pin [$queues findITerm scan_in\[$index\]]
+  lassign [$pin getAvgXY] found x y
+  set flops [end_near [serpentine $flops $scan_column] $x $y]
+  set flops [keep_off_chain_end $flops $chain_end_guard]
+  stitch_segment scan_in\[$chain\] $pin $flops $buffer_master
 }
+set flops [keep_off_chain_end [serpentine [scan_flops reg_clk] $scan_column] $chain_end_guard]
+stitch_chain scan_in\[$register_chain\] scan_out\[$register_chain\] $flops $buffer_master
 
 # Buffer every port, since sign-off wants a buffer at each one and many
 # ports meet a partition pin directly

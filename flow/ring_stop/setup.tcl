@@ -82,8 +82,9 @@ set bump_pitch 50.0
 set vdd_bump_x 6.6
 set vss_bump_x 29.0
 
-# Placement, the buses in the channels, and scan with one chain for each
-# clock domain
+# Placement, the buses in the channels, and scan. The clk flops are cut
+# into one segment for each of tile_queues' chains on ports 4 to 10, and the
+# reg_clk flops form chain 11.
 set place_density 0.60
 set eject_first_master AND2x2_ASAP7_75t_L
 set eject_link_master AO21x1_ASAP7_75t_L
@@ -92,7 +93,8 @@ set eject_select_buffer BUFx4_ASAP7_75t_L
 set eject_select_group 45
 set inject_repeater_master BUFx4_ASAP7_75t_L
 set repeater_rows 1.08
-set top_chains {clk 10 reg_clk 11}
+set queue_chains {4 5 6 7 8 9 10}
+set register_chain 11
 set chain_end_guard {*first_stage*}
 set scan_column 4.32
 

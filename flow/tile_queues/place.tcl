@@ -33,9 +33,10 @@ confine_cells head_registers $head_registers [list [list \
 # Place for timing
 global_placement -timing_driven -density $place_density
 
-# Stitch the west and east halves into the two chains. Within a chain the
-# flops of each clock gate stay together, because a chain that hops between
-# gated branches every few flops needs a hold buffer on most of its links.
+# Stitch the scan flops into chains by location, from west to east. Within
+# a chain the flops of each clock gate stay together, because a chain that
+# hops between gated branches every few flops needs a hold buffer on most of
+# its links.
 set chains [split_by_location [scan_flops] $chain_count]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set branches [dict create]

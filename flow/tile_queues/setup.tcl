@@ -60,7 +60,7 @@ set band_pair_inset 1.0
 # The density is held low because at 0.70 the placer packed the channels at
 # the class boundary to 75%, and the trial route overflowed there.
 set place_density 0.60
-set chain_count 2
+set chain_count 7
 set scan_column 4.32
 
 # Clock tree and hold
