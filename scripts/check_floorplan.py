@@ -46,11 +46,19 @@ PIN_EDGES = {
     ],
 }
 
-# Starting utilization, top routing layer and scan chains of each level
+# Starting utilization, top routing layer and scan chains of each level.
+# A chain runs from its scan_in port to its scan_out port, or to a pin of
+# a partition whose chain it leads into, through at most the given number
+# of flops.
+TOP_CHAINS = {chain: "u_queues/scan_in[%d]" % (chain - 4) for chain in range(4, 11)}
+TOP_CHAINS[11] = "scan_out[11]"
 TARGETS = {
-    "ring_lane": {"utilization": 0.46, "top_layer": "M6", "chains": [0, 1]},
-    "tile_queues": {"utilization": 0.52, "top_layer": "M6", "chains": [0, 1]},
-    "ring_stop": {"utilization": None, "top_layer": "M7", "chains": [10, 11]},
+    "ring_lane": {"utilization": 0.46, "top_layer": "M6", "chains": {0: "scan_out[0]"},
+                  "chain_flops": 2800},
+    "tile_queues": {"utilization": 0.52, "top_layer": "M6",
+                    "chains": {chain: "scan_out[%d]" % chain for chain in range(7)}, "chain_flops": 1450},
+    "ring_stop": {"utilization": None, "top_layer": "M7", "chains": TOP_CHAINS,
+                  "chain_flops": 160},
 }
 
 # Threads of every tool run, and the supply layers of the top
@@ -380,8 +388,9 @@ def check_scan(report, level, placed, settings):
                 loads_of.setdefault(net, []).append((instance, pin))
 
     guard = settings.get("chain_end_guard", "").strip("{}")
+    most = TARGETS[level]["chain_flops"]
     seen = set()
-    for chain in TARGETS[level]["chains"]:
+    for chain, end in sorted(TARGETS[level]["chains"].items()):
         net = port_net.get("scan_in[%d]" % chain)
         order = []
         while True:
@@ -390,11 +399,15 @@ def check_scan(report, level, placed, settings):
                 break
             order.append(following[0])
             net = pins_of[following[0]].get("QN")
-        out_net = port_net.get("scan_out[%d]" % chain)
-        ends_at_port = net is not None and out_net in buffered_nets(net, loads_of, pins_of)
-        report.check(bool(order) and ends_at_port,
-                     "chain %d runs from scan_in[%d] through %d flops to scan_out[%d]"
-                     % (chain, chain, len(order), chain))
+        if "/" in end:
+            instance, pin = end.split("/")
+            end_net = pins_of.get(instance, {}).get(pin)
+        else:
+            end_net = port_net.get(end)
+        ends_there = net is not None and end_net is not None and end_net in buffered_nets(net, loads_of, pins_of)
+        report.check(bool(order) and ends_there,
+                     "chain %d runs from scan_in[%d] through %d flops to %s" % (chain, chain, len(order), end))
+        report.check(len(order) <= most, "chain %d holds at most %d flops (%d)" % (chain, most, len(order)))
         if guard and order:
             last = order[-1].replace("\\", "")
             report.check(not fnmatch.fnmatchcase(last, guard),

@@ -25,6 +25,7 @@ THROUGH_CELLS = [
 ]
 CLOCK_GATES = re.compile(r"^ICG")
 SCAN_FLOPS = re.compile(r"^SDFH")
+SHIFT_MHZ = 100
 
 
 class NetlistError(Exception):
@@ -512,6 +513,7 @@ def main():
     parser.add_argument("--cells", action="append", required=True, help="cell or macro models, for pin directions")
     parser.add_argument("--header", required=True, help="SystemVerilog header to write")
     parser.add_argument("--list", help="flops of every chain, in shift order")
+    parser.add_argument("--lengths", help="table of the chain lengths and shift cycles to write")
     parser.add_argument("netlists", nargs="+")
     args = parser.parse_args()
 
@@ -590,6 +592,20 @@ def main():
                      % ", ".join(str(chain[1]) for chain in chains))
         header.write("localparam bit CHAIN_INVERTS [CHAINS] = '{%s};\n"
                      % ", ".join("1'b1" if chain[2] else "1'b0" for chain in chains))
+
+    # report the lengths; every chain shifts at once, so the longest sets
+    # the cycles of a load
+    longest = max(chain[1] for chain in chains)
+    summary = "%s: %d chains, %d to %d flops, %d shift cycles a load (%.2f us at %d MHz)" % (
+        args.top, len(chains), min(chain[1] for chain in chains), longest,
+        longest, longest / SHIFT_MHZ, SHIFT_MHZ)
+    print("scan chains: %s" % summary)
+    if args.lengths:
+        with open(args.lengths, "w") as table:
+            table.write("chain flops\n")
+            for index, length, _, _ in chains:
+                table.write("%5d %5d\n" % (index, length))
+            table.write("%s\n" % summary)
     if args.list:
         with open(args.list, "w") as listing:
             for index, _, _, names in chains:
