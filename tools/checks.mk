@@ -79,7 +79,7 @@ scan-check: $(kit_cell_models) $(if $(filter $(LEVEL),$(LEVELS)),$(scan_layouts)
 	@mkdir -p $(scan_dir)
 	@echo "scan-check: tracing the chains of $(LEVEL)"
 	@python3 scripts/scan_chains.py --top $(LEVEL) --cells $(kit_cell_models) $(addprefix --cells ,$(sram_models)) \
-	  --header $(scan_dir)/chains.svh --list $(scan_dir)/chains.txt $(scan_netlists) \
+	  --header $(scan_dir)/chains.svh --list $(scan_dir)/chains.txt --lengths $(scan_dir)/lengths.txt $(scan_netlists) \
 	  || { echo "scan-check: FAIL"; exit 1; }
 	@echo "scan-check: shifting every chain of $(LEVEL)"
 	@failed=0; \
@@ -87,4 +87,5 @@ scan-check: $(kit_cell_models) $(if $(filter $(LEVEL),$(LEVELS)),$(scan_layouts)
 	  +incdir+$(scan_dir) $(if $(filter ring_stop,$(LEVEL)),+define+SCAN_TOP,+define+SCAN_LEVEL=$(LEVEL)) \
 	  > $(scan_dir)/shift.log 2>&1; \
 	$(call check_log,$(scan_dir)/shift.log,scan_tb: all chains shift,scan-check: shift of $(LEVEL)); \
+	sed 's/^/scan-check: /' $(scan_dir)/lengths.txt; \
 	if [ $$failed -eq 0 ]; then echo "scan-check: PASS"; else echo "scan-check: FAIL"; exit 1; fi

@@ -40,15 +40,22 @@ build/$(1)/eqcheck/reference/reference.v: build/$(1)/eqcheck/reference/inputs.sh
 	  || { tail -20 $$(@D)/reference.log; exit 1; }
 endef
 
+# Scan paths that layout adds, taken off the netlist's copy: scan_out
+# leaves both designs, and a partition pin that layout moved onto a chain
+# gets back the connection that the RTL gives it. At the top the clk flops
+# are stitched ahead of tile_queues' scan inputs.
+eqcheck_scan_free = --remove-output scan_out $(foreach item,$(eqcheck_reconnect_$(1)),--reconnect '$(item)')
+eqcheck_reconnect_ring_stop := u_queues.scan_in=scan_in[10:4]
+
 # Prove one netlist of a level: synth is the synthesized netlist, place
 # the one that the flow names in PLACED_NETLIST_<level>, and final the
 # routed and filled one. The checker refuses
 # symbolic links and inputs in its own folder, so it runs in the real folder
-# with every input copied one folder below. Scan is stitched in layout, so
-# scan_out leaves both designs and scan_en is held low.
+# with every input copied one folder below. Scan is stitched in layout and
+# scan_en is held low.
 define eqcheck_stage
 build/$(1)/eqcheck/$(2)/inputs.sha256: $$$$(eqcheck_netlist_$(2)_$(1)) build/$(1)/eqcheck/reference/reference.v FORCE
-	$$(call content_stamp,$$@,$$(eqcheck_netlist_$(2)_$(1)) build/$(1)/eqcheck/reference/reference.v tools/eqcheck.yaml,$$(shell eqcheck --version) $(EQCHECK_WALL_S))
+	$$(call content_stamp,$$@,$$(eqcheck_netlist_$(2)_$(1)) build/$(1)/eqcheck/reference/reference.v tools/eqcheck.yaml scripts/scan_free_netlist.py,$$(shell eqcheck --version) $(EQCHECK_WALL_S) $(eqcheck_reconnect_$(1)))
 
 build/$(1)/eqcheck/$(2)/verdict.txt: build/$(1)/eqcheck/$(2)/inputs.sha256 build/$(1)/synth/$(1).v
 	@echo "proving the $(2) netlist of $(1) equal to the RTL"
@@ -56,8 +63,8 @@ build/$(1)/eqcheck/$(2)/verdict.txt: build/$(1)/eqcheck/$(2)/inputs.sha256 build
 	@mkdir -p $$(@D)/in
 	@cp build/$(1)/eqcheck/reference/reference.v build/$(1)/eqcheck/reference/reference.v.boxes $$(@D)/in/
 	@cp -r build/$(1)/synth/stages $$(@D)/in/stages
-	@perl -0pe 's/(module\s+\S+\s*\()([^;]*)(\);)/$$$$1 . join(", ", grep { $$$$_ ne "scan_out" } split(m{\s*,\s*}, $$$$2)) . $$$$3/e; s/\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;/wire $$$$1scan_out;/' \
-	  $$(eqcheck_netlist_$(2)_$(1)) > $$(@D)/in/netlist.v
+	@python3 scripts/scan_free_netlist.py --top $(1) $$(call eqcheck_scan_free,$(1)) \
+	  $$(eqcheck_netlist_$(2)_$(1)) $$(@D)/in/netlist.v > $$(@D)/scan_free.log || { cat $$(@D)/scan_free.log; exit 1; }
 	@sed -e "s|@TOP@|$(1)|g" -e "s|@LIBERTY@|$(eqcheck_liberty_list)|" -e "s|@CLOCKS@|$(eqcheck_clocks_$(1))|" \
 	  -e "s|@CONTROL_RULE@|$(eqcheck_control_rule_$(1))|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
 	  tools/eqcheck.yaml > $$(@D)/job.yaml

@@ -93,15 +93,15 @@ $(a1_eqcheck_dir)/reference/reference.v: $(a1_eqcheck_dir)/reference/inputs.sha2
 	  || { tail -20 $(@D)/reference.log; exit 1; }
 
 $(a1_eqcheck_dir)/final/inputs.sha256: $(A1_DIR)/final/ring_stop.v $(a1_eqcheck_dir)/reference/reference.v FORCE
-	$(call content_stamp,$@,$(A1_DIR)/final/ring_stop.v $(a1_eqcheck_dir)/reference/reference.v tools/eqcheck.yaml,$(shell eqcheck --version) $(EQCHECK_WALL_S))
+	$(call content_stamp,$@,$(A1_DIR)/final/ring_stop.v $(a1_eqcheck_dir)/reference/reference.v tools/eqcheck.yaml scripts/scan_free_netlist.py,$(shell eqcheck --version) $(EQCHECK_WALL_S) $(eqcheck_reconnect_ring_stop))
 
 $(a1_eqcheck_dir)/final/verdict.txt: $(a1_eqcheck_dir)/final/inputs.sha256
 	@echo "proving the final netlist of ring_stop A1 equal to the A1 RTL"
 	@rm -rf $(@D)/in $@
 	@mkdir -p $(@D)/in
 	@cp $(a1_eqcheck_dir)/reference/reference.v $(a1_eqcheck_dir)/reference/reference.v.boxes $(@D)/in/
-	@perl -0pe 's/(module\s+\S+\s*\()([^;]*)(\);)/$$1 . join(", ", grep { $$_ ne "scan_out" } split(m{\s*,\s*}, $$2)) . $$3/e; s/\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;/wire $$1scan_out;/' \
-	  $(A1_DIR)/final/ring_stop.v > $(@D)/in/netlist.v
+	@python3 scripts/scan_free_netlist.py --top ring_stop $(call eqcheck_scan_free,ring_stop) \
+	  $(A1_DIR)/final/ring_stop.v $(@D)/in/netlist.v > $(@D)/scan_free.log || { cat $(@D)/scan_free.log; exit 1; }
 	@sed -e "s|@TOP@|ring_stop|g" -e "s|@LIBERTY@|$(eqcheck_liberty_list)|" -e "s|@CLOCKS@|$(eqcheck_clocks_ring_stop)|" \
 	  -e "s|@CONTROL_RULE@|$(eqcheck_control_rule_ring_stop)|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
 	  -e '/^hints:/d' tools/eqcheck.yaml > $(@D)/job.yaml
