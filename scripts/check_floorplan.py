@@ -56,9 +56,9 @@ TARGETS = {
     "ring_lane": {"utilization": 0.46, "top_layer": "M6", "chains": {0: "scan_out[0]"},
                   "chain_flops": 2800},
     "tile_queues": {"utilization": 0.52, "top_layer": "M6",
-                    "chains": {chain: "scan_out[%d]" % chain for chain in range(7)}, "chain_flops": 1450},
+                    "chains": {chain: "scan_out[%d]" % chain for chain in range(7)}, "chain_flops": 1500},
     "ring_stop": {"utilization": None, "top_layer": "M7", "chains": TOP_CHAINS,
-                  "chain_flops": 160},
+                  "chain_flops": 300},
 }
 
 # Threads of every tool run, and the supply layers of the top
