@@ -523,27 +523,50 @@ Scan
 Plain flops become scan flops after the floorplan, and the chains are
 stitched by location after the first global placement. The reset
 synchronizers' flops clear asynchronously, have no scan twin and stay out of
-the chains.
+the chains. The specification's section on scan chains gives the
+arrangement. ``make check-floorplan`` holds each placed level to the ends
+and lengths below, so that no chain of the stop holds more than 2,800
+flops.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Chains
-     - Flops
+     - Ends
+     - Flops a chain, at most
+     - Flops, run scan-01
    * - ring_lane
-     - 0 (west half), 1 (east half)
-     - 1,362 and 1,363
+     - 0
+     - ``scan_in[0]`` to ``scan_out[0]``
+     - 2,800
+     - 2,772
    * - tile_queues
-     - 0 (west half), 1 (east half)
-     - 4,104 and 4,104
+     - 0 to 6, west to east
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,500
+     - 1,420 to 1,443
    * - ring_stop
-     - 10 (clk), 11 (reg_clk)
-     - 664 and 69
+     - 4 to 10, west to east
+     - ``scan_in[k]`` to tile_queues' ``scan_in[k-4]``
+     - 300
+     - 96 to 103, and 290 on chain 10
+   * - ring_stop
+     - 11
+     - ``scan_in[11]`` to ``scan_out[11]``
+     - 300
+     - 82
 
-Each chain runs up and down columns 4.32 um wide, and no chain ends on a
-synchronizer's first stage. The scan flop has only an inverted output, so
-every stage inverts the shifted data.
+Each chain or segment runs up and down columns 4.32 um wide, and none ends
+on a synchronizer's first stage. A top segment is turned so that its last
+flop is the end nearer to the tile_queues scan input that it feeds. The
+spare flops are spliced in after the stitching, each ahead of the chain
+flop nearest to it. The top's functional flops lie mostly at the west end,
+so the east segment covers the east flank and takes its spare flops (195
+of 241 in run scan-01). Chain 10 therefore holds more than the others, but
+stays well below a lane's chain. Within a tile_queues chain, the flops of
+each clock gate stay together. The scan flop has only an inverted output,
+so every stage inverts the shifted data.
 
 Checks
 ------
@@ -557,8 +580,9 @@ floorplan's netlist with scan flops), cells clear of the keep-outs, SRAM
 pins facing cells, every port on its edge, the lanes' north and south flit
 pins in line, routing layers (M6 in the partitions, M7 at the top, supplies
 on M8 and M9 at the top), runs at 4 threads, and every scan flop on a
-complete chain. ``make slvt-share`` counts cells by threshold voltage against
-the 28% SLVT cap, with each lane counted four times.
+complete chain within its length. ``make slvt-share`` counts cells by
+threshold voltage against the 28% SLVT cap, with each lane counted four
+times.
 
 Results
 -------
@@ -711,7 +735,8 @@ the tree builder. Each spare flop takes the clock net and the scan enable of
 the chain flop nearest to it, and is stitched into the chain just ahead of
 that flop. It therefore adds one stage and one inversion to its chain, which
 the scan check follows because it traces the chains from the netlist. At the
-top all spare flops lie nearest to clk flops, so they join chain 10.
+top all spare flops lie nearest to clk flops, so they join the segments of
+chains 4 to 10.
 
 ``place_spares`` runs after global placement and the stitching of the chains,
 before repair and legalization. A spare of each type must lie within 25 um of

@@ -99,8 +99,12 @@ sides, so the 590 ps are for the wire and its repeaters.
 Scan
 ----
 
-The stop has twelve scan chains, all shifted at 100 MHz with ``scan_en``
-high. ``scan_en`` is also the test enable of every clock gate.
+The stop has twelve scan chains, all shifted at once at 100 MHz with
+``scan_en`` high. ``scan_en`` is also the test enable of every clock gate.
+Each chain enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. Every scan
+flop inverts the shifted data, and ``make scan-check`` reports which chains
+invert from end to end. A load takes as many shift cycles as the longest
+chain holds flops.
 
 .. list-table::
    :header-rows: 1
@@ -108,20 +112,47 @@ high. ``scan_en`` is also the test enable of every clock gate.
    * - Chains
      - Domain
      - Contents
-   * - 0 to 7
+   * - 0 to 3
      - ``clk``
-     - lanes 0 to 3, two chains each
-   * - 8 and 9
+     - lanes 0 to 3, one chain each
+   * - 4 to 10
      - ``clk``
-     - tile queues
-   * - 10
-     - ``clk``
-     - allocator, throttle control and registers
+     - a segment of the top's own ``clk`` flops (allocator, throttle control
+       and registers), then one of the seven chains of the tile queues
    * - 11
      - ``reg_clk``
      - register port
 
 The reset synchronizers' first stages are not on any chain.
+
+The chains were rebalanced in run scan-01. Until then each lane had two
+chains and the tile queues two, and the top's ``clk`` flops had chain 10 to
+themselves, so the tile queues set the shift time. The lengths below are
+those that ``make scan-check LEVEL=ring_stop`` traced in the final netlists.
+Chain 10 is the longest of the seven, because its top segment also takes
+the spare flops of the east flank, where the top has few other flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops, release build (run clean-build-02)
+     - Flops, run scan-01
+   * - 0 to 7 (release), 0 to 3 (scan-01)
+     - 1,386 and 1,387 in each lane
+     - 2,772 in each lane
+   * - 8 and 9 (release), 4 to 10 (scan-01)
+     - 4,987 and 4,986
+     - 1,516 to 1,540, and 1,715 on chain 10
+   * - 10 (release)
+     - 890
+     - on chains 4 to 10
+   * - 11
+     - 82
+     - 82
+   * - shift cycles of a load
+     - 4,987 (49.9 us)
+     - 2,772 (27.7 us)
 
 Power
 -----

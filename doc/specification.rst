@@ -135,7 +135,7 @@ inputs are tied to zero at the top.
      - core clock; synchronous reset, active high, from the top
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 2, 2
+     - 1, 1, 1
      -
      - scan
    * - ``ring_in_valid``, ``ring_in_flit``
@@ -219,7 +219,7 @@ Queue interface
      - Meaning
    * - ``clk``, ``rst``, ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, in, in, out
-     - 1, 1, 1, 2, 2
+     - 1, 1, 1, 7, 7
      -
      - as for the lane
    * - ``tile_inject_*``, ``tile_eject_*``
@@ -344,6 +344,50 @@ Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate``
 wrapper, with ``scan_en`` on their test enable. They gate the 540-bit flit
 registers, whose loads follow a valid bit.
 
+Scan chains
+-----------
+
+The stop shifts twelve chains at once through its twelve scan port pairs,
+so the longest chain sets the shift cycles of every load. The chains are
+cut to make that chain as short as the partitions allow. A lane is a
+hardened block placed four times, so each lane holds one chain of its own
+flops, and that chain is the longest (2,772 flops in run scan-01).
+tile_queues and the top's ``clk`` flops share the seven chains left on
+``clk``. Each of these chains enters at a top scan input, runs through a segment of the
+top's ``clk`` flops, and continues through one chain of tile_queues to the
+top scan output. The ``reg_clk`` flops keep a chain of their own, because
+the two shift clocks are asynchronous.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Domain
+     - Flops in order
+   * - 0 to 3
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``clk``
+     - lane k's chain
+   * - 4 to 10
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``clk``
+     - a segment of the top's ``clk`` flops, then tile_queues' chain
+       k - 4
+   * - 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - ``reg_clk``
+     - the register port's flops
+
+No chain is longer than 2,800 flops, so a load takes at most 2,800 shift
+cycles (28 us at 100 MHz). The top's ``clk`` flops and tile_queues' flops
+are cut into seven parts each by location after the first global
+placement, and each top segment is turned so that it ends near the
+tile_queues scan input that it feeds. The RTL has the partitions' scan
+ports at these widths, with ``scan_out`` tied low, and connects
+``scan_in[10:4]`` straight to tile_queues. Layout stitches the chains and
+moves tile_queues' scan inputs onto the segments.
+
 Timing budgets
 --------------
 
@@ -443,7 +487,8 @@ queues.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 650
-     - as the lanes' scan ports, in functional mode
+     - as the lanes' scan ports, in functional mode. Each input is fed by
+       the last flop of a top chain segment
 
 In scan shift every port of every level has 4,000 ps on the 10 ns shift
 clock. At the top, the scan ports in functional mode take the budget of

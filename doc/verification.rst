@@ -205,7 +205,10 @@ Own checks
    * - floorplan and scan targets: utilization, keep-outs, pin sides, macro
        orientation, chains, routing layers
      - ``make check-floorplan``
-     - a lane layout with ``ring_in_flit[5]`` moved to the east edge
+     - a lane layout with ``ring_in_flit[5]`` moved to the east edge, and the
+       release layouts against the chains of run scan-01 (a lane's second
+       chain off the targets, tile_queues' chains of 4,987 flops, and the
+       top's clk chain of 890 flops on its own port)
    * - constraints that match nothing, unconstrained endpoints, illegal
        macros, unconnected supplies
      - stage checks of ``make place-NAME``
@@ -219,6 +222,11 @@ Own checks
    * - scan shift through every chain
      - ``make scan-check LEVEL=NAME``
      - a lane netlist with one scan enable tied low, and one with a chain cut
+   * - the netlist copy that the equivalence proofs read, with ``scan_out``
+       made a wire and tile_queues' scan inputs set back to ``scan_in[10:4]``
+     - ``scripts/scan_free_netlist.py``, in ``make equivalence-NAME-STAGE``
+     - the top's netlist with a misspelled instance (``u_queue``) and a port
+       that it lacks (``scan_outs``)
    * - spare coverage and share
      - ``make spare-coverage``
      - a lane layout with the NOR2 spares removed from its east half

@@ -880,3 +880,14 @@ uncommitted.
      - 106,947 routed
      -
      - 103c95d
+   * - scan-01
+     - every level
+     - chains rebalanced (one a lane, seven through tile_queues with the top's clk flops ahead, longest 2,772 flops); final views, scan checks, floorplan check, equivalence, flat timing +0.0027; sign-off slack of every level and rtl, equiv, structure and crossings of the top, PASS; A1 not derived
+     - +0.0045 to +0.0347 (sign-off)
+     - 0 (sign-off)
+     - +0.0007 to +0.0121 (sign-off)
+     - 1,472, 4,723 and 1
+     - 0, 0, and 3,252 at the notch
+     - 13,996, 31,395 and 20,873 (108,252 routed)
+     - 5,188, 25,114 and 56,496
+     - 5587b6a

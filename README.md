@@ -39,6 +39,15 @@ Four earlier trials held sets in place from placement or the clock tree
 on. They cost flow setup or flat timing, and none was kept (runs
 tile_queues-17 and tile_queues-20).
 
+Since that run the scan chains are rebalanced within the same twelve port
+pairs (run scan-01): one chain a lane, and seven chains through the top's
+own clk flops into tile_queues, so the longest chain falls from 4,987 to
+2,772 flops. Every level was built again to its views, and its scan check,
+floorplan check, equivalence proofs, sign-off slack and flat timing pass.
+No whole sign-off has been run on these layouts, and revision A1 cannot
+yet be derived from the new A0, because its change script no longer finds
+the north grant's gate in the resynthesized allocator.
+
 Release 1.0 is commit 327273b (its record is `runs/release-1.0.rst`).
 Since then the partitions' timing views carry every input check and
 feedthrough arc as a table over the input slew, with the derates that the
