@@ -235,7 +235,16 @@ Sign-off timing (``--only slack``) and ``make flat-timing``, in ns:
 
 Shift-mode hold at the fast corner, where the top's segments meet
 tile_queues' scan inputs, was +0.0121 ns at the top's sign-off and
-+0.0105 ns flat.
++0.0105 ns flat. ``make a1-margin A1_STAGE=final`` passed with 313.0 ps on
+the grant paths of swap buffer 1 and 324.5 ps on buffer 2, against 331.3
+and 331.9 ps on the release top and the 220 ps that the A1 change needs.
+Its first run, beside two other checks, stopped with ``Error:
+a1_margin.tcl, 53 STA-1000``. Run again alone, it passed.
+
+The other own checks on the final layouts passed: ``make reset-check``
+(both cases on the RTL and the netlist), ``make slvt-share`` (3.3% of the
+placed cells), and ``make spare-coverage SPARE_STAGE=final`` (every type
+within 14.1 um in the lane, 21.6 um in tile_queues and 16.3 um at the top).
 
 .. list-table:: Cells and routing
    :header-rows: 1
@@ -278,10 +287,20 @@ Not checked
   record check were not run on the new layouts, and ``runs/signoff.csv``
   still holds the release figures, which the record check of a later run
   will compare against.
-- Spare coverage, the SLVT share and the reset check were not run on the
-  new layouts.
 - tile_queues' hold at the fast corner is +0.7 ps at sign-off, against
   +4.5 ps before. It passes, but with little margin.
+- Pins moved. The lane spreads its west pins evenly in one list that
+  begins with the clock, reset and scan pins, so with two scan pins fewer
+  every later west pin shifts. The floorplan of the release commit
+  (bd363fe), built again in a scratch folder, put 506 of the lane's west
+  pins elsewhere, 454 of them ``ring_in``, by up to 0.896 um. The top
+  places each ``ring_in`` port level with the lane pin that it feeds, so
+  the stop's west ring pins move with them. The top's scan ports follow
+  the partition pins that they meet, and the register port is placed just
+  east of them, so the south edge has moved too; the top's pins were not
+  compared with the release's. tile_queues' tile pins did not move (only
+  its clock and scan pins did). Keeping two empty slots in the lane's west
+  list would hold the lane's other pins where they were.
 - Revision A1 could not be derived from the new A0. ``make a1`` stopped
   in its change stage::
 
