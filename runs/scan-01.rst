@@ -25,7 +25,7 @@ A lane is placed four times and holds 2,772 flops, so one chain a lane
 (ports 0 to 3) is the shortest longest chain that the partitions allow.
 The other seven ``clk`` pairs (ports 4 to 10) carry tile_queues' flops and
 the top's ``clk`` flops together. Each enters at ``scan_in[k]``, runs
-through one seventh of the top's ``clk`` flops, and continues through
+through a segment of the top's ``clk`` flops, and continues through
 tile_queues' chain k - 4 to ``scan_out[k]``. The ``reg_clk`` chain keeps
 port 11. The commits:
 
@@ -106,9 +106,9 @@ east flank and takes 195 of the top's 241 spare flops.
 the new chain targets failed, as they should: the lane's second chain was
 on no target (``every scan flop on a chain ... missing``), tile_queues'
 chain 0 held 4,987 flops against 1,450, and the top's chain 10 held 890
-flops and did not end at tile_queues' scan input 6. A first bound of 200 flops a top
-segment failed on the new layout's east segment (290), and the bounds
-were then set to 1,500 and 300.
+flops and did not end at tile_queues' scan input 6. A first bound of 200
+flops a top segment failed on the new layout's east segment (290), and
+the bounds were then set to 1,500 and 300.
 
 The equivalence proofs ``equivalence-LEVEL-place`` and
 ``equivalence-LEVEL-final`` gave ``EQUIVALENT (exit 0)`` for all three
@@ -119,7 +119,9 @@ proved without setting tile_queues' scan inputs back gave
 u_queues.scan_in[2]``.
 
 ``signoff run signoff/LEVEL.toml --only lock,design,bench`` passed on
-the new RTL of every level (3 checks, ``SIGNOFF PARTIAL``). On the final
+the new RTL of every level (3 checks, ``SIGNOFF PARTIAL``), and so did
+``--only coverage,mutants`` and the early sign-off (``make early-LEVEL``)
+that CI runs. On the final
 layouts, ``--only slack`` passed on every level, and ``--only
 rtl``, ``--only equiv`` and ``--only structure,crossings`` on the top.
 The top's rtl check first failed on the seven moved pins::
@@ -282,9 +284,9 @@ Not checked
 -----------
 
 - No whole sign-off was run on any level, so the sign-off figures above
-  come from the listed checks alone. Power, IR drop, DRC, LVS, coverage,
-  mutants, gate-level simulation, the clock and electrical checks and the
-  record check were not run on the new layouts, and ``runs/signoff.csv``
+  come from the listed checks alone. Power, IR drop, DRC, LVS, gate-level
+  simulation, the clock and electrical checks and the record check were
+  not run on the new layouts, and ``runs/signoff.csv``
   still holds the release figures, which the record check of a later run
   will compare against.
 - tile_queues' hold at the fast corner is +0.7 ps at sign-off, against
