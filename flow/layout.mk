@@ -72,6 +72,6 @@ pins_changed_ring_stop :=
 .PHONY: pin-check
 pin-check: $(foreach level,$(LEVELS),build/$(level)/final/$(level).lef)
 	@status=0; \
-	$(foreach level,$(LEVELS),python3 scripts/lef_pins.py compare tests/cases/release-1.0-pins/$(level).pins \
+	$(foreach level,$(LEVELS),python3 scripts/lef_pins.py compare flow/pins/$(level).pins \
 	  build/$(level)/final/$(level).lef $(foreach pattern,$(pins_changed_$(level)),--changed '$(pattern)') || status=1;) \
 	exit $$status

@@ -229,6 +229,10 @@ proc place_pins_at {ports edge layer positions {coordinate ""}} {
   set depth [expr {2 * (($depth + 1) / 2)}]
   set half [expr {$width / 2}]
   foreach port $ports position $positions {
+    # an empty name keeps its slot free
+    if {$port eq ""} {
+      continue
+    }
     set bterm [[block] findBTerm $port]
     if {$bterm eq "NULL"} {
       error "no port $port"
@@ -261,6 +265,37 @@ proc spread_pins {ports edge layers from to {coordinate ""}} {
     set positions [pick_evenly [free_tracks $layer $edge $from $to $coordinate] [llength $mine]]
     place_pins_at $mine $edge $layer $positions $coordinate
   }
+}
+
+# Place ports where a pin table (scripts/lef_pins.py) has them, each at the
+# middle of its span on its edge and layer. Release 1.1 keeps release 1.0's
+# pins this way where the ports behind them changed.
+proc place_pins_from_table {file patterns} {
+  set placed 0
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [lindex $line 0] eq "size"} {
+      continue
+    }
+    lassign $line name layer edge from to
+    set wanted 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set wanted 1
+      }
+    }
+    if {!$wanted || [[block] findBTerm $name] eq "NULL"} {
+      continue
+    }
+    if {$edge ni {north south east west}} {
+      error "pin $name of $file lies on no edge of the die"
+    }
+    set position [expr {([dbu $from] + [dbu $to]) / 2}]
+    place_pins_at [list $name] $edge $layer [list $position]
+    incr placed
+  }
+  close $handle
+  return $placed
 }
 
 # Pin slots across the north and south edges at once, as {layer position}

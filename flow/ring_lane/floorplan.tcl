@@ -59,9 +59,11 @@ foreach pattern {*u_data_low *u_data_high} {
 partition_grid $strap_pitch [list $sram_halo_x $sram_halo_y]
 
 # Place the clock, reset and scan pins, the allocator's group and the ring
-# input in bit order on the west edge
+# input in bit order on the west edge. The lane has one scan chain since
+# release 1.1; the slots of release 1.0's second chain stay free, so that
+# every other pin stays where the top's ring ports face it.
 set west_pins [concat \
-  [ports_matching {clk rst scan_en scan_in* scan_out*}] \
+  [ports_matching {clk rst scan_en}] [ports_matching scan_in*] [list {}] [ports_matching scan_out*] [list {}] \
   [ports_matching {arrival_* ctl_* stop_id* loop_threshold*}] \
   [ports_matching ring_in_valid] \
   [ports_matching ring_in_flit*]]

@@ -469,57 +469,14 @@ foreach edge {east west} wall_x [list $notch_west $notch_east] {
 }
 face_block_pins $queues north tile_eject* $floor_y
 
-# Place clocks, resets and scan in the west part of the south edge. Each
-# scan port takes the free track nearest the partition pin that it meets,
-# and the ports whose pins lie farthest north choose first, so that the chain
-# ends of tile_queues get the straightest wires. The others stand near the
-# lanes' west edge, where the partitions' clock and reset pins are.
-set half [expr {$die_width / 2}]
-set keyed {}
-foreach port [ports_matching {clk rst_n scan_en scan_in* scan_out*}] {
-  lassign [partition_pin $port] x y
-  if {$x eq ""} {
-    lappend keyed [list -1 [dbu $lane_x] $port]
-  } else {
-    lappend keyed [list $y $x $port]
-  }
-}
-set tracks {}
-foreach layer $floor_layers {
-  foreach track [free_tracks $layer south 1.0 [expr {$half - 1.0}]] {
-    lappend tracks [list $layer $track]
-  }
-}
-set pin_spacing [dbu 0.5]
-set taken {}
-foreach entry [lsort -integer -decreasing -index 0 $keyed] {
-  lassign $entry y target port
-  set best ""
-  foreach slot $tracks {
-    set position [lindex $slot 1]
-    set clear 1
-    foreach other $taken {
-      if {abs($position - $other) < $pin_spacing} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear && ($best eq "" || abs($position - $target) < abs([lindex $best 1] - $target))} {
-      set best $slot
-    }
-  }
-  lassign $best layer position
-  place_pins_at [list $port] south $layer [list $position]
-  lappend taken $position
-}
-
-# Place the register port just east of them, near the allocator's column,
-# because the configuration registers feed the allocator and the lanes' west
-# edges, and only the bridge works on reg_clk
-set register_ports [ports_matching {reg_clk reg_rst_n reg_*}]
-set register_from [expr {[microns [lindex [lsort -integer $taken] end]] + 1.0}]
-set register_to [expr {$register_from + $register_pin_pitch * [llength $register_ports]}]
-spread_pins $register_ports south $floor_layers $register_from $register_to
+# Place clocks, resets, scan and the register port in the west part of the
+# south edge, where release 1.0 put them. That release gave each scan port
+# the free track nearest the partition pin that it met, and the register
+# port the tracks just east of them, near the allocator's column. Release
+# 1.1 chains the scan flops differently but keeps every pin, since the chip
+# is wired to them.
+set frozen [place_pins_from_table flow/pins/ring_stop.pins {clk rst_n scan_en scan_in* scan_out* reg_*}]
+puts "floorplan: $frozen south-edge pins placed as in release 1.0"
 
 # Keep the top's M2 and M3 wires off the partitions' edges. The partitions'
 # rails and via pads stand up to 23 nm past their outlines, which their

@@ -59,7 +59,6 @@ set clock_layers M4-M7
 set estimate_layers {M4 M5}
 set edge_layers {M4 M6}
 set floor_layers {M5 M7}
-set register_pin_pitch 0.5
 
 # Grid: straps on M5 and M6 between the partitions, M7 over everything to
 # reach the partitions' M6 pins, and M8 and M9 for the bumps, which stand

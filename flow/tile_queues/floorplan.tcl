@@ -61,11 +61,10 @@ foreach queue $queues {
   incr row
 }
 
-# Size the outline from the cell area
+# Open the held outline
 set sram_area [macro_area]
 set cell_area [scan_cell_area]
 set core_height [round_up [expr {$top + $north_band}] 0.27]
-set core_width [round_up [expr {($cell_area / $utilization + $sram_area) / $core_height}] $width_step]
 set outline [list 0 0 $core_width $core_height]
 initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $outline
 make_kit_tracks
@@ -334,7 +333,17 @@ spread_pins $south_pins south $flit_pin_layer 0.5 [expr {$core_width - 0.5}]
 # the tile's ready and valid at once, so it enters at the north end, near
 # them. SRAMs line most of the edge, and their obstruction covers M4, so
 # these pins take M6.
-spread_pins [ports_matching {clk scan_en scan_in* scan_out*}] west $edge_layer 0.5 10.0
+spread_pins [ports_matching {clk scan_en scan_in\[0\] scan_in\[1\] scan_out\[0\] scan_out\[1\]}] west $edge_layer 0.5 10.0
+
+# Place the chains that release 1.1 added just north of them, so that the
+# pins of release 1.0's two chains stay where they were
+set added_scan {}
+foreach port [ports_matching {scan_in* scan_out*}] {
+  if {$port ni {scan_in[0] scan_in[1] scan_out[0] scan_out[1]}} {
+    lappend added_scan $port
+  }
+}
+spread_pins $added_scan west $edge_layer 10.5 30.0
 spread_pins [ports_matching rst] west $edge_layer [expr {$core_height - 10.0}] [expr {$core_height - 0.5}]
 
 # Check and save

@@ -20,9 +20,11 @@ set buffer_master BUFx4_ASAP7_75t_L
 # each bit share one M4 track. The 64x28 header SRAMs stand in a band along
 # the south edge, one facing pair a queue. A band of rows along the north
 # edge gives the tile port wires room to turn toward the channel that they
-# feed. The height is the rows and the two bands, and the width follows from
-# the scan netlist's cell area at the starting utilization, in whole sites.
-set utilization 0.52
+# feed. The height is the rows and the two bands. The width is release 1.0's,
+# so that every pin stays where the top's wires reach it. It was sized from
+# that scan netlist's cell area at 52% utilization, in whole sites, and the
+# floorplan reports the utilization that the present netlist starts at.
+set core_width 186.246
 set south_band 6.48
 set north_band 4.32
 set width_step 0.054
