@@ -43,3 +43,24 @@ flat-timing: scripts/flat_timing.tcl scripts/stitch_spef.py
 	  done; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; exit 1; fi
+
+# Port budgets of the lane from the flat session of the stitched parasitics
+# that flat-timing leaves, at each corner of the grade's top constraints.
+# Pass when both sessions read every file and measure every lane copy.
+BUDGET_PARTITION ?= ring_lane
+BUDGET_PERIOD ?= 1111
+BUDGET_SDC ?= constraints/ring_stop_900.func.sdc
+
+.PHONY: partition-budgets
+partition-budgets: scripts/partition_budgets.tcl scripts/flat_session.tcl
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  echo "partition-budgets: $(BUDGET_PARTITION) at the $$corner corner"; \
+	  env CORNER=$$corner MODE=func SDC=$(BUDGET_SDC) TOP=ring_stop PARTITION=$(BUDGET_PARTITION) PERIOD=$(BUDGET_PERIOD) \
+	    TOP_NETLIST=build/ring_stop/final/ring_stop.v TOP_SPEF=$(flat_dir)/ring_stop_$$corner.spef \
+	    BLOCKS="$(flat_blocks)" REPORT=$(flat_dir)/budgets-$$corner.rpt \
+	    sta -no_init -exit -threads $(FLAT_THREADS) scripts/partition_budgets.tcl > $(flat_dir)/budgets-$$corner.log 2>&1 \
+	    && grep -q '^partition-budgets: wrote' $(flat_dir)/budgets-$$corner.log \
+	    || { tail -5 $(flat_dir)/budgets-$$corner.log; failed=1; }; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "partition-budgets: PASS, see $(flat_dir)/budgets-*.rpt"; else echo "partition-budgets: FAIL"; exit 1; fi
