@@ -76,6 +76,38 @@ $(foreach level,$(LEVELS),$(eval eqcheck_netlist_final_$(level) := build/$(level
 $(foreach level,$(LEVELS),$(eval $(call eqcheck_reference,$(level))))
 $(foreach level,$(LEVELS),$(foreach stage,synth place final,$(eval $(call eqcheck_stage,$(level),$(stage)))))
 
+# Prove the synthesized netlist of the present RTL equal to the RTL of an
+# earlier commit (PREVIOUS_RTL), which shows that an RTL change keeps the
+# cycle behaviour of every port. The reference is written from that
+# commit's copy of each RTL file.
+PREVIOUS_RTL ?= HEAD
+define eqcheck_previous
+.PHONY: equivalence-$(1)-previous
+equivalence-$(1)-previous: build/$(1)/synth/$(1).v FORCE
+	@echo "proving the synthesized netlist of $(1) equal to the RTL of $$(PREVIOUS_RTL)"
+	@rm -rf build/$(1)/eqcheck/previous
+	@mkdir -p build/$(1)/eqcheck/previous/in
+	@for file in $$(call rtl_files,$(1)); do \
+	  mkdir -p build/$(1)/eqcheck/previous/rtl/$$$$(dirname $$$$file); \
+	  git show $$(PREVIOUS_RTL):$$$$file > build/$(1)/eqcheck/previous/rtl/$$$$file || exit 1; \
+	done
+	@gatesyn ref --top $(1) $(foreach file,$(eqcheck_reference_libraries),--lib $(file)) \
+	  $(foreach module,$(instances_kept_$(1)),--blackbox $(module)) --remove-port scan_out \
+	  --findings build/$(1)/eqcheck/previous/in/reference.v.findings -o build/$(1)/eqcheck/previous/in/reference.v \
+	  $$(addprefix build/$(1)/eqcheck/previous/rtl/,$$(call rtl_files,$(1))) > build/$(1)/eqcheck/previous/reference.log 2>&1 \
+	  || { tail -20 build/$(1)/eqcheck/previous/reference.log; exit 1; }
+	@cp -r build/$(1)/synth/stages build/$(1)/eqcheck/previous/in/stages
+	@perl -0pe 's/(module\s+\S+\s*\()([^;]*)(\);)/$$$$1 . join(", ", grep { $$$$_ ne "scan_out" } split(m{\s*,\s*}, $$$$2)) . $$$$3/e; s/\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;/wire $$$$1scan_out;/' \
+	  build/$(1)/synth/$(1).v > build/$(1)/eqcheck/previous/in/netlist.v
+	@sed -e "s|@TOP@|$(1)|g" -e "s|@LIBERTY@|$(eqcheck_liberty_list)|" -e "s|@CLOCKS@|$(eqcheck_clocks_$(1))|" \
+	  -e "s|@CONTROL_RULE@|$(eqcheck_control_rule_$(1))|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
+	  tools/eqcheck.yaml > build/$(1)/eqcheck/previous/job.yaml
+	@cd $$$$(realpath build/$(1)/eqcheck/previous) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -20 eqcheck.out; exit 1; }
+	@grep -h 'Verdict' build/$(1)/eqcheck/previous/eqcheck.out | sed 's/.*Verdict: //'
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call eqcheck_previous,$(level))))
+
 # Every synthesized netlist, and every placed one that the flow names
 .PHONY: eqcheck
 eqcheck: $$(foreach level,$$(LEVELS),eqcheck-$$(level)-synth $$(if $$(PLACED_NETLIST_$$(level)),eqcheck-$$(level)-place))
