@@ -72,10 +72,12 @@ module ring_lane
     end
   end
 
+  // Let the late ring_in_valid meet the gate's latch alone. The reset, which
+  // comes from a register of the top, opens the gate through its test enable.
   clock_gate u_arrival_gate (
     .clk(clk),
-    .enable(ring_in_valid || rst),
-    .test_enable(scan_en),
+    .enable(ring_in_valid),
+    .test_enable(scan_en || rst),
     .gated_clk(arrival_clk)
   );
 
