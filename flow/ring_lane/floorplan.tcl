@@ -11,10 +11,9 @@ link_design $design
 read_constraints $sdc_file
 set_kit_rules
 
-# Size the outline from the cell area
+# Open the held outline
 set sram_area [macro_area]
 set cell_area [scan_cell_area]
-set core_width [round_up [expr {($cell_area / $utilization + $sram_area) / $core_height}] $width_step]
 set outline [list 0 0 $core_width $core_height]
 initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $outline
 make_kit_tracks

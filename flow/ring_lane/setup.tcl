@@ -20,13 +20,14 @@ set buffer_master BUFx4_ASAP7_75t_L
 # 9.72 um the detailed route stalled at 2,300 to 3,400 violations, most of
 # them M6 shorts over the SRAMs' pin edges. With 14.04 um it ends near 80,
 # at the SRAMs' upper corners, for the change stage to mend.
-# The width follows from the scan netlist's cell area at the starting
-# utilization, in whole sites.
-set utilization 0.46
+# The width is release 1.0's, so that every pin stays where the top's wires
+# reach it. It was sized from that scan netlist's cell area at 46%
+# utilization, in whole sites, and the floorplan reports the utilization
+# that the present netlist starts at.
+set core_width 105.246
 set sram_height 46.8
 set band_height 14.04
 set core_height [round_up [expr {$sram_height + $band_height}] 0.27]
-set width_step 0.054
 
 # Macros
 set sram_halo_x 1.08
