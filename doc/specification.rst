@@ -352,8 +352,9 @@ can be closed against the partitions' timing views. A budget is the time
 outside the partition, counted from the mean clock arrival at its registers,
 as at the top. An input delay is the time at which the signal reaches the
 pin. An output with delay D must leave the partition within
-1,176 - 35 - D ps of the clock, where 35 ps is the setup uncertainty. Every
-minimum delay is 0.
+1,176 - 35 - D ps of the clock, where 35 ps is the setup uncertainty
+(1,111 - 35 - D ps at the 900 MHz grade). Minimum delays are 0, except
+where a lane budget below says otherwise.
 
 The budgets follow the pipeline above. The allocator's decision takes most
 of cycle 1, so the partitions hand it their headers early. The flit paths of
@@ -362,45 +363,113 @@ registers through the queues' class mux and down the lane stack, and the eject
 path runs from a lane's outgoing flit through the eject chain into the
 queues.
 
+The lane's budgets are measured on the flat die at the 900 MHz grade
+(``make partition-budgets``, run ring_lane-25). For each port of each lane
+copy, the script takes the time at which an input reaches the lane's first
+cells, or by which an output must leave its driver, against the mean clock
+arrival at that copy's registers, at SS for the maximum and at FF for the
+minimum. A lane's own session launches a port path from its reference
+register's late edge and captures on its registers' early ones, which
+spreads its clock by 36 ps at SS and 20.5 ps at FF, so those amounts are
+taken off the measured maximum and added to the measured minimum. The top's
+hold buffers ahead of a lane pin are left out of the measurement, because
+the lane's own minimum delays take their place. Each budget then keeps up to
+10 ps of margin on the top's side of the worst copy.
+
 .. list-table:: ``ring_lane`` budgets (ps)
    :header-rows: 1
 
    * - Ports
      - Direction
-     - Delay
+     - Max
+     - Min
      - Derivation
-   * - ``ring_in_*``, ``ring_out_*``
-     - in, out
-     - 650
-     - the top's 590 ps ring budget and 60 ps for the port buffer and the
-       wire at the die edge
-   * - ``rst``, ``stop_id``, ``loop_threshold``, ``ctl_*``
+   * - ``ring_in_valid``, ``ring_in_flit[27:0]``
+     - in
+     - 710
+     - -30
+     - the valid is measured at 700 and -22. The header bits are measured
+       at 781, which the budget does not cover (see below)
+   * - ``ring_in_flit[539:28]``
+     - in
+     - 830
+     - -30
+     - measured at 823 and -24, since the top routes the data bits farther
+       than the header
+   * - ``ring_out_*``
+     - out
+     - 710
+     - 0
+     - measured at 706 and 41
+   * - ``rst``
+     - in
+     - 470
+     - -30
+     - measured at 466 and 5
+   * - ``stop_id``, ``loop_threshold``
+     - in
+     - 430
+     - -30
+     - measured at 424 and 0
+   * - ``ctl_loop_increment``
      - in
      - 220
-     - a top register (60 ps) and up to 160 ps of wire from the allocator at
-       the west end of the stack to lane 3
+     - -10
+     - a top register (60 ps) and up to 160 ps of wire, measured at 181
+       and -13
+   * - ``ctl_out_*``, ``ctl_buffer_*``
+     - in
+     - 220
+     - -30
+     - as ``ctl_loop_increment``. The minimum is measured at -27, and the
+       maximum at 308, which the budget does not cover (see below)
    * - ``arrival_*``
      - out
-     - 990
-     - the ring-in register and a port buffer within 151 ps, which leaves
-       the rest of the cycle to the allocator
+     - 940
+     - 0
+     - measured at 931 and 31, which leaves the ring-in register and its port
+       buffer 136 ps at 1.111 ns
    * - ``flit_out_north``, ``flit_out_south``
      - out
      - 770
-     - out within 371 ps: ``ctl_loop_increment`` (220 ps) through the loop
-       count mux and the port buffers
+     - 30
+     - out within 306 ps at 1.111 ns: ``ctl_loop_increment`` (220 ps)
+       through the loop count mux and the port buffers. The minimum is
+       measured at 40
    * - ``swap_in_north``, ``swap_in_south``
      - in
      - 390
-     - the neighbour's ``flit_out_*`` (371 ps) and 20 ps across one channel
+     - 0
+     - the neighbour's ``flit_out_*`` and 20 ps across one channel,
+       measured at 383 and 10
    * - ``inject_flit``
      - in
-     - 800
-     - the queues' ``inject_flit`` (601 ps) and 200 ps down the stack on M7
+     - 830
+     - 0
+     - measured at 905 and 36. The lane takes 30 ps of the queues' and
+       the top's excess over the planned 800 (the queues' ``inject_flit``
+       at 601 ps and 200 ps down the stack)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 650
-     - as the ring ports, in functional mode
+     - 800, 850
+     - -30, 0
+     - measured at 798 and -23 in, 847 and 78 out, in functional mode
+
+A negative minimum delay makes the lane hold the early input on its own
+flop branches, so the top needs no hold buffers on the shared input nets
+and ``ring_in_valid`` reaches the arrival clock gate without them. The loop
+increment passes straight through to ``flit_out_*``, so its minimum and the
+outputs' minimum are set together, and the path needs no hold delay.
+
+Four budgets stay short of the flat measurement, so the lane's own
+sign-off does not prove these crossings. The header bits reach the lanes
+71 ps after their budget and the allocator's selects 88 ps after theirs.
+The queues' inject bus arrives 75 ps after its budget, and ``flit_out_*``
+must leave 66 ps before its budget at the eject chain. On the release
+layouts timed flat at the grade, the selects and the outgoing flit still
+meet (+39 and +53.5 ps), while the threshold compare (-57.5 ps, behind
+the top's hold buffers) and the inject path into ``ring_out_flit``
+(-23.2 ps) miss (run ring_lane-25).
 
 .. list-table:: ``tile_queues`` budgets (ps)
    :header-rows: 1

@@ -24,25 +24,34 @@ reason = "the scan chains are stitched after global placement; the RTL ties scan
 # Port budgets, as derived in the specification's section 'Timing budgets'
 
 [[timing.port]]
-name = ["ring_in_*", "ring_out_*"]
+name = ["ring_in_*"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
+input_ns = [-0.03, 0.71]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.71]
+
+[[timing.port]]
+name = ["ctl_loop_increment"]
+modes = ["func"]
+input_ns = [-0.01, 0.22]
 
 [[timing.port]]
 name = ["rst", "stop_id*", "loop_threshold*", "ctl_*"]
 modes = ["func"]
-input_ns = [0.0, 0.22]
+input_ns = [-0.03, 0.22]
 
 [[timing.port]]
 name = ["arrival_*"]
 modes = ["func"]
-output_ns = [0.0, 0.99]
+output_ns = [0.0, 0.94]
 
 [[timing.port]]
 name = ["flit_out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.77]
+output_ns = [0.03, 0.77]
 
 [[timing.port]]
 name = ["swap_in_*"]
@@ -52,13 +61,13 @@ input_ns = [0.0, 0.39]
 [[timing.port]]
 name = ["inject_flit*"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.83]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.65]
+input_ns = [-0.03, 0.8]
+output_ns = [0.0, 0.85]
 
 [[timing.port]]
 name = ["*"]
