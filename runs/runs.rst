@@ -561,6 +561,17 @@ uncommitted.
      - 14,142
      - 5,190
      - a817d01
+   * - ring_lane-25
+     - ring_lane
+     - GDS and views at 1.111 ns on budgets from the flat die; sign-off timing fails (setup, hold, slew)
+     - -0.0376 (sign-off)
+     - -
+     - -0.0005 (sign-off)
+     - -
+     - -
+     - 14,617
+     - -
+     - 6c3f1eb
    * - tile_queues-15
      - tile_queues
      - GDS and views, header pairs 6 um past the SRAMs; whole sign-off (IR passes)
