@@ -15,8 +15,10 @@ set hold_uncertainty 8.0
 
 # Port classes: the constraints' groups, with the reset, the static
 # configuration and the loop increment apart. The ring input's header bits
-# (the lowest 28) and its data bits are counted apart.
+# (the lowest 28) and its data bits are counted apart, and so are the loop
+# count bits of the outgoing flit, which the loop increment passes through.
 set header_bits 28
+set loop_bits {8 11}
 set classes [list \
   ring_valid {ring_in_valid} \
   ring_header {ring_in_flit*} \
@@ -30,6 +32,7 @@ set classes [list \
   scan_in {scan_in*} \
   ring_out {ring_out_*} \
   arrival {arrival_*} \
+  flit_loop {flit_out_*} \
   flit_out {flit_out_*} \
   scan_out {scan_out*} \
 ]
@@ -179,6 +182,10 @@ foreach instance $copies {
         if {[regexp {^ring_in_flit\[(\d+)\]$} $port -> bit] && ($class eq "ring_header") != ($bit < $header_bits)} {
           continue
         }
+        if {[regexp {^flit_out_\w+\[(\d+)\]$} $port -> bit]
+            && ($class eq "flit_loop") != ($bit >= [lindex $loop_bits 0] && $bit <= [lindex $loop_bits 1])} {
+          continue
+        }
         set direction [get_property $hierarchical_pin direction]
         if {$direction eq "input"} {
           set loads [inner_pins $instance $port input]
@@ -224,6 +231,38 @@ foreach instance $copies {
     }
     puts $file [format "  %-9s %s %8.1f ps (%8.1f with the top's hold buffers) at %s, %d ports" \
       $class $side $worst $worst_raw $worst_port $measured]
+  }
+
+  # Time inside the copy between the loop increment's arrival and the
+  # required time of the loop count bits it selects, the least for setup
+  # and the most that hold asks for
+  set arrivals {}
+  foreach load [inner_pins $instance ctl_loop_increment input] {
+    set time [worst_property $load [list arrival_${side}_rise arrival_${side}_fall] $side]
+    if {$time ne ""} {
+      lappend arrivals $time
+    }
+  }
+  set requireds {}
+  for {set bit [lindex $loop_bits 0]} {$bit <= [lindex $loop_bits 1]} {incr bit} {
+    foreach port [list flit_out_north\[$bit\] flit_out_south\[$bit\]] {
+      set driver [lindex [inner_pins $instance $port output] 0]
+      if {$driver ne ""} {
+        set required [required_time $driver $side]
+        if {$required ne ""} {
+          lappend requireds $required
+        }
+      }
+    }
+  }
+  if {![llength $arrivals] || ![llength $requireds]} {
+    puts $file "  through   $side none timed"
+  } elseif {$side eq "max"} {
+    puts $file [format "  through   max %8.1f ps from ctl_loop_increment to the loop count bits" \
+      [expr {[tcl::mathfunc::min {*}$requireds] - [tcl::mathfunc::max {*}$arrivals]}]]
+  } else {
+    puts $file [format "  through   min %8.1f ps from ctl_loop_increment to the loop count bits" \
+      [expr {[tcl::mathfunc::max {*}$requireds] - [tcl::mathfunc::min {*}$arrivals]}]]
   }
 }
 close $file
