@@ -46,19 +46,22 @@ for {set bit 0} {$bit < 540} {incr bit} {
 }
 set_input_delay {*}$outside -max 710 $ring_header
 set_input_delay {*}$outside -max 830 $ring_data
-set_input_delay {*}$outside -min -30 [get_ports {ring_in_valid ring_in_flit}]
+set_input_delay {*}$outside -min -30 $ring_header
+set_input_delay {*}$outside -min -24 $ring_data
 set_output_delay {*}$outside -max 710 [get_ports {ring_out_valid ring_out_flit}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_valid ring_out_flit}]
 
 # Reset, configuration and allocator selects from top registers
 set_input_delay {*}$outside -max 470 [get_ports rst]
 set_input_delay {*}$outside -max 430 [get_ports {stop_id loop_threshold}]
-set_input_delay {*}$outside -max 220 [get_ports ctl_*]
+set_input_delay {*}$outside -max 220 [get_ports {ctl_out_* ctl_buffer_*}]
 set_input_delay {*}$outside -min -30 [get_ports {rst stop_id loop_threshold ctl_out_* ctl_buffer_*}]
 
-# The loop increment passes straight through to the outgoing flit, whose
-# early end at the neighbours and the eject chain comes later, so the two
-# minimum delays are set together and need no hold delay on the way.
+# The loop increment passes straight through to the outgoing flit's loop
+# count bits. Its budgets and theirs are set together, so that the lane's
+# window for the through path stays inside the one that the die gives it,
+# and the minimum delays need no hold delay on the way.
+set_input_delay {*}$outside -max 190 [get_ports ctl_loop_increment]
 set_input_delay {*}$outside -min -10 [get_ports ctl_loop_increment]
 
 # Arrival header and flags to the allocator
@@ -66,8 +69,21 @@ set arrival [get_ports {arrival_*}]
 set_output_delay {*}$outside -max 940 $arrival
 set_output_delay {*}$outside -min 0 $arrival
 
-# Outgoing flit to the neighbours and the eject chain
-set_output_delay {*}$outside -max 770 [get_ports {flit_out_north flit_out_south}]
+# Outgoing flit to the neighbours and the eject chain, its loop count bits
+# apart
+set flit_loop {}
+set flit_rest {}
+foreach side {north south} {
+  for {set bit 0} {$bit < 540} {incr bit} {
+    if {$bit >= 8 && $bit < 12} {
+      lappend flit_loop [get_ports "flit_out_$side\[$bit\]"]
+    } else {
+      lappend flit_rest [get_ports "flit_out_$side\[$bit\]"]
+    }
+  }
+}
+set_output_delay {*}$outside -max 770 $flit_rest
+set_output_delay {*}$outside -max 728 $flit_loop
 set_output_delay {*}$outside -min 30 [get_ports {flit_out_north flit_out_south}]
 
 # Swapped flits from the neighbours

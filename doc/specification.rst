@@ -393,9 +393,11 @@ the lane's own minimum delays take their place. Each budget then keeps up to
    * - ``ring_in_flit[539:28]``
      - in
      - 830
-     - -30
+     - -24
      - measured at 823 and -24, since the top routes the data bits farther
-       than the header
+       than the header. The minimum is the measured one, because every
+       picosecond of hold delay that it adds on these bits is taken from
+       the 830 ps maximum (run ring_lane-26)
    * - ``ring_out_*``
      - out
      - 710
@@ -413,29 +415,34 @@ the lane's own minimum delays take their place. Each budget then keeps up to
      - measured at 424 and 0
    * - ``ctl_loop_increment``
      - in
-     - 220
+     - 190
      - -10
-     - a top register (60 ps) and up to 160 ps of wire, measured at 181
-       and -13
+     - measured at 181 and -13 (run ring_lane-26)
    * - ``ctl_out_*``, ``ctl_buffer_*``
      - in
      - 220
      - -30
-     - as ``ctl_loop_increment``. The minimum is measured at -27, and the
-       maximum at 308, which the budget does not cover (see below)
+     - a top register (60 ps) and up to 160 ps of wire. The minimum is
+       measured at -27, and the maximum at 308, which the budget does not
+       cover (see below)
    * - ``arrival_*``
      - out
      - 940
      - 0
      - measured at 931 and 31, which leaves the ring-in register and its port
        buffer 136 ps at 1.111 ns
-   * - ``flit_out_north``, ``flit_out_south``
+   * - ``flit_out_north[11:8]``, ``flit_out_south[11:8]``
+     - out
+     - 728
+     - 30
+     - the loop count bits, measured at 718 and 40 (run ring_lane-26). With
+       ``ctl_loop_increment`` they leave its through path 158 ps inside
+       the lane, and the die gives that path 210.7 ps in the worst copy
+   * - other ``flit_out_north``, ``flit_out_south`` bits
      - out
      - 770
      - 30
-     - out within 306 ps at 1.111 ns: ``ctl_loop_increment`` (220 ps)
-       through the loop count mux and the port buffers. The minimum is
-       measured at 40
+     - measured at 836 and 40, which the budget does not cover (see below)
    * - ``swap_in_north``, ``swap_in_south``
      - in
      - 390
@@ -461,11 +468,19 @@ and ``ring_in_valid`` reaches the arrival clock gate without them. The loop
 increment passes straight through to ``flit_out_*``, so its minimum and the
 outputs' minimum are set together, and the path needs no hold delay.
 
+The loop increment's through path is bounded by its own window on the die
+rather than by the two port budgets alone. ``make partition-budgets``
+reports, for each copy, the time between the increment's arrival at its
+first cells and the required time of the loop count bits at their drivers,
+which is 210.7 ps in ``u_lane0`` and more in the others. The lane's own
+sign-off gives the path 1,111 - 35 - 190 - 728 = 158 ps, so it proves the
+crossing with 52 ps to spare on the top's side.
+
 Four budgets stay short of the flat measurement, so the lane's own
 sign-off does not prove these crossings. The header bits reach the lanes
 71 ps after their budget and the allocator's selects 88 ps after theirs.
-The queues' inject bus arrives 75 ps after its budget, and ``flit_out_*``
-must leave 66 ps before its budget at the eject chain. On the release
+The queues' inject bus arrives 75 ps after its budget, and the other bits
+of ``flit_out_*`` must leave 66 ps before their budget at the eject chain. On the release
 layouts timed flat at the grade, the selects and the outgoing flit still
 meet (+39 and +53.5 ps), while the threshold compare (-57.5 ps, behind
 the top's hold buffers) and the inject path into ``ring_out_flit``

@@ -26,7 +26,7 @@ reason = "the scan chains are stitched after global placement; the RTL ties scan
 [[timing.port]]
 name = ["ring_in_*"]
 modes = ["func"]
-input_ns = [-0.03, 0.71]
+input_ns = [-0.024, 0.71]
 
 [[timing.port]]
 name = ["ring_out_*"]
@@ -36,7 +36,7 @@ output_ns = [0.0, 0.71]
 [[timing.port]]
 name = ["ctl_loop_increment"]
 modes = ["func"]
-input_ns = [-0.01, 0.22]
+input_ns = [-0.01, 0.19]
 
 [[timing.port]]
 name = ["rst", "stop_id*", "loop_threshold*", "ctl_*"]
@@ -51,7 +51,7 @@ output_ns = [0.0, 0.94]
 [[timing.port]]
 name = ["flit_out_*"]
 modes = ["func"]
-output_ns = [0.03, 0.77]
+output_ns = [0.03, 0.728]
 
 [[timing.port]]
 name = ["swap_in_*"]
