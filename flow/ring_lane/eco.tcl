@@ -72,6 +72,66 @@ foreach relay $relays {
   lappend relay_nets $net $inside
   puts [format "eco: relay %s at %s, %.0f ps before" [$buffer getName] [$port getName] $slew]
 }
+
+# Split slow scan enable nets
+# The tree that the repairs built for the scan enable can leave 20 flops on
+# one buffer, which sign-off read at 0.351 ns of slew against 0.32 ns (run
+# ring_lane-25). Such a net over the target gets a second buffer beside its
+# western half of the pins, and both nets are routed again with the relays.
+# The enable is released from its case analysis while the slews are read,
+# since the timer propagates no transition on a net held constant.
+unset_case_analysis [get_ports scan_en]
+set enable_slew 250
+set enable_splits 0
+set pending [list [[block] findNet scan_en]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads {}
+  set slew 0
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$pin getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+      continue
+    }
+    set name [string map {[ \\[ ] \\]} [$inst getName]/[[$pin getMTerm] getName]]
+    set load [get_pins -quiet $name]
+    if {$load ne ""} {
+      set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+    lappend loads [list [lindex [$inst getLocation] 0] $pin]
+  }
+  if {$slew <= $enable_slew || [llength $loads] < 2} {
+    continue
+  }
+  set half [lrange [lsort -integer -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $buffer_master] scan_enable_split_$enable_splits]
+  set leaf [odb::dbNet_create [block] scan_enable_split_net_$enable_splits]
+  set x 0
+  set y 0
+  foreach entry $half {
+    set pin [lindex $entry 1]
+    lassign [[$pin getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+    $pin disconnect
+    $pin connect $leaf
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  $buffer setLocation [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  lappend relay_nets $net $leaf
+  incr enable_splits
+  puts [format "eco: scan enable net %s split, %d of %d pins moved, %.0f ps before" \
+    [$net getName] [llength $half] [llength $loads] $slew]
+}
+set_case_analysis 0 [get_ports scan_en]
 connect_supplies
 detailed_placement
 foreach {inst status} $placed {
