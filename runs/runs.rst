@@ -572,6 +572,17 @@ uncommitted.
      - 14,617
      - -
      - 6c3f1eb
+   * - ring_lane-26
+     - ring_lane
+     - budgets of the through path and the ring data minimum from the die; scan enable split in the change stage; stopped in detailed route at about 1,000 violations when recorded
+     - -0.0118 (global route)
+     - -
+     - -
+     - -
+     - about 1,000
+     - 14,315 (global route)
+     - -
+     - e71f830
    * - tile_queues-15
      - tile_queues
      - GDS and views, header pairs 6 um past the SRAMs; whole sign-off (IR passes)
