@@ -561,6 +561,28 @@ uncommitted.
      - 14,142
      - 5,190
      - a817d01
+   * - ring_lane-25
+     - ring_lane
+     - GDS and views at 1.111 ns on budgets from the flat die; sign-off timing fails (setup, hold, slew)
+     - -0.0376 (sign-off)
+     - -
+     - -0.0005 (sign-off)
+     - -
+     - -
+     - 14,617
+     - -
+     - 6c3f1eb
+   * - ring_lane-26
+     - ring_lane
+     - budgets of the through path and the ring data minimum from the die; scan enable split in the change stage; stopped in detailed route at about 1,000 violations when recorded
+     - -0.0118 (global route)
+     - -
+     - -
+     - -
+     - about 1,000
+     - 14,315 (global route)
+     - -
+     - e71f830
    * - tile_queues-15
      - tile_queues
      - GDS and views, header pairs 6 um past the SRAMs; whole sign-off (IR passes)
