@@ -59,33 +59,36 @@ index 8b9f859..24dcaf2 100644
          read_value[7:4] = swap_reserved;
        end
 diff --git a/rtl/ring_allocator.sv b/rtl/ring_allocator.sv
-index 9989948..22ddf54 100644
+index 753cf62..11776b1 100644
 --- a/rtl/ring_allocator.sv
 +++ b/rtl/ring_allocator.sv
-@@ -278,13 +278,16 @@ module ring_allocator
+@@ -278,17 +278,17 @@ module ring_allocator
        assign north_owner[buffer] = 1'b0;
      end
  
 -    // Revision A0 grants a contested port to the lower lane. At the
 -    // contested ports the south grant passes a kept buffer and the north
 -    // grant follows it, so that the revision A1 rule can be wired into the
--    // buffer's input from the at-threshold nets by a metal-only change.
+-    // buffer's input from the at-threshold nets by a metal-only change. The
+-    // north bid passes a kept buffer too, because synthesis otherwise folds
+-    // it into the north grant's gate, where that change cannot reach it.
 +    // Revision A1 grants a contested port first to a flit at the loop
 +    // threshold, then to the lower lane. The rule drives the kept buffer of
 +    // the south grant, and the north grant follows it as in A0.
      if (buffer > 0 && buffer < LANES - 1) begin : g_contested
+       logic north_bid_kept;
 +      logic south_first;
 +
 +      assign south_first = south_bid[buffer] && !(north_bid[buffer] && north_at_threshold[buffer] && !south_at_threshold[buffer]);
-+
+ 
        keep_buffer u_grant_south (
 -        .in(south_bid[buffer]),
 +        .in(south_first),
          .out(grant_south[buffer])
        );
-     end else begin : g_uncontested
+ 
 diff --git a/rtl/ring_stop.sv b/rtl/ring_stop.sv
-index 552bc27..5682a55 100644
+index 974d94b..4e69dea 100644
 --- a/rtl/ring_stop.sv
 +++ b/rtl/ring_stop.sv
 @@ -102,8 +102,8 @@ module ring_stop

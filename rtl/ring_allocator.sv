@@ -281,16 +281,27 @@ module ring_allocator
     // Revision A0 grants a contested port to the lower lane. At the
     // contested ports the south grant passes a kept buffer and the north
     // grant follows it, so that the revision A1 rule can be wired into the
-    // buffer's input from the at-threshold nets by a metal-only change.
+    // buffer's input from the at-threshold nets by a metal-only change. The
+    // north bid passes a kept buffer too, because synthesis otherwise folds
+    // it into the north grant's gate, where that change cannot reach it.
     if (buffer > 0 && buffer < LANES - 1) begin : g_contested
+      logic north_bid_kept;
+
       keep_buffer u_grant_south (
         .in(south_bid[buffer]),
         .out(grant_south[buffer])
       );
+
+      keep_buffer u_north_bid (
+        .in(north_bid[buffer]),
+        .out(north_bid_kept)
+      );
+
+      assign grant_north[buffer] = north_bid_kept && !grant_south[buffer];
     end else begin : g_uncontested
       assign grant_south[buffer] = south_bid[buffer];
+      assign grant_north[buffer] = north_bid[buffer] && !grant_south[buffer];
     end
-    assign grant_north[buffer] = north_bid[buffer] && !grant_south[buffer];
 
     // check room after reservations
     assign reservations[buffer] = {1'b0, south_held[buffer]} + {1'b0, north_held[buffer]};

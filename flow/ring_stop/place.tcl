@@ -21,11 +21,12 @@ set_wire_rc -signal -layers $estimate_layers
 # its script finds them in the routed database
 set_dont_touch [get_nets {token_inserted u_register_file.status_write u_register_file.status_write_data}]
 
-# Keep the grant buffers and the status tie that the change rewires, since
-# the timing repair removes buffers
-set rewired [get_cells {u_allocator.g_buffer*.g_contested.u_grant_south.u_cell u_register_file.u_status_tie.u_cell}]
-if {[llength $rewired] != 3} {
-  error "found [llength $rewired] of the 3 cells that the revision A1 change rewires"
+# Keep the grant and north bid buffers and the status tie that the change
+# rewires or taps, since the timing repair removes buffers
+set rewired [get_cells {u_allocator.g_buffer*.g_contested.u_grant_south.u_cell
+  u_allocator.g_buffer*.g_contested.u_north_bid.u_cell u_register_file.u_status_tie.u_cell}]
+if {[llength $rewired] != 5} {
+  error "found [llength $rewired] of the 5 cells that the revision A1 change rewires or taps"
 }
 set_dont_touch $rewired
 

@@ -378,27 +378,6 @@ proc cell_record {} {
   return $record
 }
 
-# Output of the north grant's gate with the south grant at a value and its
-# other inputs from a dict by net name
-proc north_gate_value {gate grant_south grant values} {
-  set pins [dict create]
-  foreach iterm [signal_iterms $gate input] {
-    set net [$iterm getNet]
-    dict set pins [pin_name $iterm] [expr {$net eq $grant_south ? $grant : [dict get $values [$net getName]]}]
-  }
-  return [gate_value $gate $pins]
-}
-
-# Any spare of a type, for its function
-proc spare_of_type {type} {
-  foreach inst [[block] getInsts] {
-    if {[regexp "^spare_${type}_\\d+\$" [$inst getName]]} {
-      return $inst
-    }
-  }
-  error "eco: no spare $type"
-}
-
 set dir [stage_dir eco]
 set touched {}
 set held {}
@@ -414,83 +393,20 @@ close $file
 
 # Change 1: the allocator rule at the contested write ports
 # The buffer's input becomes south_bid && !(north_bid && north_at_threshold
-# && !south_at_threshold). North_bid is not a net of its own, since
-# synthesis folds it into the north grant's gate: the gate whose output the
-# south grant alone fixes. With the south grant low, the gate gives north_bid
-# or its complement from its other inputs, and spares rebuild it from those.
+# && !south_at_threshold). South_bid is the kept south grant buffer's input
+# and north_bid the kept north bid buffer's output.
 foreach buffer $contested_buffers {
   set grant_buffer [find_cell [format $grant_buffer_format $buffer]]
   set buffer_input [$grant_buffer findITerm A]
   set south_bid [$buffer_input getNet]
   set grant_south [[output_iterm $grant_buffer] getNet]
+  set north_bid [[output_iterm [find_cell [format $north_bid_format $buffer]]] getNet]
   set south_lane [find_cell u_lane[expr {$buffer - 1}]]
   set north_lane [find_cell u_lane[expr {$buffer + 1}]]
-
-  # Find the north grant's gate
-  set found {}
-  foreach load [$grant_south getITerms] {
-    set gate [$load getInst]
-    if {![$load isInputSignal] || [[$gate getMaster] isBlock] || [[$gate getMaster] isSequential]} {
-      continue
-    }
-    set others {}
-    foreach iterm [signal_iterms $gate input] {
-      if {[$iterm getNet] ne $grant_south && [$iterm getNet] ni $others} {
-        lappend others [$iterm getNet]
-      }
-    }
-    set high {}
-    set low {}
-    foreach values [assignments $others] {
-      lappend high [north_gate_value $gate $grant_south 1 $values]
-      lappend low [north_gate_value $gate $grant_south 0 $values]
-    }
-    if {[llength [lsort -unique $high]] == 1 && [llength [lsort -unique $low]] == 2} {
-      lappend found [list $gate $others [lindex $high 0] $low]
-    }
-  }
-  if {[llength $found] != 1} {
-    error "eco: buffer $buffer: [llength $found] gates take the grant as the north grant does"
-  }
-  lassign [lindex $found 0] north_gate others fixed low
-  set north_table [lmap bit $low {expr {$fixed ? !$bit : $bit}}]
-  puts "eco: buffer $buffer: north grant in [$north_gate getName], north_bid over [llength $others] nets"
+  puts "eco: buffer $buffer: south bid [$south_bid getName], north bid [$north_bid getName]"
 
   # Place the change by the nets that it touches
-  set place [pin_centre [concat [list $south_bid $grant_south] $others]]
-
-  # Rebuild north_bid with one spare where it is no net already
-  set north_bid NULL
-  if {[llength $others] == 1} {
-    if {$north_table eq {0 1}} {
-      set north_bid [lindex $others 0]
-    } else {
-      set north_bid [new_net a1_north_bid_$buffer]
-      spare_gate [take_spare inverter $place] [list A [lindex $others 0]] $north_bid
-    }
-  } elseif {[llength $others] == 2} {
-    lassign $others first second
-    foreach {type pins} [list nor2 [list A $first B $second] nand2 [list A $first B $second] \
-        mux2 [list A1 $first A2 $second B1 $first B2 $second] mux2 [list A1 $first A2 $first B1 $second B2 $second]] {
-      set table {}
-      set probe [spare_of_type $type]
-      foreach values [assignments $others] {
-        set inputs [dict create]
-        foreach {pin net} $pins {
-          dict set inputs $pin [dict get $values [$net getName]]
-        }
-        lappend table [gate_value $probe $inputs]
-      }
-      if {$table eq $north_table} {
-        set north_bid [new_net a1_north_bid_$buffer]
-        spare_gate [take_spare $type $place] $pins $north_bid
-        break
-      }
-    }
-  }
-  if {$north_bid eq "NULL"} {
-    error "eco: buffer $buffer: no spare gives north_bid ($north_table over [llength $others] nets)"
-  }
+  set place [pin_centre [list $south_bid $grant_south $north_bid]]
 
   # Build the new input and cut the buffer from south_bid
   set north_hold [new_net a1_north_hold_$buffer]
@@ -508,13 +424,10 @@ foreach buffer $contested_buffers {
   puts "eco: buffer $buffer: thresholds from [$south_threshold getName] and [$north_threshold getName]"
 
   # Check the wired gates against the rule
-  set starts [lsort -unique [concat $others [list $south_bid $north_threshold $south_threshold]]]
+  set starts [list $south_bid $north_bid $north_threshold $south_threshold]
   foreach values [assignments $starts] {
     set south [dict get $values [$south_bid getName]]
-    set north [north_gate_value $north_gate $grant_south 0 $values]
-    if {$fixed} {
-      set north [expr {!$north}]
-    }
+    set north [dict get $values [$north_bid getName]]
     set north_at [dict get $values [$north_threshold getName]]
     set south_at [dict get $values [$south_threshold getName]]
     set expected [expr {$south && !($north && $north_at && !$south_at)}]

@@ -7,6 +7,7 @@ set a0_database $::env(A0_DATABASE)
 
 # Kept cells and nets of A0 that the change rewires or taps
 set grant_buffer_format {u_allocator.g_buffer[%d].g_contested.u_grant_south.u_cell}
+set north_bid_format {u_allocator.g_buffer[%d].g_contested.u_north_bid.u_cell}
 set contested_buffers {1 2}
 set threshold_pin arrival_at_threshold
 set status_tie {u_register_file.u_status_tie.u_cell}
