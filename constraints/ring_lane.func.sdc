@@ -33,8 +33,13 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Ring port. The header bits and the valid are counted apart from the data
-# bits, which the top routes farther. Every bit may arrive before the
-# mean clock, so the lane keeps the hold delay on its own flop branches.
+# bits, which the top routes farther. The header bits and the valid may
+# arrive before the mean clock, so the lane keeps their hold delay on its
+# own flop branches, away from the clock gate and the threshold compare.
+# A data bit feeds its ring-in flop alone, so its hold delay costs the same
+# on either side of the pin, and the top keeps it as in release 1.0: with
+# the data bits' delay inside, the lane's detailed route ended with 879
+# violations where the hold buffers crowd (run ring_lane-26).
 set ring_header [get_ports ring_in_valid]
 set ring_data {}
 for {set bit 0} {$bit < 540} {incr bit} {
@@ -47,7 +52,7 @@ for {set bit 0} {$bit < 540} {incr bit} {
 set_input_delay {*}$outside -max 710 $ring_header
 set_input_delay {*}$outside -max 830 $ring_data
 set_input_delay {*}$outside -min -30 $ring_header
-set_input_delay {*}$outside -min -24 $ring_data
+set_input_delay {*}$outside -min 0 $ring_data
 set_output_delay {*}$outside -max 710 [get_ports {ring_out_valid ring_out_flit}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_valid ring_out_flit}]
 

@@ -437,11 +437,13 @@ the lane's own minimum delays take their place. Each budget then keeps up to
    * - ``ring_in_flit[539:28]``
      - in
      - 830
-     - -24
-     - measured at 823 and -24, since the top routes the data bits farther
-       than the header. The minimum is the measured one, because every
-       picosecond of hold delay that it adds on these bits is taken from
-       the 830 ps maximum (run ring_lane-26)
+     - 0
+     - measured at 823, since the top routes the data bits farther than
+       the header. A data bit feeds its ring-in flop alone, so its hold
+       delay costs the same on either side of the pin. The top keeps it, as
+       in release 1.0, and the minimum is 0: with -24 ps the lane's own hold
+       buffers crowded its rows, and its route ended with 879 violations
+       (run ring_lane-26)
    * - ``ring_out_*``
      - out
      - 710

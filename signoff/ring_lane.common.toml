@@ -23,10 +23,17 @@ reason = "the scan chains are stitched after global placement; the RTL ties scan
 
 # Port budgets, as derived in the specification's section 'Timing budgets'
 
+# The ring input's valid and header bits may arrive before the mean clock,
+# and the lane holds them on its own flop branches; its data bits do not
+[[timing.port]]
+name = ["ring_in_valid", "ring_in_flit[0]", "ring_in_flit[1]", "ring_in_flit[2]", "ring_in_flit[3]", "ring_in_flit[4]", "ring_in_flit[5]", "ring_in_flit[6]", "ring_in_flit[7]", "ring_in_flit[8]", "ring_in_flit[9]", "ring_in_flit[10]", "ring_in_flit[11]", "ring_in_flit[12]", "ring_in_flit[13]", "ring_in_flit[14]", "ring_in_flit[15]", "ring_in_flit[16]", "ring_in_flit[17]", "ring_in_flit[18]", "ring_in_flit[19]", "ring_in_flit[20]", "ring_in_flit[21]", "ring_in_flit[22]", "ring_in_flit[23]", "ring_in_flit[24]", "ring_in_flit[25]", "ring_in_flit[26]", "ring_in_flit[27]"]
+modes = ["func"]
+input_ns = [-0.03, 0.71]
+
 [[timing.port]]
 name = ["ring_in_*"]
 modes = ["func"]
-input_ns = [-0.024, 0.71]
+input_ns = [0.0, 0.71]
 
 [[timing.port]]
 name = ["ring_out_*"]
