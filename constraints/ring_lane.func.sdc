@@ -32,75 +32,46 @@ if {![info exists ::env(NO_PORT_DRIVERS)]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Ring port. The header bits and the valid are counted apart from the data
-# bits, which the top routes farther. The header bits and the valid may
-# arrive before the mean clock, so the lane keeps their hold delay on its
-# own flop branches, away from the clock gate and the threshold compare.
-# A data bit feeds its ring-in flop alone, so its hold delay costs the same
-# on either side of the pin, and the top keeps it as in release 1.0: with
-# the data bits' delay inside, the lane's detailed route ended with 879
-# violations where the hold buffers crowd (run ring_lane-26).
+# Ring port. The valid and the header bits may change before the lane's
+# mean clock, because the top's registers run ahead of the lane's, so the
+# lane keeps their hold delay on its own flop branches, away from the
+# arrival clock gate and the threshold compare. A data bit feeds its
+# ring-in flop alone, so its hold delay costs the same on either side of the
+# pin, and the top keeps it.
 set ring_header [get_ports ring_in_valid]
-set ring_data {}
-for {set bit 0} {$bit < 540} {incr bit} {
-  if {$bit < 28} {
-    lappend ring_header [get_ports "ring_in_flit\[$bit\]"]
-  } else {
-    lappend ring_data [get_ports "ring_in_flit\[$bit\]"]
-  }
+for {set bit 0} {$bit < 28} {incr bit} {
+  lappend ring_header [get_ports "ring_in_flit\[$bit\]"]
 }
-set_input_delay {*}$outside -max 710 $ring_header
-set_input_delay {*}$outside -max 830 $ring_data
+set_input_delay {*}$outside -max 650 [get_ports {ring_in_valid ring_in_flit}]
+set_input_delay {*}$outside -min 0 [get_ports {ring_in_valid ring_in_flit}]
 set_input_delay {*}$outside -min -30 $ring_header
-set_input_delay {*}$outside -min 0 $ring_data
-set_output_delay {*}$outside -max 710 [get_ports {ring_out_valid ring_out_flit}]
+set_output_delay {*}$outside -max 650 [get_ports {ring_out_valid ring_out_flit}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_out_valid ring_out_flit}]
 
 # Reset, configuration and allocator selects from top registers
-set_input_delay {*}$outside -max 470 [get_ports rst]
-set_input_delay {*}$outside -max 430 [get_ports {stop_id loop_threshold}]
-set_input_delay {*}$outside -max 220 [get_ports {ctl_out_* ctl_buffer_*}]
-set_input_delay {*}$outside -min -30 [get_ports {rst stop_id loop_threshold ctl_out_* ctl_buffer_*}]
-
-# The loop increment passes straight through to the outgoing flit's loop
-# count bits. Its budgets and theirs are set together, so that the lane's
-# window for the through path stays inside the one that the die gives it,
-# and the minimum delays need no hold delay on the way.
-set_input_delay {*}$outside -max 190 [get_ports ctl_loop_increment]
-set_input_delay {*}$outside -min -10 [get_ports ctl_loop_increment]
+set from_top [get_ports {rst stop_id loop_threshold ctl_*}]
+set_input_delay {*}$outside -max 220 $from_top
+set_input_delay {*}$outside -min 0 $from_top
 
 # Arrival header and flags to the allocator
 set arrival [get_ports {arrival_*}]
 set_output_delay {*}$outside -max 940 $arrival
 set_output_delay {*}$outside -min 0 $arrival
 
-# Outgoing flit to the neighbours and the eject chain, its loop count bits
-# apart
-set flit_loop {}
-set flit_rest {}
-foreach side {north south} {
-  for {set bit 0} {$bit < 540} {incr bit} {
-    if {$bit >= 8 && $bit < 12} {
-      lappend flit_loop [get_ports "flit_out_$side\[$bit\]"]
-    } else {
-      lappend flit_rest [get_ports "flit_out_$side\[$bit\]"]
-    }
-  }
-}
-set_output_delay {*}$outside -max 770 $flit_rest
-set_output_delay {*}$outside -max 728 $flit_loop
-set_output_delay {*}$outside -min 30 [get_ports {flit_out_north flit_out_south}]
+# Outgoing flit to the neighbours and the eject chain
+set_output_delay {*}$outside -max 770 [get_ports {flit_out_north flit_out_south}]
+set_output_delay {*}$outside -min 0 [get_ports {flit_out_north flit_out_south}]
 
 # Swapped flits from the neighbours
 set_input_delay {*}$outside -max 390 [get_ports {swap_in_north swap_in_south}]
 set_input_delay {*}$outside -min 0 [get_ports {swap_in_north swap_in_south}]
 
 # Inject bus from the queues
-set_input_delay {*}$outside -max 830 [get_ports inject_flit]
+set_input_delay {*}$outside -max 800 [get_ports inject_flit]
 set_input_delay {*}$outside -min 0 [get_ports inject_flit]
 
 # Scan chain ends
-set_input_delay {*}$outside -max 800 [get_ports scan_in]
-set_input_delay {*}$outside -min -30 [get_ports scan_in]
-set_output_delay {*}$outside -max 850 [get_ports scan_out]
+set_input_delay {*}$outside -max 650 [get_ports scan_in]
+set_input_delay {*}$outside -min 0 [get_ports scan_in]
+set_output_delay {*}$outside -max 650 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -430,107 +430,71 @@ the lane's own minimum delays take their place. Each budget then keeps up to
      - Derivation
    * - ``ring_in_valid``, ``ring_in_flit[27:0]``
      - in
-     - 710
+     - 650
      - -30
-     - the valid is measured at 700 and -22. The header bits are measured
-       at 781, which the budget does not cover (see below)
-   * - ``ring_in_flit[539:28]``
-     - in
-     - 830
+     - the top's 590 ps ring budget and 60 ps for the port buffer and the
+       wire at the die edge. The top's registers run about 30 ps ahead of
+       the lane's, so these bits may change before the lane's mean clock
+       (-22 ps measured on the release layouts at the grade). The lane
+       holds them on its own flop branches, and the top adds no hold delay
+       ahead of the arrival clock gate and the threshold compare
+   * - ``ring_in_flit[539:28]``, ``ring_out_*``
+     - in, out
+     - 650
      - 0
-     - measured at 823, since the top routes the data bits farther than
-       the header. A data bit feeds its ring-in flop alone, so its hold
-       delay costs the same on either side of the pin. The top keeps it, as
-       in release 1.0, and the minimum is 0: with -24 ps the lane's own hold
-       buffers crowded its rows, and its route ended with 879 violations
-       (run ring_lane-26)
-   * - ``ring_out_*``
-     - out
-     - 710
-     - 0
-     - measured at 706 and 41
-   * - ``rst``
-     - in
-     - 470
-     - -30
-     - measured at 466 and 5
-   * - ``stop_id``, ``loop_threshold``
-     - in
-     - 430
-     - -30
-     - measured at 424 and 0
-   * - ``ctl_loop_increment``
-     - in
-     - 190
-     - -10
-     - measured at 181 and -13 (run ring_lane-26)
-   * - ``ctl_out_*``, ``ctl_buffer_*``
+     - as above. A data bit feeds its ring-in flop alone, so its hold delay
+       costs the same on either side of the pin, and the top keeps it
+   * - ``rst``, ``stop_id``, ``loop_threshold``, ``ctl_*``
      - in
      - 220
-     - -30
-     - a top register (60 ps) and up to 160 ps of wire. The minimum is
-       measured at -27, and the maximum at 308, which the budget does not
-       cover (see below)
+     - 0
+     - a top register (60 ps) and up to 160 ps of wire from the allocator at
+       the west end of the stack to lane 3
    * - ``arrival_*``
      - out
      - 940
      - 0
-     - measured at 931 and 31, which leaves the ring-in register and its port
-       buffer 136 ps at 1.111 ns
-   * - ``flit_out_north[11:8]``, ``flit_out_south[11:8]``
-     - out
-     - 728
-     - 30
-     - the loop count bits, measured at 718 and 40 (run ring_lane-26). With
-       ``ctl_loop_increment`` they leave its through path 158 ps inside
-       the lane, and the die gives that path 210.7 ps in the worst copy
-   * - other ``flit_out_north``, ``flit_out_south`` bits
+     - the ring-in register and a port buffer within 136 ps at 1.111 ns. The
+       flat paths on the release layouts at the grade leave these outputs
+       at 931 ps at the latest, with +10.3 ps into the allocator's selects
+   * - ``flit_out_north``, ``flit_out_south``
      - out
      - 770
-     - 30
-     - measured at 836 and 40, which the budget does not cover (see below)
+     - 0
+     - out within 306 ps at 1.111 ns: ``ctl_loop_increment`` (220 ps)
+       through the loop count mux and the port buffers
    * - ``swap_in_north``, ``swap_in_south``
      - in
      - 390
      - 0
-     - the neighbour's ``flit_out_*`` and 20 ps across one channel,
-       measured at 383 and 10
+     - the neighbour's ``flit_out_*`` and 20 ps across one channel
    * - ``inject_flit``
      - in
-     - 830
+     - 800
      - 0
-     - measured at 905 and 36. The lane takes 30 ps of the queues' and
-       the top's excess over the planned 800 (the queues' ``inject_flit``
-       at 601 ps and 200 ps down the stack)
+     - the queues' ``inject_flit`` and 200 ps down the stack on M7
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 800, 850
-     - -30, 0
-     - measured at 798 and -23 in, 847 and 78 out, in functional mode
+     - 650
+     - 0
+     - as the ring ports, in functional mode
 
-A negative minimum delay makes the lane hold the early input on its own
-flop branches, so the top needs no hold buffers on the shared input nets
-and ``ring_in_valid`` reaches the arrival clock gate without them. The loop
-increment passes straight through to ``flit_out_*``, so its minimum and the
-outputs' minimum are set together, and the path needs no hold delay.
+The budgets are release 1.0's but for two. The arrival outputs moved from
+990 to 940 ps, because at 1.111 ns the 990 ps budget left the lane 86 ps,
+less than its ring-in register and port buffer take, while the flat path
+into the allocator kept +10.3 ps (run grade-baseline). The ring header's
+minimum of -30 ps takes the hold delay off the net that the arrival clock
+gate and the threshold compare share with the ring-in flops: the top's
+hold buffers there cost 83 ps of setup on both paths at the slow corner.
 
-The loop increment's through path is bounded by its own window on the die
-rather than by the two port budgets alone. ``make partition-budgets``
-reports, for each copy, the time between the increment's arrival at its
-first cells and the required time of the loop count bits at their drivers,
-which is 210.7 ps in ``u_lane0`` and more in the others. The lane's own
-sign-off gives the path 1,111 - 35 - 190 - 728 = 158 ps, so it proves the
-crossing with 52 ps to spare on the top's side.
-
-Four budgets stay short of the flat measurement, so the lane's own
-sign-off does not prove these crossings. The header bits reach the lanes
-71 ps after their budget and the allocator's selects 88 ps after theirs.
-The queues' inject bus arrives 75 ps after its budget, and the other bits
-of ``flit_out_*`` must leave 66 ps before their budget at the eject chain. On the release
-layouts timed flat at the grade, the selects and the outgoing flit still
-meet (+39 and +53.5 ps), while the threshold compare (-57.5 ps, behind
-the top's hold buffers) and the inject path into ``ring_out_flit``
-(-23.2 ps) miss (run ring_lane-25).
+``make partition-budgets`` measures each input where it reaches the lane's
+first cell and each output where it must leave its driver, against each
+lane copy's mean clock arrival in the flat session. Where the lane's first
+cell stands far from its pin, the measurement counts the lane's own wire as
+outside time: the ring data bits read 858 ps on the release layouts, of
+which about 200 ps is the wire from the lane's pin to its port buffer. The
+budgets above therefore keep the planned split, and flat timing at both
+grades judges the crossings.
 
 .. list-table:: ``tile_queues`` budgets (ps)
    :header-rows: 1

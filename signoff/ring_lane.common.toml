@@ -23,32 +23,23 @@ reason = "the scan chains are stitched after global placement; the RTL ties scan
 
 # Port budgets, as derived in the specification's section 'Timing budgets'
 
-# The ring input's valid and header bits may arrive before the mean clock,
-# and the lane holds them on its own flop branches; its data bits do not
+# The ring input's valid and header bits may change before the lane's mean
+# clock, and the lane holds them on its own flop branches
 [[timing.port]]
 name = ["ring_in_valid", "ring_in_flit[0]", "ring_in_flit[1]", "ring_in_flit[2]", "ring_in_flit[3]", "ring_in_flit[4]", "ring_in_flit[5]", "ring_in_flit[6]", "ring_in_flit[7]", "ring_in_flit[8]", "ring_in_flit[9]", "ring_in_flit[10]", "ring_in_flit[11]", "ring_in_flit[12]", "ring_in_flit[13]", "ring_in_flit[14]", "ring_in_flit[15]", "ring_in_flit[16]", "ring_in_flit[17]", "ring_in_flit[18]", "ring_in_flit[19]", "ring_in_flit[20]", "ring_in_flit[21]", "ring_in_flit[22]", "ring_in_flit[23]", "ring_in_flit[24]", "ring_in_flit[25]", "ring_in_flit[26]", "ring_in_flit[27]"]
 modes = ["func"]
-input_ns = [-0.03, 0.71]
+input_ns = [-0.03, 0.65]
 
 [[timing.port]]
-name = ["ring_in_*"]
+name = ["ring_in_*", "ring_out_*"]
 modes = ["func"]
-input_ns = [0.0, 0.71]
-
-[[timing.port]]
-name = ["ring_out_*"]
-modes = ["func"]
-output_ns = [0.0, 0.71]
-
-[[timing.port]]
-name = ["ctl_loop_increment"]
-modes = ["func"]
-input_ns = [-0.01, 0.19]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["rst", "stop_id*", "loop_threshold*", "ctl_*"]
 modes = ["func"]
-input_ns = [-0.03, 0.22]
+input_ns = [0.0, 0.22]
 
 [[timing.port]]
 name = ["arrival_*"]
@@ -58,7 +49,7 @@ output_ns = [0.0, 0.94]
 [[timing.port]]
 name = ["flit_out_*"]
 modes = ["func"]
-output_ns = [0.03, 0.728]
+output_ns = [0.0, 0.77]
 
 [[timing.port]]
 name = ["swap_in_*"]
@@ -68,13 +59,13 @@ input_ns = [0.0, 0.39]
 [[timing.port]]
 name = ["inject_flit*"]
 modes = ["func"]
-input_ns = [0.0, 0.83]
+input_ns = [0.0, 0.8]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [-0.03, 0.8]
-output_ns = [0.0, 0.85]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["*"]
