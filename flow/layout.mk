@@ -59,3 +59,20 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_constraints,$(level))))
 .PHONY: handoff handoff-ring_stop_a1
 handoff-ring_stop_a1: views-ring_stop_a1 $(A1_DIR)/synth/ring_stop.v
 handoff: $(foreach level,$(LEVELS),handoff-$(level)) handoff-ring_stop_a1
+
+# Extent of each level's final GDS against its outline, the die area of
+# its final DEF, revision A1 included
+extent_designs := $(foreach level,$(LEVELS),$(level):$(level)) ring_stop_a1:ring_stop
+extent_files = build/$(1)/final/$(2).gds build/$(1)/final/$(2).def
+
+.PHONY: gds-extent
+gds-extent:
+	$(PYTHON_EXE) scripts/gds_extent.py $(foreach pair,$(extent_designs),$(call extent_files,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))
+
+define gds_extent
+.PHONY: gds-extent-$(1)
+gds-extent-$(1):
+	$(PYTHON_EXE) scripts/gds_extent.py $(call extent_files,$(1),$(2))
+endef
+
+$(foreach pair,$(extent_designs),$(eval $(call gds_extent,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
