@@ -386,3 +386,131 @@ proc remove_rows_between {low high} {
   }
   puts "remove_rows_between: $removed rows from $low to $high um"
 }
+
+# Take the rows along the die's south and north edges out of a finished
+# floorplan, with the cells on them, their rails and the vias on those
+# rails, and clip to the die the straps and supply pins that reached past it
+# with them. A cell's rails, gate cuts and labels, and the grid's via pads
+# on its rails, stand up to 55 nm past its row, and the rows keep to the
+# 0.27 um grid that the M2 tracks follow, so the first rows clear of the
+# outline are the second from each edge. This runs once the pins are placed,
+# because the grid ends its straps at the outermost rails of their nets,
+# and those ends decide which tracks at an edge are free for pins.
+proc remove_edge_rows {} {
+  set die [[block] getDieArea]
+  set low [$die yMin]
+  set high [$die yMax]
+
+  # rows on the edges and the cells placed in them
+  set rows {}
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $low || [$box yMax] == $high} {
+      lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbRow_destroy $row
+    }
+  }
+  set cells 0
+  foreach inst [[block] getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach row $rows {
+      lassign $row x0 y0 x1 y1
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+        odb::dbInst_destroy $inst
+        incr cells
+        break
+      }
+    }
+  }
+
+  # vias, rails and via pads on the edge lines and every M1 and M2 shape
+  # that reaches past the die, and the straps above them clipped to the die
+  set removed 0
+  set clipped 0
+  set dropped 0
+  foreach net [[block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    set edge_wires {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set y [lindex [$box getViaXY] 1]
+          if {$y == $low || $y == $high} {
+            odb::dbSBox_destroy $box
+            incr removed
+          }
+          continue
+        }
+        set layer [$box getTechLayer]
+        set shape [list $layer [$box xMin] [expr {max([$box yMin], $low)}] [$box xMax] [expr {min([$box yMax], $high)}]]
+        if {[$box yMin] >= $low && [$box yMax] <= $high} {
+          if {[$box yMin] == $low || [$box yMax] == $high} {
+            lappend edge_wires $shape
+          }
+          continue
+        }
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$layer getRoutingLevel] > 2 && $middle != $low && $middle != $high} {
+          odb::dbSBox_create $swire {*}$shape [$box getWireShapeType]
+          lappend edge_wires $shape
+          incr clipped
+        } else {
+          incr removed
+        }
+        odb::dbSBox_destroy $box
+      }
+    }
+
+    # supply pins: shapes on clipped straps are clipped with them, and those
+    # on removed rails and vias are dropped
+    foreach port [$net getBTerms] {
+      foreach pin [$port getBPins] {
+        set shapes {}
+        set outside 0
+        foreach box [$pin getBoxes] {
+          set shape [list [$box getTechLayer] [$box xMin] [expr {max([$box yMin], $low)}] \
+            [$box xMax] [expr {min([$box yMax], $high)}]]
+          if {[$box yMin] >= $low && [$box yMax] <= $high} {
+            lappend shapes $shape
+            continue
+          }
+          set outside 1
+          lassign $shape layer x0 y0 x1 y1
+          set covered 0
+          foreach wire $edge_wires {
+            lassign $wire wire_layer wx0 wy0 wx1 wy1
+            if {$wire_layer eq $layer && $x0 >= $wx0 && $x1 <= $wx1 && $y0 >= $wy0 && $y1 <= $wy1} {
+              set covered 1
+              break
+            }
+          }
+          if {$covered} {
+            lappend shapes $shape
+          } else {
+            incr dropped
+          }
+        }
+        if {!$outside} {
+          continue
+        }
+        set status [$pin getPlacementStatus]
+        odb::dbBPin_destroy $pin
+        if {[llength $shapes] == 0} {
+          continue
+        }
+        set pin [odb::dbBPin_create $port]
+        foreach shape $shapes {
+          odb::dbBox_create $pin {*}$shape
+        }
+        $pin setPlacementStatus $status
+      }
+    }
+  }
+  puts "remove_edge_rows: [llength $rows] rows and $cells cells on the south and north edges,\
+    $removed rail shapes and vias removed, $clipped straps clipped to the die, $dropped supply pin shapes dropped"
+}

@@ -363,6 +363,9 @@ foreach name {VDD VSS} {
   puts "floorplan: [llength $kept] $name straps on M6 end $strap_edge_gap um inside the die"
 }
 
+# Take out the rows on the south and north edges
+remove_edge_rows
+
 # Check and save
 check_macros $sram_orientations
 check_supplies floorplan

@@ -596,6 +596,9 @@ proc guard_partition_edges {layers width} {
 }
 guard_partition_edges $edge_guard_layers $edge_guard
 
+# Take out the rows on the south and north edges
+remove_edge_rows
+
 # Check and save
 check_macros $planned
 check_supplies floorplan

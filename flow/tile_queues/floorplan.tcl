@@ -337,6 +337,9 @@ spread_pins $south_pins south $flit_pin_layer 0.5 [expr {$core_width - 0.5}]
 spread_pins [ports_matching {clk scan_en scan_in* scan_out*}] west $edge_layer 0.5 10.0
 spread_pins [ports_matching rst] west $edge_layer [expr {$core_height - 10.0}] [expr {$core_height - 0.5}]
 
+# Take out the rows on the south and north edges
+remove_edge_rows
+
 # Check and save
 check_macros $planned
 check_supplies floorplan
