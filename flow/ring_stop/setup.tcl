@@ -47,8 +47,6 @@ set wall_reach 4.0
 set block_step_x 0.144
 set block_step_y 0.192
 set block_halo 1.08
-set edge_guard 0.036
-set edge_guard_layers {M2 M3}
 
 # Spare sets aim within the 25 um reach less this margin of every point
 set spare_margin 10.0
