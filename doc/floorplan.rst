@@ -311,15 +311,66 @@ A lane's flit output and the neighbour's swap input of the same bit share an
 x position, so every swap wire crosses one channel straight, and the eject
 chain's gates sit in the channels below them.
 
-The partitions' rails and via pads stand up to 23 nm past their outlines,
-which their hand-off LEFs, clipped to the outlines, do not show. The router
-ran three top wires along the edges of lanes 0 and 2 that came within 20 nm
-of them corner to corner, on M2 at the south edge of lane 0 and on M3
-beside an inject pin of lane 2 (deck rules M2.S.6 and M3.S.6, run
-ring_stop-16). The floorplan therefore lays a routing guard 0.036 um wide
-on M2 and M3 along every partition edge, open in front of the partitions'
-own pins on those layers (the lanes' inject pins on M3), 2,272 strips in
-all, and the router keeps its spacing from the guards.
+Rows and abstracts
+------------------
+
+Every level's rows start one row inside its south and north edges, so that
+no shape of its GDS lies past its outline. A cell draws its rails, gate cuts
+and some labels past its own outline, up to 55 nm below it (a VSS label on
+layer 3/251 of the AND2x4 and others), and the grid's via pads on a rail
+stand 23 nm either side of it. Rows on the die's edges therefore put shapes
+up to 55 nm past the outline, which the clipped hand-off LEFs did not show.
+The rows keep to the 0.27 um row grid that the M2 tracks follow, so the
+first rows clear of the overhang are the second from each edge. In x the
+rails, wells, end caps and fill stop exactly at the edge, and the rows keep
+the full width.
+
+The floorplan is built with rows on the edges, and ``remove_edge_rows``
+(``flow/lib/floorplan.tcl``) takes them out once the pins are placed. It
+removes the edge rows and the taps on them, the rails and vias on the edge
+lines, and the M1 and M2 pin shapes of the supplies there, and it clips the
+straps and supply pins that reached past the die to the die. The grid ends
+each strap at the outermost rail of its net, and the pin placement keeps
+off the tracks of straps that reach an edge. A grid built without the edge
+rows therefore freed other tracks and moved the flit pins of the lane and of
+tile_queues, whereas taking the rows out afterwards keeps every signal pin
+of every level where release 1.0 has it. At the top the M9 straps, which are
+its supply pins, lose the 9 nm that they reached past the south and north
+edges.
+
+The start utilization that ``make check-floorplan`` reads counts the cells
+of the floorplan's netlist against the outline less the SRAMs, and stays at
+46.0% and 52.0%. Counted against the area that the rows may still cover, the
+outline less the SRAMs and the two edge strips, it is 46.5% in the lane and
+52.4% in tile_queues (run outline-01).
+
+The hand-off LEF of a partition is the abstract as the router writes it,
+with every layer in use blocked over the whole partition.
+``scripts/check_lef_outline.py`` stops the views stage when a pin or
+blockage of it lies outside the outline. The top routes up to these
+blockages without guards of its own. Run ``make gds-extent``, or
+``make gds-extent-NAME`` for one level, to measure every layer of each
+level's final GDS, labels included, against the die area of its final DEF
+(the notched polygon at the top). It fails when any shape lies past the
+outline or a file cannot be read. Each level's table gives, for each layer,
+the reach past the four sides of the outline's bounding box and past the
+outline itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reach past the outline, release 1.0
+     - Reach past the outline, run outline-01
+   * - ring_lane
+     - 23 nm south and north (M5 via pads)
+     - none
+   * - tile_queues
+     - 55 nm south (labels), 23 nm north
+     - none
+   * - ring_stop and A1
+     - 33 nm south (labels), 23 nm north, 9 nm for M9
+     - none
 
 Power grid
 ----------
@@ -615,6 +666,12 @@ Open problems
 None of the floorplan's targets is open. tile_queues' spare reach, open
 until run tile_queues-20, is closed at the change stage (section Spare
 cells).
+
+With the rows inside the outline (section Rows and abstracts) the lane's
+band has one row fewer, and its detailed route stalls at the data SRAMs'
+upper corners: 1,773 violations are left after the change stage, where the
+release left none (run outline-01). A wider pin strip beside the data
+SRAMs helped most in trials (22 left at 2.5 um), and none closed.
 
 Flat timing
 -----------

@@ -39,8 +39,9 @@ Timing views are written one corner at a time, from constraints without a
 driving cell on the ports. A view written with several corners loaded would
 show the slow clock-to-output at the fast corner and hide hold misses. Each
 corner's view of the stop is made from the partitions' views of the same
-corner, and every shape of the abstract lies inside the outline's bounding
-box.
+corner. Every shape of the abstract lies inside the outline's bounding box
+as the router writes it, and every shape of each GDS inside its outline
+(floorplan page, section Rows and abstracts).
 
 The partitions' views carry each input's setup and hold checks, and each
 feedthrough arc, as tables over the input slew (5 to 320 ps), joined by

@@ -244,6 +244,11 @@ Own checks
      - ``scripts/check_lef_outline.py``, in ``make views-NAME``
      - the lane's and tile_queues' hand-off LEFs of runs ring_lane-18 and
        tile_queues-08
+   * - every shape and label of each level's final GDS, A1's included,
+       inside the outline of its final DEF
+     - ``make gds-extent``, ``make gds-extent-NAME``
+     - the final GDS of every level of release 1.0 (run outline-01), a
+       missing GDS and a DEF without a die area
    * - a partition's timing view joined from its copies at six input slews:
        copies alike but for the joined checks and arcs, every check of the
        view found derated and no lighter than the timer's own

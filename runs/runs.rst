@@ -880,3 +880,14 @@ uncommitted.
      - 106,947 routed
      -
      - 103c95d
+   * - outline-01
+     - every level and revision A1
+     - rows one row inside every outline, LEFs unclipped, no guards; every GDS inside its outline; lane's route open, sign-off (routing, drc, lvs only) fails on the lane and the top
+     - lane 0, tile_queues -0.030, top -0.045
+     - lane 0, tile_queues -5.34, top -0.063
+     - lane +0.004, tile_queues +0.006
+     -
+     - lane 1,773, tile_queues 0, top 0 and 3,252 at the notch
+     - 103,816 routed
+     -
+     - 9bec11c

@@ -39,6 +39,13 @@ Four earlier trials held sets in place from placement or the clock tree
 on. They cost flow setup or flat timing, and none was kept (runs
 tile_queues-17 and tile_queues-20).
 
+Run outline-01 starts every level's rows one row inside its outline, so
+that no shape of any GDS lies past it, and writes the partitions' LEFs
+without clipping. On its layouts every GDS passes `make gds-extent`, but
+the lane's detailed route no longer closes (1,773 violations left) and the
+top misses setup on `tile_inject_valid[0]` in the flow by 44.7 ps, so
+those layouts are not signed off ([run record](runs/outline-01.rst)).
+
 Release 1.0 is commit 327273b (its record is `runs/release-1.0.rst`).
 Since then the partitions' timing views carry every input check and
 feedthrough arc as a table over the input slew, with the derates that the
@@ -106,6 +113,7 @@ scripts installed where `$PDK_ROOT` and `$FLOW_HOME` point.
 | `make handoff`, `make handoff-NAME` | the hand-off of every level and of A1 (`ring_stop_a1`): GDS, LEF, Liberty and parasitics at the slow, typical and fast corners, netlist, and constraints of each mode |
 | `make model` | the protocol models, outside CI |
 | `make views-NAME` | one level to GDS and its hand-off views, each stage redone only when its inputs change |
+| `make gds-extent`, `make gds-extent-NAME` | every layer of each level's final GDS, A1's included, against its outline; fails on any shape or label past it |
 | `make reset-check`, `make scan-check LEVEL=NAME` | the four-state reset simulation and the scan shift simulation, on the final netlists |
 | `make flat-timing` | flat timing of the routed top with every partition's netlist and parasitics |
 | `make equivalence-NAME-final` | proof of a level's final netlist against its RTL |
