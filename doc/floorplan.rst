@@ -671,7 +671,8 @@ With the rows inside the outline (section Rows and abstracts) the lane's
 band has one row fewer, and its detailed route stalls at the data SRAMs'
 upper corners: 1,773 violations are left after the change stage, where the
 release left none (run outline-01). A wider pin strip beside the data
-SRAMs helped most in trials (22 left at 2.5 um), and none closed.
+SRAMs helped most in trials (22 left at 2.5 um and 19 at 2.75 um, against
+1,773 at 1.5 um), and none closed.
 
 Flat timing
 -----------

@@ -77,7 +77,9 @@ where release 1.0's route left about 80 for the change stage to mend.
 The band above the SRAMs has lost one of its 52 rows. The lane's route has
 been this close to the edge before (runs ring_lane-22 and ring_lane-23
 stopped with 915 and 2,163), so no single cause was shown. Trials on copies
-of the flow, none committed, gave these counts:
+of the flow, none committed, gave these counts. A wider strip without cells
+beside the data SRAMs' pin edges helped most, and every trial kept the
+lane's pins where they were, but none closed:
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +104,7 @@ of the flow, none committed, gave these counts:
      - not run
    * - pin strip 2.75 um
      - 982
-     - 589 after the first mend, not finished
+     - 19
    * - pin strip 3.0 um
      - 763
      - 258 after the first mend, not finished
