@@ -75,3 +75,20 @@ pin-check: $(foreach level,$(LEVELS),build/$(level)/final/$(level).lef)
 	$(foreach level,$(LEVELS),python3 scripts/lef_pins.py compare flow/pins/$(level).pins \
 	  build/$(level)/final/$(level).lef $(foreach pattern,$(pins_changed_$(level)),--changed '$(pattern)') || status=1;) \
 	exit $$status
+
+# Extent of each level's final GDS against its outline, the die area of
+# its final DEF, revision A1 included
+extent_designs := $(foreach level,$(LEVELS),$(level):$(level)) ring_stop_a1:ring_stop
+extent_files = build/$(1)/final/$(2).gds build/$(1)/final/$(2).def
+
+.PHONY: gds-extent
+gds-extent:
+	$(PYTHON_EXE) scripts/gds_extent.py $(foreach pair,$(extent_designs),$(call extent_files,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))
+
+define gds_extent
+.PHONY: gds-extent-$(1)
+gds-extent-$(1):
+	$(PYTHON_EXE) scripts/gds_extent.py $(call extent_files,$(1),$(2))
+endef
+
+$(foreach pair,$(extent_designs),$(eval $(call gds_extent,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))

@@ -478,80 +478,8 @@ face_block_pins $queues north tile_eject* $floor_y
 set frozen [place_pins_from_table flow/pins/ring_stop.pins {clk rst_n scan_en scan_in* scan_out* reg_*}]
 puts "floorplan: $frozen south-edge pins placed as in release 1.0"
 
-# Keep the top's M2 and M3 wires off the partitions' edges. The partitions'
-# rails and via pads stand up to 23 nm past their outlines, which their
-# hand-off LEFs, clipped to the outlines, do not show, and three top wires
-# that the router ran along the edges came within 20 nm of them corner to
-# corner (deck rules M2.S.6 and M3.S.6, run ring_stop-16). A guard strip
-# along each edge, open in front of the partitions' own pins on that layer,
-# keeps those wires a strip and a spacing away.
-proc guard_partition_edges {layers width} {
-  set guard [dbu $width]
-  set count 0
-  foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    foreach layer_name $layers {
-      set layer [[ord::get_db] getTech]
-      set layer [$layer findLayer $layer_name]
-      # the spans of this layer's pins that meet each edge, widened by the guard
-      set openings [dict create south {} north {} west {} east {}]
-      foreach iterm [$inst getITerms] {
-        foreach mpin [[$iterm getMTerm] getMPins] {
-          foreach geometry [$mpin getGeometry] {
-            if {[$geometry getTechLayer] ne $layer} {
-              continue
-            }
-            set px0 [expr {$x0 + [$geometry xMin]}]
-            set py0 [expr {$y0 + [$geometry yMin]}]
-            set px1 [expr {$x0 + [$geometry xMax]}]
-            set py1 [expr {$y0 + [$geometry yMax]}]
-            if {$py0 <= $y0} { dict lappend openings south [list [expr {$px0 - $guard}] [expr {$px1 + $guard}]] }
-            if {$py1 >= $y1} { dict lappend openings north [list [expr {$px0 - $guard}] [expr {$px1 + $guard}]] }
-            if {$px0 <= $x0} { dict lappend openings west [list [expr {$py0 - $guard}] [expr {$py1 + $guard}]] }
-            if {$px1 >= $x1} { dict lappend openings east [list [expr {$py0 - $guard}] [expr {$py1 + $guard}]] }
-          }
-        }
-      }
-      foreach {edge from to across0 across1} [list \
-          south [expr {$x0 - $guard}] [expr {$x1 + $guard}] [expr {$y0 - $guard}] $y0 \
-          north [expr {$x0 - $guard}] [expr {$x1 + $guard}] $y1 [expr {$y1 + $guard}] \
-          west $y0 $y1 [expr {$x0 - $guard}] $x0 \
-          east $y0 $y1 $x1 [expr {$x1 + $guard}]] {
-        # the strip between the openings
-        set start $from
-        foreach opening [lsort -integer -index 0 [dict get $openings $edge]] {
-          lassign $opening low high
-          if {$low > $start} {
-            if {$edge in {south north}} {
-              odb::dbObstruction_create [block] $layer $start $across0 $low $across1
-            } else {
-              odb::dbObstruction_create [block] $layer $across0 $start $across1 $low
-            }
-            incr count
-          }
-          set start [expr {max($start, $high)}]
-        }
-        if {$start < $to} {
-          if {$edge in {south north}} {
-            odb::dbObstruction_create [block] $layer $start $across0 $to $across1
-          } else {
-            odb::dbObstruction_create [block] $layer $across0 $start $across1 $to
-          }
-          incr count
-        }
-      }
-    }
-  }
-  puts "guard_partition_edges: $count strips on $layers, $width um wide"
-}
-guard_partition_edges $edge_guard_layers $edge_guard
+# Take out the rows on the south and north edges
+remove_edge_rows
 
 # Check and save
 check_macros $planned

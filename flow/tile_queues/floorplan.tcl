@@ -346,6 +346,9 @@ foreach port [ports_matching {scan_in* scan_out*}] {
 spread_pins $added_scan west $edge_layer 10.5 30.0
 spread_pins [ports_matching rst] west $edge_layer [expr {$core_height - 10.0}] [expr {$core_height - 0.5}]
 
+# Take out the rows on the south and north edges
+remove_edge_rows
+
 # Check and save
 check_macros $planned
 check_supplies floorplan
