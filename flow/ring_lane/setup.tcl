@@ -41,7 +41,10 @@ set sram_lift 0.024
 # The data SRAMs have a pin on every M4 track over a third of their height.
 # A strip without cells beyond the halo on that side leaves the router room
 # to take them up to M5, and keeps their hold buffers from crowding there.
-set pin_strip 1.5
+# With the edge rows out of the band above the SRAMs, 1.5 um left 1,773
+# violations after the change stage at the SRAMs' upper corners, and 2.5 um
+# left 22 (trials of run outline-01).
+set pin_strip 2.5
 set sram_orientations {
   *u_data_low MX
   *u_data_high R180
