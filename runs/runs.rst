@@ -924,3 +924,25 @@ uncommitted.
      - 103,816 routed
      -
      - 9bec11c
+   * - grade-baseline
+     - every level, revision A1 and flat
+     - release 1.0's layouts (clean-build-02) timed at 1.111 ns, sign-off timing only and flat timing; slack fails on every level
+     - lane -0.0247, tile_queues -0.0574, top -0.0590, A1 -0.0632, flat -0.0617 (sign-off)
+     -
+     - +0.0045 to +0.0085 (sign-off)
+     -
+     -
+     - 106,947 routed
+     -
+     - 2987b94
+   * - ring_stop_a1-08
+     - ring_stop, revision A1
+     - A1's route with clock keep-outs on release 1.0's A0, in a separate build folder; 62.6 um of change wire beside clock wires down to 4.3 um
+     -
+     -
+     -
+     -
+     - 3,252 at the notch, as in A0, 0 on the change
+     - 19,043
+     -
+     - f1d75f8
