@@ -53,13 +53,27 @@ set from_top [get_ports {rst stop_id loop_threshold ctl_*}]
 set_input_delay {*}$outside -max 220 $from_top
 set_input_delay {*}$outside -min 0 $from_top
 
+# The loop increment passes straight through the loop count mux to the
+# outgoing flit's loop count bits. Their budgets are set together from the
+# flat paths, which give the through path 210.7 ps in the worst copy at
+# 1.111 ns, so that the lane's 158 ps lie inside it.
+set_input_delay {*}$outside -max 190 [get_ports ctl_loop_increment]
+
 # Arrival header and flags to the allocator
 set arrival [get_ports {arrival_*}]
 set_output_delay {*}$outside -max 940 $arrival
 set_output_delay {*}$outside -min 0 $arrival
 
-# Outgoing flit to the neighbours and the eject chain
+# Outgoing flit to the neighbours and the eject chain, its loop count bits
+# apart
+set flit_loop {}
+foreach side {north south} {
+  for {set bit 8} {$bit < 12} {incr bit} {
+    lappend flit_loop [get_ports "flit_out_$side\[$bit\]"]
+  }
+}
 set_output_delay {*}$outside -max 770 [get_ports {flit_out_north flit_out_south}]
+set_output_delay {*}$outside -max 728 $flit_loop
 set_output_delay {*}$outside -min 0 [get_ports {flit_out_north flit_out_south}]
 
 # Swapped flits from the neighbours

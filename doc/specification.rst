@@ -450,6 +450,12 @@ the lane's own minimum delays take their place. Each budget then keeps up to
      - 0
      - a top register (60 ps) and up to 160 ps of wire from the allocator at
        the west end of the stack to lane 3
+   * - ``ctl_loop_increment``
+     - in
+     - 190
+     - 0
+     - measured at 181 ps on the release layouts at the grade, set with the
+       loop count bits below
    * - ``arrival_*``
      - out
      - 940
@@ -457,12 +463,18 @@ the lane's own minimum delays take their place. Each budget then keeps up to
      - the ring-in register and a port buffer within 136 ps at 1.111 ns. The
        flat paths on the release layouts at the grade leave these outputs
        at 931 ps at the latest, with +10.3 ps into the allocator's selects
-   * - ``flit_out_north``, ``flit_out_south``
+   * - ``flit_out_north[11:8]``, ``flit_out_south[11:8]``
+     - out
+     - 728
+     - 0
+     - the loop count bits, measured at 718 ps. With ``ctl_loop_increment``
+       they leave its through path 158 ps inside the lane, and the flat
+       paths give that path 210.7 ps in the worst copy (run ring_lane-26)
+   * - other ``flit_out_north``, ``flit_out_south`` bits
      - out
      - 770
      - 0
-     - out within 306 ps at 1.111 ns: ``ctl_loop_increment`` (220 ps)
-       through the loop count mux and the port buffers
+     - out within 306 ps at 1.111 ns through the port buffers
    * - ``swap_in_north``, ``swap_in_south``
      - in
      - 390
@@ -479,13 +491,16 @@ the lane's own minimum delays take their place. Each budget then keeps up to
      - 0
      - as the ring ports, in functional mode
 
-The budgets are release 1.0's but for two. The arrival outputs moved from
+The budgets are release 1.0's but for three. The arrival outputs moved from
 990 to 940 ps, because at 1.111 ns the 990 ps budget left the lane 86 ps,
 less than its ring-in register and port buffer take, while the flat path
 into the allocator kept +10.3 ps (run grade-baseline). The ring header's
 minimum of -30 ps takes the hold delay off the net that the arrival clock
 gate and the threshold compare share with the ring-in flops: the top's
 hold buffers there cost 83 ps of setup on both paths at the slow corner.
+At 1.111 ns the loop increment's through path had 86 ps between 220 and
+770 ps, less than its port buffers and mux take, so its two ends take the
+budgets that the flat paths measure.
 
 ``make partition-budgets`` measures each input where it reaches the lane's
 first cell and each output where it must leave its driver, against each

@@ -36,6 +36,13 @@ modes = ["func"]
 input_ns = [0.0, 0.65]
 output_ns = [0.0, 0.65]
 
+# The loop increment and the loop count bits of the outgoing flit share a
+# through path, whose window the flat paths set
+[[timing.port]]
+name = ["ctl_loop_increment"]
+modes = ["func"]
+input_ns = [0.0, 0.19]
+
 [[timing.port]]
 name = ["rst", "stop_id*", "loop_threshold*", "ctl_*"]
 modes = ["func"]
@@ -45,6 +52,11 @@ input_ns = [0.0, 0.22]
 name = ["arrival_*"]
 modes = ["func"]
 output_ns = [0.0, 0.94]
+
+[[timing.port]]
+name = ["flit_out_north[8]", "flit_out_north[9]", "flit_out_north[10]", "flit_out_north[11]", "flit_out_south[8]", "flit_out_south[9]", "flit_out_south[10]", "flit_out_south[11]"]
+modes = ["func"]
+output_ns = [0.0, 0.728]
 
 [[timing.port]]
 name = ["flit_out_*"]
