@@ -30,11 +30,14 @@ module tile_queue
 
   logic                        push;
   logic [FLIT_BITS-1:0]        hold_entry [HOLD_ENTRIES];
+  logic [HOLD_ENTRIES-1:0]     hold_armed;
   logic [HOLD_ENTRIES-1:0]     hold_load;
   logic [HOLD_ENTRIES-1:0]     hold_clk;
   logic                        hold_head;
   logic                        hold_tail;
   logic [1:0]                  hold_count;
+  logic [1:0]                  hold_count_idle;
+  logic [1:0]                  hold_count_push;
   logic                        hold_valid;
   logic                        hold_full;
   logic                        hold_drain;
@@ -59,6 +62,9 @@ module tile_queue
   logic [PREFETCH_ENTRIES-1:0] prefetch_head;
   logic [PREFETCH_ENTRIES-1:0] prefetch_tail;
   logic [PREFETCH_COUNT_BITS-1:0] prefetch_count;
+  logic [PREFETCH_COUNT_BITS-1:0] count_keep;
+  logic [PREFETCH_COUNT_BITS-1:0] count_pop;
+  logic [PREFETCH_ENTRIES-1:0] head_next;
   logic                        prefetch_full;
   logic                        prefetch_spare;
   logic                        prefetch_room;
@@ -67,16 +73,22 @@ module tile_queue
   logic [FLIT_BITS-1:0]        fill_flit;
   logic [PREFETCH_ENTRIES-1:0] oldest_select;
   logic [PREFETCH_ENTRIES-1:0] second_select;
+  logic [PREFETCH_ENTRIES-1:0] oldest_keep;
+  logic [PREFETCH_ENTRIES-1:0] oldest_pop;
+  logic [PREFETCH_ENTRIES-1:0] second_keep;
+  logic [PREFETCH_ENTRIES-1:0] second_pop;
 
   assign push = push_valid & push_ready;
 
   // hold register
 
-  // load each entry straight from the port
+  // Load each entry straight from the port. The tile's valid arrives late
+  // and meets the rest of the enable only at the last gate.
   for (genvar entry = 0; entry < HOLD_ENTRIES; entry++) begin : g_hold
     logic [FLIT_BITS-1:0] stored;
 
-    assign hold_load[entry] = push & (hold_tail == 1'(entry));
+    assign hold_armed[entry] = push_ready & (hold_tail == 1'(entry));
+    assign hold_load[entry] = push_valid & hold_armed[entry];
 
     clock_gate u_gate (
       .clk(clk),
@@ -174,12 +186,7 @@ module tile_queue
     assign prefetch_entry[entry] = stored;
   end
 
-  // present the two oldest entries
-  assign head_valid[0] = prefetch_count != '0;
-  assign head_valid[1] = prefetch_count > PREFETCH_COUNT_BITS'(1);
-  assign oldest_select = prefetch_head & {PREFETCH_ENTRIES{head_valid[0]}};
-  assign second_select = {prefetch_head[PREFETCH_ENTRIES-2:0], prefetch_head[PREFETCH_ENTRIES-1]} & {PREFETCH_ENTRIES{head_valid[1]}};
-
+  // present the two oldest entries, selected by registers
   always_comb begin
     head_flit = '0;
     head_header = '0;
@@ -192,6 +199,10 @@ module tile_queue
 
   // control registers
 
+  // count the held flits with and without a push, and let the push choose
+  assign hold_count_idle = hold_count - 2'(hold_drain);
+  assign hold_count_push = hold_count + 2'd1 - 2'(hold_drain);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       hold_head <= 1'b0;
@@ -199,8 +210,12 @@ module tile_queue
       hold_count <= 2'd0;
     end else begin
       hold_head <= hold_head ^ hold_drain;
-      hold_tail <= hold_tail ^ push;
-      hold_count <= hold_count + 2'(push) - 2'(hold_drain);
+      if (push) begin
+        hold_tail <= !hold_tail;
+        hold_count <= hold_count_push;
+      end else begin
+        hold_count <= hold_count_idle;
+      end
     end
   end
 
@@ -216,19 +231,41 @@ module tile_queue
     end
   end
 
+  // Work out the prefetch count and the head selects of the next cycle
+  // with and without a pop, so that the pop only chooses between them. The
+  // selects are registered, which keeps the count off the head outputs.
+  assign count_keep = prefetch_count + PREFETCH_COUNT_BITS'(fill);
+  assign count_pop = prefetch_count + PREFETCH_COUNT_BITS'(fill) - PREFETCH_COUNT_BITS'(1);
+  assign head_next = {prefetch_head[PREFETCH_ENTRIES-2:0], prefetch_head[PREFETCH_ENTRIES-1]};
+  assign oldest_keep = prefetch_head & {PREFETCH_ENTRIES{count_keep != '0}};
+  assign oldest_pop = head_next & {PREFETCH_ENTRIES{count_pop != '0}};
+  assign second_keep = head_next & {PREFETCH_ENTRIES{count_keep > PREFETCH_COUNT_BITS'(1)}};
+  assign second_pop = {head_next[PREFETCH_ENTRIES-2:0], head_next[PREFETCH_ENTRIES-1]} & {PREFETCH_ENTRIES{count_pop > PREFETCH_COUNT_BITS'(1)}};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       prefetch_head <= PREFETCH_ENTRIES'(1);
       prefetch_tail <= PREFETCH_ENTRIES'(1);
       prefetch_count <= '0;
+      head_valid <= 2'b00;
+      oldest_select <= '0;
+      second_select <= '0;
     end else begin
-      if (pop) begin
-        prefetch_head <= {prefetch_head[PREFETCH_ENTRIES-2:0], prefetch_head[PREFETCH_ENTRIES-1]};
-      end
       if (fill) begin
         prefetch_tail <= {prefetch_tail[PREFETCH_ENTRIES-2:0], prefetch_tail[PREFETCH_ENTRIES-1]};
       end
-      prefetch_count <= prefetch_count + PREFETCH_COUNT_BITS'(fill) - PREFETCH_COUNT_BITS'(pop);
+      if (pop) begin
+        prefetch_head <= head_next;
+        prefetch_count <= count_pop;
+        head_valid <= {count_pop > PREFETCH_COUNT_BITS'(1), count_pop != '0};
+        oldest_select <= oldest_pop;
+        second_select <= second_pop;
+      end else begin
+        prefetch_count <= count_keep;
+        head_valid <= {count_keep > PREFETCH_COUNT_BITS'(1), count_keep != '0};
+        oldest_select <= oldest_keep;
+        second_select <= second_keep;
+      end
     end
   end
 
@@ -239,18 +276,25 @@ module tile_queue
     localparam int COUNT_BITS = $clog2(QUEUE_DEPTH) + 1;
 
     logic [COUNT_BITS-1:0] queue_count;
-    logic [COUNT_BITS-1:0] queue_next;
+    logic [COUNT_BITS-1:0] count_idle;
+    logic [COUNT_BITS-1:0] count_push;
     logic                  ready_flag;
 
-    assign queue_next = queue_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+    // Count with and without a push from the registered state. The tile's
+    // valid arrives late in the cycle, so it only chooses between the two.
+    assign count_idle = queue_count - COUNT_BITS'(pop);
+    assign count_push = queue_count + COUNT_BITS'(1) - COUNT_BITS'(pop);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         queue_count <= '0;
         ready_flag <= 1'b0;
+      end else if (push) begin
+        queue_count <= count_push;
+        ready_flag <= count_push != COUNT_BITS'(QUEUE_DEPTH);
       end else begin
-        queue_count <= queue_next;
-        ready_flag <= queue_next != COUNT_BITS'(QUEUE_DEPTH);
+        queue_count <= count_idle;
+        ready_flag <= count_idle != COUNT_BITS'(QUEUE_DEPTH);
       end
     end
 
