@@ -880,3 +880,25 @@ uncommitted.
      - 106,947 routed
      -
      - 103c95d
+   * - tile_queues-22
+     - tile_queues
+     - 900 MHz grade, late inputs at the last gate, synthesis constraints tightened; sign-off timing at both grades, PASS at 1.111 ns; outline 187.866 um wide, over the die's 187.056 um
+     - +0.0007 (+0.0488 sign-off at 1.111 ns)
+     - 0 (0 sign-off)
+     - +0.006 (+0.0082 sign-off)
+     - 2,155
+     - 0
+     - 31,223
+     - 25,184
+     - 7fb49f6
+   * - tile_queues-23
+     - tile_queues
+     - as tile_queues-22 with the inject selects at their budget in synthesis; outline 186.624 um; final -0.0817 on the static timer at 1.111 ns; trial, not kept
+     - -0.1136
+     - -46.15
+     - +0.009
+     - 9,737
+     -
+     - 28,997
+     - 24,934
+     - uncommitted
