@@ -42,9 +42,10 @@ set sram_lift 0.024
 # A strip without cells beyond the halo on that side leaves the router room
 # to take them up to M5, and keeps their hold buffers from crowding there.
 # With the edge rows out of the band above the SRAMs, 1.5 um left 1,773
-# violations after the change stage at the SRAMs' upper corners, and 2.5 um
-# left 22 (trials of run outline-01).
-set pin_strip 2.5
+# violations after the change stage at the SRAMs' upper corners, 2.5 um
+# 1,101 and 2.75 um 25 on the grade's netlist, and 3.0 um none (run
+# ring_lane-27).
+set pin_strip 3.0
 set sram_orientations {
   *u_data_low MX
   *u_data_high R180
