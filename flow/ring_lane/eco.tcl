@@ -76,8 +76,10 @@ foreach relay $relays {
 # Split slow scan enable nets
 # The tree that the repairs built for the scan enable can leave 20 flops on
 # one buffer, which sign-off read at 0.351 ns of slew against 0.32 ns (run
-# ring_lane-25). Such a net over the target gets a second buffer beside its
-# western half of the pins, and both nets are routed again with the relays.
+# ring_lane-25), or nine inverters on one INVx1, read at 0.401 ns (run
+# ring_lane-27). Such a net over the target, whatever its loads, gets a
+# second buffer beside its western half of the pins, and both nets are
+# routed again with the relays.
 # The enable is released from its case analysis while the slews are read,
 # since the timer propagates no transition on a net held constant.
 unset_case_analysis [get_ports scan_en]
@@ -94,9 +96,8 @@ while {[llength $pending]} {
       continue
     }
     set inst [$pin getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
       lappend pending [[$inst findITerm Y] getNet]
-      continue
     }
     set name [string map {[ \\[ ] \\]} [$inst getName]/[[$pin getMTerm] getName]]
     set load [get_pins -quiet $name]
