@@ -78,8 +78,9 @@ foreach relay $relays {
 # one buffer, which sign-off read at 0.351 ns of slew against 0.32 ns (run
 # ring_lane-25), or nine inverters on one INVx1, read at 0.401 ns (run
 # ring_lane-27). Such a net over the target, whatever its loads, gets a
-# second buffer beside its western half of the pins, and both nets are
-# routed again with the relays.
+# second buffer beside its western half of the pins and a driver of at
+# least four times the unit drive, and both nets are routed again with the
+# relays. With the split alone the nine inverters still read 0.331 ns.
 # The enable is released from its case analysis while the slews are read,
 # since the timer propagates no transition on a net held constant.
 unset_case_analysis [get_ports scan_en]
@@ -124,6 +125,20 @@ while {[llength $pending]} {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $leaf
+
+  # drive the remaining half from a cell of four times the unit drive
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set driver_inst [$driver getInst]
+    if {[regexp {^(INV|BUF)x([0-9]+)_(.*)$} [[$driver_inst getMaster] getName] -> kind drive rest] && $drive < 4} {
+      set stronger [[ord::get_db] findMaster ${kind}x4_$rest]
+      if {$stronger ne "NULL"} {
+        $driver_inst swapMaster $stronger
+        $driver_inst setPlacementStatus PLACED
+        lappend relay_nets [[$driver_inst findITerm A] getNet]
+      }
+    }
+  }
   $buffer setLocation [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
