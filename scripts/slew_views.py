@@ -17,9 +17,11 @@ group whose related pin is a data input (setup, hold, recovery, removal or
 combinational), each scalar constraint becomes a table over
 constrained_pin_transition, and each delay or transition table over the
 output load becomes a table over input_net_transition and that load. Any
-other number that differs between the copies stops the join, as does a copy
-with other lines, since the view would then depend on the input slew in a
-way that no table here carries.
+other number may differ between the copies by the timer's merging of slews
+alone, by at most 2 ps, or by at most 10 ps, where the line takes its
+largest value over the copies; more stops the join, as does a copy with
+other lines, since the view would then depend on the input slew in a way
+that no table here carries.
 """
 
 import re
@@ -29,7 +31,8 @@ NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 CHECKS = ("setup_", "hold_", "recovery_", "removal_", "skew_", "non_seq_")
 CONSTRAINT_TEMPLATE = "view_input_slew"
 DELAY_TEMPLATE = "view_input_slew_delay"
-TOLERANCE = 2.0  # ps, for lines outside the joined tables
+TOLERANCE = 2.0  # ps, for lines outside the joined tables that keep the first copy
+LATEST = 10.0  # ps, for lines outside them that take the largest value
 LIGHTER = 0.5  # ps that a derated check may read lighter than the view's, for rounding
 
 
@@ -142,6 +145,7 @@ def main(argv):
 
     corrections = []
     out = []
+    placed = {}  # output line of each base line copied as it is
     templates = {}  # load index of each delay table joined -> its template's name
     stack = []  # open groups: (kind, header)
     timing_type = None
@@ -232,6 +236,7 @@ def main(argv):
                     n += 4
                     continue
             stack.append((kind, argument))
+            placed[n] = len(out)
             out.append(line)
             n += 1
             continue
@@ -241,6 +246,7 @@ def main(argv):
             kind, _ = stack.pop()
             if kind == "pin":
                 in_pin = None
+            placed[n] = len(out)
             out.append(line)
             if kind == "lu_table_template":
                 template_end = len(out)
@@ -252,6 +258,7 @@ def main(argv):
         match = re.match(r'related_pin\s*:\s*"([^"]*)"\s*;', stripped)
         if match:
             related_pin = match.group(1)
+        placed[n] = len(out)
         out.append(line)
         n += 1
 
@@ -259,20 +266,30 @@ def main(argv):
         fail("the view ends inside a group")
     # Elsewhere the copies may differ only by the timer's merging of slews at
     # a gate that a data input shares with a clock path, which moves a
-    # clock-to-output arc by a fraction of a picosecond. Those lines keep the
-    # first copy's values, as a view written at its slew alone would; a
-    # larger difference stops the join.
+    # clock-to-output arc. Within TOLERANCE those lines keep the first copy's
+    # values, as a view written at its slew alone would. Up to LATEST they
+    # take each number's largest value over the copies, the clock-to-output
+    # at the worst input slew, which is safe for setup and up to that
+    # difference light for hold. A larger difference stops the join.
     left = sorted(changed_lines - handled)
     worst = 0.0
+    latest = 0
     for number in left:
         first = [float(x) for x in NUMBER.findall(base[number])]
+        spread = 0.0
         for lines in copies[1:]:
             other = [float(x) for x in NUMBER.findall(lines[number])]
-            worst = max([worst] + [abs(a - b) for a, b in zip(first, other)])
-    if worst > TOLERANCE:
+            spread = max([spread] + [abs(a - b) for a, b in zip(first, other)])
+        worst = max(worst, spread)
+        if spread > TOLERANCE and spread <= LATEST and number in placed:
+            values = [[float(x) for x in NUMBER.findall(c[number])] for c in copies]
+            largest = iter(max(column) for column in zip(*values))
+            out[placed[number]] = NUMBER.sub(lambda m: f"{next(largest):.5f}", base[number])
+            latest += 1
+    if worst > LATEST:
         line = left[0]
         fail(f"{len(left)} lines differ between the copies outside the tables joined here, "
-             f"by up to {worst:.3f}, over the {TOLERANCE} allowed; first line {line + 1}: {base[line].strip()}")
+             f"by up to {worst:.3f}, over the {LATEST} allowed; first line {line + 1}: {base[line].strip()}")
     if converted == 0 or not corrections:
         fail("no input check was found")
     if template_end is None:
@@ -302,7 +319,8 @@ def main(argv):
         handle.write("\n".join(out))
     print(f"slew-views: wrote {output}, {converted} tables over {len(slews)} input slews "
           f"({', '.join(f'{s:g}' for s in slews)} ps); {len(left)} other lines differ by up to "
-          f"{worst:.3f} ps and keep the first copy's values; the derates add "
+          f"{worst:.3f} ps, {latest} of them over {TOLERANCE:g} ps with their largest values and the "
+          f"rest with the first copy's; the derates add "
           f"{sum(corrections) / len(corrections):.1f} ps to a check on average and up to {max(corrections):.1f}")
 
 
