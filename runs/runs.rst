@@ -968,3 +968,36 @@ uncommitted.
      - 28,997
      - 24,934
      - uncommitted
+   * - ring_lane-27
+     - ring_lane
+     - release 1.1's lane at the grade: release 1.0's budgets but three, rows inside the outline, 3.0 um pin strip, scan enable split with a stronger driver; sign-off timing only
+     - +0.0220 at 1.111 ns, +0.0870 at 1.176 ns (sign-off)
+     - 0 (sign-off)
+     - +0.0043 (sign-off)
+     -
+     - 0
+     - 14,004
+     -
+     - 3a3aab9
+   * - tile_queues-24
+     - tile_queues
+     - run tile_queues-22's RTL at release 1.0's width, seven chains, rows inside the outline; starts at 53.5%; not a candidate
+     - -0.0769 at 1.111 ns, -0.0119 at 1.176 ns (sign-off)
+     -
+     - +0.0035 (sign-off)
+     -
+     - 16
+     - 34,073
+     -
+     - 83a89ca
+   * - release-1.1-build-01
+     - every level, revision A1 and flat
+     - every release 1.1 change built together; sign-off timing at both grades; A1 derived again (8 spares, XOR empty, proved); flat -0.0257 at 900 MHz, +0.0393 at 850 MHz
+     - top -0.0177, A1 -0.0176 at 1.111 ns; +0.0473 and +0.0474 at 1.176 ns (sign-off)
+     -
+     - +0.0127 (sign-off)
+     -
+     - top 0 and 3,252 at the notch
+     - 110,520 routed
+     -
+     - 83a89ca

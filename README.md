@@ -5,66 +5,66 @@ accelerator to four parallel unidirectional rings of 64 stops. Each ring
 carries one 540-bit flit per cycle. A flit that loses its output swaps to an
 adjacent ring through a swap buffer or deflects around the loop, and swap
 reservations and an injection throttle keep every flit moving. The design is
-in ASAP7 at 850 MHz, as four hardened lane partitions (`ring_lane`), one queue
-partition (`tile_queues`) with 18 SRAMs and a top level (`ring_stop`).
+in ASAP7 at 850 MHz, and from release 1.1 also at a 900 MHz speed grade, as
+four hardened lane partitions (`ring_lane`), one queue partition
+(`tile_queues`) with 18 SRAMs and a top level (`ring_stop`).
 
 ## Status
 
-The RTL is frozen (commit 49e9fa8). One later change, commit 6c75e72,
-drives the contested south grants of swap buffers 1 and 2 through kept
-buffer cells so that the revision A1 change can be wired by metal alone; it
-leaves the function as it was.
+**Release 1.0** is commit 327273b (its record is `runs/release-1.0.rst`),
+an 850 MHz part. Its design was signed off as a whole later, at commit
+103c95d (run clean-build-02): one `make signoff` from an empty build folder
+gave `SIGNOFF PASS` for ring_lane, tile_queues, ring_stop and ring_stop_a1,
+every own check passed, and the release bars passed on the same build. Its
+figures are in the second table below.
 
-**The design is signed off as a whole** (run clean-build-02, commit
-103c95d). From an empty build folder, one `make signoff` built every level
-and revision A1 and gave `SIGNOFF PASS` for ring_lane, tile_queues,
-ring_stop and ring_stop_a1. Every one of the project's own checks then
-passed: reset-check, flat-timing (+3.3 ps of setup at the slow corner),
-a1-margin (331.3 ps), spare coverage of every final layout, check-floorplan,
-slvt-share (4.8%), the scan shift of every chain, the equivalence proofs of
-the four final netlists, a1-spares (6 and 4), a1-xor (17 layers, every XOR
-empty) and A1's spare coverage. `signoff/pending` is empty. That run wrote
-the sign-off figures to `runs/signoff.csv` (`--record`). The sign-off
-command was then run on the same build with the release bars
-(`--release`), and gave the four `SIGNOFF PASS` lines again (29, 29, 30 and
-31 checks), the record check among them.
+**Release 1.1 is not named yet, and nothing of it is signed off.** It adds
+the 900 MHz grade (1.111 ns) and the corrections of the release review, as
+a new layout of every level that is signed off at both grades. The table
+below is from the build of commit 83a89ca (scripts) in the main build
+folder, timed by the sign-off command with `--only timing` at each grade
+(runs grade-baseline, ring_lane-27, tile_queues-24 and release-1.1-build-01).
 
-tile_queues' spare reach, the last open item, is closed in its change
-stage. After the routed repairs, it moves a nearby spare set into the
-free rows nearest to the least covered point and routes the set's nets
-again (run tile_queues-21). One set moved, into the gap between two header
-SRAMs at the middle of the south edge. Every type then lies within
-21.2 um of every point, against 28.9 um before. No other cell moved.
-Four earlier trials held sets in place from placement or the clock tree
-on. They cost flow setup or flat timing, and none was kept (runs
-tile_queues-17 and tile_queues-20).
+| Level | 850 MHz setup at SS | 900 MHz setup at SS | Hold at FF | Release 1.0 at 900 MHz | State |
+|---|---|---|---|---|---|
+| ring_lane | +0.0870 ns | +0.0220 ns | +0.0043 ns | -0.0247 ns | timing passes at both grades; 0 router violations |
+| tile_queues | -0.0119 ns | -0.0769 ns | +0.0035 ns | -0.0574 ns | open: inject selects to `inject_flit`, 16 router violations, starts at 53.5% against 52% |
+| ring_stop (A0) | +0.0473 ns | -0.0177 ns | +0.0127 ns | -0.0590 ns | open: one endpoint, `tile_inject_valid[0]` into tile_queues |
+| ring_stop (A1) | +0.0474 ns | -0.0176 ns | +0.0127 ns | -0.0632 ns | derived again on the new A0 with 8 spares; XOR empty; proved equal to the A1 RTL |
+| flat, func | +0.0393 ns | -0.0257 ns | +0.0060 ns | -0.0617 ns | open at 900 MHz: two paths inside tile_queues |
 
-Since that run the scan chains are rebalanced within the same twelve port
-pairs (run scan-01): one chain a lane, and seven chains through the top's
-own clk flops into tile_queues, so the longest chain falls from 4,987 to
-2,772 flops. Every level was built again to its views, and its scan check,
-floorplan check, equivalence proofs, sign-off slack and flat timing pass.
-No whole sign-off has been run on these layouts, and revision A1 cannot
-yet be derived from the new A0, because its change script no longer finds
-the north grant's gate in the resynthesized allocator.
+What release 1.1 has so far:
 
-Run outline-01 starts every level's rows one row inside its outline, so
-that no shape of any GDS lies past it, and writes the partitions' LEFs
-without clipping. On its layouts every GDS passes `make gds-extent`, but
-the lane's detailed route no longer closes (1,773 violations left) and the
-top misses setup on `tile_inject_valid[0]` in the flow by 44.7 ps, so
-those layouts are not signed off ([run record](runs/outline-01.rst)).
+- Constraints, sign-off configurations and timing views for both grades;
+  `make signoff` runs the sign-off command on all eight configurations, and
+  flat timing and the A1 margin at both grades.
+- The layout closes at the grade. The lane meets it with release 1.0's
+  budgets but three, derived again in the specification (run ring_lane-27).
+  tile_queues' late tile inputs meet only the last gate (run
+  tile_queues-22), but at release 1.0's width the block does not close yet
+  (run tile_queues-24).
+- Every level's rows start one row inside its outline, so no shape of any
+  GDS lies past it (`make gds-extent`, run outline-01); the partitions'
+  LEFs are unclipped and the top has no guard strips.
+- Every pin stays where release 1.0 has it (`make pin-check`): the lane
+  keeps its second chain's slots free, tile_queues holds its width, and the
+  top places its south-edge ports from release 1.0's pin table.
+- Scan chains are rebalanced: the longest holds 2,772 flops instead of
+  4,987 (run scan-01).
+- A1's change takes the north bid from a kept buffer, so it no longer
+  depends on how synthesis folds the grant logic, and its route keeps off
+  the tracks beside clock wires, which had slowed A0's lane clock root by
+  4.3 ps in release 1.0's A1 (run ring_stop_a1-08).
+- `make slvt-share` counts the final layouts.
 
-Release 1.0 is commit 327273b (its record is `runs/release-1.0.rst`).
-Since then the partitions' timing views carry every input check and
-feedthrough arc as a table over the input slew, with the derates that the
-timer leaves out of a view. tile_queues trims its input hold chains to
-40 ps of setup (commit 792506b) and moves spare sets on its routed layout
-(commit c1b3104).
+`signoff/pending` lists what is open. No whole sign-off has been run on
+release 1.1's layouts, and `runs/signoff.csv` still holds release 1.0's
+figures.
 
-The figures in the tables come from run clean-build-02 at commit 103c95d,
-whose level runs are named in them. ring_lane's layout and figures are
-those of release 1.0 (run ring_lane-24).
+### Release 1.0
+
+The figures below come from run clean-build-02 at commit 103c95d, whose
+level runs are named in them.
 
 | Level | Run | Scripts | Sign-off | Setup WNS at SS (ns) | Hold WNS at FF (ns) | Cells | IR drop | Open |
 |---|---|---|---|---|---|---|---|---|
@@ -118,13 +118,15 @@ scripts installed where `$PDK_ROOT` and `$FLOW_HOME` point.
 |---|---|
 | `make -j 3 ci` | the test command: function checks of every level (lock, design, bench, mutants, coverage), the lane through placement, equivalence of the placed lane, early sign-off of every level and the floorplan check |
 | `make` | synthesis, equivalence and placement of every level |
-| `make signoff` | every level's hand-off and revision A1's, the sign-off command on each, and the project's own checks (`make signoff-own`), outside CI; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level's hand-off and revision A1's, the sign-off command on each at both grades (eight configurations), and the project's own checks (`make signoff-own`), outside CI; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff`, `make handoff-NAME` | the hand-off of every level and of A1 (`ring_stop_a1`): GDS, LEF, Liberty and parasitics at the slow, typical and fast corners, netlist, and constraints of each mode |
 | `make model` | the protocol models, outside CI |
 | `make views-NAME` | one level to GDS and its hand-off views, each stage redone only when its inputs change |
 | `make gds-extent`, `make gds-extent-NAME` | every layer of each level's final GDS, A1's included, against its outline; fails on any shape or label past it |
 | `make reset-check`, `make scan-check LEVEL=NAME` | the four-state reset simulation and the scan shift simulation, on the final netlists |
-| `make flat-timing` | flat timing of the routed top with every partition's netlist and parasitics |
+| `make flat-timing` | flat timing of the routed top with every partition's netlist and parasitics, at both grades |
+| `make pin-check`, `make gds-extent` | every level's LEF pins against release 1.0's, and every final GDS against its outline |
+| `make partition-budgets` | a partition's port budgets measured on the flat die (`BUDGET_PARTITION`) |
 | `make equivalence-NAME-final` | proof of a level's final netlist against its RTL |
 | `make a1-src`, `make a1-bench` | the revision A1 copy of the RTL and testbench, and its testbench runs |
 | `make a1`, `make equivalence-ring_stop_a1-final`, `make a1-checks` | revision A1 of the top from A0's final database, its proof against the A1 RTL, and its spare count, XOR against A0 and spare coverage |
