@@ -2,6 +2,9 @@
 include = ["signoff/ring_stop_900.limits.toml", "signoff/ring_stop.common.toml"]
 design = "designs/ring_stop_a1.json"
 
+# The workload runs clk at the grade's period
+power.workload = "test=workload +period_ns=1.111"
+
 # A0's final top and the partitions' hand-off, which a run can name
 # elsewhere (-D lane=...)
 [vars]
