@@ -3,18 +3,34 @@ ring_lane,bench_cycles,2400
 ring_lane,bench_eject_flits_per_cycle,1
 ring_lane,bench_inject_flits_per_cycle,1
 ring_lane,bench_ring_flits_per_cycle,4
-ring_lane,cell_area_um2,1954.35
-ring_lane,core_area_um2,6422.11
+ring_lane,cell_area_um2,1974.31
+ring_lane,core_area_um2,6365.28
 ring_lane,die_area_um2,6422.11
 ring_lane,excepted_endpoints,0
 ring_lane,exceptions,2
-ring_lane,hold_slack_ns,0.004699
+ring_lane,hold_slack_ns,0.004267
 ring_lane,period_ns,1.176
-ring_lane,power_mw,21.1118
-ring_lane,setup_slack_ns,0.040335
+ring_lane,power_mw,21.3295
+ring_lane,setup_slack_ns,0.087039
 ring_lane,synth_cells,8295
-ring_lane,timed_endpoints,15442
-ring_lane,wire_length_um,248138
+ring_lane,timed_endpoints,15439
+ring_lane,wire_length_um,252370
+ring_lane_900,bench_cycles,2400
+ring_lane_900,bench_eject_flits_per_cycle,1
+ring_lane_900,bench_inject_flits_per_cycle,1
+ring_lane_900,bench_ring_flits_per_cycle,4
+ring_lane_900,cell_area_um2,1974.31
+ring_lane_900,core_area_um2,6365.28
+ring_lane_900,die_area_um2,6422.11
+ring_lane_900,excepted_endpoints,0
+ring_lane_900,exceptions,2
+ring_lane_900,hold_slack_ns,0.004267
+ring_lane_900,period_ns,1.111
+ring_lane_900,power_mw,22.4984
+ring_lane_900,setup_slack_ns,0.022039
+ring_lane_900,synth_cells,8295
+ring_lane_900,timed_endpoints,15439
+ring_lane_900,wire_length_um,252370
 ring_stop,bench_cycles,2400
 ring_stop,bench_eject_flits_per_cycle,1
 ring_stop,bench_inject_flits_per_cycle,1
