@@ -33,7 +33,9 @@ module register_file
   output logic                       config_enable,
   output logic [STOP_BITS-1:0]       config_stop_id,
   output logic [LOOP_BITS-1:0]       config_loop_threshold,
-  output logic [STARVATION_BITS-1:0] config_starvation_threshold
+  output logic [STARVATION_BITS-1:0] config_starvation_threshold,
+  output logic                       decision_enable,
+  output logic [STOP_BITS-1:0]       decision_stop_id
 );
 
   localparam logic [11:0] ADDRESS_CONTROL = 12'h000;
@@ -158,6 +160,20 @@ module register_file
       config_stop_id <= control_stop_id;
       config_loop_threshold <= loop_threshold;
       config_starvation_threshold <= starvation_threshold;
+    end
+  end
+
+  // The lanes compare a flit's destination with config_stop_id as they take
+  // it, and the allocator and the throttle decide for it one cycle later.
+  // Give those a copy one cycle behind, so that every flit and token of one
+  // cycle is decided under the setting that the lanes compared it with.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decision_enable <= 1'b0;
+      decision_stop_id <= '0;
+    end else begin
+      decision_enable <= config_enable;
+      decision_stop_id <= config_stop_id;
     end
   end
 

@@ -63,6 +63,8 @@ module ring_stop
   logic [STOP_BITS-1:0] config_stop_id;
   logic [LOOP_BITS-1:0] config_loop_threshold;
   logic [STARVATION_BITS-1:0] config_starvation_threshold;
+  logic decision_enable;
+  logic [STOP_BITS-1:0] decision_stop_id;
 
   logic [LANES-1:0] arrival_valid;
   logic [LANES-1:0][HEADER_BITS-1:0] arrival_header;
@@ -301,8 +303,8 @@ module ring_stop
   ring_allocator u_allocator (
     .clk(clk),
     .rst(core_reset),
-    .enable(config_enable),
-    .stop_id(config_stop_id),
+    .enable(decision_enable),
+    .stop_id(decision_stop_id),
     .arrival_valid(arrival_valid),
     .arrival_header(arrival_header),
     .arrival_here(arrival_here),
@@ -342,8 +344,8 @@ module ring_stop
   throttle_control u_throttle (
     .clk(clk),
     .rst(core_reset),
-    .enable(config_enable),
-    .stop_id(config_stop_id),
+    .enable(decision_enable),
+    .stop_id(decision_stop_id),
     .starvation_threshold(config_starvation_threshold),
     .throttle_in_valid(throttle_in_valid),
     .throttle_in_stop(throttle_in_stop),
@@ -401,7 +403,9 @@ module ring_stop
     .config_enable(config_enable),
     .config_stop_id(config_stop_id),
     .config_loop_threshold(config_loop_threshold),
-    .config_starvation_threshold(config_starvation_threshold)
+    .config_starvation_threshold(config_starvation_threshold),
+    .decision_enable(decision_enable),
+    .decision_stop_id(decision_stop_id)
   );
 
   // The top's own chains are stitched after synthesis. Its clk flops go

@@ -88,7 +88,9 @@ module throttle_control
   end
 
   // The counters see the allocator's flags one cycle late, which keeps
-  // them off the decision path. The throttle flag is delayed to match.
+  // them off the decision path. The throttle flag is delayed to match. A
+  // wait is taken under the enable of its own cycle, because the counters
+  // clear on the enable of the cycle after it.
   always_ff @(posedge clk) begin
     if (rst) begin
       inject_waiting_delayed <= 1'b0;
@@ -97,9 +99,9 @@ module throttle_control
       buffer_placed_delayed <= '0;
       throttled_delayed <= 1'b0;
     end else begin
-      inject_waiting_delayed <= inject_waiting;
+      inject_waiting_delayed <= enable && inject_waiting;
       inject_placed_delayed <= inject_placed;
-      buffer_waiting_delayed <= buffer_waiting;
+      buffer_waiting_delayed <= enable ? buffer_waiting : '0;
       buffer_placed_delayed <= buffer_placed;
       throttled_delayed <= throttled;
     end
