@@ -20,6 +20,7 @@ module starvation_counter
   logic                       reached;
   logic                       nearly_reached;
   logic                       count_now_reached;
+  logic                       threshold_zero;
   logic                       at_count;
   logic                       at_count_plus_one;
   logic                       at_count_plus_two;
@@ -51,8 +52,15 @@ module starvation_counter
     end
   end
 
+  // A counter that starts counting compares with the threshold of the
+  // previous cycle, as the registered comparisons do, so that every counter
+  // follows the same threshold in the cycle after a write.
+  always_ff @(posedge clk) begin
+    threshold_zero <= (threshold == '0);
+  end
+
   always_comb begin
-    count_now_reached = (threshold == '0);
+    count_now_reached = threshold_zero;
     if (continuing) begin
       count_now_reached = hold_delayed ? reached : nearly_reached;
     end
