@@ -52,6 +52,7 @@ module register_file
   logic request_seen;
   logic access_start;
   logic access_pending;
+  logic access_performed;
   logic access_write;
   logic [11:0] access_address;
   logic [31:0] access_data;
@@ -75,7 +76,7 @@ module register_file
   // synchronize the request level
   sync_level u_request_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(1'b0),
     .level_in(request_level),
     .level_out(request_seen)
   );
@@ -89,21 +90,29 @@ module register_file
     end
   end
 
-  // A core reset clears the acknowledge, so a request that is still high
-  // afterwards is performed again against the reset values.
+  // start an access once for each request
   assign access_start = request_seen && !acknowledge_level && !access_pending;
+  assign access_performed = access_pending && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       access_pending <= 1'b0;
-      acknowledge_level <= 1'b0;
     end else begin
       access_pending <= access_start;
-      if (access_pending) begin
-        acknowledge_level <= 1'b1;
-      end else if (!request_seen) begin
-        acknowledge_level <= 1'b0;
-      end
+    end
+  end
+
+  // The acknowledge level marks the request as performed until the request
+  // level falls. Neither it nor the request synchronizer takes the core
+  // reset, because the reg_clk side may still capture the read data of that
+  // acknowledge, so the access must not run again. An access that the core
+  // reset stops before it is performed runs once after the reset. At
+  // power-up the register reset holds the request level low.
+  always_ff @(posedge clk) begin
+    if (access_performed) begin
+      acknowledge_level <= 1'b1;
+    end else if (!request_seen) begin
+      acknowledge_level <= 1'b0;
     end
   end
 
@@ -239,7 +248,7 @@ module register_file
   // Read data holds from the access until the next one, and no reset clears
   // it, so it stays stable while the reg_clk side captures it.
   always_ff @(posedge clk) begin
-    if (access_pending) begin
+    if (access_performed) begin
       read_data <= read_value;
     end
   end
