@@ -258,6 +258,7 @@ package ring_stop_model;
     bit    fixed_valid[RINGS];
     flit_t fixed_flit[RINGS];
     int    pending_stop = -1;
+    int    reset_asserted = -1000;
 
     function new();
       register_value[0] = 32'd0;
@@ -336,6 +337,7 @@ package ring_stop_model;
         clear_first[k] = assert_cycle - 4;
         clear_last[k] = wipe_cycle + 1;
       end
+      reset_asserted = assert_cycle;
     endfunction
 
     // configuration lookup
@@ -494,6 +496,16 @@ package ring_stop_model;
                        addr, rdata, previous, current));
       else
         register_reads_checked++;
+    endfunction
+
+    // a write performed before a core reset, which the reset undoes
+    function void register_undone(logic [11:0] addr, logic [31:0] wdata, int req_cycle, int end_cycle);
+      if (reset_asserted < req_cycle) begin
+        register_done(1'b1, addr, wdata, 32'd0, req_cycle, end_cycle);
+        return;
+      end
+      open_from = -1;
+      pending_stop = -1;
     endfunction
 
     function logic [31:0] register_now(logic [11:0] addr);

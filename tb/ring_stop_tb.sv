@@ -874,8 +874,13 @@ module ring_stop_tb;
     reg_req = 1'b0;
     if (resets_done != reset_before || (core_in_reset && cycle >= reset_assert - 1) ||
         (req_cycle <= reset_release + 8 && ack_cycle >= reset_assert - 1 && reset_assert >= 0)) begin
-      // settle an access that met a core reset
-      if (write && ack_cycle >= reset_assert - 1 && ack_cycle <= reset_assert + 5)
+      // Settle an access that met a core reset. A write acknowledged before
+      // one performed after the reset could be was performed before it, and
+      // one acknowledged later than one performed before it could be was
+      // performed after it.
+      if (write && ack_cycle < reset_release + 6 + int'(2.0 * reg_period_ns / period_ns))
+        model.register_undone(addr, wdata, req_cycle, ack_cycle);
+      else if (write && ack_cycle <= reset_assert + 4 + int'(4.0 * reg_period_ns / period_ns))
         model.register_abort(write, addr, wdata, req_cycle, ack_cycle);
       else if (write)
         model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
