@@ -306,7 +306,10 @@ for an output and is not placed. It returns to zero when its flit is placed or
 when nothing waits, and it stays at zero while the stop is disabled or in
 reset. The inject counter also stays still in cycles in which the stop is
 throttled. A counter is starved while its flit waits and its count has reached
-the starvation threshold.
+the starvation threshold. In every cycle all five counters compare with the
+same threshold, and a new ``STARVATION_THRESHOLD`` reaches them in the cycle
+in which the flits sampled two cycles after the write are decided (section
+Configuration changes).
 
 The throttle channel carries at most one token per cycle. Each token holds a
 stop number and a hop count. The stop handles the token on ``throttle_in``
@@ -429,6 +432,37 @@ zero.
 Counters wrap at 2\ :sup:`32`. A write that clears a counter in the same cycle
 as an event leaves the counter at zero.
 
+Configuration changes
+~~~~~~~~~~~~~~~~~~~~~
+
+While ``CONTROL.enable`` is 0, the stop passes every arriving flit unchanged on
+its own ring, neither injects nor ejects, makes no swap or reservation, and
+lets its swap buffers drain into free outputs. The tile's queues still accept
+flits.
+
+The stop handles everything that it samples at one ``clk`` edge t under one
+setting of ``CONTROL`` and ``STARVATION_THRESHOLD``:
+
+- the flits sampled at t on ``ring_in_flit_N``, whose destination is compared
+  with the stop number at t and whose outcome is decided in the next cycle;
+- the token sampled at t on ``throttle_in``, which is removed or forwarded,
+  and the stop's own token if one is inserted into that slot, with the stop
+  number of the same setting;
+- the inject into the ring outputs that those flits leave on;
+- the starvation counting of the cycle after t, in which those flits are
+  decided, both the enable that lets a counter count and the threshold that it
+  compares with.
+
+Call w the ``clk`` edge at which a write stores its value, which lies between
+``reg_req`` rising and ``reg_ack`` rising. Everything sampled at w + 1 or
+earlier is handled under the old value, and everything sampled at w + 2 or
+later under the new one. A change therefore takes effect for flits that
+arrive two cycles after the write, or later, and a token is judged under the
+same setting as the flits that arrive with it. For example, after a write of
+``CONTROL`` that enables a disabled stop as stop 39, a flit for stop 39 on
+ring 3 that is sampled at w + 1 passes unchanged, and one sampled at w + 2
+ejects if a credit is free for it.
+
 Throttle flag (revision A1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -461,12 +495,6 @@ The other bits of a write to ``STATUS`` have no effect. Because a write takes
 effect in an unspecified cycle between ``reg_req`` rising and ``reg_ack``
 rising, you can be sure that a write of one has cleared the flag only if the
 stop inserted no token while the access was in flight.
-
-While ``CONTROL.enable`` is 0, the stop passes every arriving flit unchanged on
-its own ring, neither injects nor ejects, makes no swap or reservation, and
-lets its swap buffers drain into free outputs. The tile's queues still accept
-flits. A change of ``CONTROL`` takes effect for flits that arrive two cycles
-after the write, or later.
 
 Register access
 ~~~~~~~~~~~~~~~
@@ -519,14 +547,15 @@ The outcome of an access that meets a reset:
      - Outcome
    * - request raised while the core is in reset
      - not acknowledged until the core has left reset, then performed once
-   * - core reset while an access is in flight
+   * - core reset while an access is in flight, before the stop has
+       performed it
      - the access is performed once after the core leaves reset, against the
        reset values, and only then acknowledged
-   * - core reset asserted less than two ``reg_clk`` cycles before
+   * - core reset after the stop has performed the access, before
        ``reg_ack`` rises
-     - the access is acknowledged; a read returns the value from before the
-       reset, and a write may or may not stand after it, because the
-       ``reg_clk`` side learns of the reset only through a synchronizer
+     - the access is acknowledged and not performed again. A read returns the
+       value from before the reset, and a write does not stand, because the
+       reset returns the register to its reset value
    * - core reset after ``reg_ack`` has risen
      - the registers return to their reset values, and nothing is repeated
    * - register reset while an access is in flight
@@ -534,3 +563,15 @@ The outcome of an access that meets a reset:
        the next access starts after the reset ends and is performed once
    * - access started in the first ``reg_clk`` cycle after either reset ends
      - performed once
+
+The host sees when ``reg_ack`` rises, not when the stop performs the access.
+The stop performs it at a ``clk`` edge, and the acknowledge then passes the
+two stages of a ``reg_clk`` synchronizer before the ``reg_clk`` edge that
+raises ``reg_ack``. The access is therefore performed more than two and at
+most three ``reg_clk`` cycles before ``reg_ack`` rises. A core reset takes
+effect within three ``clk`` cycles, so the stop performs no access later than
+three ``clk`` cycles after ``rst_n`` falls. A core reset asserted less than
+two ``reg_clk`` cycles before ``reg_ack`` rises always meets a performed
+access, and one asserted more than three ``reg_clk`` cycles and three ``clk``
+cycles before ``reg_ack`` rises always meets an access that is not yet
+performed. Between these bounds either can occur.

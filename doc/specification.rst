@@ -332,13 +332,17 @@ register synchronously and are timed. Registers use this reset synchronously,
 because ASAP7's scan flops have no asynchronous reset.
 
 The register port crosses with level signals. The request level, raised by
-the ``reg_clk`` side after it has captured address and data, crosses into
+the ``reg_clk`` side on the edge that captures address and data, crosses into
 ``clk`` through a two-flop synchronizer. Address, data and access kind are held
 in registers that no reset clears, so that they stay stable while the ``clk``
 side may still see the request. The acknowledge level and a core-ready level
-cross back the same way, and the read data is held in the ``clk`` domain while
-the acknowledge is high. The ``reg_clk`` side accepts a request only while it
-sees the core ready.
+cross back the same way. The acknowledge level also marks the request as
+performed. The ``clk`` side sets it when it performs the access and clears it
+when it sees the request level low, and neither it nor the request
+synchronizer takes the core reset, so a core reset never repeats a performed
+access. The read data is written only when an access is performed and holds
+until the next one. The ``reg_clk`` side accepts a request only while it sees
+the core ready.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate``
 wrapper, with ``scan_en`` on their test enable. They gate the 540-bit flit
