@@ -482,16 +482,34 @@ package ring_stop_model;
       end
     endfunction
 
-    // a read that overlapped a core reset, for configuration registers only
-    function void register_read_across_reset(logic [11:0] addr, logic [31:0] rdata,
-                                             logic [31:0] previous);
+    // A write performed before a core reset that took effect before its
+    // acknowledge does not stand. The setting may have been in effect for
+    // the cycles up to the reset.
+    function void register_lost(logic [11:0] addr, int req_cycle, int reset_cycle);
+      open_from = -1;
+      pending_stop = -1;
+      if (addr > ADDR_STARVATION_THRESHOLD)
+        return;
+      window_from.push_back(req_cycle - 1);
+      window_to.push_back(reset_cycle + 3);
+      window_old.push_back(open_old);
+      window_new.push_back(open_new);
+    endfunction
+
+    // A read that overlapped a core reset returns the value from before the
+    // reset, the value after it, or either, by the rows of the reset table.
+    // Configuration registers only.
+    function void register_read_across_reset(logic [11:0] addr, logic [31:0] rdata, logic [31:0] previous,
+                                             bit previous_allowed, bit current_allowed);
       logic [31:0] current;
       if (addr > ADDR_STARVATION_THRESHOLD)
         return;
       current = register_value[addr];
-      if (rdata !== current && rdata !== previous)
-        fail($sformatf("read of 0x%03x across a core reset gave 0x%08x, expected 0x%08x or 0x%08x",
-                       addr, rdata, previous, current));
+      if (!(previous_allowed && rdata === previous) && !(current_allowed && rdata === current))
+        fail($sformatf("read of 0x%03x across a core reset gave 0x%08x, expected %s", addr, rdata,
+                       previous_allowed && current_allowed ?
+                         $sformatf("0x%08x or 0x%08x", previous, current) :
+                         $sformatf("0x%08x", previous_allowed ? previous : current)));
       else
         register_reads_checked++;
     endfunction

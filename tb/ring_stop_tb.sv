@@ -170,6 +170,7 @@ module ring_stop_tb;
   bit core_in_reset = 1'b0;
   bit reset_quiet = 1'b0;
   bit config_busy = 1'b0;
+  bit model_wiped = 1'b0;
   int resets_done = 0;
   int reg_resets_done = 0;
 
@@ -462,8 +463,10 @@ module ring_stop_tb;
     token_out_stop_history[c % HISTORY] = throttle_out_stop;
     token_out_hops_history[c % HISTORY] = throttle_out_hops;
 
-    if (c == reset_assert + 4)
+    if (c == reset_assert + 4) begin
       model.core_reset(reset_assert, c);
+      model_wiped = 1'b1;
+    end
 
     if (c >= judge_from) begin
       mode = output_mode(c);
@@ -798,6 +801,23 @@ module ring_stop_tb;
           error($sformatf("tile_inject_ready[%0d] changed with tile_inject_valid in the same cycle", k));
   end
 
+  // time of the last core reset assertion and of the last rise of reg_ack
+  real reset_fall_ns = -1.0e9;
+  real ack_rise_ns = -1.0e9;
+
+  always @(negedge rst_n)
+    reset_fall_ns = $realtime;
+
+  always @(posedge reg_ack)
+    ack_rise_ns = $realtime;
+
+  // The stop performs an access two to three reg_clk cycles, plus up to
+  // three clk cycles, before reg_ack rises. A core reset asserted earlier
+  // than that came before the access.
+  function automatic real access_lead_ns();
+    return 3.0 * reg_period_ns + 3.0 * period_ns;
+  endfunction
+
   // register port watch, away from the host's edge
   logic reg_ack_before = 1'b0;
   logic reg_req_before = 1'b0;
@@ -814,7 +834,7 @@ module ring_stop_tb;
       if (reg_rst_n && reg_ack === 1'b1 && !reg_ack_before) begin
         if (!reg_req_before)
           error("reg_ack rose without reg_req");
-        if (core_in_reset && cycle > reset_assert + 4)
+        if (core_in_reset && cycle > reset_assert + 4 && ack_rise_ns - reset_fall_ns > access_lead_ns())
           error("reg_ack rose while the core is in reset");
       end
       if (reg_rst_n && reg_ack === 1'b1 && reg_ack_before === 1'b1 && reg_rdata !== reg_rdata_before &&
@@ -874,13 +894,26 @@ module ring_stop_tb;
     reg_req = 1'b0;
     if (resets_done != reset_before || (core_in_reset && cycle >= reset_assert - 1) ||
         (req_cycle <= reset_release + 8 && ack_cycle >= reset_assert - 1 && reset_assert >= 0)) begin
-      // settle an access that met a core reset
-      if (write && ack_cycle >= reset_assert - 1 && ack_cycle <= reset_assert + 5)
-        model.register_abort(write, addr, wdata, req_cycle, ack_cycle);
-      else if (write)
-        model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
-      else
-        model.register_read_across_reset(addr, rdata, previous);
+      // settle an access that met a core reset by the rows of the reset table
+      real lead = ack_rise_ns - reset_fall_ns;
+      if (lead < 2.0 * reg_period_ns) begin
+        if (write && lead < 0.0 && !model_wiped)
+          model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
+        else if (write)
+          model.register_lost(addr, req_cycle, reset_assert);
+        else
+          model.register_read_across_reset(addr, rdata, previous, 1'b1, 1'b0);
+      end else if (lead <= access_lead_ns()) begin
+        if (write)
+          model.register_abort(write, addr, wdata, req_cycle, ack_cycle);
+        else
+          model.register_read_across_reset(addr, rdata, previous, 1'b1, 1'b1);
+      end else begin
+        if (write)
+          model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
+        else
+          model.register_read_across_reset(addr, rdata, previous, 1'b0, 1'b1);
+      end
     end else begin
       model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
     end
@@ -1042,6 +1075,7 @@ module ring_stop_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     core_in_reset = 1'b1;
+    model_wiped = 1'b0;
     reset_assert = cycle;
     reset_release = cycle + 100000;
     $display("%0t cycle %0d: core reset asserted after %0d register accesses", $time, cycle, reg_accesses);
@@ -1056,6 +1090,38 @@ module ring_stop_tb;
       inject_ready_seen[k] = 1'b0;
     end
     $display("%0t cycle %0d: core reset released", $time, cycle);
+    wait_cycles(9);
+  endtask
+
+  // Core reset of low_cycles clk cycles from time at_ns, at any phase of
+  // clk. Its cycle in the bench's timeline is the one whose rising edge
+  // first samples rst_n low.
+  task automatic timed_core_reset(real at_ns, int low_cycles);
+    real half = period_ns / 2.0;
+    real phase;
+    if (at_ns > $realtime)
+      #(at_ns - $realtime);
+
+    // keep clear of a clk edge
+    phase = $realtime - half * $floor($realtime / half);
+    if (phase < 0.02 || phase > half - 0.02)
+      #0.05;
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    model_wiped = 1'b0;
+    reset_assert = clk ? cycle + 1 : cycle;
+    reset_release = cycle + 100000;
+    $display("%0t cycle %0d: core reset asserted for %0d cycles after %0d register accesses", $time, cycle,
+             low_cycles, reg_accesses);
+    #(low_cycles * period_ns);
+    rst_n = 1'b1;
+    reset_release = clk ? cycle + 1 : cycle;
+    core_in_reset = 1'b0;
+    resets_done++;
+    for (int k = 0; k < CLASSES; k++) begin
+      inject_waited[k] = 0;
+      inject_ready_seen[k] = 1'b0;
+    end
     wait_cycles(9);
   endtask
 
@@ -1967,6 +2033,70 @@ module ring_stop_tb;
     read_all_registers();
   endtask
 
+  // A read of LOOP_THRESHOLD met by a core reset of eight cycles. The reset
+  // falls at offsets around the reg_clk edge that raises reg_ack and loads
+  // reg_rdata, three and a half reg_clk cycles after the request rises. The
+  // fine steps put the clk edges of an access repeated after the reset on
+  // both sides of that edge.
+  task automatic test_read_reset();
+    real offsets [$];
+    int  late = 0;
+    int  near = 0;
+    int  between = 0;
+    int  early = 0;
+    start(17, 8, 16'hffff, 1'b0);
+    lap_returns = 1'b0;
+    $display("%0t cycle %0d: reads of LOOP_THRESHOLD met by a core reset", $time, cycle);
+    for (real y = -33.1; y < 7.0; y += 3.6)
+      offsets.push_back(y);
+    for (real y = -21.4; y < -16.8; y += 0.29)
+      offsets.push_back(y);
+
+    foreach (offsets[i]) begin
+      logic [31:0] data;
+      real lead;
+      write_register(ADDR_LOOP_THRESHOLD, 32'd5);
+      fork
+        read_register_value(ADDR_LOOP_THRESHOLD, data);
+        begin
+          wait (reg_req === 1'b1);
+          timed_core_reset($realtime + 3.5 * reg_period_ns + offsets[i], 8);
+        end
+      join
+      lead = ack_rise_ns - reset_fall_ns;
+      $display("%0t cycle %0d: rst_n fell %0.2f ns before reg_ack rose, the read returned %0d", $time, cycle,
+               lead, data);
+
+      // judge the read by the rows of the reset table
+      if (lead < 0.0) begin
+        late++;
+        if (data !== 32'd5)
+          error($sformatf("read with rst_n falling %0.2f ns after reg_ack rose returned %0d, expected 5", -lead,
+                          data));
+      end else if (lead < 2.0 * reg_period_ns) begin
+        near++;
+        if (data !== 32'd5)
+          error($sformatf("read with rst_n falling %0.2f ns before reg_ack rose returned %0d, expected 5 from before the reset",
+                          lead, data));
+      end else if (lead <= access_lead_ns()) begin
+        between++;
+        if (data !== 32'd5 && data !== 32'd8)
+          error($sformatf("read with rst_n falling %0.2f ns before reg_ack rose returned %0d, expected 5 or 8", lead,
+                          data));
+      end else begin
+        early++;
+        if (data !== 32'd8)
+          error($sformatf("read with rst_n falling %0.2f ns before reg_ack rose returned %0d, expected the reset value 8",
+                          lead, data));
+      end
+      expect_register(ADDR_LOOP_THRESHOLD, 32'd8, "loop threshold after the core reset");
+    end
+    $display("%0t cycle %0d: %0d resets after reg_ack, %0d less than two reg_clk cycles before it, %0d between, %0d earlier",
+             $time, cycle, late, near, between, early);
+    if (late == 0 || near == 0 || between == 0 || early == 0)
+      error("the offsets missed a row of the reset table");
+  endtask
+
   // register reset alone, in mid-traffic
   task automatic test_register_reset();
     logic [31:0] value;
@@ -2644,6 +2774,7 @@ module ring_stop_tb;
       "core_reset": begin
         test_core_reset();
         test_loaded_resets();
+        test_read_reset();
       end
       "register_reset": test_register_reset();
       "random": begin
@@ -2659,6 +2790,7 @@ module ring_stop_tb;
       "inject_banks": test_inject_banks();
       "eject_fill": test_eject_fill();
       "loaded_resets": test_loaded_resets();
+      "read_reset": test_read_reset();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
