@@ -193,6 +193,11 @@ package ring_stop_model;
     config_t open_old;
     config_t open_new;
 
+    // settings of the slots of a CONTROL write, marked by the bench
+    bit setting_new[int];
+    int mark_window = -1;
+    int first_new_mark = -1;
+
     // reservations whose lapse could not be told apart from a new one
     int buffer_relaxed_until[RINGS];
     int eject_relaxed_until = -1;
@@ -377,6 +382,57 @@ package ring_stop_model;
         if (old_config.enable != new_config.enable || old_config.starvation_threshold != new_config.starvation_threshold)
           starvation = 1'b1;
       end
+    endfunction
+
+    // settings before and after the CONTROL write whose window holds slot
+    function bit control_window(int slot, output config_t old_config, output config_t new_config,
+                                output int from);
+      old_config = config_at(slot);
+      new_config = old_config;
+      from = -1;
+      for (int i = 0; i < window_from.size(); i++)
+        if (slot >= window_from[i] && slot <= window_to[i]) begin
+          old_config = window_old[i];
+          new_config = window_new[i];
+          from = window_from[i];
+        end
+      if (from < 0 && open_from >= 0 && slot >= open_from) begin
+        old_config = open_old;
+        new_config = open_new;
+        from = open_from;
+      end
+      return from >= 0 && (old_config.enable != new_config.enable || old_config.stop != new_config.stop);
+    endfunction
+
+    // The bench marks each slot of a CONTROL write with the setting that
+    // the throttle channel showed for it. Flits and tokens of one slot are
+    // handled under one setting, and the new one holds from its first slot on.
+    function void mark_setting(int slot, bit is_new);
+      config_t old_config;
+      config_t new_config;
+      int from;
+      if (!control_window(slot, old_config, new_config, from))
+        return;
+      if (from != mark_window) begin
+        mark_window = from;
+        first_new_mark = -1;
+      end
+      if (is_new && first_new_mark < 0)
+        first_new_mark = slot;
+      if (!is_new && first_new_mark >= 0)
+        fail($sformatf("slot %0d: token handled under the CONTROL setting from before the write, after slot %0d was handled under the new one",
+                       slot, first_new_mark));
+      setting_new[slot] = is_new;
+    endfunction
+
+    // setting of a slot, as marked or as the registers give it
+    function config_t setting_at(int slot);
+      config_t old_config;
+      config_t new_config;
+      int from;
+      if (setting_new.exists(slot) && control_window(slot, old_config, new_config, from))
+        return setting_new[slot] ? new_config : old_config;
+      return config_at(slot);
     endfunction
 
     function bit config_unsure(int slot);
@@ -713,6 +769,13 @@ package ring_stop_model;
       last_slot = s;
       expire_reservations(s);
       examine(s, unsure, starvation_unsure, any_enabled);
+      if (setting_new.exists(s)) begin
+        c = setting_at(s);
+        stop = c.stop;
+        h = stop % RINGS;
+        unsure = 1'b0;
+        any_enabled = c.enable;
+      end
       enabled = unsure ? 1'b0 : c.enable;
       maybe_enabled = unsure ? any_enabled : c.enable;
 

@@ -18,6 +18,7 @@ module ring_stop_tb;
   localparam int MODE_HERE = 3;
   localparam int MODE_WANT = 4;
   localparam int MODE_MIX = 5;
+  localparam int MODE_CONTROL = 6;
 
   localparam int AGENT_IDLE = 0;
   localparam int AGENT_ALWAYS = 1;
@@ -183,6 +184,20 @@ module ring_stop_tb;
   int  near_percent = 0;
   int  loop_max = 2;
   int  exchange_percent = 0;
+
+  // flits followed through a CONTROL write, by serial
+  bit  control_watch = 1'b0;
+  int  control_stops [2];
+  bit  control_here [STOPS];
+  int  control_probe = -1;
+
+  // a second stop whose flits the tile may receive while CONTROL changes
+  int  stop_also = -1;
+  int  control_slot [int];
+  int  control_ring [int];
+  int  control_loop [int];
+  bit  control_left [int];
+  bit  control_ejected [int];
 
   // The directed cases count ejects and deflects exactly, so a flit that
   // deflects there leaves the bench instead of coming back a lap later.
@@ -431,7 +446,7 @@ module ring_stop_tb;
     int i = (s + HISTORY) % HISTORY;
     if (s < 0 || s > cycle || slot_dropped(s) || !token_valid_history[i])
       return 1'b0;
-    if (token_stop_history[i] == int'(model.config_at(s).stop))
+    if (token_stop_history[i] == int'(model.setting_at(s).stop))
       return 1'b0;
     return !forwardable || token_hops_history[i] < HOP_LIMIT;
   endfunction
@@ -470,6 +485,8 @@ module ring_stop_tb;
 
     if (c >= judge_from) begin
       mode = output_mode(c);
+      if (control_probe >= 0 && c >= 2)
+        mark_control(c - 2);
 
       // check the ring outputs
       for (int r = 0; r < RINGS; r++) begin
@@ -503,6 +520,8 @@ module ring_stop_tb;
         if (leave_valid[r]) begin
           ring_flits_total++;
           around_ring(c, r, leave_flit[r]);
+          if (control_watch)
+            control_leave(r, leave_flit[r]);
         end
 
       if (throttle_out_valid === 1'b1 && int'(throttle_out_stop) == stop_id && throttle_out_hops == 0 &&
@@ -547,6 +566,68 @@ module ring_stop_tb;
     model.token(t, token_valid_history[j] && !slot_dropped(t - 2), token_stop_history[j],
                 token_hops_history[j], token_out_valid_history[i], token_out_stop_history[i],
                 token_out_hops_history[i]);
+  endfunction
+
+  // A token with the stop number that a CONTROL write sets is forwarded
+  // under the old setting and removed under the new one.
+  function automatic void mark_control(int t);
+    int i = t % HISTORY;
+    int hops = token_hops_history[i];
+    if (slot_dropped(t) || !token_valid_history[i] || token_stop_history[i] != control_probe || hops >= HOP_LIMIT)
+      return;
+    if (throttle_out_valid === 1'b1 && int'(throttle_out_stop) == control_probe && int'(throttle_out_hops) == hops + 1)
+      model.mark_setting(t, 1'b0);
+    else if (throttle_out_valid === 1'b0 ||
+             (throttle_out_valid === 1'b1 && int'(throttle_out_stop) == control_probe && throttle_out_hops == 0))
+      model.mark_setting(t, 1'b1);
+    else
+      error($sformatf("throttle_out %b/%0d/%0d for the token of stop %0d with %0d hops in slot %0d, neither forwarded nor removed",
+                      throttle_out_valid, throttle_out_stop, throttle_out_hops, control_probe, hops, t));
+  endfunction
+
+  // traffic for a CONTROL write: flits for the stops of both settings and others
+  function automatic flit_t control_flit();
+    int pick = random_below(100);
+    int dest;
+    if (pick < 45)
+      dest = control_stops[0];
+    else if (pick < 75)
+      dest = control_stops[1];
+    else
+      do
+        dest = random_below(STOPS);
+      while (dest == control_stops[0] || dest == control_stops[1]);
+    return ring_flit(dest, random_below(5));
+  endfunction
+
+  function automatic void control_leave(int r, flit_t f);
+    int serial = flit_serial(f);
+    if (!control_slot.exists(serial))
+      return;
+    if (control_left.exists(serial))
+      error($sformatf("%s left the stop twice", describe(f)));
+    if (control_ejected.exists(serial))
+      error($sformatf("%s was delivered to the tile and also left on ring_out_%0d", describe(f), r));
+    control_left[serial] = 1'b1;
+    if (!control_here[flit_dest(f)] && flit_loop(f) != control_loop[serial])
+      error($sformatf("%s is for this stop under neither setting but left on ring_out_%0d with loop count %0d, arrived with %0d",
+                      describe(f), r, flit_loop(f), control_loop[serial]));
+  endfunction
+
+  function automatic void control_eject(flit_t f);
+    int serial = flit_serial(f);
+    config_t setting;
+    if (!control_slot.exists(serial))
+      return;
+    if (control_ejected.exists(serial))
+      error($sformatf("%s was delivered to the tile twice", describe(f)));
+    if (control_left.exists(serial))
+      error($sformatf("%s left on ring_out and was also delivered to the tile", describe(f)));
+    control_ejected[serial] = 1'b1;
+    setting = model.setting_at(control_slot[serial]);
+    if (!setting.enable || flit_dest(f) != int'(setting.stop) || control_ring[serial] != int'(setting.stop) % RINGS)
+      error($sformatf("tile received %s from ring %0d in slot %0d, which was handled as stop %0d with enable %0d",
+                      describe(f), control_ring[serial], control_slot[serial], setting.stop, setting.enable));
   endfunction
 
   function automatic void around_ring(int c, int r, flit_t f);
@@ -625,8 +706,17 @@ module ring_stop_tb;
               f = mix_ring_flit(r);
             end
           end
+          MODE_CONTROL: begin
+            valid = 1'b1;
+            f = control_flit();
+          end
           default: valid = 1'b0;
         endcase
+      end
+      if (valid && control_watch) begin
+        control_slot[flit_serial(f)] = c;
+        control_ring[flit_serial(f)] = r;
+        control_loop[flit_serial(f)] = flit_loop(f);
       end
       ring_in_valid[r] = valid;
       ring_in_flit[r] = valid ? f : junk_flit();
@@ -715,8 +805,10 @@ module ring_stop_tb;
       eject_flits_total++;
       if (eject_mode == AGENT_COUNT)
         eject_remaining--;
-      if (flit_dest(f) != stop_id && mode == 0)
+      if (flit_dest(f) != stop_id && flit_dest(f) != stop_also && mode == 0)
         error($sformatf("tile received %s, which is not for stop %0d", describe(f), stop_id));
+      if (control_watch)
+        control_eject(f);
     end
     eject_valid_before = valid;
     eject_flit_before = f;
@@ -2033,6 +2125,62 @@ module ring_stop_tb;
     read_all_registers();
   endtask
 
+  // Write CONTROL between two settings while a flit arrives on every ring
+  // in every cycle. A token with the stop number being written arrives in
+  // every cycle too, and shows which setting each slot was handled under.
+  task automatic control_writes(int first_stop, bit first_enable, int second_stop, int writes);
+    $display("%0t cycle %0d: CONTROL between stop %0d (enable %0d) and stop %0d under traffic", $time, cycle,
+             first_stop, first_enable, second_stop);
+    set_control(first_stop, first_enable);
+    control_stops[0] = first_stop;
+    control_stops[1] = second_stop;
+    foreach (control_here[i])
+      control_here[i] = 1'b0;
+    control_here[first_stop] = first_enable;
+    control_here[second_stop] = 1'b1;
+    control_watch = 1'b1;
+    token_mode = TOKENS_EVERY;
+    token_every_hops = 5;
+    set_rings(MODE_CONTROL, MODE_CONTROL, MODE_CONTROL, MODE_CONTROL);
+    for (int i = 0; i < writes; i++) begin
+      int stop = i % 2 == 0 ? second_stop : first_stop;
+      bit enable = i % 2 == 0 ? 1'b1 : first_enable;
+      token_every_stop = stop;
+      control_probe = stop;
+      wait_cycles(8);
+      stop_also = stop;
+      write_register(ADDR_CONTROL, 32'((stop << 8) | int'(enable)));
+      stop_also = stop_id;
+      stop_id = stop;
+      wait_cycles(10);
+    end
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    token_mode = TOKENS_NONE;
+    control_probe = -1;
+    wait_cycles(4);
+    settle($sformatf("CONTROL between stops %0d and %0d", first_stop, second_stop), 800);
+    $display("%0t cycle %0d: followed %0d flits, %0d delivered to the tile", $time, cycle, control_slot.size(),
+             control_ejected.size());
+    control_watch = 1'b0;
+    stop_also = -1;
+    control_slot.delete();
+    control_ring.delete();
+    control_loop.delete();
+    control_left.delete();
+    control_ejected.delete();
+  endtask
+
+  // bring the stop up from disabled stop 0, then renumber it from 43 to 61
+  task automatic test_control_change();
+    start(0, 8, 16'hffff, 1'b0);
+    lap_returns = 1'b0;
+    set_inject(AGENT_RANDOM, 30);
+    control_writes(0, 1'b0, 39, 3);
+    control_writes(43, 1'b1, 61, 3);
+    set_inject(AGENT_IDLE, 0);
+    settle("control change", 400);
+  endtask
+
   // A read of LOOP_THRESHOLD met by a core reset of eight cycles. The reset
   // falls at offsets around the reg_clk edge that raises reg_ack and loads
   // reg_rdata, three and a half reg_clk cycles after the request rises. The
@@ -2770,7 +2918,10 @@ module ring_stop_tb;
         test_inject_banks();
       end
       "throttle": test_throttle();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_control_change();
+      end
       "core_reset": begin
         test_core_reset();
         test_loaded_resets();
@@ -2791,6 +2942,7 @@ module ring_stop_tb;
       "eject_fill": test_eject_fill();
       "loaded_resets": test_loaded_resets();
       "read_reset": test_read_reset();
+      "control_change": test_control_change();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
