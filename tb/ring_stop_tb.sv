@@ -185,6 +185,11 @@ module ring_stop_tb;
   int  loop_max = 2;
   int  exchange_percent = 0;
 
+  // insertion against inject under the throttle, slot by slot
+  bit  agreement_watch = 1'b0;
+  int  agreement_checked = 0;
+  int  agreement_skipped = 0;
+
   // flits followed through a CONTROL write, by serial
   bit  control_watch = 1'b0;
   int  control_stops [2];
@@ -502,6 +507,9 @@ module ring_stop_tb;
                  foreign_token(s, 0) || foreign_token(s + 1, 0) || foreign_token(s + 2, 0),
                  mode);
 
+      if (agreement_watch)
+        check_agreement(s, leave_valid, leave_flit);
+
       // check the throttle channel two cycles behind
       check_token(c - 2);
 
@@ -566,6 +574,47 @@ module ring_stop_tb;
     model.token(t, token_valid_history[j] && !slot_dropped(t - 2), token_stop_history[j],
                 token_hops_history[j], token_out_valid_history[i], token_out_stop_history[i],
                 token_out_hops_history[i]);
+  endfunction
+
+  // In a slot whose token is another stop's at its last hop, the stop is
+  // throttled and the token leaves an empty slot. It inserts its own token
+  // there when any counter is starved, and injects into a free output only
+  // when its inject counter is starved. With the inject head waiting, a
+  // threshold of zero gives both, and one far above every count neither.
+  function automatic void check_agreement(int s, bit leave_valid [RINGS], flit_t leave_flit [RINGS]);
+    int i = s % HISTORY;
+    int o = (s + 2) % HISTORY;
+    bit inserted;
+    bit injected = 1'b0;
+    bit free = 1'b0;
+    int longest = 0;
+    if (s < 0 || slot_dropped(s) || !token_valid_history[i] || token_stop_history[i] == stop_id ||
+        token_hops_history[i] != HOP_LIMIT)
+      return;
+    inserted = token_out_valid_history[o] === 1'b1 && int'(token_out_stop_history[o]) == stop_id &&
+               token_out_hops_history[o] == 0;
+    for (int r = 0; r < RINGS; r++) begin
+      if (leave_valid[r] && flit_source(leave_flit[r]) == stop_id)
+        injected = 1'b1;
+      else if (!leave_valid[r] && model.buffer_level(r) == 0)
+        free = 1'b1;
+      if (model.buffer_wait_high[r] > longest)
+        longest = model.buffer_wait_high[r];
+    end
+
+    // skip slots in which a swap buffer's head may be near the threshold
+    if (!(injected || free) || model.inject_occupancy(0) < BACKLOG || model.inject_occupancy(1) < BACKLOG ||
+        longest >= 48) begin
+      agreement_skipped++;
+      return;
+    end
+    agreement_checked++;
+    if (inserted && !injected)
+      error($sformatf("slot %0d: own token inserted under another stop's last-hop token, but nothing injected into a free output; the counters used two starvation thresholds",
+                      s));
+    if (injected && !inserted)
+      error($sformatf("slot %0d: injected under another stop's last-hop token, but no own token inserted into the empty slot; the counters used two starvation thresholds",
+                      s));
   endfunction
 
   // A token with the stop number that a CONTROL write sets is forwarded
@@ -1942,6 +1991,50 @@ module ring_stop_tb;
     drain("throttle");
   endtask
 
+  // Write STARVATION_THRESHOLD back and forth between zero and values far
+  // above every count, while another stop's last-hop token arrives in every
+  // cycle, the rings are busy and both classes present flits. Rings 1 and 2
+  // swap out into buffers 0 and 3, whose heads wait behind rings 0 and 3
+  // and leave in about a quarter of the cycles.
+  task automatic test_starvation_change();
+    int thresholds [9] = '{56, 0, 54, 0, 56, 0, 54, 0, 256};
+    start(50, 8, 0);
+    lap_returns = 1'b0;
+    here_percent = 0;
+    offhome_percent = 0;
+    loop_max = 2;
+    fill_percent[0] = 75;
+    fill_percent[1] = 60;
+    fill_percent[2] = 60;
+    fill_percent[3] = 75;
+    want_ring[1] = 0;
+    want_ring[2] = 3;
+    set_rings(MODE_RANDOM, MODE_WANT, MODE_WANT, MODE_RANDOM);
+    set_inject(AGENT_ALWAYS, 100);
+    set_eject(AGENT_ALWAYS, 100);
+    token_mode = TOKENS_EVERY;
+    token_every_stop = 7;
+    token_every_hops = HOP_LIMIT;
+    wait_cycles(150);
+
+    $display("%0t cycle %0d: starvation thresholds written under tokens, buffer 3 holds %0d flits", $time, cycle,
+             model.buffer_level(3));
+    agreement_watch = 1'b1;
+    foreach (thresholds[i]) begin
+      write_register(ADDR_STARVATION_THRESHOLD, 32'(thresholds[i]));
+      wait_cycles(20);
+    end
+    agreement_watch = 1'b0;
+    $display("%0t cycle %0d: %0d slots compared insertion with inject, %0d skipped", $time, cycle,
+             agreement_checked, agreement_skipped);
+    if (agreement_checked < 200)
+      error($sformatf("only %0d slots compared insertion with inject", agreement_checked));
+
+    token_mode = TOKENS_NONE;
+    set_inject(AGENT_IDLE, 0);
+    settle("starvation thresholds", 800);
+  endtask
+
   // every register, unmapped addresses and the disabled stop
   task automatic test_registers();
     logic [11:0] unmapped [10] = '{12'h008, 12'h00f, 12'h010, 12'h0ff, 12'h100, 12'h400, 12'h800,
@@ -2917,7 +3010,10 @@ module ring_stop_tb;
         test_inject_fill();
         test_inject_banks();
       end
-      "throttle": test_throttle();
+      "throttle": begin
+        test_throttle();
+        test_starvation_change();
+      end
       "registers": begin
         test_registers();
         test_control_change();
@@ -2943,6 +3039,7 @@ module ring_stop_tb;
       "loaded_resets": test_loaded_resets();
       "read_reset": test_read_reset();
       "control_change": test_control_change();
+      "starvation_change": test_starvation_change();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
