@@ -263,6 +263,7 @@ package ring_stop_model;
     bit    fixed_valid[RINGS];
     flit_t fixed_flit[RINGS];
     int    pending_stop = -1;
+    int    reset_asserted = -1000;
 
     function new();
       register_value[0] = 32'd0;
@@ -341,6 +342,7 @@ package ring_stop_model;
         clear_first[k] = assert_cycle - 4;
         clear_last[k] = wipe_cycle + 1;
       end
+      reset_asserted = assert_cycle;
     endfunction
 
     // configuration lookup
@@ -538,20 +540,6 @@ package ring_stop_model;
       end
     endfunction
 
-    // A write performed before a core reset that took effect before its
-    // acknowledge does not stand. The setting may have been in effect for
-    // the cycles up to the reset.
-    function void register_lost(logic [11:0] addr, int req_cycle, int reset_cycle);
-      open_from = -1;
-      pending_stop = -1;
-      if (addr > ADDR_STARVATION_THRESHOLD)
-        return;
-      window_from.push_back(req_cycle - 1);
-      window_to.push_back(reset_cycle + 3);
-      window_old.push_back(open_old);
-      window_new.push_back(open_new);
-    endfunction
-
     // A read that overlapped a core reset returns the value from before the
     // reset, the value after it, or either, by the rows of the reset table.
     // Configuration registers only.
@@ -568,6 +556,23 @@ package ring_stop_model;
                          $sformatf("0x%08x", previous_allowed ? previous : current)));
       else
         register_reads_checked++;
+    endfunction
+
+    // A write performed before a core reset, which the reset undoes. The
+    // setting may have been in effect for the cycles up to the reset.
+    function void register_undone(logic [11:0] addr, logic [31:0] wdata, int req_cycle, int end_cycle);
+      if (reset_asserted < req_cycle) begin
+        register_done(1'b1, addr, wdata, 32'd0, req_cycle, end_cycle);
+        return;
+      end
+      open_from = -1;
+      pending_stop = -1;
+      if (addr > ADDR_STARVATION_THRESHOLD)
+        return;
+      window_from.push_back(req_cycle - 1);
+      window_to.push_back(reset_asserted + 3);
+      window_old.push_back(open_old);
+      window_new.push_back(open_new);
     endfunction
 
     function logic [31:0] register_now(logic [11:0] addr);

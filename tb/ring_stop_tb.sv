@@ -171,7 +171,6 @@ module ring_stop_tb;
   bit core_in_reset = 1'b0;
   bit reset_quiet = 1'b0;
   bit config_busy = 1'b0;
-  bit model_wiped = 1'b0;
   int resets_done = 0;
   int reg_resets_done = 0;
 
@@ -483,10 +482,8 @@ module ring_stop_tb;
     token_out_stop_history[c % HISTORY] = throttle_out_stop;
     token_out_hops_history[c % HISTORY] = throttle_out_hops;
 
-    if (c == reset_assert + 4) begin
+    if (c == reset_assert + 4)
       model.core_reset(reset_assert, c);
-      model_wiped = 1'b1;
-    end
 
     if (c >= judge_from) begin
       mode = output_mode(c);
@@ -1035,26 +1032,22 @@ module ring_stop_tb;
     reg_req = 1'b0;
     if (resets_done != reset_before || (core_in_reset && cycle >= reset_assert - 1) ||
         (req_cycle <= reset_release + 8 && ack_cycle >= reset_assert - 1 && reset_assert >= 0)) begin
-      // settle an access that met a core reset by the rows of the reset table
+      // Settle an access that met a core reset by the rows of the reset
+      // table. An access acknowledged before one performed after the reset
+      // could be was performed before it as well.
       real lead = ack_rise_ns - reset_fall_ns;
-      if (lead < 2.0 * reg_period_ns) begin
-        if (write && lead < 0.0 && !model_wiped)
-          model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
-        else if (write)
-          model.register_lost(addr, req_cycle, reset_assert);
-        else
-          model.register_read_across_reset(addr, rdata, previous, 1'b1, 1'b0);
-      end else if (lead <= access_lead_ns()) begin
-        if (write)
-          model.register_abort(write, addr, wdata, req_cycle, ack_cycle);
-        else
-          model.register_read_across_reset(addr, rdata, previous, 1'b1, 1'b1);
-      end else begin
-        if (write)
-          model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
-        else
-          model.register_read_across_reset(addr, rdata, previous, 1'b0, 1'b1);
-      end
+      bit performed_before = lead < 2.0 * reg_period_ns ||
+                             ack_cycle < reset_release + 6 + int'(2.0 * reg_period_ns / period_ns);
+      bit performed_after = lead > access_lead_ns() &&
+                            ack_cycle > reset_assert + 4 + int'(4.0 * reg_period_ns / period_ns);
+      if (write && performed_before)
+        model.register_undone(addr, wdata, req_cycle, ack_cycle);
+      else if (write && performed_after)
+        model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
+      else if (write)
+        model.register_abort(write, addr, wdata, req_cycle, ack_cycle);
+      else
+        model.register_read_across_reset(addr, rdata, previous, !performed_after, !performed_before);
     end else begin
       model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
     end
@@ -1216,7 +1209,6 @@ module ring_stop_tb;
     #(period_ns * 0.3);
     rst_n = 1'b0;
     core_in_reset = 1'b1;
-    model_wiped = 1'b0;
     reset_assert = cycle;
     reset_release = cycle + 100000;
     $display("%0t cycle %0d: core reset asserted after %0d register accesses", $time, cycle, reg_accesses);
@@ -1249,7 +1241,6 @@ module ring_stop_tb;
       #0.05;
     rst_n = 1'b0;
     core_in_reset = 1'b1;
-    model_wiped = 1'b0;
     reset_assert = clk ? cycle + 1 : cycle;
     reset_release = cycle + 100000;
     $display("%0t cycle %0d: core reset asserted for %0d cycles after %0d register accesses", $time, cycle,
