@@ -197,6 +197,8 @@ package ring_stop_model;
     bit setting_new[int];
     int mark_window = -1;
     int first_new_mark = -1;
+    int slots_marked_old;
+    int slots_marked_new;
 
     // reservations whose lapse could not be told apart from a new one
     int buffer_relaxed_until[RINGS];
@@ -425,6 +427,10 @@ package ring_stop_model;
         fail($sformatf("slot %0d: token handled under the CONTROL setting from before the write, after slot %0d was handled under the new one",
                        slot, first_new_mark));
       setting_new[slot] = is_new;
+      if (is_new)
+        slots_marked_new++;
+      else
+        slots_marked_old++;
     endfunction
 
     // setting of a slot, as marked or as the registers give it

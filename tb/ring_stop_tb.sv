@@ -2213,6 +2213,8 @@ module ring_stop_tb;
   // in every cycle. A token with the stop number being written arrives in
   // every cycle too, and shows which setting each slot was handled under.
   task automatic control_writes(int first_stop, bit first_enable, int second_stop, int writes);
+    int marked_old;
+    int marked_new;
     $display("%0t cycle %0d: CONTROL between stop %0d (enable %0d) and stop %0d under traffic", $time, cycle,
              first_stop, first_enable, second_stop);
     set_control(first_stop, first_enable);
@@ -2233,10 +2235,18 @@ module ring_stop_tb;
       control_probe = stop;
       wait_cycles(8);
       stop_also = stop;
+      marked_old = model.slots_marked_old;
+      marked_new = model.slots_marked_new;
       write_register(ADDR_CONTROL, 32'((stop << 8) | int'(enable)));
       stop_also = stop_id;
       stop_id = stop;
       wait_cycles(10);
+      marked_old = model.slots_marked_old - marked_old;
+      marked_new = model.slots_marked_new - marked_new;
+      $display("%0t cycle %0d: write of stop %0d, enable %0d: %0d slots of the write under the old setting, %0d under the new",
+               $time, cycle, stop, enable, marked_old, marked_new);
+      if (marked_old == 0 || marked_new == 0)
+        error($sformatf("the write of stop %0d left no slot marked under the old or the new setting", stop));
     end
     set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
     token_mode = TOKENS_NONE;
