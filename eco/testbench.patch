@@ -1,7 +1,7 @@
 Revision A1 testbench and reference model
 
 diff --git a/tb/ring_stop_model.sv b/tb/ring_stop_model.sv
-index b52e20b..fb436d4 100644
+index c5cd949..805cc1e 100644
 --- a/tb/ring_stop_model.sv
 +++ b/tb/ring_stop_model.sv
 @@ -147,6 +147,9 @@ package ring_stop_model;
@@ -23,7 +23,7 @@ index b52e20b..fb436d4 100644
      int hazard_refusals;
      int contests_seen;
      int swap_reservations_made;
-@@ -251,6 +256,17 @@ package ring_stop_model;
+@@ -258,6 +263,17 @@ package ring_stop_model;
  
      read_check_t read_checks[$];
  
@@ -41,7 +41,7 @@ index b52e20b..fb436d4 100644
      // flits that arrived while a core reset took hold
      bit loose_arrivals[int];
  
-@@ -324,6 +340,9 @@ package ring_stop_model;
+@@ -332,6 +348,9 @@ package ring_stop_model;
      // core reset asserted in cycle assert_cycle and complete in wipe_cycle
      function void core_reset(int assert_cycle, int wipe_cycle);
        wipe_state();
@@ -51,7 +51,7 @@ index b52e20b..fb436d4 100644
        register_value[0] = 32'd0;
        register_value[1] = LOOP_RESET;
        register_value[2] = STARVATION_RESET;
-@@ -408,6 +427,8 @@ package ring_stop_model;
+@@ -472,6 +491,8 @@ package ring_stop_model;
  
      // register port, called by the host agent
      function void register_request(bit write, logic [11:0] addr, logic [31:0] wdata, int cycle);
@@ -60,7 +60,7 @@ index b52e20b..fb436d4 100644
        if (!write || addr > ADDR_STARVATION_THRESHOLD)
          return;
        open_from = cycle - 1;
-@@ -451,6 +472,8 @@ package ring_stop_model;
+@@ -515,6 +536,8 @@ package ring_stop_model;
          end else if (addr >= ADDR_INJECT_COUNT && addr <= ADDR_DEFLECT_COUNT) begin
            clear_first[addr - ADDR_INJECT_COUNT] = req_cycle - 4;
            clear_last[addr - ADDR_INJECT_COUNT] = ack_cycle + 1;
@@ -69,7 +69,7 @@ index b52e20b..fb436d4 100644
          end
          return;
        end
-@@ -479,7 +502,63 @@ package ring_stop_model;
+@@ -543,7 +566,63 @@ package ring_stop_model;
          register_has_alternative[addr] = 1'b1;
        end else if (addr >= ADDR_INJECT_COUNT && addr <= ADDR_DEFLECT_COUNT) begin
          clear_last[addr - ADDR_INJECT_COUNT] = end_cycle + 1;
@@ -132,8 +132,8 @@ index b52e20b..fb436d4 100644
 +      return revision_a1 ? 32'hffff_ff00 : 32'hffff_ff04;
      endfunction
  
-     // a read that overlapped a core reset, for configuration registers only
-@@ -784,7 +863,14 @@ package ring_stop_model;
+     // A read that overlapped a core reset returns the value from before the
+@@ -876,7 +955,14 @@ package ring_stop_model;
            if (w > 0 && wants[w - 1] == w && !exchanged[w - 1])
              winner = w - 1;
            if (w < RINGS - 1 && wants[w + 1] == w && !exchanged[w + 1]) begin
@@ -149,7 +149,7 @@ index b52e20b..fb436d4 100644
                contests_seen++;
                buffer_refused[w]++;
                swap_outcome[flit_serial(arrive_flit[w + 1])] = OUTCOME_REFUSED;
-@@ -954,6 +1040,13 @@ package ring_stop_model;
+@@ -1046,6 +1132,13 @@ package ring_stop_model;
        return 1'b0;
      endfunction
  
@@ -163,7 +163,7 @@ index b52e20b..fb436d4 100644
      function void swap_failed(int s, int r, int w, int side, flit_t a, config_t c, int stop);
        fixed_valid[r] = 1'b1;
        fixed_flit[r] = leaving(a, stop);
-@@ -1194,7 +1287,7 @@ package ring_stop_model;
+@@ -1286,7 +1379,7 @@ package ring_stop_model;
  
      function void record_slot(int s, config_t c, bit enabled, bit unsure, bit throttled_sure,
                                bit throttled_maybe);
@@ -172,7 +172,7 @@ index b52e20b..fb436d4 100644
        logic [31:0] value = 32'd0;
        bit starved_low;
        bit starved_high;
-@@ -1235,8 +1328,12 @@ package ring_stop_model;
+@@ -1327,8 +1420,12 @@ package ring_stop_model;
            value[4 + w] = any;
          end
        end
@@ -186,7 +186,7 @@ index b52e20b..fb436d4 100644
          status_value_history.push_back(32'd0);
        end
        status_known_history.push_back(known);
-@@ -1286,6 +1383,8 @@ package ring_stop_model;
+@@ -1378,6 +1475,8 @@ package ring_stop_model;
        bit forward = in_valid && in_stop != c.stop && in_hops < HOP_LIMIT;
        bit allow = 1'b0;
        bit require = 1'b1;
@@ -196,10 +196,10 @@ index b52e20b..fb436d4 100644
          return;
        for (int x = t - 10; x <= t - 1; x++)
 diff --git a/tb/ring_stop_tb.sv b/tb/ring_stop_tb.sv
-index 5f3a77b..252a4e8 100644
+index 7da50c4..9c3cea1 100644
 --- a/tb/ring_stop_tb.sv
 +++ b/tb/ring_stop_tb.sv
-@@ -31,6 +31,7 @@ module ring_stop_tb;
+@@ -32,6 +32,7 @@ module ring_stop_tb;
  
    // run options
    string test_name = "workload";
@@ -207,7 +207,7 @@ index 5f3a77b..252a4e8 100644
    int    seed = 1;
    int    trace_serial = -1;
    real   period_ns = 1.176;
-@@ -1084,6 +1085,9 @@ module ring_stop_tb;
+@@ -1282,6 +1283,9 @@ module ring_stop_tb;
               model.swap_reservations_taken, model.eject_reservations_made, model.eject_reservations_taken);
      $display("tokens: %0d forwarded, %0d removed, %0d inserted; %0d injects past the throttle while starved",
               model.tokens_forwarded, model.tokens_removed, model.tokens_inserted, model.throttle_bypass_injects);
@@ -217,7 +217,7 @@ index 5f3a77b..252a4e8 100644
      if (total_errors() == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1371,13 +1375,14 @@ module ring_stop_tb;
+@@ -1569,13 +1573,14 @@ module ring_stop_tb;
      wait_until(a + 350);
      read_register(ADDR_STATUS);
  
@@ -234,7 +234,7 @@ index 5f3a77b..252a4e8 100644
      send(2, b, loser);
      send(0, b + 1, ring_flit(dest_on_ring(2), 0));
      send(2, b + 1, ring_flit(dest_on_ring(1), 6));
-@@ -2164,7 +2169,8 @@ module ring_stop_tb;
+@@ -2536,7 +2541,8 @@ module ring_stop_tb;
    endfunction
  
    // Fill buffer b behind a full ring and drain it in order. In the first
@@ -244,7 +244,7 @@ index 5f3a77b..252a4e8 100644
    task automatic fill_and_drain(int b, int contests);
      int offers = BUFFER_ENTRIES + 5;
      int first = cycle + 6;
-@@ -2182,8 +2188,12 @@ module ring_stop_tb;
+@@ -2554,8 +2560,12 @@ module ring_stop_tb;
        send(feeder(b, i), first + i, ring_flit(dest_on_ring(b), random_below(3)));
        if (i < contests && b > 0 && b < RINGS - 1) begin
          flit_t loser = ring_flit(dest_on_ring(b), random_below(3));
@@ -258,7 +258,7 @@ index 5f3a77b..252a4e8 100644
          losers.push_back(loser);
          contested++;
        end
-@@ -2614,12 +2624,270 @@ module ring_stop_tb;
+@@ -2986,12 +2996,270 @@ module ring_stop_tb;
      end
    endtask
  
@@ -529,7 +529,7 @@ index 5f3a77b..252a4e8 100644
      case (test_name)
        "workload": test_workload();
        "swaps": begin
-@@ -2650,6 +2918,7 @@ module ring_stop_tb;
+@@ -3029,6 +3297,7 @@ module ring_stop_tb;
          test_random();
          test_buffer_mix();
        end
