@@ -58,15 +58,20 @@ tests one after the other, and only the first powers the stop on.
    * - ``throttle``
      - token forwarding, removal and the hop limit, insertion when starved,
        a starved stop under foreign tokens, a swap-buffer head behind a full
-       lane, a disabled stop
+       lane, a disabled stop; then ``STARVATION_THRESHOLD`` written between 0
+       and 54 or 56 under another stop's last-hop token in every cycle, with
+       insertion and inject required to agree in every slot
    * - ``registers``
      - reset values, reads and writes, counters and their clear, unmapped
-       addresses
+       addresses; then ``CONTROL`` written with a flit on every ring in every
+       cycle, from disabled stop 0 to stop 39 and from stop 43 to stop 61
    * - ``core_reset``
      - the core reset alone in mid-traffic, after odd and even numbers of
        accesses, with an access in the first cycle after it; then the core
        reset with every swap buffer and queue loaded, after which each is
-       filled and drained from its reset state
+       filled and drained from its reset state; then a read met by a core
+       reset of eight cycles at 23 offsets around the edge that raises
+       ``reg_ack``
    * - ``register_reset``
      - the register reset alone in mid-traffic, after odd and even numbers
        of accesses, with a clear cut short, a reset while ``reg_ack`` is high
@@ -77,7 +82,8 @@ tests one after the other, and only the first powers the stop on.
 
 The tests that a run holds after its first can also be run alone, as
 ``+test=buffer_fill``, ``threshold``, ``eject_fill``, ``inject_fill``,
-``inject_banks``, ``loaded_resets`` and ``buffer_mix``.
+``inject_banks``, ``loaded_resets``, ``buffer_mix``, ``starvation_change``,
+``control_change`` and ``read_reset``.
 
 Some tests tighten the model's bounds while they run. A swap buffer that
 drains with no write competing may leave its ring idle for one cycle at most,
@@ -86,6 +92,21 @@ holds eight or more flits, both its heads are presented, so every free output
 whose buffer is empty must take an inject and the classes must alternate.
 While the stop is disabled, ``tile_inject_ready`` must follow the queue's
 occupancy exactly.
+
+While a ``CONTROL`` write is in flight in ``control_change``, a token with
+the stop number being written arrives in every cycle. The old setting
+forwards it and the new one removes it, so the model judges the flits of
+each slot under the setting that the throttle channel shows for that slot,
+and fails a slot under the old setting after one under the new. Other
+configuration writes leave their slots unsure, and the bench sends only
+flits that no setting changes while they are in flight.
+
+The host settles an access that met a core reset by the rows of the reset
+table, from the time between the fall of ``rst_n`` and the rise of
+``reg_ack``. ``read_reset`` also checks each read by its own assertion. The
+stability of the read data at the capturing ``reg_clk`` edge is checked
+only through ``reg_rdata``, by the fine offsets of that test, because the
+testbench also runs on netlists and does not reach inside the stop.
 
 Elsewhere the model allows what the interface leaves free. A swap buffer may
 leave its ring idle for three cycles while its head refills. A buffer one
