@@ -70,7 +70,7 @@ tests one after the other, and only the first powers the stop on.
        accesses, with an access in the first cycle after it; then the core
        reset with every swap buffer and queue loaded, after which each is
        filled and drained from its reset state; then a read met by a core
-       reset of eight cycles at 23 offsets around the edge that raises
+       reset of eight cycles at 28 offsets around the edge that raises
        ``reg_ack``
    * - ``register_reset``
      - the register reset alone in mid-traffic, after odd and even numbers
