@@ -18,6 +18,7 @@ module ring_stop_tb;
   localparam int MODE_HERE = 3;
   localparam int MODE_WANT = 4;
   localparam int MODE_MIX = 5;
+  localparam int MODE_CONTROL = 6;
 
   localparam int AGENT_IDLE = 0;
   localparam int AGENT_ALWAYS = 1;
@@ -182,6 +183,25 @@ module ring_stop_tb;
   int  near_percent = 0;
   int  loop_max = 2;
   int  exchange_percent = 0;
+
+  // insertion against inject under the throttle, slot by slot
+  bit  agreement_watch = 1'b0;
+  int  agreement_checked = 0;
+  int  agreement_skipped = 0;
+
+  // flits followed through a CONTROL write, by serial
+  bit  control_watch = 1'b0;
+  int  control_stops [2];
+  bit  control_here [STOPS];
+  int  control_probe = -1;
+
+  // a second stop whose flits the tile may receive while CONTROL changes
+  int  stop_also = -1;
+  int  control_slot [int];
+  int  control_ring [int];
+  int  control_loop [int];
+  bit  control_left [int];
+  bit  control_ejected [int];
 
   // The directed cases count ejects and deflects exactly, so a flit that
   // deflects there leaves the bench instead of coming back a lap later.
@@ -430,7 +450,7 @@ module ring_stop_tb;
     int i = (s + HISTORY) % HISTORY;
     if (s < 0 || s > cycle || slot_dropped(s) || !token_valid_history[i])
       return 1'b0;
-    if (token_stop_history[i] == int'(model.config_at(s).stop))
+    if (token_stop_history[i] == int'(model.setting_at(s).stop))
       return 1'b0;
     return !forwardable || token_hops_history[i] < HOP_LIMIT;
   endfunction
@@ -467,6 +487,8 @@ module ring_stop_tb;
 
     if (c >= judge_from) begin
       mode = output_mode(c);
+      if (control_probe >= 0 && c >= 2)
+        mark_control(c - 2);
 
       // check the ring outputs
       for (int r = 0; r < RINGS; r++) begin
@@ -481,6 +503,9 @@ module ring_stop_tb;
                  foreign_token(s - 3, 0) || foreign_token(s - 2, 0) || foreign_token(s - 1, 0) ||
                  foreign_token(s, 0) || foreign_token(s + 1, 0) || foreign_token(s + 2, 0),
                  mode);
+
+      if (agreement_watch)
+        check_agreement(s, leave_valid, leave_flit);
 
       // check the throttle channel two cycles behind
       check_token(c - 2);
@@ -500,6 +525,8 @@ module ring_stop_tb;
         if (leave_valid[r]) begin
           ring_flits_total++;
           around_ring(c, r, leave_flit[r]);
+          if (control_watch)
+            control_leave(r, leave_flit[r]);
         end
 
       if (throttle_out_valid === 1'b1 && int'(throttle_out_stop) == stop_id && throttle_out_hops == 0 &&
@@ -544,6 +571,109 @@ module ring_stop_tb;
     model.token(t, token_valid_history[j] && !slot_dropped(t - 2), token_stop_history[j],
                 token_hops_history[j], token_out_valid_history[i], token_out_stop_history[i],
                 token_out_hops_history[i]);
+  endfunction
+
+  // In a slot whose token is another stop's at its last hop, the stop is
+  // throttled and the token leaves an empty slot. It inserts its own token
+  // there when any counter is starved, and injects into a free output only
+  // when its inject counter is starved. With the inject head waiting, a
+  // threshold of zero gives both, and one far above every count neither.
+  function automatic void check_agreement(int s, bit leave_valid [RINGS], flit_t leave_flit [RINGS]);
+    int i = s % HISTORY;
+    int o = (s + 2) % HISTORY;
+    bit inserted;
+    bit injected = 1'b0;
+    bit free = 1'b0;
+    int longest = 0;
+    if (s < 0 || slot_dropped(s) || !token_valid_history[i] || token_stop_history[i] == stop_id ||
+        token_hops_history[i] != HOP_LIMIT)
+      return;
+    inserted = token_out_valid_history[o] === 1'b1 && int'(token_out_stop_history[o]) == stop_id &&
+               token_out_hops_history[o] == 0;
+    for (int r = 0; r < RINGS; r++) begin
+      if (leave_valid[r] && flit_source(leave_flit[r]) == stop_id)
+        injected = 1'b1;
+      else if (!leave_valid[r] && model.buffer_level(r) == 0)
+        free = 1'b1;
+      if (model.buffer_wait_high[r] > longest)
+        longest = model.buffer_wait_high[r];
+    end
+
+    // skip slots in which a swap buffer's head may be near the threshold
+    if (!(injected || free) || model.inject_occupancy(0) < BACKLOG || model.inject_occupancy(1) < BACKLOG ||
+        longest >= 48) begin
+      agreement_skipped++;
+      return;
+    end
+    agreement_checked++;
+    if (inserted && !injected)
+      error($sformatf("slot %0d: own token inserted under another stop's last-hop token, but nothing injected into a free output; the counters used two starvation thresholds",
+                      s));
+    if (injected && !inserted)
+      error($sformatf("slot %0d: injected under another stop's last-hop token, but no own token inserted into the empty slot; the counters used two starvation thresholds",
+                      s));
+  endfunction
+
+  // A token with the stop number that a CONTROL write sets is forwarded
+  // under the old setting and removed under the new one.
+  function automatic void mark_control(int t);
+    int i = t % HISTORY;
+    int hops = token_hops_history[i];
+    if (slot_dropped(t) || !token_valid_history[i] || token_stop_history[i] != control_probe || hops >= HOP_LIMIT)
+      return;
+    if (throttle_out_valid === 1'b1 && int'(throttle_out_stop) == control_probe && int'(throttle_out_hops) == hops + 1)
+      model.mark_setting(t, 1'b0);
+    else if (throttle_out_valid === 1'b0 ||
+             (throttle_out_valid === 1'b1 && int'(throttle_out_stop) == control_probe && throttle_out_hops == 0))
+      model.mark_setting(t, 1'b1);
+    else
+      error($sformatf("throttle_out %b/%0d/%0d for the token of stop %0d with %0d hops in slot %0d, neither forwarded nor removed",
+                      throttle_out_valid, throttle_out_stop, throttle_out_hops, control_probe, hops, t));
+  endfunction
+
+  // traffic for a CONTROL write: flits for the stops of both settings and others
+  function automatic flit_t control_flit();
+    int pick = random_below(100);
+    int dest;
+    if (pick < 45)
+      dest = control_stops[0];
+    else if (pick < 75)
+      dest = control_stops[1];
+    else
+      do
+        dest = random_below(STOPS);
+      while (dest == control_stops[0] || dest == control_stops[1]);
+    return ring_flit(dest, random_below(5));
+  endfunction
+
+  function automatic void control_leave(int r, flit_t f);
+    int serial = flit_serial(f);
+    if (!control_slot.exists(serial))
+      return;
+    if (control_left.exists(serial))
+      error($sformatf("%s left the stop twice", describe(f)));
+    if (control_ejected.exists(serial))
+      error($sformatf("%s was delivered to the tile and also left on ring_out_%0d", describe(f), r));
+    control_left[serial] = 1'b1;
+    if (!control_here[flit_dest(f)] && flit_loop(f) != control_loop[serial])
+      error($sformatf("%s is for this stop under neither setting but left on ring_out_%0d with loop count %0d, arrived with %0d",
+                      describe(f), r, flit_loop(f), control_loop[serial]));
+  endfunction
+
+  function automatic void control_eject(flit_t f);
+    int serial = flit_serial(f);
+    config_t setting;
+    if (!control_slot.exists(serial))
+      return;
+    if (control_ejected.exists(serial))
+      error($sformatf("%s was delivered to the tile twice", describe(f)));
+    if (control_left.exists(serial))
+      error($sformatf("%s left on ring_out and was also delivered to the tile", describe(f)));
+    control_ejected[serial] = 1'b1;
+    setting = model.setting_at(control_slot[serial]);
+    if (!setting.enable || flit_dest(f) != int'(setting.stop) || control_ring[serial] != int'(setting.stop) % RINGS)
+      error($sformatf("tile received %s from ring %0d in slot %0d, which was handled as stop %0d with enable %0d",
+                      describe(f), control_ring[serial], control_slot[serial], setting.stop, setting.enable));
   endfunction
 
   function automatic void around_ring(int c, int r, flit_t f);
@@ -622,8 +752,17 @@ module ring_stop_tb;
               f = mix_ring_flit(r);
             end
           end
+          MODE_CONTROL: begin
+            valid = 1'b1;
+            f = control_flit();
+          end
           default: valid = 1'b0;
         endcase
+      end
+      if (valid && control_watch) begin
+        control_slot[flit_serial(f)] = c;
+        control_ring[flit_serial(f)] = r;
+        control_loop[flit_serial(f)] = flit_loop(f);
       end
       ring_in_valid[r] = valid;
       ring_in_flit[r] = valid ? f : junk_flit();
@@ -712,8 +851,10 @@ module ring_stop_tb;
       eject_flits_total++;
       if (eject_mode == AGENT_COUNT)
         eject_remaining--;
-      if (flit_dest(f) != stop_id && mode == 0)
+      if (flit_dest(f) != stop_id && flit_dest(f) != stop_also && mode == 0)
         error($sformatf("tile received %s, which is not for stop %0d", describe(f), stop_id));
+      if (control_watch)
+        control_eject(f);
     end
     eject_valid_before = valid;
     eject_flit_before = f;
@@ -798,6 +939,23 @@ module ring_stop_tb;
           error($sformatf("tile_inject_ready[%0d] changed with tile_inject_valid in the same cycle", k));
   end
 
+  // time of the last core reset assertion and of the last rise of reg_ack
+  real reset_fall_ns = -1.0e9;
+  real ack_rise_ns = -1.0e9;
+
+  always @(negedge rst_n)
+    reset_fall_ns = $realtime;
+
+  always @(posedge reg_ack)
+    ack_rise_ns = $realtime;
+
+  // The stop performs an access two to three reg_clk cycles, plus up to
+  // three clk cycles, before reg_ack rises. A core reset asserted earlier
+  // than that came before the access.
+  function automatic real access_lead_ns();
+    return 3.0 * reg_period_ns + 3.0 * period_ns;
+  endfunction
+
   // register port watch, away from the host's edge
   logic reg_ack_before = 1'b0;
   logic reg_req_before = 1'b0;
@@ -814,7 +972,7 @@ module ring_stop_tb;
       if (reg_rst_n && reg_ack === 1'b1 && !reg_ack_before) begin
         if (!reg_req_before)
           error("reg_ack rose without reg_req");
-        if (core_in_reset && cycle > reset_assert + 4)
+        if (core_in_reset && cycle > reset_assert + 4 && ack_rise_ns - reset_fall_ns > access_lead_ns())
           error("reg_ack rose while the core is in reset");
       end
       if (reg_rst_n && reg_ack === 1'b1 && reg_ack_before === 1'b1 && reg_rdata !== reg_rdata_before &&
@@ -874,18 +1032,22 @@ module ring_stop_tb;
     reg_req = 1'b0;
     if (resets_done != reset_before || (core_in_reset && cycle >= reset_assert - 1) ||
         (req_cycle <= reset_release + 8 && ack_cycle >= reset_assert - 1 && reset_assert >= 0)) begin
-      // Settle an access that met a core reset. A write acknowledged before
-      // one performed after the reset could be was performed before it, and
-      // one acknowledged later than one performed before it could be was
-      // performed after it.
-      if (write && ack_cycle < reset_release + 6 + int'(2.0 * reg_period_ns / period_ns))
+      // Settle an access that met a core reset by the rows of the reset
+      // table. An access acknowledged before one performed after the reset
+      // could be was performed before it as well.
+      real lead = ack_rise_ns - reset_fall_ns;
+      bit performed_before = lead < 2.0 * reg_period_ns ||
+                             ack_cycle < reset_release + 6 + int'(2.0 * reg_period_ns / period_ns);
+      bit performed_after = lead > access_lead_ns() &&
+                            ack_cycle > reset_assert + 4 + int'(4.0 * reg_period_ns / period_ns);
+      if (write && performed_before)
         model.register_undone(addr, wdata, req_cycle, ack_cycle);
-      else if (write && ack_cycle <= reset_assert + 4 + int'(4.0 * reg_period_ns / period_ns))
-        model.register_abort(write, addr, wdata, req_cycle, ack_cycle);
-      else if (write)
+      else if (write && performed_after)
         model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
+      else if (write)
+        model.register_abort(write, addr, wdata, req_cycle, ack_cycle);
       else
-        model.register_read_across_reset(addr, rdata, previous);
+        model.register_read_across_reset(addr, rdata, previous, !performed_after, !performed_before);
     end else begin
       model.register_done(write, addr, wdata, rdata, req_cycle, ack_cycle);
     end
@@ -1061,6 +1223,37 @@ module ring_stop_tb;
       inject_ready_seen[k] = 1'b0;
     end
     $display("%0t cycle %0d: core reset released", $time, cycle);
+    wait_cycles(9);
+  endtask
+
+  // Core reset of low_cycles clk cycles from time at_ns, at any phase of
+  // clk. Its cycle in the bench's timeline is the one whose rising edge
+  // first samples rst_n low.
+  task automatic timed_core_reset(real at_ns, int low_cycles);
+    real half = period_ns / 2.0;
+    real phase;
+    if (at_ns > $realtime)
+      #(at_ns - $realtime);
+
+    // keep clear of a clk edge
+    phase = $realtime - half * $floor($realtime / half);
+    if (phase < 0.02 || phase > half - 0.02)
+      #0.05;
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    reset_assert = clk ? cycle + 1 : cycle;
+    reset_release = cycle + 100000;
+    $display("%0t cycle %0d: core reset asserted for %0d cycles after %0d register accesses", $time, cycle,
+             low_cycles, reg_accesses);
+    #(low_cycles * period_ns);
+    rst_n = 1'b1;
+    reset_release = clk ? cycle + 1 : cycle;
+    core_in_reset = 1'b0;
+    resets_done++;
+    for (int k = 0; k < CLASSES; k++) begin
+      inject_waited[k] = 0;
+      inject_ready_seen[k] = 1'b0;
+    end
     wait_cycles(9);
   endtask
 
@@ -1789,6 +1982,50 @@ module ring_stop_tb;
     drain("throttle");
   endtask
 
+  // Write STARVATION_THRESHOLD back and forth between zero and values far
+  // above every count, while another stop's last-hop token arrives in every
+  // cycle, the rings are busy and both classes present flits. Rings 1 and 2
+  // swap out into buffers 0 and 3, whose heads wait behind rings 0 and 3
+  // and leave in about a quarter of the cycles.
+  task automatic test_starvation_change();
+    int thresholds [9] = '{56, 0, 54, 0, 56, 0, 54, 0, 256};
+    start(50, 8, 0);
+    lap_returns = 1'b0;
+    here_percent = 0;
+    offhome_percent = 0;
+    loop_max = 2;
+    fill_percent[0] = 75;
+    fill_percent[1] = 60;
+    fill_percent[2] = 60;
+    fill_percent[3] = 75;
+    want_ring[1] = 0;
+    want_ring[2] = 3;
+    set_rings(MODE_RANDOM, MODE_WANT, MODE_WANT, MODE_RANDOM);
+    set_inject(AGENT_ALWAYS, 100);
+    set_eject(AGENT_ALWAYS, 100);
+    token_mode = TOKENS_EVERY;
+    token_every_stop = 7;
+    token_every_hops = HOP_LIMIT;
+    wait_cycles(150);
+
+    $display("%0t cycle %0d: starvation thresholds written under tokens, buffer 3 holds %0d flits", $time, cycle,
+             model.buffer_level(3));
+    agreement_watch = 1'b1;
+    foreach (thresholds[i]) begin
+      write_register(ADDR_STARVATION_THRESHOLD, 32'(thresholds[i]));
+      wait_cycles(20);
+    end
+    agreement_watch = 1'b0;
+    $display("%0t cycle %0d: %0d slots compared insertion with inject, %0d skipped", $time, cycle,
+             agreement_checked, agreement_skipped);
+    if (agreement_checked < 200)
+      error($sformatf("only %0d slots compared insertion with inject", agreement_checked));
+
+    token_mode = TOKENS_NONE;
+    set_inject(AGENT_IDLE, 0);
+    settle("starvation thresholds", 800);
+  endtask
+
   // every register, unmapped addresses and the disabled stop
   task automatic test_registers();
     logic [11:0] unmapped [10] = '{12'h008, 12'h00f, 12'h010, 12'h0ff, 12'h100, 12'h400, 12'h800,
@@ -1970,6 +2207,136 @@ module ring_stop_tb;
     read_all_registers();
     drain("core reset");
     read_all_registers();
+  endtask
+
+  // Write CONTROL between two settings while a flit arrives on every ring
+  // in every cycle. A token with the stop number being written arrives in
+  // every cycle too, and shows which setting each slot was handled under.
+  task automatic control_writes(int first_stop, bit first_enable, int second_stop, int writes);
+    int marked_old;
+    int marked_new;
+    $display("%0t cycle %0d: CONTROL between stop %0d (enable %0d) and stop %0d under traffic", $time, cycle,
+             first_stop, first_enable, second_stop);
+    set_control(first_stop, first_enable);
+    control_stops[0] = first_stop;
+    control_stops[1] = second_stop;
+    foreach (control_here[i])
+      control_here[i] = 1'b0;
+    control_here[first_stop] = first_enable;
+    control_here[second_stop] = 1'b1;
+    control_watch = 1'b1;
+    token_mode = TOKENS_EVERY;
+    token_every_hops = 5;
+    set_rings(MODE_CONTROL, MODE_CONTROL, MODE_CONTROL, MODE_CONTROL);
+    for (int i = 0; i < writes; i++) begin
+      int stop = i % 2 == 0 ? second_stop : first_stop;
+      bit enable = i % 2 == 0 ? 1'b1 : first_enable;
+      token_every_stop = stop;
+      control_probe = stop;
+      wait_cycles(8);
+      stop_also = stop;
+      marked_old = model.slots_marked_old;
+      marked_new = model.slots_marked_new;
+      write_register(ADDR_CONTROL, 32'((stop << 8) | int'(enable)));
+      stop_also = stop_id;
+      stop_id = stop;
+      wait_cycles(10);
+      marked_old = model.slots_marked_old - marked_old;
+      marked_new = model.slots_marked_new - marked_new;
+      $display("%0t cycle %0d: write of stop %0d, enable %0d: %0d slots of the write under the old setting, %0d under the new",
+               $time, cycle, stop, enable, marked_old, marked_new);
+      if (marked_old == 0 || marked_new == 0)
+        error($sformatf("the write of stop %0d left no slot marked under the old or the new setting", stop));
+    end
+    set_rings(MODE_IDLE, MODE_IDLE, MODE_IDLE, MODE_IDLE);
+    token_mode = TOKENS_NONE;
+    control_probe = -1;
+    wait_cycles(4);
+    settle($sformatf("CONTROL between stops %0d and %0d", first_stop, second_stop), 800);
+    $display("%0t cycle %0d: followed %0d flits, %0d delivered to the tile", $time, cycle, control_slot.size(),
+             control_ejected.size());
+    control_watch = 1'b0;
+    stop_also = -1;
+    control_slot.delete();
+    control_ring.delete();
+    control_loop.delete();
+    control_left.delete();
+    control_ejected.delete();
+  endtask
+
+  // bring the stop up from disabled stop 0, then renumber it from 43 to 61
+  task automatic test_control_change();
+    start(0, 8, 16'hffff, 1'b0);
+    lap_returns = 1'b0;
+    set_inject(AGENT_RANDOM, 30);
+    control_writes(0, 1'b0, 39, 3);
+    control_writes(43, 1'b1, 61, 3);
+    set_inject(AGENT_IDLE, 0);
+    settle("control change", 400);
+  endtask
+
+  // A read of LOOP_THRESHOLD met by a core reset of eight cycles. The reset
+  // falls at offsets around the reg_clk edge that raises reg_ack and loads
+  // reg_rdata, three and a half reg_clk cycles after the request rises. The
+  // fine steps put the clk edges of an access repeated after the reset on
+  // both sides of that edge.
+  task automatic test_read_reset();
+    real offsets [$];
+    int  late = 0;
+    int  near = 0;
+    int  between = 0;
+    int  early = 0;
+    start(17, 8, 16'hffff, 1'b0);
+    lap_returns = 1'b0;
+    $display("%0t cycle %0d: reads of LOOP_THRESHOLD met by a core reset", $time, cycle);
+    for (real y = -33.1; y < 7.0; y += 3.6)
+      offsets.push_back(y);
+    for (real y = -21.4; y < -16.8; y += 0.29)
+      offsets.push_back(y);
+
+    foreach (offsets[i]) begin
+      logic [31:0] data;
+      real lead;
+      write_register(ADDR_LOOP_THRESHOLD, 32'd5);
+      fork
+        read_register_value(ADDR_LOOP_THRESHOLD, data);
+        begin
+          wait (reg_req === 1'b1);
+          timed_core_reset($realtime + 3.5 * reg_period_ns + offsets[i], 8);
+        end
+      join
+      lead = ack_rise_ns - reset_fall_ns;
+      $display("%0t cycle %0d: rst_n fell %0.2f ns before reg_ack rose, the read returned %0d", $time, cycle,
+               lead, data);
+
+      // judge the read by the rows of the reset table
+      if (lead < 0.0) begin
+        late++;
+        if (data !== 32'd5)
+          error($sformatf("read with rst_n falling %0.2f ns after reg_ack rose returned %0d, expected 5", -lead,
+                          data));
+      end else if (lead < 2.0 * reg_period_ns) begin
+        near++;
+        if (data !== 32'd5)
+          error($sformatf("read with rst_n falling %0.2f ns before reg_ack rose returned %0d, expected 5 from before the reset",
+                          lead, data));
+      end else if (lead <= access_lead_ns()) begin
+        between++;
+        if (data !== 32'd5 && data !== 32'd8)
+          error($sformatf("read with rst_n falling %0.2f ns before reg_ack rose returned %0d, expected 5 or 8", lead,
+                          data));
+      end else begin
+        early++;
+        if (data !== 32'd8)
+          error($sformatf("read with rst_n falling %0.2f ns before reg_ack rose returned %0d, expected the reset value 8",
+                          lead, data));
+      end
+      expect_register(ADDR_LOOP_THRESHOLD, 32'd8, "loop threshold after the core reset");
+    end
+    $display("%0t cycle %0d: %0d resets after reg_ack, %0d less than two reg_clk cycles before it, %0d between, %0d earlier",
+             $time, cycle, late, near, between, early);
+    if (late == 0 || near == 0 || between == 0 || early == 0)
+      error("the offsets missed a row of the reset table");
   endtask
 
   // register reset alone, in mid-traffic
@@ -2644,11 +3011,18 @@ module ring_stop_tb;
         test_inject_fill();
         test_inject_banks();
       end
-      "throttle": test_throttle();
-      "registers": test_registers();
+      "throttle": begin
+        test_throttle();
+        test_starvation_change();
+      end
+      "registers": begin
+        test_registers();
+        test_control_change();
+      end
       "core_reset": begin
         test_core_reset();
         test_loaded_resets();
+        test_read_reset();
       end
       "register_reset": test_register_reset();
       "random": begin
@@ -2664,6 +3038,9 @@ module ring_stop_tb;
       "inject_banks": test_inject_banks();
       "eject_fill": test_eject_fill();
       "loaded_resets": test_loaded_resets();
+      "read_reset": test_read_reset();
+      "control_change": test_control_change();
+      "starvation_change": test_starvation_change();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
