@@ -244,3 +244,59 @@ at 1.111 ns.
      - The grade's limits count 3.18 and 0.53 mW per macro and share the 3%
        as 2.0% at the top and 1.0% in each partition.
      - the drop figures of the whole sign-off runs at both grades
+
+Defects found after layout
+--------------------------
+
+Three defects of the RTL were found by working cases through the interface
+page after the release 1.1 layout was built. Each is mended at its cause in
+the top's RTL, and each has a testbench test that fails on the RTL before the
+mend and passes after it. The lanes and tile_queues are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RD-1
+     - A ``CONTROL`` write under traffic splits one flit's decision between
+       two settings: the lane compares the destination with the old stop
+       number as it samples the flit, and the allocator decides a cycle
+       later with the new enable and stop number. A flit for stop 0 is
+       ejected at stop 39, and a flit for stop 43 off its home ring is both
+       ejected and swapped.
+     - high
+     - The allocator, the throttle channel and the starvation counters'
+       enable take a copy of the enable and stop number one cycle behind
+       the lanes' copy, so that every flit and token sampled at one edge is
+       handled under one setting (interface page, section Configuration
+       changes).
+     - ``+test=control_change`` in run ``registers``
+   * - RD-2
+     - In the cycle after a ``STARVATION_THRESHOLD`` write, a counter that
+       has just started compares ``threshold == 0`` with the new threshold
+       while the others use registered compares of the old one, so the
+       stop inserts its token without injecting, or the reverse.
+     - medium
+     - The zero compare is registered like the others, so every counter
+       compares with the previous cycle's threshold.
+     - ``+test=starvation_change`` in run ``throttle``
+   * - RD-3
+     - A core reset that meets a read after the stop has performed it
+       clears the acknowledge, so the access runs again against the reset
+       values and rewrites the read data while the ``reg_clk`` side
+       captures it on the acknowledge it saw before the reset. The read
+       returns the reset value, and the captured bits can change at the
+       capturing edge.
+     - high
+     - The acknowledge level marks the request as performed and keeps it
+       through a core reset until the request level falls, so a performed
+       access never runs again, and the read data is written only when an
+       access is performed. The reset table states the boundary between the
+       two outcomes from the synchronizer stages.
+     - ``+test=read_reset`` in run ``core_reset``, 28 reset offsets around
+       the capturing edge
