@@ -248,8 +248,9 @@ at 1.111 ns.
 Defects found after layout
 --------------------------
 
-Three defects of the RTL were found by working cases through the interface
-page after the release 1.1 layout was built. Each is mended at its cause in
+Three defects of the RTL came to light after the release 1.1 layout was
+built, each with an input sequence, the outcome seen in RTL simulation and
+the outcome the interface page requires. Each is mended at its cause in
 the top's RTL, and each has a testbench test that fails on the RTL before the
 mend and passes after it. The lanes and tile_queues are unchanged.
 
