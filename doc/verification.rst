@@ -75,7 +75,11 @@ tests one after the other, and only the first powers the stop on.
    * - ``register_reset``
      - the register reset alone in mid-traffic, after odd and even numbers
        of accesses, with a clear cut short, a reset while ``reg_ack`` is high
-       and a request raised during the reset
+       and a request raised during the reset; then, in ``held_access``,
+       accesses that a register reset cuts short while a core reset holds
+       them, with other fields on the port from the start of the register
+       reset (another value, another address, ``reg_write`` inverted), and
+       the core released while the clk side still sees the request
    * - ``random``
      - random traffic with two seeds, then mixed traffic with a slow tile at
        stop 22 (seed 1) or 51 (seed 2)
@@ -83,7 +87,7 @@ tests one after the other, and only the first powers the stop on.
 The tests that a run holds after its first can also be run alone, as
 ``+test=buffer_fill``, ``threshold``, ``eject_fill``, ``inject_fill``,
 ``inject_banks``, ``loaded_resets``, ``buffer_mix``, ``starvation_change``,
-``control_change`` and ``read_reset``.
+``control_change``, ``read_reset`` and ``held_access``.
 
 Some tests tighten the model's bounds while they run. A swap buffer that
 drains with no write competing may leave its ring idle for one cycle at most,

@@ -2425,6 +2425,113 @@ module ring_stop_tb;
       read_register(12'(a));
   endtask
 
+  // One access that a register reset cuts short while a core reset holds
+  // the clk side back. The host drives other fields from the start of the
+  // register reset, and the core leaves reset while the clk side still sees
+  // the request, so the clk side takes the held access after the fields have
+  // changed. Only the accepted access may take effect, once or not at all.
+  task automatic held_access_round(bit write, logic [11:0] addr, logic [31:0] wdata, bit later_write,
+                                   logic [11:0] later_addr, logic [31:0] later_wdata, int low_cycles,
+                                   output bit took_effect);
+    logic [11:0] checked [3] = '{ADDR_CONTROL, ADDR_LOOP_THRESHOLD, ADDR_STARVATION_THRESHOLD};
+    logic [31:0] reset_value [3] = '{32'd0, LOOP_RESET, STARVATION_RESET};
+    logic [31:0] mask [3] = '{CONTROL_MASK, LOOP_MASK, STARVATION_MASK};
+    string access = $sformatf("%s of 0x%03x", write ? $sformatf("write of 0x%08x", wdata) : "read", addr);
+    int req_cycle;
+    real accept_ns;
+    real release_ns;
+    bit acknowledged = 1'b0;
+    took_effect = 1'b0;
+    while (reg_busy)
+      @(negedge reg_clk);
+    reg_busy = 1'b1;
+    repeat (2) @(negedge reg_clk);
+    while (!reg_rst_n || reg_ack === 1'b1)
+      @(negedge reg_clk);
+
+    // raise the request, with the core reset falling before the edge that accepts it
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    req_cycle = cycle;
+    accept_ns = $realtime + reg_period_ns / 2.0;
+    model.register_request(write, addr, wdata, req_cycle);
+    fork
+      timed_core_reset($realtime + 1.0, low_cycles);
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        release_ns = $realtime;
+      end
+      begin
+        // cut the access short and drive the other fields through the reset
+        @(negedge reg_clk);
+        reg_rst_n = 1'b0;
+        reg_req = 1'b0;
+        reg_write = later_write;
+        reg_addr = later_addr;
+        reg_wdata = later_wdata;
+        repeat (9) begin
+          @(negedge reg_clk);
+          if (reg_ack === 1'b1)
+            acknowledged = 1'b1;
+        end
+        reg_rst_n = 1'b1;
+        reg_resets_done++;
+      end
+    join
+    $display("%0t cycle %0d: %s cut short, rst_n rose %0.2f ns after the request was accepted", $time, cycle,
+             access, release_ns - accept_ns);
+    if (acknowledged)
+      error($sformatf("the %s was acknowledged through a register reset", access));
+    model.register_abort(write, addr, wdata, req_cycle, cycle);
+    reg_busy = 1'b0;
+
+    // The fields that the host drove after the request still stand on the
+    // port until the first read below, which starts right after the reset.
+    foreach (checked[i]) begin
+      logic [31:0] value;
+      logic [31:0] performed = wdata & mask[i];
+      bit written = write && addr == checked[i];
+      read_register_value(checked[i], value);
+      if (written && value === performed && performed !== reset_value[i])
+        took_effect = 1'b1;
+      if (value !== reset_value[i] && !(written && value === performed))
+        error($sformatf("after the %s, register 0x%03x reads 0x%08x, expected 0x%08x%s", access, checked[i],
+                        value, reset_value[i], written ? $sformatf(" or 0x%08x", performed) : ""));
+    end
+    $display("%0t cycle %0d: the %s took %s", $time, cycle, access, took_effect ? "effect once" : "no effect");
+  endtask
+
+  // Accesses cut short by a register reset, each followed by other fields
+  task automatic test_held_access();
+    int low_cycles [2] = '{13, 18};
+    int writes_performed = 0;
+    bit took_effect;
+    if (!powered)
+      power_on();
+    $display("%0t cycle %0d: test held_access, accesses held through a register reset", $time, cycle);
+
+    // finish one access first, so that the port has seen the core out of reset
+    read_register(ADDR_CONTROL);
+    foreach (low_cycles[i]) begin
+      held_access_round(1'b1, ADDR_LOOP_THRESHOLD, 32'd3, 1'b1, ADDR_LOOP_THRESHOLD, 32'd12, low_cycles[i],
+                        took_effect);
+      writes_performed += took_effect;
+      held_access_round(1'b1, ADDR_LOOP_THRESHOLD, 32'd3, 1'b1, ADDR_STARVATION_THRESHOLD, 32'h0000_0321,
+                        low_cycles[i], took_effect);
+      writes_performed += took_effect;
+      held_access_round(1'b0, ADDR_LOOP_THRESHOLD, 32'd0, 1'b1, ADDR_CONTROL, 32'h0000_2a01, low_cycles[i],
+                        took_effect);
+      held_access_round(1'b1, ADDR_STARVATION_THRESHOLD, 32'h0000_0044, 1'b0, ADDR_STARVATION_THRESHOLD,
+                        32'h0000_ffff, low_cycles[i], took_effect);
+      writes_performed += took_effect;
+    end
+    $display("%0t cycle %0d: %0d of 6 writes took effect after the core reset", $time, cycle,
+             writes_performed);
+  endtask
+
   // mixed random traffic
   task automatic test_random();
     int stop = random_below(STOPS);
@@ -3024,7 +3131,10 @@ module ring_stop_tb;
         test_loaded_resets();
         test_read_reset();
       end
-      "register_reset": test_register_reset();
+      "register_reset": begin
+        test_register_reset();
+        test_held_access();
+      end
       "random": begin
         test_random();
         test_buffer_mix();
@@ -3041,6 +3151,7 @@ module ring_stop_tb;
       "read_reset": test_read_reset();
       "control_change": test_control_change();
       "starvation_change": test_starvation_change();
+      "held_access": test_held_access();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4);
