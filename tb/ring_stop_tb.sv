@@ -2436,12 +2436,16 @@ module ring_stop_tb;
     logic [11:0] checked [3] = '{ADDR_CONTROL, ADDR_LOOP_THRESHOLD, ADDR_STARVATION_THRESHOLD};
     logic [31:0] reset_value [3] = '{32'd0, LOOP_RESET, STARVATION_RESET};
     logic [31:0] mask [3] = '{CONTROL_MASK, LOOP_MASK, STARVATION_MASK};
-    string access = $sformatf("%s of 0x%03x", write ? $sformatf("write of 0x%08x", wdata) : "read", addr);
+    string access;
     int req_cycle;
     real accept_ns;
     real release_ns;
     bit acknowledged = 1'b0;
     took_effect = 1'b0;
+    if (write)
+      access = $sformatf("write of 0x%08x to 0x%03x", wdata, addr);
+    else
+      access = $sformatf("read of 0x%03x", addr);
     while (reg_busy)
       @(negedge reg_clk);
     reg_busy = 1'b1;
@@ -2501,7 +2505,10 @@ module ring_stop_tb;
         error($sformatf("after the %s, register 0x%03x reads 0x%08x, expected 0x%08x%s", access, checked[i],
                         value, reset_value[i], written ? $sformatf(" or 0x%08x", performed) : ""));
     end
-    $display("%0t cycle %0d: the %s took %s", $time, cycle, access, took_effect ? "effect once" : "no effect");
+    if (took_effect)
+      $display("%0t cycle %0d: the %s took effect once", $time, cycle, access);
+    else
+      $display("%0t cycle %0d: the %s took no effect", $time, cycle, access);
   endtask
 
   // Accesses cut short by a register reset, each followed by other fields
