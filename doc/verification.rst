@@ -336,8 +336,8 @@ signoff/NAME.toml --only bench,mutants`` and ``--only coverage`` at commit
      - 99.3% (151 of 152)
 
 The sign-off command's bars are 85% of all mutants and 70% of the control
-mutants. Eight mutants survive, and none of them changes what the interface
-specifies at the top's ports:
+mutants. Eight mutants survived at that commit. All but the register bridge's
+leave unchanged what the interface specifies at the top's ports:
 
 - In the lane, the reset values of the arrival header (bit 27) and of
   ``arrival_here``, and the reset of the second head entry's fill flag. The
@@ -350,8 +350,14 @@ specifies at the top's ports:
   through the memory and arrives a few cycles later, and the interface
   leaves inject and eject latency free.
 - At the top, a register bridge that loads the access kind in every cycle,
-  which differs only when ``reg_write`` changes while ``reg_req`` is high,
   and an arrival clock gate that is always on, which changes power alone.
+  The bridge's holding registers must keep an accepted access while the clk
+  side can still take it. A core reset can hold the clk side back until
+  after a register reset has cut the access short and the host has changed
+  the fields, so the bridge mutant then performs an access that the host
+  never requested. ``held_access`` in ``register_reset`` drives that case
+  and catches it, and the top's mutants check at commit 831a806 catches 30
+  of 30 mutants and 20 of 20 control mutants.
 
 The three lines that the top leaves uncovered are the default arm of the
 allocator's select on the pops in flight of one class, for two pops in
