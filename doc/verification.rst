@@ -75,7 +75,11 @@ tests one after the other, and only the first powers the stop on.
    * - ``register_reset``
      - the register reset alone in mid-traffic, after odd and even numbers
        of accesses, with a clear cut short, a reset while ``reg_ack`` is high
-       and a request raised during the reset
+       and a request raised during the reset; then, in ``held_access``,
+       accesses that a register reset cuts short while a core reset holds
+       them, with other fields on the port from the start of the register
+       reset (another value, another address, ``reg_write`` inverted), and
+       the core released while the clk side still sees the request
    * - ``random``
      - random traffic with two seeds, then mixed traffic with a slow tile at
        stop 22 (seed 1) or 51 (seed 2)
@@ -83,7 +87,7 @@ tests one after the other, and only the first powers the stop on.
 The tests that a run holds after its first can also be run alone, as
 ``+test=buffer_fill``, ``threshold``, ``eject_fill``, ``inject_fill``,
 ``inject_banks``, ``loaded_resets``, ``buffer_mix``, ``starvation_change``,
-``control_change`` and ``read_reset``.
+``control_change``, ``read_reset`` and ``held_access``.
 
 Some tests tighten the model's bounds while they run. A swap buffer that
 drains with no write competing may leave its ring idle for one cycle at most,
@@ -332,8 +336,8 @@ signoff/NAME.toml --only bench,mutants`` and ``--only coverage`` at commit
      - 99.3% (151 of 152)
 
 The sign-off command's bars are 85% of all mutants and 70% of the control
-mutants. Eight mutants survive, and none of them changes what the interface
-specifies at the top's ports:
+mutants. Eight mutants survived at that commit. All but the register bridge's
+leave unchanged what the interface specifies at the top's ports:
 
 - In the lane, the reset values of the arrival header (bit 27) and of
   ``arrival_here``, and the reset of the second head entry's fill flag. The
@@ -346,8 +350,14 @@ specifies at the top's ports:
   through the memory and arrives a few cycles later, and the interface
   leaves inject and eject latency free.
 - At the top, a register bridge that loads the access kind in every cycle,
-  which differs only when ``reg_write`` changes while ``reg_req`` is high,
   and an arrival clock gate that is always on, which changes power alone.
+  The bridge's holding registers must keep an accepted access while the clk
+  side can still take it. A core reset can hold the clk side back until
+  after a register reset has cut the access short and the host has changed
+  the fields, so the bridge mutant then performs an access that the host
+  never requested. ``held_access`` in ``register_reset`` drives that case
+  and catches it, and the top's mutants check at commit 831a806 catches 30
+  of 30 mutants and 20 of 20 control mutants.
 
 The three lines that the top leaves uncovered are the default arm of the
 allocator's select on the pops in flight of one class, for two pops in
