@@ -55,6 +55,7 @@ module tile_queue
   logic [1:0]                  bank_read;
   logic [1:0]                  bank_write;
   logic [FLIT_BITS-1:0]        bank_data [2];
+  logic [FLIT_BITS-1:0]        bank_stored [2];
 
   logic [FLIT_BITS-1:0]        prefetch_entry [PREFETCH_ENTRIES];
   logic [PREFETCH_ENTRIES-1:0] prefetch_load;
@@ -143,7 +144,11 @@ module tile_queue
 
   // memory banks
 
-  // keep even entries in bank 0 and odd entries in bank 1
+  // Keep even entries in bank 0 and odd entries in bank 1. The banks and the
+  // prefetch entries hold every flit inverted. The flops drive only an
+  // inverted output, so each stage then hands on the polarity that the next
+  // one stores, and no bit needs an inverter between the hold entries, the
+  // banks and the head mux.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [ADDRESS_BITS-1:0] address;
 
@@ -156,9 +161,11 @@ module tile_queue
       .enable(bank_read[bank] | bank_write[bank]),
       .write(bank_write[bank]),
       .address(address),
-      .write_data(hold_flit),
-      .read_data(bank_data[bank])
+      .write_data(~hold_flit),
+      .read_data(bank_stored[bank])
     );
+
+    assign bank_data[bank] = ~bank_stored[bank];
   end
 
   // prefetch buffer
@@ -180,10 +187,10 @@ module tile_queue
     );
 
     always_ff @(posedge prefetch_clk[entry]) begin
-      stored <= fill_flit;
+      stored <= ~fill_flit;
     end
 
-    assign prefetch_entry[entry] = stored;
+    assign prefetch_entry[entry] = ~stored;
   end
 
   // present the two oldest entries, selected by registers

@@ -41,7 +41,9 @@ module tile_queues
   end
 
   logic [CLASSES-1:0]   inject_pop;
-  logic [FLIT_BITS-1:0] inject_head_flit [CLASSES];
+  // Keep each class's head as a net of its own, so that the late pop
+  // meets only the last gate of the inject bus mux
+  (* keep *) logic [FLIT_BITS-1:0] inject_head_flit [CLASSES];
   logic                 eject_pop;
   logic [1:0]           eject_head_valid;
 
