@@ -73,6 +73,7 @@ module tile_queue
   logic                        fill;
   logic [FLIT_BITS-1:0]        fill_flit;
   logic [PREFETCH_ENTRIES-1:0] oldest_select;
+  logic [PREFETCH_ENTRIES-1:0] header_select;
   logic [PREFETCH_ENTRIES-1:0] second_select;
   logic [PREFETCH_ENTRIES-1:0] oldest_keep;
   logic [PREFETCH_ENTRIES-1:0] oldest_pop;
@@ -199,7 +200,7 @@ module tile_queue
     head_header = '0;
     for (int entry = 0; entry < PREFETCH_ENTRIES; entry++) begin
       head_flit |= prefetch_entry[entry] & {FLIT_BITS{oldest_select[entry]}};
-      head_header[HEADER_BITS-1:0] |= prefetch_entry[entry][HEADER_BITS-1:0] & {HEADER_BITS{oldest_select[entry]}};
+      head_header[HEADER_BITS-1:0] |= prefetch_entry[entry][HEADER_BITS-1:0] & {HEADER_BITS{header_select[entry]}};
       head_header[2*HEADER_BITS-1:HEADER_BITS] |= prefetch_entry[entry][HEADER_BITS-1:0] & {HEADER_BITS{second_select[entry]}};
     end
   end
@@ -274,6 +275,28 @@ module tile_queue
         second_select <= second_keep;
       end
     end
+  end
+
+  // Give the oldest header its own copy of the oldest select. The header
+  // leaves for the allocator within a quarter of the cycle, and the select
+  // that also drives the 540-bit head mux reaches it only through that
+  // mux's select tree.
+  if (INJECT) begin : g_header_select
+    (* keep *) logic [PREFETCH_ENTRIES-1:0] copy;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        copy <= '0;
+      end else if (pop) begin
+        copy <= oldest_pop;
+      end else begin
+        copy <= oldest_keep;
+      end
+    end
+
+    assign header_select = copy;
+  end else begin : g_no_header_select
+    assign header_select = oldest_select;
   end
 
   // flow control
