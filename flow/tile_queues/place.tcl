@@ -10,15 +10,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Swap in scan flops
 swap_scan_flops scan_en
 
-# Keep the prefetch counts and head pointers of the inject queues in the
-# south band beside the allocator's pins. The head select, from these
-# registers through the header mux to inject_head_header, has 331 ps, and
-# the placer had set the class 1 count 62 um north, amid the 540 bits that
-# its select also reaches, which put 110 um of wire on that path (run
-# tile_queues-08).
+# Keep the prefetch counts, head pointers, head selects and head valid bits
+# of the inject queues in the south band beside the allocator's pins. The
+# head select, from these registers through the header mux to
+# inject_head_header, has 266 ps at the grade. Left free, the placer had set
+# the class 1 count 62 um north, amid the 540 bits that its select also
+# reaches, which put 110 um of wire on that path (run tile_queues-08), and
+# the registered selects went the same way (run tile_queues-24).
 set head_registers [concat \
   [find_instances {g_class*.u_inject.prefetch_count*}] \
-  [find_instances {g_class*.u_inject.prefetch_head*}]]
+  [find_instances {g_class*.u_inject.prefetch_head*}] \
+  [find_instances {g_class*.u_inject.oldest_select*}] \
+  [find_instances {g_class*.u_inject.g_header_select.copy*}] \
+  [find_instances {g_class*.u_inject.second_select*}] \
+  [find_instances {g_class*.u_inject.head_valid*}]]
 set allocator_x {}
 foreach port [ports_matching {ctl_inject_* inject_head_*}] {
   set box [[lindex [[[block] findBTerm $port] getBPins] 0] getBBox]
