@@ -23,10 +23,13 @@ proc finish_routing {} {
 # Repair timing on the routed database in rounds, each extracted with the
 # given rules and routed again within the time limit, with options of the
 # setup repair if given
-proc repair_routed {rounds setup_margin hold_margin rules time_limit route_args {repair_args {}}} {
+proc repair_routed {rounds setup_margin hold_margin rules time_limit route_args {repair_args {}} {design_args {}}} {
   set options {}
   if {[llength $repair_args] > 0} {
     set options [list -repair_args $repair_args]
+  }
+  if {[llength $design_args] > 0} {
+    lappend options -design_args $design_args
   }
   repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules] \
