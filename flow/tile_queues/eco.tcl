@@ -48,7 +48,41 @@ foreach net [[block] getNets] {
   }
 }
 
+# Size up the tree's buffers that drive their branch at over two thirds of
+# that limit. A BUFx2 of the register tree drove the south band's head
+# registers at 124 ps and clocked them 43 ps after the mean, which left the
+# header outputs 0.3 ps at sign-off (run tile_queues-25).
+set clock_driver_slew 100
+set weak_drivers {}
+foreach net [[block] getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![string match BUFx* [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq $clock_repeater_master} {
+    continue
+  }
+  set slew [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] slew_max]
+  if {$slew > $clock_driver_slew} {
+    lappend weak_drivers [list $inst $slew]
+  }
+}
+
 global_route -start_incremental
+foreach entry $weak_drivers {
+  lassign $entry inst slew
+  set old_master [[$inst getMaster] getName]
+  $inst swapMaster [[ord::get_db] findMaster $clock_repeater_master]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts [format "eco: %s drives its branch at %.0f ps, sized from %s to %s" [$inst getName] $slew \
+    $old_master $clock_repeater_master]
+}
 foreach entry $far_loads {
   lassign $entry driver iterm pin slew
   lassign [$driver getAvgXY] found driver_x driver_y
@@ -129,16 +163,41 @@ if {[llength $removed] > 0} {
   extract_routed
 }
 
+# Release the tile inputs that reach no port buffer, so that the repair
+# below may buffer their wires. Their first cell is an inverter, which the
+# global route stage counts as a buffer, and one such cell 64 um from its
+# pin slewed at 0.361 ns at sign-off (run tile_queues-25).
+set released 0
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match port_buffer* [[$iterm getInst] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    unset_dont_touch [get_nets -of_objects [get_ports [$bterm getName]]]
+    incr released
+  }
+}
+puts "eco: $released input port nets without a port buffer released"
+
 # Mend what the extracted wires still miss, in a few rounds of repair and
-# routing with a bounded route. Hold is aimed 4 ps past the margin, as on
-# the lane, where sign-off read the fast corner's hold that much worse than
-# this extraction. One round alone was taken back in whole, which left the
-# slews of the detoured nets.
+# routing with a bounded route. Hold is aimed 10 ps past the margin: at
+# 4 ps, the marker rounds after the repair left an SRAM write data pin 3.2 ps
+# short at the fast corner at sign-off (run tile_queues-25). Slews keep a
+# tenth of their limit in hand, since sign-off read ten pins up to 0.361 ns
+# where this extraction passed them. One round alone was taken back in
+# whole, which left the slews of the detoured nets.
 unset_dont_use $hold_cells
-set hold_target [expr {$eco_hold_margin + 4}]
+set hold_target [expr {$eco_hold_margin + 10}]
 repair_routed 3 0 $hold_target $kit_dir/rcx_patterns.rules $eco_route_time_limit \
   [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $dir/drc.rpt]
+    -output_drc $dir/drc.rpt] {} [list -slew_margin 10]
 
 # Bring every core point back within reach of a spare set of each type
 # (flow/lib/spare_reach.tcl): move sets into free rows of the routed layout
@@ -164,9 +223,14 @@ if {[llength $moved] > 0} {
 
 # Take up the wires of the nets at the violations that are left and route
 # them again, a bounded round at a time. A round that leaves more
-# violations is taken back.
+# violations is taken back, and the next one tries again from the kept
+# wires with twice the time, since a stopped route still lowered its count
+# when it was stopped. Three rounds of equal time left 58 violations, the
+# third taken back from 111 (run tile_queues-25).
 set left [count_markers $dir/markers_0.rpt]
-for {set round 1} {$round <= $eco_marker_rounds && $left > 0} {incr round} {
+set undone 0
+set round_time $eco_round_time_limit
+for {set round 1} {$round <= $eco_marker_rounds + 1 && $undone < 2 && $left > 0} {incr round} {
   set names {}
   set file [open $dir/markers_[expr {$round - 1}].rpt]
   foreach {all name} [regexp -all -inline {net:(\S+)} [read $file]] {
@@ -185,13 +249,16 @@ for {set round 1} {$round <= $eco_marker_rounds && $left > 0} {incr round} {
     }
   }
   global_route -end_incremental
-  route_detailed $eco_round_time_limit -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
+  route_detailed $round_time -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer
   set count [count_markers $dir/markers_$round.rpt]
   puts "eco: round $round took up [llength $names] nets, $left violations before, $count after"
   if {$count >= $left} {
     trial_end undo
-    break
+    incr undone
+    set round_time [expr {2 * $round_time}]
+    file copy -force $dir/markers_[expr {$round - 1}].rpt $dir/markers_$round.rpt
+    continue
   }
   trial_end keep
   set left $count
