@@ -141,12 +141,21 @@ lies over the other channel (class 0's high word and class 1's low word, 512
 wires), and these cross on M6 over the inner columns.
 
 Global placement is held to a density of 60%, which spreads the cells
-evenly over the channels. The prefetch counts and head pointers of the
-inject queues are held in the south band within 15 um of the allocator's
-pins, because the head select runs from them through the header mux to
-``inject_head_header`` within 331 ps. Left free, the placer set the class 1
-count 62 um north, amid the 540 bits that its select also reaches (run
-tile_queues-08). The scan chains keep the flops of each clock gate
+evenly over the channels. The prefetch counts, head pointers, head
+selects and head valid bits of the inject queues are held in the south band
+within 15 um of the allocator's pins, because the head select runs from
+them through the header mux to ``inject_head_header`` within 266 ps at the
+900 MHz grade. Left free, the placer set the class 1 count 62 um north,
+amid the 540 bits that its select also reaches (run tile_queues-08). The
+oldest header has a copy of the oldest select of its own, so that its path
+does not pass the select tree of the 540-bit head mux (run tile_queues-25).
+
+The banks and the prefetch entries hold every flit inverted. The scan flop
+has only an inverted output, so each flop stage then hands on the polarity
+that the next one stores, and no bit needs an inverter between the hold
+entries, the banks and the head mux. This took the start from 53.5% to
+51.7% at release 1.0's width, with the pops at the last gate of the inject
+bus mux (run tile_queues-25). The scan chains keep the flops of each clock gate
 together, because chains in plain order of location hopped between gated
 branches and needed a hold buffer on 3,336 of their 8,208 links.
 

@@ -1001,3 +1001,14 @@ uncommitted.
      - 110,520 routed
      -
      - 83a89ca
+   * - tile_queues-25
+     - tile_queues
+     - banks and prefetch entries hold flits inverted, kept inject head, a header copy of the oldest select, head registers in the south band; starts at 51.7%; sign-off timing at both grades, hold and slew miss
+     - +0.0003 at 1.111 ns, +0.0653 at 1.176 ns (sign-off); flow -0.0352
+     - flow -1.70
+     - -0.0032 (sign-off)
+     - 3,118
+     - 58
+     - 28,371
+     - 24,897
+     - 2d2d621
