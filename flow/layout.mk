@@ -76,6 +76,16 @@ pin-check: $(foreach level,$(LEVELS),build/$(level)/final/$(level).lef)
 	  build/$(level)/final/$(level).lef $(foreach pattern,$(pins_changed_$(level)),--changed '$(pattern)') || status=1;) \
 	exit $$status
 
+# The same comparison for one level, whose hand-off may be built alone
+define pin_check
+.PHONY: pin-check-$(1)
+pin-check-$(1): build/$(1)/final/$(1).lef
+	python3 scripts/lef_pins.py compare flow/pins/$(1).pins build/$(1)/final/$(1).lef \
+	  $(foreach pattern,$(pins_changed_$(1)),--changed '$(pattern)')
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call pin_check,$(level))))
+
 # Extent of each level's final GDS against its outline, the die area of
 # its final DEF, revision A1 included
 extent_designs := $(foreach level,$(LEVELS),$(level):$(level)) ring_stop_a1:ring_stop

@@ -1012,3 +1012,14 @@ uncommitted.
      - 28,371
      - 24,897
      - 2d2d621
+   * - tile_queues-26
+     - tile_queues
+     - change stage on tile_queues-25's route: weak clock drivers sized up, unbuffered tile inputs released, hold aimed 10 ps past the margin; sign-off timing at both grades, setup meets, hold and slew miss
+     - +0.0178 at 1.111 ns, +0.0828 at 1.176 ns (sign-off); flow -0.0294
+     - flow -1.59
+     - -0.00055 (sign-off)
+     - 3,118
+     - 83
+     - 28,371
+     - 24,897
+     - ae03982

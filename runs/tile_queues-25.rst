@@ -161,5 +161,7 @@ between the two header pairs. Of the three marker rounds the third was
 taken back (58 to 111). The old RTL was not proved equal to the new one:
 the banks' write data differs at the SRAM pins, which the equivalence
 checker compares, so the port behaviour rests on the function checks.
-The views, the equivalence proof of the final netlist, the clocks check
-and the pin check were not run on this layout.
+The final netlist is EQUIVALENT to the new RTL (``make
+equivalence-tile_queues-final``), and every item of the clocks check
+passes, so that check fails only on its pending row. The views and the pin
+check were not run on this layout.
