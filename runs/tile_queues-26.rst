@@ -89,7 +89,12 @@ flow's extraction reads its slew under the margin.
 
 The final netlist is EQUIVALENT to the RTL (``make
 equivalence-tile_queues-final``), and ``make check-floorplan-tile_queues``
-passes with 51.7% at the start.
+passes with 51.7% at the start. The views were written (``make
+views-tile_queues``, 21 minutes), and the pins stand where release 1.0 has
+them::
+
+  lef_pins: build/tile_queues/final/tile_queues.lef against flow/pins/tile_queues.pins: 2832 pins where they were, 14 left out by scan_in* scan_out*
+  gds-extent: PASS build/tile_queues/final/tile_queues.gds: 37 layers, every shape inside the outline
 
 Failed or unchecked
 -------------------
@@ -101,6 +106,6 @@ turn from the channels toward their pins beside the header SRAMs and the
 head registers' logic stands. The next trials are a placement that keeps
 the class 0 control logic and the held head registers on one side of the
 class 1 header pair, port buffers for tile inputs whose first cell lies
-far from the pin, and a lighter repair in the band. The clocks check and
-the views of this layout are recorded below if they finished in this
-session.
+far from the pin, and a lighter repair in the band. ``make check-floorplan`` and ``make pin-check`` for every
+level were not run, since this build holds tile_queues alone, and neither
+were flat timing and the top on these views.
