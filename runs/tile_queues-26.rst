@@ -46,6 +46,8 @@ signoff/tile_queues_900.toml --only timing --out build/signoff/t-900``)::
   OPEN  slack        34 of 36 items passed
           fail hold/func/FF: -0.00055 ns (at least 0), tile_inject_flit[1] to g_class[0].u_inject.g_hold[0].stored[1]$_DFF_P_/D
 
+Every item of the clocks check passes at both grades (port skew and clock
+pin slew included), so it fails only on its pending row, which is removed.
 Setup at SS keeps 17.8 ps at 1.111 ns and 82.8 ps at 1.176 ns, where hold
 and slew miss as at the grade. The flow's final stage reads -29.4 ps of
 setup, on ``ctl_inject_pop`` to ``inject_flit[269]``, and +6.2 ps of hold.
