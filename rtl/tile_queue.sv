@@ -55,6 +55,7 @@ module tile_queue
   logic [1:0]                  bank_read;
   logic [1:0]                  bank_write;
   logic [FLIT_BITS-1:0]        bank_data [2];
+  logic [FLIT_BITS-1:0]        bank_stored [2];
 
   logic [FLIT_BITS-1:0]        prefetch_entry [PREFETCH_ENTRIES];
   logic [PREFETCH_ENTRIES-1:0] prefetch_load;
@@ -72,6 +73,7 @@ module tile_queue
   logic                        fill;
   logic [FLIT_BITS-1:0]        fill_flit;
   logic [PREFETCH_ENTRIES-1:0] oldest_select;
+  logic [PREFETCH_ENTRIES-1:0] header_select;
   logic [PREFETCH_ENTRIES-1:0] second_select;
   logic [PREFETCH_ENTRIES-1:0] oldest_keep;
   logic [PREFETCH_ENTRIES-1:0] oldest_pop;
@@ -143,7 +145,11 @@ module tile_queue
 
   // memory banks
 
-  // keep even entries in bank 0 and odd entries in bank 1
+  // Keep even entries in bank 0 and odd entries in bank 1. The banks and the
+  // prefetch entries hold every flit inverted. The flops drive only an
+  // inverted output, so each stage then hands on the polarity that the next
+  // one stores, and no bit needs an inverter between the hold entries, the
+  // banks and the head mux.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [ADDRESS_BITS-1:0] address;
 
@@ -156,9 +162,11 @@ module tile_queue
       .enable(bank_read[bank] | bank_write[bank]),
       .write(bank_write[bank]),
       .address(address),
-      .write_data(hold_flit),
-      .read_data(bank_data[bank])
+      .write_data(~hold_flit),
+      .read_data(bank_stored[bank])
     );
+
+    assign bank_data[bank] = ~bank_stored[bank];
   end
 
   // prefetch buffer
@@ -180,10 +188,10 @@ module tile_queue
     );
 
     always_ff @(posedge prefetch_clk[entry]) begin
-      stored <= fill_flit;
+      stored <= ~fill_flit;
     end
 
-    assign prefetch_entry[entry] = stored;
+    assign prefetch_entry[entry] = ~stored;
   end
 
   // present the two oldest entries, selected by registers
@@ -192,7 +200,7 @@ module tile_queue
     head_header = '0;
     for (int entry = 0; entry < PREFETCH_ENTRIES; entry++) begin
       head_flit |= prefetch_entry[entry] & {FLIT_BITS{oldest_select[entry]}};
-      head_header[HEADER_BITS-1:0] |= prefetch_entry[entry][HEADER_BITS-1:0] & {HEADER_BITS{oldest_select[entry]}};
+      head_header[HEADER_BITS-1:0] |= prefetch_entry[entry][HEADER_BITS-1:0] & {HEADER_BITS{header_select[entry]}};
       head_header[2*HEADER_BITS-1:HEADER_BITS] |= prefetch_entry[entry][HEADER_BITS-1:0] & {HEADER_BITS{second_select[entry]}};
     end
   end
@@ -267,6 +275,28 @@ module tile_queue
         second_select <= second_keep;
       end
     end
+  end
+
+  // Give the oldest header its own copy of the oldest select. The header
+  // leaves for the allocator within a quarter of the cycle, and the select
+  // that also drives the 540-bit head mux reaches it only through that
+  // mux's select tree.
+  if (INJECT) begin : g_header_select
+    (* keep *) logic [PREFETCH_ENTRIES-1:0] copy;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        copy <= '0;
+      end else if (pop) begin
+        copy <= oldest_pop;
+      end else begin
+        copy <= oldest_keep;
+      end
+    end
+
+    assign header_select = copy;
+  end else begin : g_no_header_select
+    assign header_select = oldest_select;
   end
 
   // flow control
