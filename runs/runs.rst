@@ -1023,3 +1023,14 @@ uncommitted.
      - 28,371
      - 24,897
      - ae03982
+   * - ring_stop-32
+     - ring_stop and revision A1
+     - the top with the repairs of the CONTROL write, the threshold write and the register read; threshold compares built for 800 ps in synthesis; partitions of runs ring_lane-27 and tile_queues-24; A1 derived again (8 spares, XOR empty, proved); whole sign-off at 850 MHz
+     - +0.0026 at 1.176 ns, -0.0624 at 1.111 ns (sign-off)
+     -
+     - +0.0083 (sign-off)
+     -
+     - 0 and 3,252 at the notch
+     - 19,257
+     -
+     - 9db5781

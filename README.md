@@ -19,30 +19,45 @@ every own check passed, and the release bars passed on the same build. Its
 figures are in the second table below.
 
 **Release 1.1 is not named yet, and nothing of it is signed off.** It adds
-the 900 MHz grade (1.111 ns) and the corrections of the release review, as
-a new layout of every level that is signed off at both grades. The table
-below is from the build of commit 83a89ca (scripts) in the main build
-folder, timed by the sign-off command with `--only timing` at each grade
-(runs grade-baseline, ring_lane-27, tile_queues-24 and release-1.1-build-01).
+the 900 MHz grade (1.111 ns), the corrections of the release review, and
+the repairs of three RTL defects (a `CONTROL` write under traffic, a
+`STARVATION_THRESHOLD` write, and a read met by a short core reset; cases
+RD-1 to RD-3 of the design review), as a new layout of every level that is
+signed off at both grades. The table below names the run behind each row.
+The lane and the top come from the main build folder (lane scripts as at
+commit 83a89ca, top scripts at commit 9db5781, with tile_queues' layout of
+run tile_queues-24 under the top). tile_queues' row is run tile_queues-26,
+built in a folder of its own from the scripts of commit ddabb25, which main
+now holds; the top has not been built on it yet.
 
-| Level | 850 MHz setup at SS | 900 MHz setup at SS | Hold at FF | Release 1.0 at 900 MHz | State |
+| Level | Run | 850 MHz setup at SS | 900 MHz setup at SS | Hold at FF | State |
 |---|---|---|---|---|---|
-| ring_lane | +0.0870 ns | +0.0220 ns | +0.0043 ns | -0.0247 ns | timing passes at both grades; 0 router violations |
-| tile_queues | -0.0119 ns | -0.0769 ns | +0.0035 ns | -0.0574 ns | open: inject selects to `inject_flit`, 16 router violations, starts at 53.5% against 52% |
-| ring_stop (A0) | +0.0473 ns | -0.0177 ns | +0.0127 ns | -0.0590 ns | open: one endpoint, `tile_inject_valid[0]` into tile_queues |
-| ring_stop (A1) | +0.0474 ns | -0.0176 ns | +0.0127 ns | -0.0632 ns | derived again on the new A0 with 8 spares; XOR empty; proved equal to the A1 RTL |
-| flat, func | +0.0393 ns | -0.0257 ns | +0.0060 ns | -0.0617 ns | open at 900 MHz: two paths inside tile_queues |
+| ring_lane | ring_lane-27 | +0.0870 ns | +0.0220 ns | +0.0043 ns | whole sign-off at both grades: every check passes, figures recorded in `runs/signoff.csv` |
+| tile_queues | tile_queues-26 | +0.0828 ns | +0.0178 ns | -0.00055 ns | open: one hold endpoint, nine pins over the slew limit, 83 router violations; starts at 51.7% |
+| ring_stop (A0) | ring_stop-32 | +0.0026 ns | -0.0624 ns | +0.0083 ns | open: one endpoint, `tile_inject_valid[0]` into tile_queues' view of run tile_queues-24, and LVS reads three shorts inside that layout |
+| ring_stop (A1) | ring_stop-32 | +0.0024 ns | -0.0626 ns | +0.0083 ns | derived again with 8 spares; XOR empty; proved equal to the A1 RTL |
+| flat, func | release-1.1-build-01 | +0.0393 ns | -0.0257 ns | +0.0060 ns | not run on the repaired top; open at 900 MHz inside tile_queues |
+
+Setup and hold are the sign-off command's, with `--only timing` for
+tile_queues, the top and A1, and from whole runs for the lane. The top's
+whole run at 850 MHz is described in run ring_stop-32.
 
 What release 1.1 has so far:
 
 - Constraints, sign-off configurations and timing views for both grades;
   `make signoff` runs the sign-off command on all eight configurations, and
-  flat timing and the A1 margin at both grades.
-- The layout closes at the grade. The lane meets it with release 1.0's
-  budgets but three, derived again in the specification (run ring_lane-27).
-  tile_queues' late tile inputs meet only the last gate (run
-  tile_queues-22), but at release 1.0's width the block does not close yet
-  (run tile_queues-24).
+  flat timing and the A1 margin at both grades. The 900 MHz configurations
+  run the workload at the grade's period.
+- The lane meets the grade with release 1.0's budgets but three, derived
+  again in the specification (run ring_lane-27).
+- tile_queues stores its flits inverted and takes a kept inject head, so it
+  starts at 51.7% on release 1.0's width, and meets setup at both grades
+  (runs tile_queues-25 and tile_queues-26). Its hold, slew and routing are
+  open.
+- The three RTL repairs are in the top alone, each with a test that fails
+  on the RTL before it (`control_change`, `starvation_change`,
+  `read_reset`), and the register bridge's surviving mutant is caught by
+  `held_access`: 30 of 30 and 20 of 20 mutants.
 - Every level's rows start one row inside its outline, so no shape of any
   GDS lies past it (`make gds-extent`, run outline-01); the partitions'
   LEFs are unclipped and the top has no guard strips.
@@ -57,9 +72,9 @@ What release 1.1 has so far:
   4.3 ps in release 1.0's A1 (run ring_stop_a1-08).
 - `make slvt-share` counts the final layouts.
 
-`signoff/pending` lists what is open. No whole sign-off has been run on
-release 1.1's layouts, and `runs/signoff.csv` still holds release 1.0's
-figures.
+`signoff/pending` lists what is open. `runs/signoff.csv` holds release
+1.1's figures for the lane at both grades and for the top at 850 MHz, and
+release 1.0's for the other configurations.
 
 ### Release 1.0
 
