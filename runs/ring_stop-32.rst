@@ -86,3 +86,30 @@ Function checks of the repaired RTL (``signoff run signoff/ring_stop.toml
 branches 99.31% and 99.37%, and the mutants 30 of 30 and 20 of 20 with the
 test ``held_access``, which catches the register bridge's survivor of the
 first run.
+
+Whole sign-off at 850 MHz
+-------------------------
+
+``signoff run signoff/ring_stop.toml --record`` on this layout::
+
+  SIGNOFF FAIL ring_stop (not signed off): 27 passed; failed: lvs; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+  FAIL  lvs          6 of 7 items passed
+        fail shorts: 3 shorts: _00761_ to _00977_, _01001_ to _01341_, _01003_ to _01324_
+  OPEN  levels       0 of 2 items passed
+
+Every other check passes, among them bench, mutants, gatesim, equiv,
+crossings, slack, clocks, electrical, ir (1.05% drop) and drc. The three
+shorts join pins of tile_queues: ``inject_flit[7]`` to ``inject_flit[223]``,
+``inject_flit[247]`` to ``inject_head_header[47]`` and ``inject_flit[249]``
+to ``inject_head_header[30]``. Each is a router violation inside
+tile_queues' layout of run tile_queues-24, whose own report lists the first
+pair as a short, so the top's wiring is not at fault. ``levels`` fails
+because tile_queues has no whole run of its own on that layout, and because
+the lanes' whole runs were made before the repaired RTL, which their
+testbench runs, was merged. The power figure (102.9 mW) counts each lane
+at its own run's 21.3 mW, but tile_queues only by its SRAMs, since that
+partition has no run of its own, so it and the drop figure are estimates
+that leave out tile_queues' logic.
+
+Not run: the whole sign-off at 1.111 ns and of A1, and flat timing on this
+top.
