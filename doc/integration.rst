@@ -202,3 +202,31 @@ Power
 M8 and M9 carry the stop's supply grid. Connect the bumps on a 50 um pitch on
 each rail. The stop's share of the static drop budget is 3% of the supply on
 each rail, split as 2.25% at the top level and 0.75% inside each partition.
+
+The sign-off command computes power at the typical corner on the
+testbench's full-traffic workload, with the SRAMs at their typical model
+and stated macro power, so every figure below is an estimate. The 900 MHz
+grade runs the same workload at 1.111 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 850 MHz
+     - 900 MHz
+     - Run
+   * - ring_lane, each of four
+     - 21.3 mW
+     - 22.5 mW
+     - ring_lane-27, whole sign-off runs
+   * - tile_queues
+     - not run
+     - not run
+     -
+   * - ring_stop, whole stop
+     - not known yet
+     - not run
+     - ring_stop-32 counts tile_queues by its SRAMs alone (102.9 mW)
+
+Release 1.1's whole-stop power is given here once tile_queues has a whole
+run of its own at each grade.
