@@ -151,7 +151,7 @@ inputs are tied to zero at the top.
    * - ``stop_id``, ``loop_threshold``
      - in
      - 6, 4
-     - 1
+     - 0
      - from the registers, compared with each flit as the lane samples it; the
        allocator decides for that flit with a copy one cycle later
    * - ``arrival_valid``, ``arrival_header``
