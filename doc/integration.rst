@@ -201,7 +201,8 @@ Power
 
 M8 and M9 carry the stop's supply grid. Connect the bumps on a 50 um pitch on
 each rail. The stop's share of the static drop budget is 3% of the supply on
-each rail, split as 2.25% at the top level and 0.75% inside each partition.
+each rail, split as 2.25% at the top level and 0.75% inside each partition
+at 850 MHz, and as 2.0% and 1.0% at 900 MHz, where the SRAMs draw more.
 
 The sign-off command computes power at the typical corner on the
 testbench's full-traffic workload, with the SRAMs at their typical model
