@@ -32,7 +32,7 @@ now holds; the top has not been built on it yet.
 
 | Level | Run | 850 MHz setup at SS | 900 MHz setup at SS | Hold at FF | State |
 |---|---|---|---|---|---|
-| ring_lane | ring_lane-27 | +0.0870 ns | +0.0220 ns | +0.0043 ns | whole sign-off at both grades: every check passes, figures recorded in `runs/signoff.csv` |
+| ring_lane | ring_lane-27 | +0.0870 ns | +0.0220 ns | +0.0043 ns | whole sign-off at both grades on the repaired RTL: 28 checks pass, and gatesim fails from the all-ones start, where `reg_ack` falls one `reg_clk` edge late in the register reset (see `signoff/pending`) |
 | tile_queues | tile_queues-26 | +0.0828 ns | +0.0178 ns | -0.00055 ns | open: one hold endpoint, nine pins over the slew limit, 83 router violations; starts at 51.7% |
 | ring_stop (A0) | ring_stop-32 | +0.0026 ns | -0.0624 ns | +0.0083 ns | open: one endpoint, `tile_inject_valid[0]` into tile_queues' view of run tile_queues-24, and LVS reads three shorts inside that layout |
 | ring_stop (A1) | ring_stop-32 | +0.0024 ns | -0.0626 ns | +0.0083 ns | derived again with 8 spares; XOR empty; proved equal to the A1 RTL |
