@@ -113,3 +113,21 @@ that leave out tile_queues' logic.
 
 Not run: the whole sign-off at 1.111 ns and of A1, and flat timing on this
 top.
+
+The lanes' whole runs on the repaired RTL
+-----------------------------------------
+
+The lanes' configurations run the testbench on the lane's netlist inside
+the top's RTL, so they were run again after the repairs were merged
+(``signoff run signoff/ring_lane.toml`` and ``ring_lane_900.toml``). Both
+pass 28 checks and fail gatesim, every run from the all-ones start::
+
+  fail synth/test=workload: fails from ones: BENCH FAIL, after: ERROR 38000 cycle 31: reg_ack high during register reset
+
+From all ones, the clk side's acknowledge, which no longer takes the core
+reset, stays high until the request level falls, so the bridge no longer
+releases ``reg_ack`` early through the acknowledge. The register reset then
+clears it at the fourth ``reg_clk`` edge, one edge after the testbench's
+bound, because in simulation the reset synchronizer's clear sees no falling
+edge at time zero and acts only at the first edge. The top's own netlist
+passes the same runs. The mend is not made yet.
