@@ -300,4 +300,6 @@ mend and passes after it. The lanes and tile_queues are unchanged.
        access is performed. The reset table states the boundary between the
        two outcomes from the synchronizer stages.
      - ``+test=read_reset`` in run ``core_reset``, 28 reset offsets around
-       the capturing edge
+       the capturing edge, and the gate-level runs from all-ones flops,
+       which failed on the first mend until the register reset masked
+       ``reg_ack``

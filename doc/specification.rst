@@ -343,7 +343,10 @@ when it sees the request level low, and neither it nor the request
 synchronizer takes the core reset, so a core reset never repeats a performed
 access. The read data is written only when an access is performed and holds
 until the next one. The ``reg_clk`` side accepts a request only while it sees
-the core ready.
+the core ready. The register reset masks ``reg_ack`` as soon as it reaches
+the ``reg_clk`` registers, a cycle before the flop behind it clears, because
+the acknowledge level, which outlives a core reset, no longer lowers
+``reg_ack`` first.
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind the ``clock_gate``
 wrapper, with ``scan_en`` on their test enable. They gate the 540-bit flit

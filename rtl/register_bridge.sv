@@ -29,6 +29,7 @@ module register_bridge (
   logic accept;
   logic finish;
   logic release_ack;
+  logic acknowledge_state;
 
   // synchronize the clk side levels
   sync_level u_ready_sync (
@@ -46,9 +47,14 @@ module register_bridge (
   );
 
   // handshake steps
-  assign accept = reg_req && !reg_reset && ready_seen && !acknowledge_seen && !request_level && !reg_ack;
+  assign accept = reg_req && !reg_reset && ready_seen && !acknowledge_seen && !request_level && !acknowledge_state;
   assign finish = request_level && acknowledge_seen;
-  assign release_ack = reg_ack && !reg_req && !acknowledge_seen;
+  assign release_ack = acknowledge_state && !reg_req && !acknowledge_seen;
+
+  // The acknowledge is masked in the cycle the register reset arrives rather
+  // than cleared one edge later, because the clk side's acknowledge level
+  // outlives a core reset and no longer lowers it first.
+  assign reg_ack = acknowledge_state && !reg_reset;
 
   // The request level drops as soon as the acknowledge is seen, not when the
   // host lowers reg_req, so that a core reset after reg_ack rises cannot make
@@ -56,7 +62,7 @@ module register_bridge (
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
       request_level <= 1'b0;
-      reg_ack <= 1'b0;
+      acknowledge_state <= 1'b0;
     end else begin
       if (accept) begin
         request_level <= 1'b1;
@@ -65,9 +71,9 @@ module register_bridge (
       end
 
       if (finish) begin
-        reg_ack <= 1'b1;
+        acknowledge_state <= 1'b1;
       end else if (release_ack) begin
-        reg_ack <= 1'b0;
+        acknowledge_state <= 1'b0;
       end
     end
   end
