@@ -6,10 +6,7 @@ BENCH_TIMEOUT_S ?= 600
 
 # Compile and run one testbench in one command: $(call bench_sim,TOP,FILES,PLUSARGS,OPTIONS).
 # The design starts from random two-state values, as in the sign-off
-# command's gate runs. From a four-state start a reset that is low from time
-# zero gives the synchronizers' asynchronous clear no edge, so they clear
-# only at the first clock edge, and reg_ack is still unknown at the fourth
-# reg_clk edge of the reset, where the testbench requires it low.
+# command's gate runs.
 bench_sim = timeout $(BENCH_TIMEOUT_S) poppy sim --threads $(BENCH_THREADS) --timescale 1ns/1ps \
   --seed $(BENCH_SEED) --two-state=random:$(BENCH_SEED) --two-state-module ring_stop $(4) \
   $(2) --top $(1) $(3)
