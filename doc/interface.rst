@@ -24,7 +24,9 @@ which the stop never reads or changes.
      - stop number, 0 to 63
    * - class
      - 7:6
-     - inject class chosen by the source tile, carried unchanged
+     - inject class chosen by the source tile, carried unchanged. The inject
+       port, not this field, selects the class queue, and the stop never
+       reads it
    * - loop count
      - 11:8
      - times the flit has left its destination without ejecting, saturating at 15
@@ -218,9 +220,10 @@ room passes, or deflects at its destination, and tries again at the next stop.
 Room is judged at the start of the cycle, so a flit that leaves a buffer makes
 room for the next cycle, not for its own. A write needs a free entry in the
 part of the buffer that it goes to: the head register while the memory is
-empty and no read is in flight, the memory otherwise. A write into a memory
-that holds flits is refused while the head register is empty, because the
-buffer's single port must then refill the head register.
+empty, no read is in flight and the head register has a free entry, the
+memory otherwise. A write into a memory that holds flits is refused while the
+head register is empty, because the buffer's single port must then refill the
+head register.
 
 A buffer's oldest flit leaves on its own ring in every cycle in which no flit
 passes there and the head register holds a flit. A refill from memory takes
@@ -284,8 +287,10 @@ reservation for each side, and a side that already holds one makes no new
 one. While reservations are held, a flit that does not own one is written
 only if the buffer has more free entries than there are reservations. The
 owner is written whenever one entry is free, and its reservation then ends.
-A reservation that is not taken lapses 320 cycles after it was made, which is
-longer than one lap of 64 stops at four cycles.
+A reservation that is not taken is held in the 320 cycles after the one in
+which it was made, and then lapses. That is longer than one lap of 64 stops at
+four cycles. An owner that loses a contested write port fails to swap at this
+stop and keeps its reservation.
 
 Eject reservation
 ~~~~~~~~~~~~~~~~~
@@ -294,18 +299,19 @@ A flit on its home ring at its destination that finds no free eject credit,
 and whose loop count is at or above the loop threshold, reserves the next
 free credit, keyed by its source and tag, if no eject reservation is held.
 While it is held, other flits eject only if two or more credits are free. The
-owner ejects when one is free, and the reservation ends. It lapses 320 cycles
-after it was made.
+owner ejects when one is free, and the reservation ends. It lapses as a swap
+reservation does.
 
 Injection throttle
 ~~~~~~~~~~~~~~~~~~
 
 The stop keeps five starvation counters: one for the tile's inject queues and
 one for each swap buffer. A counter counts the cycles in which its flit waits
-for an output and is not placed. It returns to zero when its flit is placed or
-when nothing waits, and it stays at zero while the stop is disabled or in
-reset. The inject counter also stays still in cycles in which the stop is
-throttled. A counter is starved while its flit waits and its count has reached
+for an output and is not placed. A swap buffer's flit waits while its head
+register holds a flit. A counter returns to zero when its flit is placed or
+when nothing waits, and it stays at zero, and is never starved, while the stop
+is disabled or in reset. The inject counter also stays still in cycles in
+which the stop is throttled. A counter is starved while its flit waits and its count has reached
 the starvation threshold. In every cycle all five counters compare with the
 same threshold, and a new ``STARVATION_THRESHOLD`` reaches them in the cycle
 in which the flits sampled two cycles after the write are decided (section
@@ -456,12 +462,12 @@ setting of ``CONTROL`` and ``STARVATION_THRESHOLD``:
 Call w the ``clk`` edge at which a write stores its value, which lies between
 ``reg_req`` rising and ``reg_ack`` rising. Everything sampled at w + 1 or
 earlier is handled under the old value, and everything sampled at w + 2 or
-later under the new one. A change therefore takes effect for flits that
-arrive two cycles after the write, or later, and a token is judged under the
-same setting as the flits that arrive with it. For example, after a write of
-``CONTROL`` that enables a disabled stop as stop 39, a flit for stop 39 on
-ring 3 that is sampled at w + 1 passes unchanged, and one sampled at w + 2
-ejects if a credit is free for it.
+later under the new one. A change therefore takes effect for flits and tokens
+that arrive two cycles after the write, or later, and for the starvation
+counters one cycle after those flits arrive, in the cycle in which they are
+decided. For example, after a write of ``CONTROL`` that enables a disabled
+stop as stop 39, a flit for stop 39 on ring 3 that is sampled at w + 1 passes
+unchanged, and one sampled at w + 2 ejects if a credit is free for it.
 
 Throttle flag (revision A1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,8 +576,8 @@ two stages of a ``reg_clk`` synchronizer before the ``reg_clk`` edge that
 raises ``reg_ack``. The access is therefore performed more than two and at
 most three ``reg_clk`` cycles before ``reg_ack`` rises. A core reset takes
 effect within three ``clk`` cycles, so the stop performs no access later than
-three ``clk`` cycles after ``rst_n`` falls. A core reset asserted less than
-two ``reg_clk`` cycles before ``reg_ack`` rises always meets a performed
-access, and one asserted more than three ``reg_clk`` cycles and three ``clk``
-cycles before ``reg_ack`` rises always meets an access that is not yet
+three ``clk`` cycles after ``rst_n`` falls. Counted from ``rst_n`` falling, a
+core reset less than two ``reg_clk`` cycles before ``reg_ack`` rises always
+meets a performed access, and one more than three ``reg_clk`` cycles and three
+``clk`` cycles before ``reg_ack`` rises always meets an access that is not yet
 performed. Between these bounds either can occur.
