@@ -1,7 +1,12 @@
 # Place and route with laypnr
 
+# Threads of each level's runs. tile_queues runs on 8, the other levels on 4,
+# since each level's results repeat only at its own count.
 PNR_THREADS := 4
-PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
+PNR_THREADS_tile_queues := 8
+pnr_threads = $(or $(PNR_THREADS_$(1)),$(PNR_THREADS))
+pnr = laypnr -exit -no_splash -threads $(call pnr_threads,$(1))
+PNR = $(call pnr,)
 pnr_version := $(shell laypnr --version 2>/dev/null)
 
 # Settings of each level: its setup script and the files that it sources
@@ -56,11 +61,11 @@ pnr_env = PNR_HOOKS=tools/pnr_hooks.tcl BUILD_DIR=build/$(1) NETLIST=$(NETLIST_$
 # One stage of one level: its inputs, then the run
 define pnr_stage
 build/$(1)/$(2)/inputs.sha256: $(3) FORCE
-	$$(call pnr_stamp,$$@,$(3),$(pnr_version) threads=$(PNR_THREADS))
+	$$(call pnr_stamp,$$@,$(3),$(pnr_version) threads=$(call pnr_threads,$(1)))
 
 build/$(1)/$(2)/$(1).odb build/$(1)/$(2)/$(1).def &: build/$(1)/$(2)/inputs.sha256
 	@echo "$(2) of $(1)"
-	$$(call pnr_env,$(1)) $(PNR) flow/$(1)/$(2).tcl > build/$(1)/$(2)/$(1).log 2>&1 \
+	$$(call pnr_env,$(1)) $(call pnr,$(1)) flow/$(1)/$(2).tcl > build/$(1)/$(2)/$(1).log 2>&1 \
 	  || { tail -20 build/$(1)/$(2)/$(1).log; exit 1; }
 	@grep -h '^\(check_\|floorplan:\|wns\|tns\|Design area\)' build/$(1)/$(2)/$(1).log || true
 
@@ -83,12 +88,12 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_stage,$(level),place,$(call place_in
 define pnr_abstract
 build/$(1)/abstract/inputs.sha256: $(pnr_library) $(SETUP_$(1)) flow/abstract.tcl flow/partition_lef.tcl \
   build/$(1)/place/$(1).odb $(call sdc_sources,$(1)) FORCE
-	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
+	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(call pnr_threads,$(1)))
 
 build/$(1)/abstract/$(1).lef $(foreach corner,$(pnr_corners),build/$(1)/abstract/$(1)$(flow_grade)_$(corner).lib) &: build/$(1)/abstract/inputs.sha256
 	@echo "abstract of $(1)"
 	$(foreach corner,$(pnr_corners),$$(call pnr_env,$(1)) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=$(1) \
-	  $(PNR) flow/abstract.tcl > build/$(1)/abstract/$(1)_$(corner).log 2>&1 \
+	  $(call pnr,$(1)) flow/abstract.tcl > build/$(1)/abstract/$(1)_$(corner).log 2>&1 \
 	  || { tail -20 build/$(1)/abstract/$(1)_$(corner).log; exit 1; }; \
 	  mv build/$(1)/abstract/$(1)_$(corner).lib build/$(1)/abstract/$(1)$(flow_grade)_$(corner).lib;)
 
@@ -102,11 +107,11 @@ $(foreach block,$(PARTITIONS),$(eval $(call pnr_abstract,$(block))))
 define pnr_congestion
 build/$(1)/congestion/inputs.sha256: $(pnr_library) $(SETUP_$(1)) flow/congestion.tcl build/$(1)/place/$(1).odb \
   $(call sdc_sources,$(1)) $(if $(filter ring_stop,$(1)),$(block_libs)) FORCE
-	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
+	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(call pnr_threads,$(1)))
 
 build/$(1)/congestion/$(1).log: build/$(1)/congestion/inputs.sha256
 	@echo "trial global route of $(1)"
-	$$(call pnr_env,$(1)) DESIGN=$(1) $(PNR) flow/congestion.tcl > $$@ 2>&1 || { tail -20 $$@; exit 1; }
+	$$(call pnr_env,$(1)) DESIGN=$(1) $(call pnr,$(1)) flow/congestion.tcl > $$@ 2>&1 || { tail -20 $$@; exit 1; }
 	@grep -h -A10 'Final congestion' $$@ | tail -9
 	@grep -h '^\(wns\|tns\)\|GRT-9012' $$@
 
@@ -126,11 +131,11 @@ place: $(foreach level,$(LEVELS),place-$(level))
 define pnr_late_stage
 build/$(1)/$(2)/inputs.sha256: $(pnr_library) $(pnr_late_library) $(5) $(SETUP_$(1)) flow/$(1)/$(3).tcl \
   build/$(1)/$(4)/$(1).odb $(call sdc_sources,$(1)) $(if $(filter ring_stop,$(1)),$(block_libs)) FORCE
-	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
+	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(call pnr_threads,$(1)))
 
 build/$(1)/$(2)/$(1).odb build/$(1)/$(2)/$(1).def &: build/$(1)/$(2)/inputs.sha256
 	@echo "$(2) of $(1)"
-	$$(call pnr_env,$(1)) $(PNR) flow/$(1)/$(3).tcl > build/$(1)/$(2)/$(1).log 2>&1 \
+	$$(call pnr_env,$(1)) $(call pnr,$(1)) flow/$(1)/$(3).tcl > build/$(1)/$(2)/$(1).log 2>&1 \
 	  || { tail -20 build/$(1)/$(2)/$(1).log; exit 1; }
 	@grep -h '^\(check_\|cells:\|corner \|eco:\|wns\|tns\|Design area\)' build/$(1)/$(2)/$(1).log || true
 
@@ -168,7 +173,7 @@ NO_PORT_DRIVERS=1 DESIGN=$(1) CORNER=$(2) NETLIST=$(4)/$(1).v SPEF=$(4)/$(1)_$(2
 	  OUTPUT=$(if $(filter ring_stop,$(1)),$(4)/$(1)$(3)_$(2).lib,$(5)/$(1)$(3)_$(2).lib) \
 	  VIEW_SLEWS="$(if $(filter ring_stop,$(1)),,$(view_slews))" \
 	  BLOCK_LIBS="$(if $(filter ring_stop,$(1)),$(call grade_block_libs,$(2),$(3)))" \
-	  sta -no_init -exit -threads $(PNR_THREADS) scripts/timing_view.tcl > $(5)/$(1)$(3)_$(2)_timing.log 2>&1 \
+	  sta -no_init -exit -threads $(call pnr_threads,$(1)) scripts/timing_view.tcl > $(5)/$(1)$(3)_$(2)_timing.log 2>&1 \
 	  || { tail -20 $(5)/$(1)$(3)_$(2)_timing.log; exit 1; }; \
 	  $(if $(filter ring_stop,$(1)),,python3 scripts/slew_views.py $(4)/$(1)$(3)_$(2).lib \
 	    $(foreach slew,$(view_slews),$(slew) $(5)/$(1)$(3)_$(2).lib.slew$(slew) \
@@ -187,14 +192,14 @@ build/$(1)/views/inputs.sha256: $(pnr_library) $(pnr_late_library) $(SETUP_$(1))
   scripts/slew_views.py \
   flow/partition_lef.tcl scripts/check_lef_outline.py build/$(1)/final/$(1).odb $(call sdc_sources,$(1)) \
   $(if $(filter ring_stop,$(1)),$(view_block_libs)) FORCE
-	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(PNR_THREADS))
+	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(call pnr_threads,$(1)))
 
 build/$(1)/final/$(1).lef $(foreach grade,$(grades),$(foreach corner,$(final_corners),build/$(1)/final/$(1)$(call grade_suffix,$(grade))_$(corner).lib)) \
   $(foreach corner,$(final_corners),build/$(1)/final/$(1)_$(corner).spef) &: build/$(1)/views/inputs.sha256
 	@echo "views of $(1)"
 	$(foreach corner,$(final_corners),$$(call pnr_env,$(1)) NO_PORT_DRIVERS=1 CORNER=$(corner) DESIGN=$(1) \
 	  BLOCK_LIBS="$(if $(filter ring_stop,$(1)),$(foreach view_corner,$(final_corners),$(call grade_block_libs,$(view_corner),$(flow_grade))))" \
-	  $(PNR) flow/views.tcl > build/$(1)/views/$(1)_$(corner).log 2>&1 \
+	  $(call pnr,$(1)) flow/views.tcl > build/$(1)/views/$(1)_$(corner).log 2>&1 \
 	  || { tail -20 build/$(1)/views/$(1)_$(corner).log; exit 1; }; \
 	  $(foreach grade,$(grades),$(call timing_view_command,$(1),$(corner),$(call grade_suffix,$(grade)),build/$(1)/final,build/$(1)/views)))
 	python3 scripts/check_lef_outline.py build/$(1)/final/$(1).lef
