@@ -125,11 +125,14 @@ $(foreach level,$(LEVELS),$(eval $(call pnr_congestion,$(level))))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
 
+# Files of a level's own that its stages behind placement source
+late_library_tile_queues := flow/tile_queues/ports.tcl
+
 # Stages behind placement, each from the database of the one before:
 # level, stage, script, previous stage, and library files that only this
 # stage calls. The top's stages also read the partitions' timing views.
 define pnr_late_stage
-build/$(1)/$(2)/inputs.sha256: $(pnr_library) $(pnr_late_library) $(5) $(SETUP_$(1)) flow/$(1)/$(3).tcl \
+build/$(1)/$(2)/inputs.sha256: $(pnr_library) $(pnr_late_library) $(5) $(late_library_$(1)) $(SETUP_$(1)) flow/$(1)/$(3).tcl \
   build/$(1)/$(4)/$(1).odb $(call sdc_sources,$(1)) $(if $(filter ring_stop,$(1)),$(block_libs)) FORCE
 	$$(call pnr_stamp,$$@,$$(filter-out FORCE,$$^),$(pnr_version) threads=$(call pnr_threads,$(1)))
 
