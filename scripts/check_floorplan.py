@@ -61,8 +61,8 @@ TARGETS = {
                   "chain_flops": 300},
 }
 
-# Threads of every tool run, and the supply layers of the top
-THREADS = 4
+# Threads of each level's tool runs, and the supply layers of the top
+THREADS = {"ring_lane": 4, "tile_queues": 8, "ring_stop": 4}
 TOP_SUPPLY_LAYERS = {"M8", "M9"}
 
 # fakeram pins are all on the macro's left edge, so this side faces them
@@ -351,7 +351,7 @@ def check_layers(report, level, placed, settings):
     else:
         over = sorted(layer for layer in supplies if LAYER_ORDER.index(layer) > limit)
         report.check(not over, "supplies stay on %s and below%s" % (top, (": " + ", ".join(over)) if over else ""))
-    report.check(settings.get("threads") == str(THREADS), "runs pinned to %d threads" % THREADS)
+    report.check(settings.get("threads") == str(THREADS[level]), "runs pinned to %d threads" % THREADS[level])
 
 
 def buffered_nets(net, loads_of, pins_of):

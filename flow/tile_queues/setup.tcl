@@ -8,7 +8,7 @@ set design tile_queues
 set build_dir $::env(BUILD_DIR)
 set netlist_file $::env(NETLIST)
 set sdc_file $::env(SDC)
-set threads 4
+set threads 8
 set vt_flavours {L R SL}
 set tap_master TAPCELL_ASAP7_75t_L
 set buffer_master BUFx4_ASAP7_75t_L
