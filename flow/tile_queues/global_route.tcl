@@ -1,6 +1,7 @@
 # Tile queues global route
 
 source flow/tile_queues/setup.tcl
+source flow/tile_queues/ports.tcl
 set_thread_count $threads
 
 # Open the clock tree stage
@@ -96,6 +97,16 @@ puts "cells: $copied port drivers copied"
 # their hold buffers past the limit (run tile_queues-09).
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
+
+# Buffer at its pin each input whose wire still reaches a load at over that
+# margin, and repair again behind the new buffers. A tile input with an
+# inverter 64 um from its pin slewed at 0.353 ns at sign-off, and no repair
+# can reach a port's own net (run tile_queues-26).
+set slow [buffer_slow_inputs 0.8]
+puts "cells: $slow slow inputs buffered"
+if {$slow > 0} {
+  repair_design -slew_margin 20
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold every port net as it is from here on, so that the repairs can still

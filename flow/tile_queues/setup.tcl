@@ -86,6 +86,7 @@ set hold_cells {HB*}
 # constraints set none and the slowest port reached 264 ps at global route,
 # before the detailed route lengthens its wire.
 set output_slew 250
+set input_slew_limit 320
 
 # Routing
 set route_adjustment 0.25
