@@ -1,6 +1,7 @@
 # Tile queues changes on the routed layout
 
 source flow/tile_queues/setup.tcl
+source flow/tile_queues/ports.tcl
 set_thread_count $threads
 
 # Open the routed layout and time it on extracted wires
@@ -186,6 +187,19 @@ foreach bterm [[block] getBTerms] {
 }
 puts "eco: $released input port nets without a port buffer released"
 
+# Buffer at its pin each input whose routed wire reaches a load at over 90%
+# of the slew limit, so that the repair below can mend the wire behind it
+global_route -start_incremental
+set slow [buffer_slow_inputs 0.9]
+detailed_placement
+global_route -end_incremental
+puts "eco: $slow slow inputs buffered"
+if {$slow > 0} {
+  route_detailed $eco_round_time_limit -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer
+  extract_routed
+}
+
 # Mend what the extracted wires still miss, in a few rounds of repair and
 # routing with a bounded route. Hold is aimed 10 ps past the margin: at
 # 4 ps, the marker rounds after the repair left an SRAM write data pin 3.2 ps
@@ -262,6 +276,36 @@ for {set round 1} {$round <= $eco_marker_rounds + 1 && $undone < 2 && $left > 0}
   }
   trial_end keep
   set left $count
+}
+
+# Repair the slews and hold that the marker rounds left, in one more trial
+# that is kept only if it leaves no more router violations and fewer slews
+# over the limit. The detours of those rounds took the net of class 0's
+# prefetch_head[2] past the limit after the last repair (run tile_queues-26).
+extract_routed
+set slews [sta::max_slew_violation_count]
+set hold [worst_slack -min]
+puts [format "eco: %d slews over the limit and %.1f ps of hold after the marker rounds" $slews $hold]
+if {$slews > 0 || $hold < $hold_target} {
+  trial_begin
+  global_route -start_incremental
+  repair_design -slew_margin 10
+  repair_timing -hold -hold_margin $hold_target
+  detailed_placement
+  global_route -end_incremental
+  route_detailed $round_time -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer
+  set count [count_markers $dir/markers_repair.rpt]
+  extract_routed
+  set repaired_slews [sta::max_slew_violation_count]
+  puts [format "eco: the last repair leaves %d violations and %d slews over the limit" $count $repaired_slews]
+  if {$count > $left || $repaired_slews >= $slews && $slews > 0} {
+    trial_end undo
+    extract_routed
+  } else {
+    trial_end keep
+    set left $count
+  }
 }
 check_routed_wiring
 check_routed_rules $dir/drc.rpt
