@@ -187,6 +187,21 @@ foreach bterm [[block] getBTerms] {
 }
 puts "eco: $released input port nets without a port buffer released"
 
+# Time the inputs' hold 10 ps early through the repairs below. With both
+# corners loaded, the port budgets count from the register nearest the mean
+# at either corner, which at the fast corner stood 9.6 ps after the mean that
+# sign-off counts from alone, so a tile input that this stage read at
+# +7.1 ps of hold missed by 0.55 ps at sign-off (run tile_queues-26).
+set input_hold_allowance 10
+set timed_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk scan_en}} {
+    lappend timed_inputs $port
+  }
+}
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min -$input_hold_allowance $timed_inputs
+
 # Buffer at its pin each input whose routed wire reaches a load at over 90%
 # of the slew limit, so that the repair below can mend the wire behind it
 global_route -start_incremental
@@ -307,6 +322,7 @@ if {$slews > 0 || $hold < $hold_target} {
     set left $count
   }
 }
+set_input_delay {*}$outside -min 0 $timed_inputs
 check_routed_wiring
 check_routed_rules $dir/drc.rpt
 
