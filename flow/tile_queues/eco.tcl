@@ -293,34 +293,56 @@ for {set round 1} {$round <= $eco_marker_rounds + 1 && $undone < 2 && $left > 0}
   set left $count
 }
 
-# Repair the slews and hold that the marker rounds left, in one more trial
-# that is kept only if it leaves no more router violations and fewer slews
-# over the limit. The detours of those rounds took the net of class 0's
+# Repair the slews and hold that the marker rounds left, in trials that are
+# kept only if they leave no more router violations and fewer slews over
+# the limit. The detours of those rounds took the net of class 0's
 # prefetch_head[2] past the limit after the last repair (run tile_queues-26).
+# Slews are counted and repaired with the scan enable switching, as at the
+# tree, since sign-off reads them so in every mode. Under its case analysis
+# this stage saw none of the four that the routed scan enable tree kept at
+# the north edge, up to 0.409 ns (run tile_queues-27). Slews keep a fifth
+# of the limit in hand, as at global route: with a tenth, the routed scan
+# enable net that a BUFx3 drives over 40 fF still read 320.9 ps.
+proc count_slews {} {
+  unset_case_analysis [get_ports scan_en]
+  set count [sta::max_slew_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return $count
+}
 extract_routed
-set slews [sta::max_slew_violation_count]
+set slews [count_slews]
 set hold [worst_slack -min]
 puts [format "eco: %d slews over the limit and %.1f ps of hold after the marker rounds" $slews $hold]
-if {$slews > 0 || $hold < $hold_target} {
+
+# Repeat the repair while it gains, up to three times. Each routed repair
+# can leave a new buffer on a detoured wire at the crowded north edge, as
+# the first one did on the scan enable tree (run tile_queues-28).
+for {set pass 1} {$pass <= 3 && ($slews > 0 || $hold < $eco_hold_margin)} {incr pass} {
   trial_begin
   global_route -start_incremental
-  repair_design -slew_margin 10
-  repair_timing -hold -hold_margin $hold_target
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+  if {$hold < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $hold_target
+  }
   detailed_placement
   global_route -end_incremental
   route_detailed $round_time -output_drc $dir/drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer
   set count [count_markers $dir/markers_repair.rpt]
   extract_routed
-  set repaired_slews [sta::max_slew_violation_count]
-  puts [format "eco: the last repair leaves %d violations and %d slews over the limit" $count $repaired_slews]
+  set repaired_slews [count_slews]
+  puts [format "eco: repair %d leaves %d violations and %d slews over the limit" $pass $count $repaired_slews]
   if {$count > $left || $repaired_slews >= $slews && $slews > 0} {
     trial_end undo
     extract_routed
-  } else {
-    trial_end keep
-    set left $count
+    break
   }
+  trial_end keep
+  set left $count
+  set slews $repaired_slews
+  set hold [worst_slack -min]
 }
 set_input_delay {*}$outside -min 0 $timed_inputs
 check_routed_wiring
