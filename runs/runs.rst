@@ -1034,3 +1034,14 @@ uncommitted.
      - 19,257
      -
      - 9db5781
+   * - tile_queues-27
+     - tile_queues
+     - tile_queues-25's netlist on 8 threads, class 0's head registers west of the class 1 header pair, slow inputs buffered at their pins, input hold timed 10 ps early in the change stage; sign-off timing at both grades, setup and hold meet, three scan enable slews miss
+     - +0.0436 at 1.111 ns, +0.1086 at 1.176 ns (sign-off); flow -0.0005
+     - flow -0.0005
+     - +0.0104 (sign-off)
+     - 2,252
+     - 0
+     - 31,155
+     - 25,177
+     - ab8d3fc
