@@ -349,6 +349,106 @@ spread_pins [ports_matching rst] west $edge_layer [expr {$core_height - 10.0}] [
 # Take out the rows on the south and north edges
 remove_edge_rows
 
+# Add an M5 strap pair where a channel's rows run more than strap_gap past
+# the last pair of core straps, a copy of that pair with its vias, over the
+# SRAM rows' height. The core straps, 5.376 um apart, fed the last 4.5 um
+# of the west channel's rows from one side only, and the clock and port
+# buffers at its south-east corner dropped 1.02% on VSS and 0.81% on VDD
+# against 0.75% (run tile_queues-28). The copies stop short of the band
+# rows, so that no pin's track changes.
+set strap_gap 3.0
+set strap_inset 0.5
+set column_low [dbu [expr {[lindex $row_y 0] - 0.3}]]
+set column_high [dbu [expr {[lindex $row_y end] + $sram_height + 0.3}]]
+
+# Copy one strap of a supply, with the vias and pads on its centre line
+# within the column's height, by shift database units
+proc copy_strap {name center shift low high} {
+  set net [[block] findNet $name]
+  set copied 0
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+      } else {
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      }
+      if {$x != $center || $y < $low || $y > $high} {
+        continue
+      }
+      if {[$shape isVia]} {
+        set master [$shape getTechVia]
+        if {$master eq "NULL"} {
+          set master [$shape getBlockVia]
+        }
+        odb::dbSBox_create $swire $master [expr {$x + $shift}] $y [$shape getWireShapeType]
+      } elseif {[[$shape getTechLayer] getName] eq "M5"} {
+        odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] + $shift}] $low \
+          [expr {[$shape xMax] + $shift}] $high [$shape getWireShapeType]
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] + $shift}] [$shape yMin] \
+          [expr {[$shape xMax] + $shift}] [$shape yMax] [$shape getWireShapeType]
+      }
+      incr copied
+    }
+  }
+  return $copied
+}
+
+# Long M5 straps of each supply, by centre
+set straps [dict create]
+foreach name {VSS VDD} {
+  set centers {}
+  foreach swire [[[block] findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box yMax] - [$box yMin] > [dbu 100]} {
+        lappend centers [expr {([$box xMin] + [$box xMax]) / 2}]
+        set strap_half [expr {([$box xMax] - [$box xMin]) / 2}]
+      }
+    }
+  }
+  dict set straps $name [lsort -integer -unique $centers]
+}
+
+set rows_west [list [expr {$sram_width + $sram_halo_x}] [expr {$middle + $sram_width + $sram_halo_x}]]
+set rows_east [list [expr {$middle - $sram_width - $sram_halo_x}] [expr {$core_width - $sram_width - $sram_halo_x}]]
+foreach west $rows_west east $rows_east {
+  set inside {}
+  foreach name {VSS VDD} {
+    set centers {}
+    foreach center [dict get $straps $name] {
+      if {$center > [dbu $west] && $center < [dbu $east]} {
+        lappend centers $center
+      }
+    }
+    dict set inside $name $centers
+  }
+  foreach end {west east} {
+    set pair {}
+    foreach name {VSS VDD} {
+      lappend pair [lindex [dict get $inside $name] [expr {$end eq "west" ? 0 : "end"}]]
+    }
+    if {$end eq "west"} {
+      set edge [expr {[tcl::mathfunc::min {*}$pair] - $strap_half}]
+      set gap [expr {$edge - [dbu $west]}]
+      set shift [expr {-int(($gap - [dbu $strap_inset]) / $m5_step) * $m5_step}]
+    } else {
+      set edge [expr {[tcl::mathfunc::max {*}$pair] + $strap_half}]
+      set gap [expr {[dbu $east] - $edge}]
+      set shift [expr {int(($gap - [dbu $strap_inset]) / $m5_step) * $m5_step}]
+    }
+    if {$gap <= [dbu $strap_gap]} {
+      continue
+    }
+    foreach name {VSS VDD} center $pair {
+      set copied [copy_strap $name $center $shift $column_low $column_high]
+      puts [format "floorplan: %s M5 strap at %.3f um by the %s end of rows that ran %.2f um past the core straps, %d shapes" \
+        $name [microns [expr {$center + $shift}]] $end [microns $gap] $copied]
+    }
+  }
+}
+
 # Check and save
 check_macros $planned
 check_supplies floorplan
