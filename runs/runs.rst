@@ -1045,3 +1045,14 @@ uncommitted.
      - 31,155
      - 25,177
      - ab8d3fc
+   * - tile_queues-28
+     - tile_queues
+     - change stage on tile_queues-27's route, slews counted and repaired with the scan enable switching; sign-off timing passes at both grades; whole sign-off at 850 MHz fails on the supply drop (1.02%) and on gate-level runs from the all-ones start
+     - +0.0442 at 1.111 ns, +0.1092 at 1.176 ns (sign-off); flow -0.0005
+     - flow -0.0005
+     - +0.0105 (sign-off)
+     - 2,252
+     - 0
+     - 31,173
+     - 25,178
+     - 0f6c3e8
