@@ -1056,3 +1056,14 @@ uncommitted.
      - 31,173
      - 25,178
      - 0f6c3e8
+   * - tile_queues-29
+     - tile_queues
+     - as tile_queues-28 with an M5 strap pair at each end of the west channel's rows, placed and routed again; whole sign-off at both grades, 27 checks pass, gatesim from the all-ones start and record open, drop 0.47% and 0.50%
+     - +0.0412 at 1.111 ns, +0.1062 at 1.176 ns (sign-off); flow -0.0032
+     - flow -0.0451
+     - +0.0079 (sign-off)
+     - 1,947
+     - 0
+     - 29,008
+     - 24,977
+     - 6fb830b

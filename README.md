@@ -26,20 +26,20 @@ RD-1 to RD-3 of the design review), as a new layout of every level that is
 signed off at both grades. The table below names the run behind each row.
 The lane and the top come from the main build folder (lane scripts as at
 commit 83a89ca, top scripts at commit 9db5781, with tile_queues' layout of
-run tile_queues-24 under the top). tile_queues' row is run tile_queues-26,
-built in a folder of its own from the scripts of commit ddabb25, which main
-now holds; the top has not been built on it yet.
+run tile_queues-24 under the top). tile_queues' row is run tile_queues-29,
+built in a folder of its own from the scripts of commit 6fb830b; the top has
+not been built on it yet.
 
 | Level | Run | 850 MHz setup at SS | 900 MHz setup at SS | Hold at FF | State |
 |---|---|---|---|---|---|
 | ring_lane | ring_lane-27 | +0.0870 ns | +0.0220 ns | +0.0043 ns | whole sign-off at both grades on the repaired RTL: 28 checks pass, and gatesim fails from the all-ones start, where `reg_ack` falls one `reg_clk` edge late in the register reset (see `signoff/pending`) |
-| tile_queues | tile_queues-26 | +0.0828 ns | +0.0178 ns | -0.00055 ns | open: one hold endpoint, nine pins over the slew limit, 83 router violations; starts at 51.7% |
+| tile_queues | tile_queues-29 | +0.1062 ns | +0.0412 ns | +0.0079 ns | whole sign-off at both grades: every check passes but gate-level runs from the all-ones start, where the top's `reg_ack` stays high in the register reset as in the lanes' runs, and the record of release 1.1's figures; 0 router violations, 0.47% drop; starts at 51.7% |
 | ring_stop (A0) | ring_stop-32 | +0.0026 ns | -0.0624 ns | +0.0083 ns | open: one endpoint, `tile_inject_valid[0]` into tile_queues' view of run tile_queues-24, and LVS reads three shorts inside that layout |
 | ring_stop (A1) | ring_stop-32 | +0.0024 ns | -0.0626 ns | +0.0083 ns | derived again with 8 spares; XOR empty; proved equal to the A1 RTL |
 | flat, func | release-1.1-build-01 | +0.0393 ns | -0.0257 ns | +0.0060 ns | not run on the repaired top; open at 900 MHz inside tile_queues |
 
 Setup and hold are the sign-off command's, with `--only timing` for
-tile_queues, the top and A1, and from whole runs for the lane. The top's
+the top and A1, and from whole runs for the lane and tile_queues. The top's
 whole run at 850 MHz is described in run ring_stop-32.
 
 What release 1.1 has so far:
@@ -51,9 +51,10 @@ What release 1.1 has so far:
 - The lane meets the grade with release 1.0's budgets but three, derived
   again in the specification (run ring_lane-27).
 - tile_queues stores its flits inverted and takes a kept inject head, so it
-  starts at 51.7% on release 1.0's width, and meets setup at both grades
-  (runs tile_queues-25 and tile_queues-26). Its hold, slew and routing are
-  open.
+  starts at 51.7% on release 1.0's width. With class 0's head registers
+  kept west of the class 1 header pair it routes with no violation, and it
+  meets setup, hold, the slew limit and the supply drop at both grades
+  (runs tile_queues-25 to tile_queues-29).
 - The three RTL repairs are in the top alone, each with a test that fails
   on the RTL before it (`control_change`, `starvation_change`,
   `read_reset`), and the register bridge's surviving mutant is caught by
