@@ -1034,3 +1034,36 @@ uncommitted.
      - 19,257
      -
      - 9db5781
+   * - tile_queues-27
+     - tile_queues
+     - tile_queues-25's netlist on 8 threads, class 0's head registers west of the class 1 header pair, slow inputs buffered at their pins, input hold timed 10 ps early in the change stage; sign-off timing at both grades, setup and hold meet, three scan enable slews miss
+     - +0.0436 at 1.111 ns, +0.1086 at 1.176 ns (sign-off); flow -0.0005
+     - flow -0.0005
+     - +0.0104 (sign-off)
+     - 2,252
+     - 0
+     - 31,155
+     - 25,177
+     - ab8d3fc
+   * - tile_queues-28
+     - tile_queues
+     - change stage on tile_queues-27's route, slews counted and repaired with the scan enable switching; sign-off timing passes at both grades; whole sign-off at 850 MHz fails on the supply drop (1.02%) and on gate-level runs from the all-ones start
+     - +0.0442 at 1.111 ns, +0.1092 at 1.176 ns (sign-off); flow -0.0005
+     - flow -0.0005
+     - +0.0105 (sign-off)
+     - 2,252
+     - 0
+     - 31,173
+     - 25,178
+     - 0f6c3e8
+   * - tile_queues-29
+     - tile_queues
+     - as tile_queues-28 with an M5 strap pair at each end of the west channel's rows, placed and routed again; whole sign-off at both grades, 27 checks pass, gatesim from the all-ones start and record open, drop 0.47% and 0.50%
+     - +0.0412 at 1.111 ns, +0.1062 at 1.176 ns (sign-off); flow -0.0032
+     - flow -0.0451
+     - +0.0079 (sign-off)
+     - 1,947
+     - 0
+     - 29,008
+     - 24,977
+     - 6fb830b
