@@ -1,5 +1,5 @@
 ring_stop-33: the top with the register bridge's reset mend, on tile_queues' layout of run tile_queues-26
-=======================================================================================================
+=========================================================================================================
 
 Run ring_stop-32 left the lanes' gate-level runs failing from all-ones
 flops, because ``reg_ack`` fell one ``reg_clk`` edge after the testbench's
@@ -62,7 +62,7 @@ shift mode alone. Sign-off timing (``--only timing``):
      - +0.0131
    * - A1 setup at SS, 1.176 ns and 1.111 ns (ns)
      - +0.0024, -0.0626
-     - A1_850, A1_900
+     - +0.0803, +0.0153
    * - routed cells
      - 19,257
      - 18,906

@@ -1067,3 +1067,47 @@ uncommitted.
      - 29,008
      - 24,977
      - 6fb830b
+   * - ring_stop-33
+     - ring_stop and revision A1
+     - the register bridge's reset mend; partitions of runs ring_lane-27 and tile_queues-26; A1 derived again (8 spares, XOR empty, proved)
+     - +0.0802 at 1.176 ns, +0.0152 at 1.111 ns (sign-off)
+     -
+     - +0.0131 (sign-off)
+     -
+     - 0 and 3,252 at the notch
+     - 18,906
+     - 56,297
+     - 4a57c5a
+   * - ring_stop-34
+     - ring_stop and revision A1
+     - as ring_stop-33 on tile_queues-28; 1.111 ns misses on a scan output through tile_queues' long chain end; A1 derived again
+     - met at 1.176 ns, -0.0121 at 1.111 ns (sign-off)
+     -
+     - +0.0097 (sign-off)
+     -
+     - 0 and 3,252 at the notch
+     - 18,531
+     - 56,274
+     - 4a57c5a
+   * - ring_stop-35
+     - ring_stop and revision A1
+     - as ring_stop-33 on tile_queues-29; 1.111 ns misses on the allocator's pop count; A1 derived again (8 spares, XOR empty, proved); flat timing
+     - met at 1.176 ns, -0.0354 at 1.111 ns (sign-off)
+     -
+     - +0.0023 (sign-off)
+     -
+     - 0 and 3,252 at the notch
+     - 18,128
+     - 56,224
+     - 4a57c5a
+   * - ring_stop-36
+     - ring_stop
+     - trial: synthesis aims the allocator at 960 ps; worse at 1.111 ns and not kept
+     - -0.0478 at 1.111 ns (sign-off)
+     -
+     - 
+     -
+     - 0 and 3,252 at the notch
+     - 19,682
+     - 56,367
+     - uncommitted
