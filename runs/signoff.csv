@@ -69,15 +69,31 @@ tile_queues,bench_cycles,2400
 tile_queues,bench_eject_flits_per_cycle,1
 tile_queues,bench_inject_flits_per_cycle,1
 tile_queues,bench_ring_flits_per_cycle,4
-tile_queues,cell_area_um2,5992.38
-tile_queues,core_area_um2,28210.7
+tile_queues,cell_area_um2,5704.94
+tile_queues,core_area_um2,28110.1
 tile_queues,die_area_um2,28210.7
 tile_queues,excepted_endpoints,0
 tile_queues,exceptions,2
-tile_queues,hold_slack_ns,0.004525
+tile_queues,hold_slack_ns,0.00788
 tile_queues,period_ns,1.176
-tile_queues,power_mw,102.435
-tile_queues,setup_slack_ns,0.007637
-tile_queues,synth_cells,19374
-tile_queues,timed_endpoints,48832
-tile_queues,wire_length_um,648097
+tile_queues,power_mw,101.973
+tile_queues,setup_slack_ns,0.106242
+tile_queues,synth_cells,17929
+tile_queues,timed_endpoints,48974
+tile_queues,wire_length_um,660142
+tile_queues_900,bench_cycles,2400
+tile_queues_900,bench_eject_flits_per_cycle,1
+tile_queues_900,bench_inject_flits_per_cycle,1
+tile_queues_900,bench_ring_flits_per_cycle,4
+tile_queues_900,cell_area_um2,5704.94
+tile_queues_900,core_area_um2,28110.1
+tile_queues_900,die_area_um2,28210.7
+tile_queues_900,excepted_endpoints,0
+tile_queues_900,exceptions,2
+tile_queues_900,hold_slack_ns,0.00788
+tile_queues_900,period_ns,1.111
+tile_queues_900,power_mw,107.668
+tile_queues_900,setup_slack_ns,0.041242
+tile_queues_900,synth_cells,17929
+tile_queues_900,timed_endpoints,48974
+tile_queues_900,wire_length_um,660142

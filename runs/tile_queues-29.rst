@@ -138,14 +138,28 @@ has them (``make pin-check-tile_queues``: 2832 pins where they were, 14
 left out by ``scan_in*`` and ``scan_out*``), and every shape of the GDS
 lies inside the outline (``make gds-extent-tile_queues``).
 
+Whole sign-off on the repaired register bridge
+----------------------------------------------
+
+Once the register bridge's mend (``reg_ack`` masked by the register reset)
+was merged, the same layout was signed off whole from the main build
+folder, at both grades, with ``--record`` (``signoff run
+signoff/tile_queues.toml`` and ``tile_queues_900.toml``)::
+
+  SIGNOFF PASS tile_queues: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS tile_queues_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +0.1062 ns at 1.176 ns and +0.0412 ns at 1.111 ns, hold +0.0079
+ns, power 101.97 mW and 107.67 mW, and gatesim passes from the all-ones
+start. The figures are in ``runs/signoff.csv``. Four mutants survive (28 of
+30 and 18 of 20, above the limits): numbers 27 and 29 in class 0's inject
+head, 102 in class 1's hold register and 105 in the eject queue's bypass.
+
 Failed or unchecked
 -------------------
 
-Gate-level simulation from the all-ones start fails at both grades, in
-the top's register bridge, and the record of release 1.1's figures waits
-for a run in which every other check passes; both stay in
-``signoff/pending``. The top has not been built on this layout, so flat
-timing, the top's LVS shorts inside the layout of run tile_queues-24 and
-the top's 900 MHz miss on ``tile_inject_valid[0]`` were not checked against
-it. The SRAM views are typical only, so the slack and drop figures that
+In this run's own folder, gate-level simulation from the all-ones start
+failed at both grades in the top's register bridge, before its mend was
+merged. The top built on this layout is run ring_stop-35. The four
+surviving mutants have no test that catches them yet. The SRAM views are typical only, so the slack and drop figures that
 rest on them are estimates.
