@@ -359,6 +359,27 @@ leave unchanged what the interface specifies at the top's ports:
   and catches it, and the top's mutants check at commit 831a806 catches 30
   of 30 mutants and 20 of 20 control mutants.
 
+tile_queues' RTL of release 1.1, with its flits stored inverted and a kept
+inject head, catches 28 of 30 mutants and 18 of 20 control mutants (whole
+runs of run tile_queues-29 at commit abb3c49). Each of its four survivors
+was applied to a copy of the RTL and passed all twelve runs, as the RTL
+does. None changes a rule that the interface states:
+
+- Bit 5 of class 0's head header, inverted. The head headers serve only the
+  allocator, which reads their home-ring bits (1:0) and nothing else, and
+  the flit leaves through its own path with its header unchanged.
+- Class 1's hold register loading while the tile's transfer is refused. The
+  entry that it overwrites is empty, or holds the oldest flit, which moves
+  to the memory or the prefetch entries at that same edge.
+- The write bypass of class 0's inject queue and of the eject queue. Every
+  flit then goes through the memory and arrives two cycles later (six
+  cycles instead of four), at the same sustained rate, and the interface
+  leaves inject and eject latency free.
+
+The last two would be caught once the interface states the queues'
+latency. The testbench's model allows 12 cycles before a queued flit is
+offered for injection and 16 before an eject delivery.
+
 The three lines that the top leaves uncovered are the default arm of the
 allocator's select on the pops in flight of one class, for two pops in
 flight (``rtl/ring_allocator.sv``, lines 384 to 386), which no run reaches.
