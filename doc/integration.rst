@@ -221,13 +221,13 @@ grade runs the same workload at 1.111 ns.
      - 22.5 mW
      - ring_lane-27, whole sign-off runs
    * - tile_queues
-     - not run
-     - not run
-     -
+     - 102.0 mW
+     - 107.7 mW
+     - tile_queues-29, whole sign-off runs
    * - ring_stop, whole stop
-     - not known yet
+     - 214.3 mW
      - not run
-     - ring_stop-32 counts tile_queues by its SRAMs alone (102.9 mW)
+     - ring_stop-35, whole sign-off run
 
-Release 1.1's whole-stop power is given here once tile_queues has a whole
-run of its own at each grade.
+The whole stop's figure counts each partition at its own run's power, so
+the top's own logic and wiring draw about 27 mW of it.

@@ -60,6 +60,28 @@ Revision A1 on this A0 takes 8 spares, its XOR against A0 is empty on all
 17 layers, and both final netlists are EQUIVALENT to their RTL. The
 layouts of A0 and A1 were kept in the build cache.
 
+Whole sign-off at 850 MHz
+-------------------------
+
+With tile_queues' whole runs of this layout passing in the same build
+folder, ``signoff run signoff/ring_stop.toml --record`` on this top gave::
+
+  SIGNOFF PASS ring_stop: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +0.0296 ns and hold +0.0023 ns. LVS passes, since the shorts of
+run ring_stop-32 lay inside tile_queues' earlier layout, and ``levels``
+passes on the lanes' and tile_queues' own whole runs. The whole stop
+draws 214.25 mW on the workload at the typical corner (an estimate, since
+the SRAM views are typical only), and the top's own drop is 1.10%. Lines
+and branches are covered to 99.32% and 99.38%, and 30 of 30 and 20 of 20
+mutants are caught. The figures are in ``runs/signoff.csv``.
+
+Flat timing (``make flat-timing``) meets at 850 MHz, with +0.0388 ns of
+setup at the slow corner and +0.0060 ns of hold at the fast one, and misses
+at 900 MHz by 26.2 ps at the slow corner, from the register bridge's held
+data to the register file's access data, whose crossing is bounded by one
+period.
+
 Next
 ----
 
@@ -70,3 +92,5 @@ Failed or unchecked
 -------------------
 
 The sign-off timing runs were stopped after their slack and hold checks.
+A1's sign-off timing at 1.176 ns reads +0.0276 ns of setup and +0.0023 ns of
+hold.

@@ -35,19 +35,19 @@ ring_stop,bench_cycles,2400
 ring_stop,bench_eject_flits_per_cycle,1
 ring_stop,bench_inject_flits_per_cycle,1
 ring_stop,bench_ring_flits_per_cycle,4
-ring_stop,cell_area_um2,1966.77
+ring_stop,cell_area_um2,1894.39
 ring_stop,core_area_um2,147582
 ring_stop,die_area_um2,147687
 ring_stop,excepted_endpoints,272
 ring_stop,exceptions,14
-ring_stop,hold_slack_ns,0.008305
+ring_stop,hold_slack_ns,0.002326
 ring_stop,max_delays_ns,1.176
 ring_stop,period_ns,1.176
-ring_stop,power_mw,102.895
-ring_stop,setup_slack_ns,0.002589
-ring_stop,synth_cells,4644
+ring_stop,power_mw,214.247
+ring_stop,setup_slack_ns,0.029559
+ring_stop,synth_cells,4647
 ring_stop,timed_endpoints,27562
-ring_stop,wire_length_um,687371
+ring_stop,wire_length_um,681107
 ring_stop_a1,bench_cycles,2400
 ring_stop_a1,bench_eject_flits_per_cycle,1
 ring_stop_a1,bench_inject_flits_per_cycle,1

@@ -18,29 +18,30 @@ gave `SIGNOFF PASS` for ring_lane, tile_queues, ring_stop and ring_stop_a1,
 every own check passed, and the release bars passed on the same build. Its
 figures are in the second table below.
 
-**Release 1.1 is not named yet, and nothing of it is signed off.** It adds
+**Release 1.1 is not named yet, and not signed off as a whole.** It adds
 the 900 MHz grade (1.111 ns), the corrections of the release review, and
 the repairs of three RTL defects (a `CONTROL` write under traffic, a
 `STARVATION_THRESHOLD` write, and a read met by a short core reset; cases
 RD-1 to RD-3 of the design review), as a new layout of every level that is
-signed off at both grades. The table below names the run behind each row.
-The lane and the top come from the main build folder (lane scripts as at
-commit 83a89ca, top scripts at commit 9db5781, with tile_queues' layout of
-run tile_queues-24 under the top). tile_queues' row is run tile_queues-29,
-built in a folder of its own from the scripts of commit 6fb830b; the top has
-not been built on it yet.
+signed off at both grades. The figures below come from the main build
+folder at commit abb3c49: the lane of run ring_lane-27, tile_queues of run
+tile_queues-29 and the top and A1 of run ring_stop-35 on them.
 
 | Level | Run | 850 MHz setup at SS | 900 MHz setup at SS | Hold at FF | State |
 |---|---|---|---|---|---|
-| ring_lane | ring_lane-27 | +0.0870 ns | +0.0220 ns | +0.0043 ns | whole sign-off at both grades on the repaired RTL: 28 checks pass, and gatesim fails from the all-ones start, where `reg_ack` falls one `reg_clk` edge late in the register reset (see `signoff/pending`) |
-| tile_queues | tile_queues-29 | +0.1062 ns | +0.0412 ns | +0.0079 ns | whole sign-off at both grades: every check passes but gate-level runs from the all-ones start, where the top's `reg_ack` stays high in the register reset as in the lanes' runs, and the record of release 1.1's figures; 0 router violations, 0.47% drop; starts at 51.7% |
-| ring_stop (A0) | ring_stop-32 | +0.0026 ns | -0.0624 ns | +0.0083 ns | open: one endpoint, `tile_inject_valid[0]` into tile_queues' view of run tile_queues-24, and LVS reads three shorts inside that layout |
-| ring_stop (A1) | ring_stop-32 | +0.0024 ns | -0.0626 ns | +0.0083 ns | derived again with 8 spares; XOR empty; proved equal to the A1 RTL |
-| flat, func | release-1.1-build-01 | +0.0393 ns | -0.0257 ns | +0.0060 ns | not run on the repaired top; open at 900 MHz inside tile_queues |
+| ring_lane | ring_lane-27 | +0.0870 ns | +0.0220 ns | +0.0043 ns | `SIGNOFF PASS` at both grades, 28 checks each, on the repaired RTL |
+| tile_queues | tile_queues-29 | +0.1062 ns | +0.0412 ns | +0.0079 ns | `SIGNOFF PASS` at both grades, 28 checks each; 0 router violations, 0.47% drop, starts at 51.7%; four mutants survive without a test |
+| ring_stop (A0) | ring_stop-35 | +0.0296 ns | -0.0354 ns | +0.0023 ns | `SIGNOFF PASS` at 850 MHz, 29 checks, `levels` and LVS included; 214.3 mW for the whole stop; misses at 900 MHz on the allocator's pop count and one scan output |
+| ring_stop (A1) | ring_stop-35 | +0.0276 ns | not run | +0.0023 ns | 8 spares, XOR empty on 17 layers, proved equal to the A1 RTL; no whole run |
+| flat, func | ring_stop-35 | +0.0388 ns | -0.0262 ns | +0.0060 ns | meets at 850 MHz; misses at 900 MHz on the register port's held data into the register file |
 
-Setup and hold are the sign-off command's, with `--only timing` for
-the top and A1, and from whole runs for the lane and tile_queues. The top's
-whole run at 850 MHz is described in run ring_stop-32.
+Setup and hold are the sign-off command's: from whole runs for the lane,
+tile_queues and the top at 850 MHz, and with `--only timing` otherwise.
+Flat timing is `make flat-timing`. At 900 MHz the top misses on the
+allocator's one-cycle decision, where the layouts of runs ring_stop-33 to
+ring_stop-36 met or missed by up to 48 ps as the top's clock tree balanced
+the allocator's registers against the lanes' trunk (runs ring_stop-35 and
+ring_stop-36).
 
 What release 1.1 has so far:
 
@@ -58,7 +59,12 @@ What release 1.1 has so far:
 - The three RTL repairs are in the top alone, each with a test that fails
   on the RTL before it (`control_change`, `starvation_change`,
   `read_reset`), and the register bridge's surviving mutant is caught by
-  `held_access`: 30 of 30 and 20 of 20 mutants.
+  `held_access`: 30 of 30 and 20 of 20 mutants. The register bridge masks
+  `reg_ack` with the register reset, so the gate-level runs from all-ones
+  flops pass again (run ring_stop-33).
+- The interface page states when the starvation counters and the throttle
+  channel see a `CONTROL` change, from which instant the reset table
+  counts, and six other rules that it had left open.
 - Every level's rows start one row inside its outline, so no shape of any
   GDS lies past it (`make gds-extent`, run outline-01); the partitions'
   LEFs are unclipped and the top has no guard strips.
@@ -74,8 +80,8 @@ What release 1.1 has so far:
 - `make slvt-share` counts the final layouts.
 
 `signoff/pending` lists what is open. `runs/signoff.csv` holds release
-1.1's figures for the lane at both grades and for the top at 850 MHz, and
-release 1.0's for the other configurations.
+1.1's figures for the lane and tile_queues at both grades and for the top at
+850 MHz, and release 1.0's for the other configurations.
 
 ### Release 1.0
 
