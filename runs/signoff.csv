@@ -52,19 +52,19 @@ ring_stop_a1,bench_cycles,2400
 ring_stop_a1,bench_eject_flits_per_cycle,1
 ring_stop_a1,bench_inject_flits_per_cycle,1
 ring_stop_a1,bench_ring_flits_per_cycle,4
-ring_stop_a1,cell_area_um2,1973.52
-ring_stop_a1,core_area_um2,147687
+ring_stop_a1,cell_area_um2,1894.39
+ring_stop_a1,core_area_um2,147582
 ring_stop_a1,die_area_um2,147687
 ring_stop_a1,excepted_endpoints,272
 ring_stop_a1,exceptions,14
-ring_stop_a1,hold_slack_ns,0.008451
+ring_stop_a1,hold_slack_ns,0.002294
 ring_stop_a1,max_delays_ns,1.176
 ring_stop_a1,period_ns,1.176
-ring_stop_a1,power_mw,204.383
-ring_stop_a1,setup_slack_ns,0.001807
-ring_stop_a1,synth_cells,4527
-ring_stop_a1,timed_endpoints,27514
-ring_stop_a1,wire_length_um,683723
+ring_stop_a1,power_mw,214.248
+ring_stop_a1,setup_slack_ns,0.0276
+ring_stop_a1,synth_cells,4578
+ring_stop_a1,timed_endpoints,27564
+ring_stop_a1,wire_length_um,681300
 tile_queues,bench_cycles,2400
 tile_queues,bench_eject_flits_per_cycle,1
 tile_queues,bench_inject_flits_per_cycle,1

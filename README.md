@@ -18,7 +18,9 @@ gave `SIGNOFF PASS` for ring_lane, tile_queues, ring_stop and ring_stop_a1,
 every own check passed, and the release bars passed on the same build. Its
 figures are in the second table below.
 
-**Release 1.1 is not named yet, and not signed off as a whole.** It adds
+**Release 1.1 is not named yet.** At 850 MHz every level of it signs off,
+A1 included. At 900 MHz the lane and tile_queues sign off, and the top and
+A1 miss setup. It adds
 the 900 MHz grade (1.111 ns), the corrections of the release review, and
 the repairs of three RTL defects (a `CONTROL` write under traffic, a
 `STARVATION_THRESHOLD` write, and a read met by a short core reset; cases
@@ -32,11 +34,11 @@ tile_queues-29 and the top and A1 of run ring_stop-35 on them.
 | ring_lane | ring_lane-27 | +0.0870 ns | +0.0220 ns | +0.0043 ns | `SIGNOFF PASS` at both grades, 28 checks each, on the repaired RTL |
 | tile_queues | tile_queues-29 | +0.1062 ns | +0.0412 ns | +0.0079 ns | `SIGNOFF PASS` at both grades, 28 checks each; 0 router violations, 0.47% drop, starts at 51.7%; four mutants survive without a test |
 | ring_stop (A0) | ring_stop-35 | +0.0296 ns | -0.0354 ns | +0.0023 ns | `SIGNOFF PASS` at 850 MHz, 29 checks, `levels` and LVS included; 214.3 mW for the whole stop; misses at 900 MHz on the allocator's pop count and one scan output |
-| ring_stop (A1) | ring_stop-35 | +0.0276 ns | not run | +0.0023 ns | 8 spares, XOR empty on 17 layers, proved equal to the A1 RTL; no whole run |
+| ring_stop (A1) | ring_stop-35 | +0.0276 ns | not run | +0.0023 ns | `SIGNOFF PASS` at 850 MHz, 30 checks, `frozen` included; 8 spares, XOR empty on 17 layers, proved equal to the A1 RTL |
 | flat, func | ring_stop-35 | +0.0388 ns | -0.0262 ns | +0.0060 ns | meets at 850 MHz; misses at 900 MHz on the register port's held data into the register file |
 
 Setup and hold are the sign-off command's: from whole runs for the lane,
-tile_queues and the top at 850 MHz, and with `--only timing` otherwise.
+tile_queues, the top and A1 at 850 MHz, and with `--only timing` otherwise.
 Flat timing is `make flat-timing`. At 900 MHz the top misses on the
 allocator's one-cycle decision, where the layouts of runs ring_stop-33 to
 ring_stop-36 met or missed by up to 48 ps as the top's clock tree balanced
