@@ -82,6 +82,15 @@ at 900 MHz by 26.2 ps at the slow corner, from the register bridge's held
 data to the register file's access data, whose crossing is bounded by one
 period.
 
+The project's own checks on the same build folder pass:
+``check-floorplan`` (every level), ``pin-check`` (every pin where release
+1.0 has it), ``slvt-share`` (5.0% of 104,811 cells against the cap of 28%),
+``a1-margin`` at both grades (every grant path keeps 220 ps),
+``spare-coverage`` (lane 2.26%, tile_queues 2.26%, top 12.08%, all within
+25 um; A1 12.01% with the 8 used left out), ``reset-check`` and
+``gds-extent`` (every level and A1). ``scan-check`` was not run on these
+layouts.
+
 Next
 ----
 
