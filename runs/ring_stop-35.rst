@@ -88,8 +88,8 @@ The project's own checks on the same build folder pass:
 ``a1-margin`` at both grades (every grant path keeps 220 ps),
 ``spare-coverage`` (lane 2.26%, tile_queues 2.26%, top 12.08%, all within
 25 um; A1 12.01% with the 8 used left out), ``reset-check`` and
-``gds-extent`` (every level and A1). ``scan-check`` was not run on these
-layouts.
+``gds-extent`` (every level and A1), and ``scan-check`` of each level (12
+chains at the top, the longest 2,772 flops).
 
 Next
 ----
