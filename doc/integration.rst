@@ -226,8 +226,8 @@ grade runs the same workload at 1.111 ns.
      - tile_queues-29, whole sign-off runs
    * - ring_stop, whole stop
      - 214.3 mW
-     - not run
-     - ring_stop-35, whole sign-off run
+     - 215.1 mW
+     - ring_stop-35, whole sign-off runs (at 900 MHz a run that misses setup)
 
 The whole stop's figure counts each partition at its own run's power, so
 the top's own logic and wiring draw about 27 mW of it.

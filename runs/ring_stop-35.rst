@@ -91,6 +91,18 @@ The project's own checks on the same build folder pass:
 ``gds-extent`` (every level and A1), and ``scan-check`` of each level (12
 chains at the top, the longest 2,772 flops).
 
+Whole sign-off at 900 MHz
+-------------------------
+
+``signoff run signoff/ring_stop_900.toml`` on the same layout::
+
+  SIGNOFF OPEN ring_stop_900 (not signed off): 28 passed; open: slack, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check but slack passes, with the allocator's miss of -0.0354 ns as
+above, and record stays open, since ``runs/signoff.csv`` has no row of
+release 1.1 for this configuration. The whole stop draws 215.14 mW on the
+workload at 1.111 ns (an estimate).
+
 Next
 ----
 

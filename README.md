@@ -33,7 +33,7 @@ tile_queues-29 and the top and A1 of run ring_stop-35 on them.
 |---|---|---|---|---|---|
 | ring_lane | ring_lane-27 | +0.0870 ns | +0.0220 ns | +0.0043 ns | `SIGNOFF PASS` at both grades, 28 checks each, on the repaired RTL |
 | tile_queues | tile_queues-29 | +0.1062 ns | +0.0412 ns | +0.0079 ns | `SIGNOFF PASS` at both grades, 28 checks each; 0 router violations, 0.47% drop, starts at 51.7%; four mutants survive without a test |
-| ring_stop (A0) | ring_stop-35 | +0.0296 ns | -0.0354 ns | +0.0023 ns | `SIGNOFF PASS` at 850 MHz, 29 checks, `levels` and LVS included; 214.3 mW for the whole stop; misses at 900 MHz on the allocator's pop count and one scan output |
+| ring_stop (A0) | ring_stop-35 | +0.0296 ns | -0.0354 ns | +0.0023 ns | `SIGNOFF PASS` at 850 MHz, 29 checks, `levels` and LVS included; 214.3 mW for the whole stop; at 900 MHz the whole run passes 28 checks and misses setup on the allocator's pop count and one scan output |
 | ring_stop (A1) | ring_stop-35 | +0.0276 ns | not run | +0.0023 ns | `SIGNOFF PASS` at 850 MHz, 30 checks, `frozen` included; 8 spares, XOR empty on 17 layers, proved equal to the A1 RTL |
 | flat, func | ring_stop-35 | +0.0388 ns | -0.0262 ns | +0.0060 ns | meets at 850 MHz; misses at 900 MHz on the register port's held data into the register file |
 
