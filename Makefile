@@ -77,21 +77,28 @@ ci-function-%: FORCE
 	  > build/signoff/ci-$*.log 2>&1; status=$$?; cat build/signoff/ci-$*.log; exit $$status
 
 # Full sign-off: every level to GDS and views, revision A1 of the top from
-# A0's, the sign-off command on each at both grades, partitions first, then
-# the project's own checks. It runs outside CI. SIGNOFF_FLAGS passes options
-# to every run of the command, such as --release for the release bars.
+# A0's, the sign-off command on each configuration, one at a time, and then
+# the project's own checks. The 850 MHz configurations run first, partitions
+# before the top, then those of the 900 MHz grade. SIGNOFF_GRADES picks the
+# grades of a run (default both), and the own checks that time a grade
+# (flat timing, the A1 margin) follow it. It runs outside CI. SIGNOFF_FLAGS
+# passes options to every run of the command, such as --release for the
+# release bars.
 SIGNOFF_FULL_CORES ?= 4
 SIGNOFF_FLAGS ?=
+SIGNOFF_GRADES ?= $(grades)
+CHECK_GRADES ?= $(grades)
 
 .PHONY: signoff signoff-own
 signoff: handoff
 	@status=0; \
-	for level in $(LEVELS) ring_stop_a1; do \
-	  for config in $$level $${level}_900; do \
+	for grade in $(SIGNOFF_GRADES); do \
+	  for level in $(LEVELS) ring_stop_a1; do \
+	    config=$$level; [ $$grade = 900 ] && config=$${level}_900; \
 	    signoff run signoff/$$config.toml --out build/signoff/$$config -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	  done; \
 	done; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory signoff-own CHECK_GRADES="$(SIGNOFF_GRADES)" || status=1; \
 	exit $$status
 
 signoff-own:

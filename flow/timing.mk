@@ -13,7 +13,7 @@ flat_partition = build/$(1)/final/$(1)_$(2).spef:build/$(1)/final/$(1).v
 # time each mode at each corner and grade. Pass when every session reads all
 # its files, every driven net is fully annotated, every parasitic name
 # matches the netlists, and setup and hold are met in every mode at every
-# corner of both grades.
+# corner of both grades, or of those that CHECK_GRADES names.
 .PHONY: flat-timing
 flat-timing: scripts/flat_timing.tcl scripts/stitch_spef.py
 	@mkdir -p $(flat_dir)
@@ -23,7 +23,7 @@ flat-timing: scripts/flat_timing.tcl scripts/stitch_spef.py
 	    $(flat_dir)/ring_stop_$(corner).spef $(call flat_partition_views,$(corner)) > $(flat_dir)/stitch_$(corner).log 2>&1 \
 	    || { tail -5 $(flat_dir)/stitch_$(corner).log; echo "flat-timing: FAIL"; exit 1; }; \
 	  tail -1 $(flat_dir)/stitch_$(corner).log;) \
-	for grade in $(foreach grade,$(grades),$(grade):$(call grade_suffix,$(grade))); do \
+	for grade in $(foreach grade,$(CHECK_GRADES),$(grade):$(call grade_suffix,$(grade))); do \
 	 suffix=$${grade#*:}; \
 	 for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
