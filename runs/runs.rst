@@ -1111,3 +1111,14 @@ uncommitted.
      - 19,682
      - 56,367
      - uncommitted
+   * - clean-build-03
+     - every level and revision A1
+     - from an empty build folder at 1e40306, whole sign-off at 850 MHz at 1b4343f: lane and tile_queues PASS, top and A1 FAIL on the power record alone (204.11 mW against 214.25), rows renewed; 900 MHz timing only: top -0.0208 on two scan outputs
+     - +0.0442 (top), +0.0450 (A1) at 1.176 ns (sign-off)
+     -
+     - +0.0030 (sign-off)
+     -
+     - 0 and 3,252 at the notch
+     - 18,197 (top, final stage)
+     -
+     - 1b4343f

@@ -43,7 +43,7 @@ ring_stop,exceptions,14
 ring_stop,hold_slack_ns,0.002326
 ring_stop,max_delays_ns,1.176
 ring_stop,period_ns,1.176
-ring_stop,power_mw,214.247
+ring_stop,power_mw,204.11
 ring_stop,setup_slack_ns,0.029559
 ring_stop,synth_cells,4647
 ring_stop,timed_endpoints,27562
@@ -60,7 +60,7 @@ ring_stop_a1,exceptions,14
 ring_stop_a1,hold_slack_ns,0.002294
 ring_stop_a1,max_delays_ns,1.176
 ring_stop_a1,period_ns,1.176
-ring_stop_a1,power_mw,214.248
+ring_stop_a1,power_mw,204.111
 ring_stop_a1,setup_slack_ns,0.0276
 ring_stop_a1,synth_cells,4578
 ring_stop_a1,timed_endpoints,27564
