@@ -219,15 +219,15 @@ grade runs the same workload at 1.111 ns.
    * - ring_lane, each of four
      - 21.3 mW
      - 22.5 mW
-     - ring_lane-27, whole sign-off runs
+     - clean-build-03 at 850 MHz, ring_lane-27 at 900 MHz; whole sign-off runs
    * - tile_queues
      - 102.0 mW
      - 107.7 mW
-     - tile_queues-29, whole sign-off runs
+     - clean-build-03 at 850 MHz, tile_queues-29 at 900 MHz; whole sign-off runs
    * - ring_stop, whole stop
-     - 214.3 mW
+     - 204.1 mW
      - 215.1 mW
-     - ring_stop-35, whole sign-off runs (at 900 MHz a run that misses setup)
+     - clean-build-03 at 850 MHz; at 900 MHz run ring_stop-35's layout, whole sign-off run that misses setup
 
 The whole stop's figure counts each partition at its own run's power, so
-the top's own logic and wiring draw about 27 mW of it.
+the top's own logic and wiring draw about 17 mW of it at both grades.

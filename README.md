@@ -18,34 +18,39 @@ gave `SIGNOFF PASS` for ring_lane, tile_queues, ring_stop and ring_stop_a1,
 every own check passed, and the release bars passed on the same build. Its
 figures are in the second table below.
 
-**Release 1.1 is not named yet.** At 850 MHz every level of it signs off,
-A1 included. At 900 MHz the lane and tile_queues sign off, and the top and
-A1 miss setup. It adds
-the 900 MHz grade (1.111 ns), the corrections of the release review, and
-the repairs of three RTL defects (a `CONTROL` write under traffic, a
-`STARVATION_THRESHOLD` write, and a read met by a short core reset; cases
-RD-1 to RD-3 of the design review), as a new layout of every level that is
-signed off at both grades. The figures below come from the main build
-folder at commit abb3c49: the lane of run ring_lane-27, tile_queues of run
-tile_queues-29 and the top and A1 of run ring_stop-35 on them.
+**Release 1.1 is not named yet, and the repaired design is not yet signed
+off at 850 MHz by one run.** It adds the 900 MHz grade (1.111 ns), the
+corrections of the release review, and the repairs of three RTL defects (a
+`CONTROL` write under traffic, a `STARVATION_THRESHOLD` write, and a read
+met by a short core reset; cases RD-1 to RD-3 of the design review), as a
+new layout of every level.
 
-| Level | Run | 850 MHz setup at SS | 900 MHz setup at SS | Hold at FF | State |
-|---|---|---|---|---|---|
-| ring_lane | ring_lane-27 | +0.0870 ns | +0.0220 ns | +0.0043 ns | `SIGNOFF PASS` at both grades, 28 checks each, on the repaired RTL |
-| tile_queues | tile_queues-29 | +0.1062 ns | +0.0412 ns | +0.0079 ns | `SIGNOFF PASS` at both grades, 28 checks each; 0 router violations, 0.47% drop, starts at 51.7%; four mutants survive without a test |
-| ring_stop (A0) | ring_stop-35 | +0.0296 ns | -0.0354 ns | +0.0023 ns | `SIGNOFF PASS` at 850 MHz, 29 checks, `levels` and LVS included; 214.3 mW for the whole stop; at 900 MHz the whole run passes 28 checks and misses setup on the allocator's pop count and one scan output |
-| ring_stop (A1) | ring_stop-35 | +0.0276 ns | not run | +0.0023 ns | `SIGNOFF PASS` at 850 MHz, 30 checks, `frozen` included; 8 spares, XOR empty on 17 layers, proved equal to the A1 RTL |
-| flat, func | ring_stop-35 | +0.0388 ns | -0.0262 ns | +0.0060 ns | meets at 850 MHz; misses at 900 MHz on the register port's held data into the register file |
+Run clean-build-03 built the repaired design from an empty build folder
+with `make signoff` at commit 1e40306, and signed it off at 850 MHz on that
+build at commit 1b4343f (`make signoff SIGNOFF_GRADES=850`; the record says
+why the run was split). ring_lane and tile_queues gave `SIGNOFF PASS`. The
+top and A1 passed every check but `record`: the whole stop draws
+204.11 mW on this layout against the 214.25 mW that `runs/signoff.csv` held
+from run ring_stop-35. The rows now hold this layout's figure, and
+`signoff/pending` lists both items until a whole run passes on it. The
+project's own checks at 850 MHz all passed in the same run. At 900 MHz the top and A1 miss
+output setup on two scan outputs, and were not run whole on this build. All
+figures below come from run clean-build-03.
 
-Setup and hold are the sign-off command's: from whole runs for the lane,
-tile_queues, the top and A1 at 850 MHz, and with `--only timing` otherwise.
-Flat timing is `make flat-timing`. The project's own checks were
-run on the same build and pass, flat timing at 900 MHz aside (run
-ring_stop-35). At 900 MHz the top misses on the
-allocator's one-cycle decision, where the layouts of runs ring_stop-33 to
-ring_stop-36 met or missed by up to 48 ps as the top's clock tree balanced
-the allocator's registers against the lanes' trunk (runs ring_stop-35 and
-ring_stop-36).
+| Level | 850 MHz setup at SS | 900 MHz setup at SS | Hold at FF | State |
+|---|---|---|---|---|
+| ring_lane | +0.0872 ns | +0.0222 ns | +0.0042 ns | `SIGNOFF PASS` at 850 MHz, 29 checks; 21.3 mW, 0.61% drop |
+| tile_queues | +0.1062 ns | +0.0412 ns | +0.0079 ns | `SIGNOFF PASS` at 850 MHz, 29 checks; 102.0 mW, 0.47% drop; four mutants survive without a test |
+| ring_stop (A0) | +0.0442 ns | -0.0208 ns | +0.0030 ns | `SIGNOFF FAIL` at 850 MHz on `record` alone (power), 29 checks pass, `levels` and LVS among them; 204.1 mW for the whole stop, 1.05% drop |
+| ring_stop (A1) | +0.0450 ns | not run | +0.0030 ns | `SIGNOFF FAIL` at 850 MHz on `record` alone (power), 30 checks pass, `frozen` among them; 8 spares, XOR empty on 17 layers, proved equal to the A1 RTL |
+| flat, func | +0.0621 ns | -0.0029 ns | +0.0061 ns | meets at 850 MHz; misses at 900 MHz on the register port's held data into the register file |
+
+Setup and hold at 850 MHz are from the whole runs, and at 900 MHz from
+`--only slack` on the same layouts. Flat timing is `make flat-timing`. At
+900 MHz every path inside the top meets; the two scan outputs that miss
+come from tile_queues' chains 3 and 6, whose last flops lie 200 to 230 um
+inside tile_queues from their pins, and the top adds 360 um of wire to its
+south edge.
 
 What release 1.1 has so far:
 
@@ -84,8 +89,10 @@ What release 1.1 has so far:
 - `make slvt-share` counts the final layouts.
 
 `signoff/pending` lists what is open. `runs/signoff.csv` holds release
-1.1's figures for the lane and tile_queues at both grades and for the top at
-850 MHz, and release 1.0's for the other configurations.
+1.1's figures for the lane and tile_queues at both grades and for the top
+and A1 at 850 MHz (power from run clean-build-03, the rest from run
+ring_stop-35 and within 2% of clean-build-03's), and release 1.0's for A1
+at 900 MHz.
 
 ### Release 1.0
 
@@ -144,7 +151,7 @@ scripts installed where `$PDK_ROOT` and `$FLOW_HOME` point.
 |---|---|
 | `make -j 3 ci` | the test command: function checks of every level (lock, design, bench, mutants, coverage), the lane through placement, equivalence of the placed lane, early sign-off of every level and the floorplan check |
 | `make` | synthesis, equivalence and placement of every level |
-| `make signoff` | every level's hand-off and revision A1's, the sign-off command on each at both grades (eight configurations), and the project's own checks (`make signoff-own`), outside CI; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level's hand-off and revision A1's, the sign-off command on each at both grades (eight configurations, the 850 MHz ones first, one at a time), and the project's own checks (`make signoff-own`), outside CI; `SIGNOFF_GRADES=850` runs one grade and its own checks, and `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff`, `make handoff-NAME` | the hand-off of every level and of A1 (`ring_stop_a1`): GDS, LEF, Liberty and parasitics at the slow, typical and fast corners, netlist, and constraints of each mode |
 | `make model` | the protocol models, outside CI |
 | `make views-NAME` | one level to GDS and its hand-off views, each stage redone only when its inputs change |
